@@ -1,0 +1,139 @@
+Specification
+=============
+
+Salzwedel-RCMC corrects range migration and stacks looks for a Ku-band SAR altimeter processor.
+It takes groups of four Doppler beams from the azimuth processor on a 128-bit link, shifts each
+beam in range by a fractional delay, transforms it to 256 range gates, detects power and adds the
+gates of every beam into the stack of the surface location that the beam looks at. Completed
+stacks leave on a 64-bit link in the packetizer's clock domain. The block is built on IHP SG13G2
+with the approved cell subset, at 9.6 ns in the core domain and 16 ns in the packetizer domain.
+
+What is seen at the ports, the packet and stack formats and the stacking rules are in the
+interface document. This document describes how the block is built.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``rcmc``
+     - link receiver, mapper, dispatch, scheduler, stacker with eight banks, drain, FIFO, packetizer
+   * - partition
+     - ``rcmc_lane``
+     - hardened once, placed four times as ``u_lane0`` to ``u_lane3``
+   * - core clock
+     - ``clk``
+     - 9.6 ns in mode ``func``, 40 ns in mode ``shift``
+   * - packetizer clock
+     - ``pkt_clk``
+     - 16 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1, ``func`` holds them at 0
+   * - FFT word width
+     - ``FFT_WIDTH``
+     - 12, in ``rcmc_pkg``
+
+Arithmetic
+----------
+
+The reference model and the RTL follow this section bit for bit. ``W`` is ``FFT_WIDTH``. All
+values are two's complement integers, ``>>>`` is an arithmetic shift (rounding towards minus
+infinity) and no intermediate value is truncated unless stated.
+
+Sine table
+~~~~~~~~~~
+
+For ``a`` from 0 to 1023, ``COS(a) = round(2047*cos(2*pi*a/1024))`` and
+``SIN(a) = round(2047*sin(2*pi*a/1024))``, rounded to the nearest integer (no value lies on a
+tie). The phase ramp and the FFT twiddles both use these 12-bit values.
+
+Phase ramp
+~~~~~~~~~~
+
+Sample ``n`` (0 to 127) of a beam with delay ``delta`` has phase ``p(n) = (n*delta) mod 2^16``
+and table index ``a = p(n) >> 6``. With ``C = COS(a)`` and ``S = SIN(a)``, the sample
+``(I, Q)`` becomes
+
+- ``re = (I*C + Q*S + 2^(s-1)) >>> s``
+- ``im = (Q*C - I*S + 2^(s-1)) >>> s``
+
+with ``s = 28 - W``. Both results fit in ``W`` bits. Samples 128 to 255 of the transform input
+are zero.
+
+FFT
+~~~
+
+A 256-point decimation-in-frequency FFT, in four radix-2^2 stages ``p = 0`` to 3 on blocks of
+``M = 256 >> 2p`` points. ``x`` is the array of 256 complex values in pipeline order, starting as
+the transform input. ``R(v) = (v + 1) >>> 1`` halves with rounding. For each stage and each block
+starting at ``b``:
+
+1. For ``i`` from 0 to ``M/2-1``: with ``u = x[b+i]`` and ``v = x[b+i+M/2]``, set
+   ``x[b+i] = R(u+v)`` and ``x[b+i+M/2] = R(u-v)``, real and imaginary parts alike.
+2. For ``i`` from ``3M/4`` to ``M-1``: multiply ``x[b+i]`` by ``-j``, so ``(re, im)`` becomes
+   ``(im, -re)``.
+3. For each half ``h`` in ``{0, M/2}`` and ``i`` from 0 to ``M/4-1``: with ``u = x[b+h+i]`` and
+   ``v = x[b+h+i+M/4]``, set ``x[b+h+i] = R(u+v)`` and ``x[b+h+i+M/4] = R(u-v)``.
+4. For stages 0 to 2 only: for quarter ``t`` (0 to 3) and ``n`` from 0 to ``M/4-1``, take
+   ``e = n * (t>>1 + 2*(t&1))`` and ``a = e * 1024/M``, and multiply ``x[b+t*M/4+n] = (xr, xi)``
+   by ``COS(a) - j*SIN(a)``:
+
+   - ``xr' = (xr*COS(a) + xi*SIN(a) + 1024) >>> 11``
+   - ``xi' = (xi*COS(a) - xr*SIN(a) + 1024) >>> 11``
+
+   The multiply is applied for ``e = 0`` too.
+
+After stage 3, ``x[n]`` holds bin ``bitrev8(n)``. Every value stays within ``W`` bits, because
+the ramp output has a magnitude below ``2^(W-1.5)`` and no step increases it by more than
+rounding.
+
+Power
+~~~~~
+
+``P(n) = re^2 + im^2`` of ``x[n]``, unsigned, ``2W`` bits. Lane output word ``k`` is
+``{P(2k+1), P(2k)}``, each zero-extended to 32 bits, so it holds gate ``b = bitrev7(k)`` in bits
+31:0 and gate ``b+128`` in bits 63:32.
+
+Stacking
+~~~~~~~~
+
+Bank word ``128*(s div 8) + b`` of slot ``s`` holds gate ``b`` in bits 31:0 and gate ``b+128`` in
+bits 63:32. A first look writes the powers; a later look writes ``min(acc + P, 2^32-1)`` for each
+half.
+
+Lane
+----
+
+``LANE_LATENCY``, the cycles from ``start_valid`` to the first ``out_valid`` at the lane's ports,
+is a constant of ``rcmc_pkg`` and is even.
+
+Data flow
+---------
+
+A beam group is one header word and 128 sample words. The link can deliver a group in 129 cycles,
+but a lane needs 256 cycles a beam (128 samples and 128 zeros), so the lanes set the rate: four
+beams every 256 cycles, one beam every 64 cycles.
+
+Scheduling
+----------
+
+The scheduler handles beams, burst changes and configuration in link order, one event at a time.
+Start grants are given on even cycles. A window that opens at cycle ``W`` (the lane's first
+output word) reads its bank on the even cycles ``W+2`` to ``W+256`` and writes on the odd cycles
+``W+5`` to ``W+259``. A start is granted when the new window opens at least 256 cycles after the
+last window of the same bank, so windows of one bank may abut. The drain takes no window. It reads
+a bank only in cycles that no window uses, and only while the FIFO has room.
+
+Each ``rcmc_bank_rmw`` pipe registers a lane word at ``t+1``, reads the bank at ``t+2``, registers
+the read data at ``t+3``, registers the two saturated sums at ``t+4`` and writes at ``t+5``. The
+requirements allow six cycles. Because windows of one bank are serialized, a word is read again at
+least 253 cycles after it was written, and the pipe has no forwarding path. This departs from the
+requirements' description of the loop, which forwards a pending write to the same word. An
+assertion in the RTL checks that no read meets a write in flight and that no bank cycle has two
+users.
