@@ -137,3 +137,88 @@ least 253 cycles after it was written, and the pipe has no forwarding path. This
 requirements' description of the loop, which forwards a pending write to the same word. An
 assertion in the RTL checks that no read meets a write in flight and that no bank cycle has two
 users.
+
+Resets
+------
+
+``rst_n`` and ``pkt_rst_n`` each pass through an ``rcmc_reset_sync`` in their own domain, which
+asserts at once and releases on the second clock edge. The lanes get the synchronized core reset
+at their ``rst_n`` port. Each synchronized reset also reaches the other domain through a two-flop
+``rcmc_sync`` and is used there only as a synchronous clear, on the FIFO side and on the logic
+that follows a reset of the other domain (the packetizer's cut-stack completion, the drain's
+restart). No reset of one domain changes a register of the other domain asynchronously. The FIFO's
+pointer synchronizers have three stages, one more than the reset's, so a cleared pointer arrives
+after the clear that it belongs to.
+
+The minimum reset length of the interface, 4 periods of each clock, covers the two-flop
+synchronizer of the other domain with one period of margin. Every pipeline of the resetting domain
+is cleared asynchronously, so no pipeline has to empty first. In ``test_mode`` the internal resets
+follow the reset ports directly, so the synchronizers cannot reset the design while a chain
+shifts.
+
+Clocks
+------
+
+``clk`` and ``pkt_clk`` are asynchronous. Only three things cross: the FIFO's Gray pointers, the
+drain's request and the packetizer's acknowledge (level signals behind two-flop synchronizers),
+and the two synchronized resets. Each crossing path is bounded in the constraints by a maximum
+delay of one period of the faster clock, with the hold check removed.
+
+Every SRAM clock pin is fed from an early branch of the tree, about 0.9 ns ahead of the
+flip-flops around it at the slow corner. The macros sample their inputs about 1 ns after their
+clock pin (the bank's data has a setup of -0.94 ns and a hold of 1.05 ns at slow), so the early
+branch moves the sampling point back to the edge and covers the hold at both corners with few
+buffers. It leaves about 2.5 ns of the bank's 7.27 ns read cycle for wire and setup, and the read
+data goes straight into flip-flops placed at the pins.
+
+The lane's clock pin is driven early by the lane's own insertion delay, so that lane and top
+flip-flops see the same edge. Every lane port is registered on the lane side, and the lane's port
+budgets give the top 60% of the period on each side.
+
+Scan
+----
+
+Every flip-flop becomes ``sg13g2_sdfrbpq``. The lane has four chains of about 1,200 flip-flops,
+stitched by location after the first global placement. At the top, each of the 16 lane chains is
+extended by a segment of top core flip-flops, and the packetizer domain has its own chain, so no
+chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+Clock gates are instantiated in the RTL (``rcmc_clock_gate``, whose test enable is ``scan_en``) on
+the FFT's delay lines, the buffer's write side, each bank pipe, the drain and the packetizer.
+
+Floorplan
+---------
+
+The sizes below are the plan's and are redone from the first synthesis, recorded in runs/.
+
+A lane has about 4,500 flip-flops, mostly the FFT's delay lines, at 63.5 um2 each as scan
+flip-flops (0.29 mm2), and about 15,500 other cells at 9 to 10 um2 (0.15 mm2). With 15% for the
+clock tree and repair that is 0.51 mm2, which needs 0.96 mm2 of core at 53%. The two SRAMs
+(702.8 x 137.0 um each) add 0.19 mm2, and their 20 um halos and the 20 um core offset about
+0.06 mm2, so the lane is about 850 x 1350 um. One SRAM lies along the south edge and the other
+along the north edge, with their pins facing the logic between them, the beam buffer at the input
+end. Inputs enter on the west edge and outputs leave on the east edge.
+
+At the top, the four lanes form a block of two by two with 30 um channels, west of centre. A strip
+of about 120 um along the west edge holds the link receiver, mapper and dispatch, and a strip of
+about 150 um east of the lanes holds the crossbar and scheduler. The eight banks (784.5 x 336.5 um)
+stand in two columns of four on the east, paired so that the pin edges of each pair face one
+horizontal channel of about 150 um with that pair's four bank pipes. The drain, FIFO and
+packetizer sit beside the east edge under the monitor keep-out, which covers the north-east fifth
+of the width and of the height with no cells and no routing below TopMetal2. Macros and lanes are
+placed R0 or MX only, since their supply pins must cross the straps above them.
+
+The width is 20 + 120 + 2 x 850 + 30 + 150 + 2 x 784.5 + 20 + 20 um, about 3,630 um, and the
+height about 2,760 um (1.31:1). The free area (core less lanes, banks and keep-out) is then about
+2.6 mm2 for about 0.43 mm2 of the top's own cells, near 17% against the 52% target. No packing of
+four lanes, eight banks and the keep-out into a 1.3:1 outline with channels of 30 um or less comes
+near 52%, so the target is listed as pending with its measured figure.
+
+Power grid
+----------
+
+The lane has Metal1 rails, Metal5 straps running east to west, which also cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps running north to south, which are its supply pins. The top adds
+TopMetal2 straps for power only, joined to the lanes' TopMetal1 pins, Metal5 straps over the banks,
+and its own rails and straps for its cells. TopMetal2 lines keep 5 um apart where one is wider than
+5 um and they run side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
+split as 1.25% in the lane and 1.25% at the top, since the drops add.

@@ -1,0 +1,30 @@
+include = "signoff/rcmc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rcmc/synth.v"
+def = "build/rcmc/final.def"
+gds = "build/rcmc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcmc.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcmc.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
