@@ -45,4 +45,5 @@ package rcmc_pkg;
   localparam logic [7:0] RESET_LOOK_LIMIT = 8'd64;
   localparam logic [3:0] RESET_STEP = 4'd1;
 
+  localparam int FFT_LATENCY = 267;
 endpackage
