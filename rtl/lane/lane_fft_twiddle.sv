@@ -67,11 +67,20 @@ module lane_fft_twiddle
   end
 
   // Complex multiply by COS - j*SIN
+  logic signed [FFT_WIDTH+11:0] real_cosine;
+  logic signed [FFT_WIDTH+11:0] imag_sine;
+  logic signed [FFT_WIDTH+11:0] imag_cosine;
+  logic signed [FFT_WIDTH+11:0] real_sine;
   logic signed [FFT_WIDTH+12:0] real_sum;
   logic signed [FFT_WIDTH+12:0] imag_sum;
 
-  assign real_sum = (FFT_WIDTH + 13)'(in_re * cosine) + (FFT_WIDTH + 13)'(in_im * sine) + (FFT_WIDTH + 13)'(1024);
-  assign imag_sum = (FFT_WIDTH + 13)'(in_im * cosine) - (FFT_WIDTH + 13)'(in_re * sine) + (FFT_WIDTH + 13)'(1024);
+  assign real_cosine = in_re * cosine;
+  assign imag_sine = in_im * sine;
+  assign imag_cosine = in_im * cosine;
+  assign real_sine = in_re * sine;
+
+  assign real_sum = (FFT_WIDTH + 13)'(real_cosine) + (FFT_WIDTH + 13)'(imag_sine) + (FFT_WIDTH + 13)'(1024);
+  assign imag_sum = (FFT_WIDTH + 13)'(imag_cosine) - (FFT_WIDTH + 13)'(real_sine) + (FFT_WIDTH + 13)'(1024);
 
   always_ff @(posedge data_clk) begin
     out_re <= real_sum[FFT_WIDTH+10:11];
