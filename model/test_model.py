@@ -40,7 +40,7 @@ def grid_word(origin, step, reverse=0):
 
 
 def group_words(beams, values=(1, 1, 1, 1), header_types=(1, 1, 1), starts=()):
-    """beams: four (burst, index) pairs; values: I of every sample of each lane."""
+    """Words of one group. Every sample of lane i has I = values[i] and Q = 0."""
     header = 0
     for lane, (burst, index) in enumerate(beams):
         kind = header_types[lane] if lane < 3 else 1
@@ -142,6 +142,13 @@ def test_fft_against_dft():
             expected = reference[model.bitrev(n, 8)]
             worst = max(worst, abs(out_real[n] - expected.real), abs(out_imag[n] - expected.imag))
         assert worst <= FFT_TOLERANCE, f"{name}: error {worst:.2f} LSB"
+
+
+def test_fft_impulse_hand_values():
+    # 900 halves to 450, 225, 113, 57, 29, 15, 8 and 4, and no twiddle changes a value below 1024
+    real, imag = model.fft([900] + [0] * 255, [0] * 256)
+    assert real == [4] * 256
+    assert imag == [0] * 256
 
 
 def test_ramp_hand_values():
@@ -291,6 +298,14 @@ def test_footprint_close():
     assert [(stack.location, model.REASON_NAMES[stack.reason]) for stack in result.stacks] == [
         (0x8000, "footprint"), (0x8001, "footprint"), (0x8002, "footprint"),
         (10, "flush"), (11, "flush"), (12, "flush"), (13, "flush"), (0x7FFF, "flush")]
+
+    # the close comes before the new burst's first beam, which here needs the same slot
+    words = [grid_word(0, 1, reverse=1)]
+    words += group_words([(0, 60), (0, 61), (0, 62), (0, 63)])
+    words += group_words([(1, 0), (1, 1), (1, 2), (1, 3)])
+    result = run(words)
+    assert [(stack.location, model.REASON_NAMES[stack.reason]) for stack in result.stacks] == [
+        (0, "footprint")]
 
 
 def test_slot_needed():
