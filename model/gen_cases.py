@@ -261,7 +261,7 @@ CASES = {
     "workload": (workload, "advancing footprint, 5 bursts of 64 beams"),
     "reversed": (reversed_footprint, "receding footprint, 5 bursts of 64 beams"),
     "take_start": (take_start, "first bursts of a take with burst 2 missing, reset configuration"),
-    "bank_collisions": (bank_collisions, "four beams on one bank, repeated locations, limit 1 and 3"),
+    "bank_collisions": (bank_collisions, "one bank a group, repeated locations, limit 1 and 3"),
     "limits": (limits, "limits 1, 255 and 3, returning footprint, grid and coefficient changes"),
     "errors": (errors, "every framing and configuration error among valid traffic"),
     "short": (short, "six groups at look limit 2 and a flush"),
