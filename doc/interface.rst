@@ -119,7 +119,7 @@ The first word holds four 32-bit beam headers. Beam header ``i``, for lane ``i``
    * - 27:12
      - burst number ``k``, unsigned
    * - 11:6
-     - zero
+     - zero (ignored)
    * - 5:0
      - beam index ``j``, 0 to 63
 
@@ -324,14 +324,22 @@ A location closes:
   every limit record.
 
 A limit record lasts until another location takes the slot, the generation changes or a flush
-arrives. A change of the look limit closes nothing by itself; it is applied from the next look
-in link order.
+arrives. A change of the look limit closes nothing by itself and is applied from the next look in
+link order. A location whose count is already at or above a lowered limit therefore closes at its
+next look, with that count. A raised limit does not remove a limit record. Every grid or
+coefficients packet counts as a new generation, even one that changes no value.
+
+The close of a new burst's footprint is applied before the first beam of that burst. In the
+receding case of the throughput section, the location that the burst's first beam displaces has
+therefore already closed with reason 1 when the beam arrives.
 
 A flush, grid, coefficients or look limit packet takes effect after every beam ahead of it on the
 link has been granted or dropped, and before any beam behind it. The same holds for the
 footprint close of a new burst.
 
-The first look of a location writes its powers; later looks add to them. The order of stacks of
+The first look of a location writes its powers; later looks add to them. With ``FFT_WIDTH`` at
+12 a power is below 2^23, so 255 looks stay below 2^32 and the saturation of the sums cannot be
+reached from the ports. It is tested in the bank pipe's own unit test. The order of stacks of
 different locations on the stack link is free. Two stacks of one location leave in the order in
 which they were opened, since a location opens again only after its stack has been sent.
 
