@@ -5,7 +5,7 @@ package rcmc_pkg;
   localparam int POWER_WIDTH = 2 * FFT_WIDTH;
 
   // Cycles from the lane's start_valid to its first out_valid
-  localparam int LANE_LATENCY = 300;
+  localparam int LANE_LATENCY = 282;
 
   // Beam link packet types, bits 127:124 of a packet's first word
   localparam logic [3:0] PACKET_BEAMS = 4'd1;
