@@ -38,6 +38,8 @@ module lane_power
   // Pairs of positions 2k and 2k+1
   logic                   odd_position;
   logic [POWER_WIDTH-1:0] even_power;
+  logic [POWER_WIDTH-1:0] even_word;
+  logic [POWER_WIDTH-1:0] odd_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,8 +62,11 @@ module lane_power
       even_power <= power;
     end
     if (power_valid && odd_position) begin
-      out_data <= {{(32 - POWER_WIDTH){1'b0}}, power, {(32 - POWER_WIDTH){1'b0}}, even_power};
+      odd_word <= power;
+      even_word <= even_power;
     end
   end
+
+  assign out_data = {{(32 - POWER_WIDTH){1'b0}}, odd_word, {(32 - POWER_WIDTH){1'b0}}, even_word};
 
 endmodule

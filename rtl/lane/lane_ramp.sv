@@ -50,61 +50,81 @@ module lane_ramp
   // Stage 2: quarter-wave table
   logic [7:0]         table_index;
   logic [1:0]         quadrant2;
-  logic signed [11:0] cos_quarter;
-  logic signed [11:0] sin_quarter;
+  logic [10:0]        cos_quarter;
+  logic [10:0]        sin_quarter;
+  logic signed [11:0] cos_table;
+  logic signed [11:0] sin_table;
   logic signed [15:0] sample_i2;
   logic signed [15:0] sample_q2;
 
+  // The first quadrant holds no negative value, so the sign bit is left out
   assign table_index = phase[13:6];
+  assign cos_table = COS_TABLE[{2'b00, table_index}];
+  assign sin_table = SIN_TABLE[{2'b00, table_index}];
 
   always_ff @(posedge clk) begin
-    cos_quarter <= COS_TABLE[{2'b00, table_index}];
-    sin_quarter <= SIN_TABLE[{2'b00, table_index}];
+    cos_quarter <= cos_table[10:0];
+    sin_quarter <= sin_table[10:0];
     quadrant2 <= phase[15:14];
     sample_i2 <= sample_i1;
     sample_q2 <= sample_q1;
   end
 
   // Stage 3: unfold the quadrant
+  logic signed [11:0] cos_positive;
+  logic signed [11:0] sin_positive;
   logic signed [11:0] cosine;
   logic signed [11:0] sine;
   logic signed [15:0] sample_i3;
   logic signed [15:0] sample_q3;
 
+  assign cos_positive = {1'b0, cos_quarter};
+  assign sin_positive = {1'b0, sin_quarter};
+
   always_ff @(posedge clk) begin
     case (quadrant2)
       2'd0: begin
-        cosine <= cos_quarter;
-        sine <= sin_quarter;
+        cosine <= cos_positive;
+        sine <= sin_positive;
       end
       2'd1: begin
-        cosine <= -sin_quarter;
-        sine <= cos_quarter;
+        cosine <= -sin_positive;
+        sine <= cos_positive;
       end
       2'd2: begin
-        cosine <= -cos_quarter;
-        sine <= -sin_quarter;
+        cosine <= -cos_positive;
+        sine <= -sin_positive;
       end
       default: begin
-        cosine <= sin_quarter;
-        sine <= -cos_quarter;
+        cosine <= sin_positive;
+        sine <= -cos_positive;
       end
     endcase
     sample_i3 <= sample_i2;
     sample_q3 <= sample_q2;
   end
 
-  // Stage 4: products
-  logic signed [27:0] product_ic;
-  logic signed [27:0] product_qs;
-  logic signed [27:0] product_qc;
-  logic signed [27:0] product_is;
+  // Stage 4: partial sums, with each coefficient split into a signed high and an unsigned
+  // low half of six bits. A full 16x12 product and its sum were 35 gates deep.
+  logic signed [5:0]  cos_high;
+  logic signed [5:0]  sin_high;
+  logic signed [6:0]  cos_low;
+  logic signed [6:0]  sin_low;
+  logic signed [22:0] high_re;
+  logic signed [22:0] high_im;
+  logic signed [22:0] low_re;
+  logic signed [22:0] low_im;
+
+  assign cos_high = cosine[11:6];
+  assign sin_high = sine[11:6];
+  assign cos_low = {1'b0, cosine[5:0]};
+  assign sin_low = {1'b0, sine[5:0]};
 
   always_ff @(posedge clk) begin
-    product_ic <= sample_i3 * cosine;
-    product_qs <= sample_q3 * sine;
-    product_qc <= sample_q3 * cosine;
-    product_is <= sample_i3 * sine;
+    high_re <= sample_i3 * cos_high + sample_q3 * sin_high;
+    high_im <= sample_q3 * cos_high - sample_i3 * sin_high;
+    low_re <= sample_i3 * cos_low + sample_q3 * sin_low;
+    low_im <= sample_q3 * cos_low - sample_i3 * sin_low;
   end
 
   // Stage 5: sums, rounded
@@ -113,8 +133,8 @@ module lane_ramp
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
 
-  assign sum_re = product_ic + product_qs + ROUNDING;
-  assign sum_im = product_qc - product_is + ROUNDING;
+  assign sum_re = (29'(high_re) <<< 6) + 29'(low_re) + ROUNDING;
+  assign sum_im = (29'(high_im) <<< 6) + 29'(low_im) + ROUNDING;
 
   always_ff @(posedge clk) begin
     out_re <= sum_re[SHIFT+FFT_WIDTH-1:SHIFT];
