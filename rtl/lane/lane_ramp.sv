@@ -104,27 +104,17 @@ module lane_ramp
     sample_q3 <= sample_q2;
   end
 
-  // Stage 4: partial sums, with each coefficient split into a signed high and an unsigned
-  // low half of six bits. A full 16x12 product and its sum were 35 gates deep.
-  logic signed [5:0]  cos_high;
-  logic signed [5:0]  sin_high;
-  logic signed [6:0]  cos_low;
-  logic signed [6:0]  sin_low;
-  logic signed [22:0] high_re;
-  logic signed [22:0] high_im;
-  logic signed [22:0] low_re;
-  logic signed [22:0] low_im;
-
-  assign cos_high = cosine[11:6];
-  assign sin_high = sine[11:6];
-  assign cos_low = {1'b0, cosine[5:0]};
-  assign sin_low = {1'b0, sine[5:0]};
+  // Stage 4: products
+  logic signed [27:0] product_ic;
+  logic signed [27:0] product_qs;
+  logic signed [27:0] product_qc;
+  logic signed [27:0] product_is;
 
   always_ff @(posedge clk) begin
-    high_re <= sample_i3 * cos_high + sample_q3 * sin_high;
-    high_im <= sample_q3 * cos_high - sample_i3 * sin_high;
-    low_re <= sample_i3 * cos_low + sample_q3 * sin_low;
-    low_im <= sample_q3 * cos_low - sample_i3 * sin_low;
+    product_ic <= sample_i3 * cosine;
+    product_qs <= sample_q3 * sine;
+    product_qc <= sample_q3 * cosine;
+    product_is <= sample_i3 * sine;
   end
 
   // Stage 5: sums, rounded
@@ -133,8 +123,8 @@ module lane_ramp
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
 
-  assign sum_re = (29'(high_re) <<< 6) + 29'(low_re) + ROUNDING;
-  assign sum_im = (29'(high_im) <<< 6) + 29'(low_im) + ROUNDING;
+  assign sum_re = product_ic + product_qs + ROUNDING;
+  assign sum_im = product_qc - product_is + ROUNDING;
 
   always_ff @(posedge clk) begin
     out_re <= sum_re[SHIFT+FFT_WIDTH-1:SHIFT];
