@@ -19,8 +19,9 @@ module rcmc_reset_sync (
     end
   end
 
-  // The reset port drives the design directly in test mode, so that
-  // shifting a chain through these flops cannot reset anything.
-  assign sync_rst_n = test_mode ? rst_n : stage2;
+  // In test mode the output follows the reset port, so that shifting a chain
+  // through these flops cannot reset anything. An AND-OR rather than a mux keeps
+  // the reset net free of glitches: stage2 is low whenever rst_n is low.
+  assign sync_rst_n = stage2 | (test_mode & rst_n);
 
 endmodule
