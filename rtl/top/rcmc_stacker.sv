@@ -1,0 +1,169 @@
+// Crossbar from the four lanes to the eight bank pipes. Each lane keeps a small
+// queue of granted destinations, since a grant for its next window can arrive while
+// the current one is still writing, and the head of the queue steers the lane's
+// words. The drain reads a bank in any cycle in which no window uses it.
+module rcmc_stacker
+  import rcmc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  grant_valid,
+  input  logic [1:0]            grant_lane,
+  input  logic [5:0]            grant_slot,
+  input  logic                  grant_first,
+
+  input  logic [LANES-1:0]      lane_out_valid,
+  input  logic [LANES-1:0][63:0] lane_out_data,
+  output logic [LANES-1:0]      window_done,
+
+  input  logic [2:0]            drain_bank,
+  input  logic                  drain_read_valid,
+  input  logic [9:0]            drain_read_address,
+  output logic                  drain_read_ready,
+  output logic [63:0]           drain_read_data
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int DONE_DELAY = 5;
+
+  function automatic logic [6:0] bitrev7(input logic [6:0] value);
+    for (int i = 0; i < 7; i++) begin
+      bitrev7[i] = value[6-i];
+    end
+  endfunction
+
+  logic [LANES-1:0][5:0]   head_slot;
+  logic [LANES-1:0]        head_first;
+  logic [LANES-1:0][9:0]   lane_address;
+  logic [LANES-1:0][BANKS-1:0] lane_to_bank;
+
+  // Destination queues and word counters
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [QUEUE_DEPTH-1:0][5:0] queue_slot;
+    logic [QUEUE_DEPTH-1:0]      queue_first;
+    logic [2:0]                  queue_head;
+    logic [2:0]                  queue_tail;
+    logic                        queue_empty;
+    logic                        queue_full;
+    logic                        push;
+    logic                        last_word;
+    logic [6:0]                  word_index;
+    logic [DONE_DELAY-1:0]       done_delay;
+
+    assign push = grant_valid && grant_lane == 2'(l);
+    assign queue_empty = queue_head == queue_tail;
+    assign queue_full = queue_head == {~queue_tail[2], queue_tail[1:0]};
+    assign last_word = lane_out_valid[l] && word_index == 7'd127;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        queue_slot[queue_tail[1:0]] <= grant_slot;
+        queue_first[queue_tail[1:0]] <= grant_first;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+        word_index <= '0;
+        done_delay <= '0;
+      end else begin
+        if (push) begin
+          queue_tail <= queue_tail + 3'd1;
+        end
+        if (last_word) begin
+          queue_head <= queue_head + 3'd1;
+        end
+        if (lane_out_valid[l]) begin
+          word_index <= word_index + 7'd1;
+        end
+        done_delay <= {done_delay[DONE_DELAY-2:0], last_word};
+      end
+    end
+
+    assign head_slot[l] = queue_slot[queue_head[1:0]];
+    assign head_first[l] = queue_first[queue_head[1:0]];
+    assign lane_address[l] = {head_slot[l][5:3], bitrev7(word_index)};
+    assign window_done[l] = done_delay[DONE_DELAY-1];
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_select
+      assign lane_to_bank[l][b] = lane_out_valid[l] && head_slot[l][2:0] == 3'(b);
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full))
+      else $error("lane %0d: destination queue overflow", l);
+    assert property (@(posedge clk) disable iff (!rst_n) !(lane_out_valid[l] && queue_empty))
+      else $error("lane %0d: output word without a grant", l);
+  end
+
+  // Bank pipes
+  logic [BANKS-1:0]       bank_busy;
+  logic [BANKS-1:0][63:0] bank_read_data;
+  logic [BANKS-1:0]       bank_write_valid;
+  logic [BANKS-1:0][9:0]  bank_write_address;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [LANES-1:0] select;
+    logic             word_valid;
+    logic             word_first;
+    logic [9:0]       word_address;
+    logic [63:0]      word_data;
+    logic             drain_read;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_column
+      assign select[l] = lane_to_bank[l][b];
+    end
+
+    always_comb begin
+      word_first = 1'b0;
+      word_address = '0;
+      word_data = '0;
+      for (int l = 0; l < LANES; l++) begin
+        word_first = word_first | (select[l] & head_first[l]);
+        word_address = word_address | ({10{select[l]}} & lane_address[l]);
+        word_data = word_data | ({64{select[l]}} & lane_out_data[l]);
+      end
+    end
+
+    assign word_valid = |select;
+    assign drain_read = drain_read_valid && drain_bank == 3'(b) && !bank_busy[b];
+
+    rcmc_bank_rmw u_pipe (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .word_valid    (word_valid),
+      .word_first    (word_first),
+      .word_address  (word_address),
+      .word_data     (word_data),
+      .drain_read    (drain_read),
+      .drain_address (drain_read_address),
+      .busy          (bank_busy[b]),
+      .read_data     (bank_read_data[b]),
+      .write_valid   (bank_write_valid[b]),
+      .write_address (bank_write_address[b])
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select))
+      else $error("bank %0d: two lanes in one cycle", b);
+  end
+
+  // Drain port
+  assign drain_read_ready = !bank_busy[drain_bank];
+  assign drain_read_data = bank_read_data[drain_bank];
+
+  // Every lane word reaches its bank's write port four cycles after out_valid,
+  // so it is written at the fifth edge.
+  for (genvar l = 0; l < LANES; l++) begin : g_latency
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       $past(lane_to_bank[l][b], 4)
+                       |-> bank_write_valid[b] && bank_write_address[b] == $past(lane_address[l], 4))
+        else $error("lane %0d: word not written to bank %0d in time", l, b);
+    end
+  end
+
+endmodule
