@@ -37,17 +37,21 @@ lane: $(BUILD)/lane/Vtb_rcmc_lane
 	$< +vectors=$(BUILD)/lane
 
 $(BUILD)/ramp/Vtb_lane_ramp: tb_lane_ramp.sv $(ROOT)/rtl/lane/lane_ramp.sv $(PACKAGES)
+	mkdir -p $(@D)
 	$(VERILATOR) --top-module tb_lane_ramp -Mdir $(BUILD)/ramp $(PACKAGES) \
 	  $(ROOT)/rtl/lane/lane_ramp.sv tb_lane_ramp.sv
 
 $(BUILD)/power/Vtb_lane_power: tb_lane_power.sv $(ROOT)/rtl/lane/lane_power.sv $(PACKAGES)
+	mkdir -p $(@D)
 	$(VERILATOR) --top-module tb_lane_power -Mdir $(BUILD)/power $(PACKAGES) \
 	  $(ROOT)/rtl/lane/lane_power.sv tb_lane_power.sv
 
 $(BUILD)/buffer/Vtb_lane_buffer: tb_lane_buffer.sv $(ROOT)/rtl/lane/lane_buffer.sv $(WRAPPERS)
+	mkdir -p $(@D)
 	$(VERILATOR) --top-module tb_lane_buffer -Mdir $(BUILD)/buffer $(KIT) $(PACKAGES) \
 	  $(WRAPPERS) $(ROOT)/rtl/lane/lane_buffer.sv tb_lane_buffer.sv
 
 $(BUILD)/lane/Vtb_rcmc_lane: tb_rcmc_lane.sv $(LANE_RTL) $(WRAPPERS) $(PACKAGES)
+	mkdir -p $(@D)
 	$(VERILATOR) --top-module tb_rcmc_lane -Mdir $(BUILD)/lane $(KIT) $(PACKAGES) \
 	  $(WRAPPERS) $(LANE_RTL) tb_rcmc_lane.sv
