@@ -431,9 +431,11 @@ comes from a flip-flop.
 
 The buffer has two halves. After reset both are free. The top counts them as credits: it writes
 a beam's 128 samples only into a free half, and each ``buffer_release`` returns one. A half is
-released when its last sample has been read for a transform, or one cycle after a drop. A
+released when its last sample has been read for a transform or when it is dropped. At the
+ports, ``buffer_release`` follows ``start_valid`` by 131 cycles and ``drop_valid`` by 3 cycles. A
 ``start_valid`` or ``drop_valid`` must name a beam whose 128 samples have all been written, and a
-``start_valid`` may follow the previous one by no less than 256 cycles. ``start_valid`` and
+``start_valid`` may follow the previous one by no less than 256 cycles, and may come in the
+cycle after the beam's last ``sample_valid``. ``start_valid`` and
 ``drop_valid`` are never high together.
 
 ``out_valid`` is first high exactly ``LANE_LATENCY`` cycles after the cycle in which

@@ -111,7 +111,31 @@ Lane
 ----
 
 ``LANE_LATENCY``, the cycles from ``start_valid`` to the first ``out_valid`` at the lane's ports,
-is a constant of ``rcmc_pkg`` and is even.
+is a constant of ``rcmc_pkg`` and must be even. It is 282 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - input register and start pad register
+     - 2
+   * - beam buffer read, SRAM and its data register
+     - 4
+   * - phase ramp (table, products, rounding)
+     - 5
+   * - FFT (255 cycles of feedback delay, 8 butterfly registers, 3 twiddle registers, input
+       register)
+     - 267
+   * - power and word packing
+     - 4
+
+The FFT is a radix-2^2 single-path delay feedback pipeline. Its 128-word feedback delay is the
+second two-port SRAM, and the delays of 64 words down to 1 are flip-flops behind clock gates that
+run only while a frame is in flight. A stage's position counter advances only on valid input, and
+an idle stage behaves as in the first half of a block, so the feedback delay shifts the previous
+frame out whatever the gap before the next frame. The output of a frame therefore appears a fixed
+267 cycles after its first sample.
 
 Data flow
 ---------
