@@ -33,7 +33,26 @@
   "more_resets": [
     {"port": "pkt_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "rcmc_tb",
+    "files": ["tb/rcmc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reversed",
+      "+test=take_start",
+      "+test=bank_collisions",
+      "+test=limits",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=pkt_reset",
+      "+test=both_resets"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rcmc_model.py",
   "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
