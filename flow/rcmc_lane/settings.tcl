@@ -1,0 +1,43 @@
+# Range lane
+
+set design rcmc_lane
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros [list $sram]
+
+# Floorplan
+set die_width 890.40
+set die_height 1349.46
+
+# Core margins on the site and row grid (0.48 x 3.78 um)
+set core_margin_x 20.16
+set core_margin_y 22.68
+set macro_halo 20.0
+set utilization_target 0.53
+set input_side left
+set output_side right
+set pin_layer Metal3
+set pin_spacing 4.2
+
+# Instances of the two SRAMs, found by the wrapper that holds each
+set input_sram_owner u_buffer
+set delay_sram_owner u_fft
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.6
+set strap_pitch 37.8
+set supply_layer TopMetal1
+set supply_width 2.2
+set supply_pitch 60.0
+
+# Scan
+set scan_cell sg13g2_sdfrbpq
+set scan_chains 4
+set scan_column 30.0
+set scan_never_last {*stage1*}
+set scan_port_buffer sg13g2_buf_2
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.62

@@ -1,0 +1,146 @@
+# Scan stitching by location after global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place
+
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Removes cells left driving nothing, such as the tie cell behind a scan output of the RTL
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
+# Scan flip-flops in bands of equal count from south to north, one chain a band
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match "${scan_cell}_*" [[$inst getMaster] getName]]} {
+    lappend flops [list $inst {*}[center $inst]]
+  }
+}
+set flops [lsort -real -index 2 $flops]
+set flop_count [llength $flops]
+
+# Chain c takes the band whose rank matches that of scan_in[c] on the west edge
+set inputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend inputs [list $chain [$pin_box yMin]]
+}
+set band_of_chain {}
+set rank 0
+foreach entry [lsort -real -index 1 $inputs] {
+  dict set band_of_chain [lindex $entry 0] $rank
+  incr rank
+}
+
+set column [ord::microns_to_dbu $scan_column]
+set scan_port_master [[ord::get_db] findMaster $scan_port_buffer]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band [dict get $band_of_chain $chain]
+  set first [expr {$band * $flop_count / $scan_chains}]
+  set last [expr {($band + 1) * $flop_count / $scan_chains - 1}]
+
+  # Columns west to east, up one column and down the next
+  set members {}
+  foreach entry [lrange $flops $first $last] {
+    lassign $entry inst x y
+    set index [expr {$x / $column}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend members [list $inst $index $key]
+  }
+  set members [lsort -integer -index 1 [lsort -real -index 2 $members]]
+  set order [lmap member $members { lindex $member 0 }]
+
+  # No chain may end on a synchronizer's first stage: such a flop moves one place up
+  if {[string match $scan_never_last [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+
+  # The scan input gets a port buffer of its own beside the chain's first flip-flop
+  set in_buffer [odb::dbInst_create $block $scan_port_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_$chain"]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  [$in_buffer findITerm X] connect $previous
+  lassign [center [lindex $order 0]] x y
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
+
+  foreach inst $order {
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # The scan output gets a port buffer of its own beside the chain's last flip-flop
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
+  }
+  set buffer [odb::dbInst_create $block $scan_port_master "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  $out_port connect $out_net
+  lassign [center [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend lengths [llength $order]
+}
+puts "scan: $scan_chains chains of [join $lengths {, }] flip-flops"
+
+set handle [open $report_dir/stitch.chains.rpt w]
+puts $handle "chains $scan_chains"
+puts $handle "lengths $lengths"
+close $handle
+
+# The enable and the new links get buffers like any other net
+estimate_parasitics -placement
+repair_design
+
+report_stage stitch
+save_stage stitch
