@@ -15,7 +15,7 @@ module rcmc_bank_rmw (
 
   input  logic        drain_read,
   input  logic [9:0]  drain_address,
-  output logic        busy,
+  output logic        busy_next,
   output logic [63:0] read_data,
 
   output logic        write_valid,
@@ -44,6 +44,7 @@ module rcmc_bank_rmw (
   logic [63:0] ram_data;
   logic        pipe_enable;
   logic        pipe_clk;
+  logic        busy;
 
   // Stage valids
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,12 +117,15 @@ module rcmc_bank_rmw (
     .read_data    (ram_data)
   );
 
-  assign busy = fetch_valid | store_valid;
+  // The bank port is taken in the next cycle by a window's read or write
+  assign busy_next = word_valid | add_valid;
   assign read_data = read_word;
   assign write_valid = store_valid;
   assign write_address = store_address;
 
   // Scheduling guarantees
+  assign busy = fetch_valid | store_valid;
+
   logic fetch_hits_flight;
   logic drain_hits_flight;
 

@@ -213,9 +213,16 @@ module rcmc_drain
   assign trailer_word = {TRAILER_MARKER, 7'd0, 1'b0, 3'd0, reason, generation, looks,
                          sequence_number, location};
 
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (accept) begin
+      slot <= drain_slot;
+    end
+  end
+
   always_ff @(posedge drain_clk) begin
     if (accept) begin
-      slot <= drain_slot;
       location <= drain_location;
       looks <= drain_looks;
       generation <= drain_generation;

@@ -100,7 +100,7 @@ module rcmc_stacker
   end
 
   // Bank pipes
-  logic [BANKS-1:0]       bank_busy;
+  logic [BANKS-1:0]       bank_busy_next;
   logic [BANKS-1:0][63:0] bank_read_data;
   logic [BANKS-1:0]       bank_write_valid;
   logic [BANKS-1:0][9:0]  bank_write_address;
@@ -129,7 +129,7 @@ module rcmc_stacker
     end
 
     assign word_valid = |select;
-    assign drain_read = drain_read_valid && drain_bank == 3'(b) && !bank_busy[b];
+    assign drain_read = drain_read_valid && drain_read_ready && drain_bank == 3'(b);
 
     rcmc_bank_rmw u_pipe (
       .clk           (clk),
@@ -141,7 +141,7 @@ module rcmc_stacker
       .word_data     (word_data),
       .drain_read    (drain_read),
       .drain_address (drain_read_address),
-      .busy          (bank_busy[b]),
+      .busy_next     (bank_busy_next[b]),
       .read_data     (bank_read_data[b]),
       .write_valid   (bank_write_valid[b]),
       .write_address (bank_write_address[b])
@@ -151,8 +151,17 @@ module rcmc_stacker
       else $error("bank %0d: two lanes in one cycle", b);
   end
 
-  // Drain port
-  assign drain_read_ready = !bank_busy[drain_bank];
+  // Drain port. The drain's bank is known a cycle ahead of its first read, so
+  // the free-cycle flag comes from a register and has the whole cycle to reach
+  // the drain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_read_ready <= 1'b0;
+    end else begin
+      drain_read_ready <= !bank_busy_next[drain_bank];
+    end
+  end
+
   assign drain_read_data = bank_read_data[drain_bank];
 
   // Every lane word reaches its bank's write port four cycles after out_valid,

@@ -13,7 +13,8 @@ module tb_bank_rmw;
   logic [63:0] word_data = '0;
   logic        drain_read = 1'b0;
   logic [9:0]  drain_address = '0;
-  logic        busy;
+  logic        busy_next;
+  logic        busy = 1'b0;
   logic [63:0] read_data;
   logic        write_valid;
   logic [9:0]  write_address;
@@ -28,7 +29,7 @@ module tb_bank_rmw;
     .word_data     (word_data),
     .drain_read    (drain_read),
     .drain_address (drain_address),
-    .busy          (busy),
+    .busy_next     (busy_next),
     .read_data     (read_data),
     .write_valid   (write_valid),
     .write_address (write_address)
@@ -116,6 +117,11 @@ module tb_bank_rmw;
       end
     end
     word_valid <= valid;
+  end
+
+  // The bank port is free in cycles after busy_next was low
+  always @(posedge clk) begin
+    busy <= busy_next;
   end
 
   // Drain reads in free cycles, checked two cycles later. While windows run,

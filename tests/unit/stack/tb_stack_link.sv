@@ -264,6 +264,13 @@ module tb_stack_link;
 
   // The scheduler's view: a slot is freed only after its trailer was taken
   int dones = 0;
+  int drain_stalls = 0;
+
+  always @(posedge clk) begin
+    if (read_valid && !read_ready) begin
+      drain_stalls++;
+    end
+  end
 
   always @(posedge clk) begin
     if (drain_done_valid) begin
@@ -449,6 +456,9 @@ module tb_stack_link;
           end
         join
         wait_idle();
+        if (drain_stalls < 100) begin
+          fail($sformatf("the drain met a busy bank in only %0d cycles", drain_stalls));
+        end
         expected_complete = 6;
         expected_cut = 0;
         expected_dones = 6;
@@ -566,8 +576,8 @@ module tb_stack_link;
         fail($sformatf("location %0d was never acknowledged", location));
       end
     end
-    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d truncated, %0d acknowledged, %0d errors",
-             name, stacks_complete, stacks_cut, cut_after, stacks_truncated, dones, errors);
+    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d truncated, %0d acknowledged, %0d drain stalls, %0d errors",
+             name, stacks_complete, stacks_cut, cut_after, stacks_truncated, dones, drain_stalls, errors);
     if (errors != 0) begin
       $fatal(1, "tb_stack_link %s FAILED", name);
     end
