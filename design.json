@@ -9,9 +9,12 @@
     "rtl/common/rcmc_sram_2p256x32.sv",
     "rtl/common/rcmc_sram_1p1024x64.sv",
     "rtl/lane/lane_buffer.sv",
-    "rtl/lane/lane_ramp.sv",
     "rtl/lane/lane_fft.sv",
+    "rtl/lane/lane_fft_butterfly.sv",
+    "rtl/lane/lane_fft_sram_delay.sv",
+    "rtl/lane/lane_fft_twiddle.sv",
     "rtl/lane/lane_power.sv",
+    "rtl/lane/lane_ramp.sv",
     "rtl/lane/rcmc_lane.sv",
     "rtl/top/rcmc_link_rx.sv",
     "rtl/top/rcmc_mapper.sv",
@@ -26,18 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.6, "target_ns": 9.6},
-    {"port": "pkt_clk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk",
+      "period_ns": 9.6,
+      "target_ns": 9.6
+    },
+    {
+      "port": "pkt_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pkt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pkt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rcmc_tb",
-    "files": ["tb/rcmc_tb.sv"],
+    "files": [
+      "tb/rcmc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +78,15 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rcmc_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,80 @@
+{
+  "top": "rcmc_lane",
+  "files": [
+    "rtl/common/rcmc_pkg.sv",
+    "rtl/common/rcmc_sine_pkg.sv",
+    "rtl/common/rcmc_clock_gate.sv",
+    "rtl/common/rcmc_sram_2p256x32.sv",
+    "rtl/lane/lane_buffer.sv",
+    "rtl/lane/lane_fft.sv",
+    "rtl/lane/lane_fft_butterfly.sv",
+    "rtl/lane/lane_fft_sram_delay.sv",
+    "rtl/lane/lane_fft_twiddle.sv",
+    "rtl/lane/lane_power.sv",
+    "rtl/lane/lane_ramp.sv",
+    "rtl/lane/rcmc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.6,
+      "target_ns": 9.6
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rcmc_tb",
+    "files": [
+      "rtl/common/rcmc_sync.sv",
+      "rtl/common/rcmc_reset_sync.sv",
+      "rtl/common/rcmc_sram_1p1024x64.sv",
+      "rtl/top/rcmc_link_rx.sv",
+      "rtl/top/rcmc_mapper.sv",
+      "rtl/top/rcmc_dispatch.sv",
+      "rtl/top/rcmc_scheduler.sv",
+      "rtl/top/rcmc_bank_rmw.sv",
+      "rtl/top/rcmc_stacker.sv",
+      "rtl/top/rcmc_drain.sv",
+      "rtl/top/rcmc_async_fifo.sv",
+      "rtl/top/rcmc_packetizer.sv",
+      "rtl/top/rcmc.sv",
+      "tb/rcmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reversed",
+      "+test=take_start",
+      "+test=bank_collisions",
+      "+test=limits",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=pkt_reset",
+      "+test=both_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rcmc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
