@@ -29,9 +29,10 @@ proc read_libraries {} {
   set_dont_use $clock_only
 }
 
+# The flow platform's technology LEF names its via rules as sign-off reads them
 proc read_netlist {netlist} {
-  read_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
   foreach macro $::macros {
     read_lef $::kit/sg13g2_sram/lef/$macro.lef
   }
