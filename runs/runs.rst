@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each run of the flow that was looked at. Timing is at the slow corner, with ideal
+clocks before the clock tree. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lane synthesis 1
+     - 09bef2a
+     - synthesis
+     - +0.10 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 358,884
+     - lane_synthesis_1.rst
+   * - lane placement 1
+     - 09bef2a
+     - detailed placement
+     - +1.106
+     - 0
+     - -0.644
+     - 0.098
+     - not routed
+     - 437,341
+     - lane_placement_1.rst
