@@ -12,6 +12,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ALLOWED_ORIENTATIONS = {"N": "R0", "FS": "MX"}
+MAX_FANOUT = 8
 SIDE_NAMES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
 
 
@@ -177,19 +178,25 @@ def trace_chains(layout, settings, check):
         nets = connections.get((owner, pin), [])
         return nets[0] if nets else None
 
-    def next_links(net, seen):
-        """Scan inputs and scan output ports that a net reaches through buffers."""
+    def next_links(net, seen, inverting=False):
+        """Scan inputs and scan output ports that a net reaches through buffers and inverters."""
         found = []
         for owner, pin in layout.nets.get(net, []):
             if owner == "PIN" and pin.startswith("scan_out["):
-                found.append(("PIN", pin))
+                found.append(("PIN", pin, inverting))
             elif pin == "SCD" and owner in scan_flops:
-                found.append((owner, pin))
-            elif owner != "PIN" and pin == "A" and re.match(r"sg13g2_buf_\d+$", layout.components[owner]["master"]):
-                out_net = net_of(owner, "X")
+                found.append((owner, pin, inverting))
+            elif owner != "PIN" and pin == "A":
+                master = layout.components[owner]["master"]
+                if re.match(r"sg13g2_buf_\d+$", master):
+                    out_net, flips = net_of(owner, "X"), False
+                elif re.match(r"sg13g2_inv_\d+$", master):
+                    out_net, flips = net_of(owner, "Y"), True
+                else:
+                    continue
                 if out_net and out_net not in seen:
                     seen.add(out_net)
-                    found.extend(next_links(out_net, seen))
+                    found.extend(next_links(out_net, seen, inverting != flips))
         return found
 
     chains = int(settings["scan_chains"])
@@ -206,7 +213,8 @@ def trace_chains(layout, settings, check):
             links = next_links(net, {net})
             if not check.require(len(links) == 1, f"chain {chain}: {len(links)} scan inputs after {last or port}"):
                 break
-            owner, pin = links[0]
+            owner, pin, inverting = links[0]
+            check.require(not inverting, f"chain {chain}: inverted ahead of {owner} {pin}")
             if owner == "PIN":
                 check.require(pin == f"scan_out[{chain}]", f"chain {chain}: ends at {pin}")
                 break
@@ -232,6 +240,29 @@ def trace_chains(layout, settings, check):
              if re.match(r"sg13g2_(dfrbp|dfrbpq|dlh|dll|sdfbbp|sdfrbp)_", component["master"])
              and not component["master"].startswith(scan_cell + "_")]
     check.require(not plain, f"{len(plain)} flip-flops or latches are not scan cells, such as {plain[:3]}")
+
+    # The scan enable reaches every scan flip-flop through a tree of buffers and pairs of inverters
+    pending = [(driven_by_pin.get("scan_en"), False)]
+    enabled = set()
+    inverted = set()
+    largest = 0
+    while pending:
+        net, inverting = pending.pop()
+        if net is None:
+            break
+        loads = [(owner, pin) for owner, pin in layout.nets[net] if owner != "PIN" and pin not in ("X", "Y")]
+        largest = max(largest, len(loads))
+        for owner, pin in loads:
+            master = layout.components[owner]["master"]
+            if pin == "SCE" and owner in scan_flops:
+                (inverted if inverting else enabled).add(owner)
+            elif pin == "A" and re.match(r"sg13g2_buf_\d+$", master):
+                pending.append((net_of(owner, "X"), inverting))
+            elif pin == "A" and re.match(r"sg13g2_inv_\d+$", master):
+                pending.append((net_of(owner, "Y"), not inverting))
+    check.require(enabled == scan_flops, f"scan_en reaches {len(enabled)} of {len(scan_flops)} scan flip-flops")
+    check.require(not inverted, f"scan_en reaches {len(inverted)} scan flip-flops inverted")
+    check.require(largest <= MAX_FANOUT, f"a net of the scan_en tree has {largest} loads, over {MAX_FANOUT}")
     return lengths
 
 
