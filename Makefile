@@ -144,3 +144,6 @@ audit-selftest: $(LIB_FILES)
 
 clean:
 	rm -rf $(BUILD)/lib $(BUILD)/rcmc_lane $(BUILD)/rcmc
+
+# Simulation checks and other rules kept beside the tool layer
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

@@ -7,6 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from derive_library import Cell, parse  # noqa: E402
 
