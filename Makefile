@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit
+.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit picture-lane
 
 all: detail-lane
 
@@ -109,6 +109,13 @@ check-floorplan-selftest:
 	grep -q 'sample_valid (input) on the east side' $(BUILD)/floorplan_bad.log
 	grep -q 'not scan cells' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check self-test: the bad layout failed as expected"
+
+# Picture of the placed lane
+picture-lane: $(LANE)/detail.png
+
+$(LANE)/detail.png: $(LANE)/detail.def flow/picture.tcl
+	DEF=$< PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
 # Constraints and taps of each level before routing
 early-lane: $(LANE)/detail.def
