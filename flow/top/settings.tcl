@@ -1,0 +1,50 @@
+# Top level
+
+set design rcmc
+set bank RM_IHPSG13_1P_1024x64_c2_bm_bist
+set lane rcmc_lane
+set macros [list $bank]
+set synth_netlist $::env(TOP_NETLIST)
+set abstract_dir $::env(ABSTRACT_DIR)
+
+# Floorplan: margins on the site and row grid (0.48 x 3.78 um), channels and strips between macro edges
+set core_margin_x 20.16
+set core_margin_y 22.68
+set macro_halo 20.0
+set channel_row_gap 4.0
+set lane_channel 30.0
+set lane_channel_limit 30.0
+set west_strip 120.0
+set crossbar_strip 150.0
+set pin_channel 150.0
+set drain_strip 150.0
+set aspect_target 1.3
+set aspect_tolerance 0.05
+set keepout_fraction 0.2
+set pin_layer Metal3
+set pin_spacing 4.2
+set west_ports {clk rst_n beam_* scan_en test_mode scan_in[*]}
+set east_ports {pkt_clk pkt_rst_n stack_* scan_out[*]}
+
+# Power grid
+set rail_width 0.44
+set bank_strap_layer Metal5
+set bank_strap_width 2.0
+set bank_strap_pitch 20.16
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set top_layer TopMetal2
+set top_width 10.0
+set top_pitch 100.0
+
+# Scan
+set scan_cell sg13g2_sdfrbpq
+set scan_never_last {*stage1*}
+set scan_column 30.0
+set lane_chains 4
+
+# Placement
+set signal_layers Metal2-TopMetal1
+set place_density 0.6
+set bank_clock_advance 0.9

@@ -1,0 +1,28 @@
+# Views of the top: the kit's cells and banks as every level reads them, and the lane's abstract
+
+rename read_libraries read_kit_libraries
+
+proc read_libraries {} {
+  read_kit_libraries
+  read_liberty $::abstract_dir/${::lane}_slow.lib
+}
+
+proc read_netlist {netlist} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  read_lef $::kit/sg13g2_sram/lef/$::bank.lef
+  read_lef $::abstract_dir/$::lane.lef
+  read_libraries
+  read_verilog $netlist
+  link_design $::design
+  read_constraints
+}
+
+# Until the tree is built, each bank's clock pin is taken as early as its planned branch
+proc plan_bank_clocks {} {
+  set pins {}
+  foreach inst [get_cells -hierarchical -filter "ref_name == $::bank"] {
+    lappend pins [get_pins -of_objects $inst -filter "name == A_CLK"]
+  }
+  set_clock_latency [expr {-$::bank_clock_advance}] $pins
+}
