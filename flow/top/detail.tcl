@@ -5,11 +5,11 @@ source [file join $flow_dir top views.tcl]
 
 load_stage stitch
 plan_bank_clocks
+hold_scan_enable
 
 detailed_placement
 
-# Setup repair in the functional mode; scan shift runs at 40 ns and leaves its paths slack
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Setup repair
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

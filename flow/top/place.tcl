@@ -5,6 +5,7 @@ source [file join $flow_dir top views.tcl]
 
 load_stage pdn
 plan_bank_clocks
+hold_scan_enable
 
 set_routing_layers -signal $signal_layers
 check_constrained place

@@ -6,6 +6,7 @@ source [file join $flow_dir top views.tcl]
 
 load_stage place
 plan_bank_clocks
+hold_scan_enable
 
 set block [ord::get_db_block]
 set column [ord::microns_to_dbu $scan_column]
