@@ -1,0 +1,108 @@
+# Slow and fast scenes for the stages from the clock tree on
+
+set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc corner_files {corner} {
+  lassign [dict get $::corner_libraries $corner] cell_corner macro_corner
+  set files [list $::lib_dir/sg13g2_stdcell_$cell_corner.lib]
+  foreach macro $::macros {
+    lappend files $::kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+  }
+  return $files
+}
+
+# The stage is read at the slow corner as every other stage reads it, then the fast views join as a scene of their
+# own, so that repair sees hold and setup at both
+proc load_corners {stage} {
+  load_stage $stage
+  foreach file [corner_files fast] {
+    read_liberty $file
+  }
+  foreach corner [dict keys $::corner_libraries] {
+    define_scene $corner -liberty [corner_files $corner]
+  }
+  set_extraction_rules_file -flow $::platform/rcx_patterns.rules
+}
+
+# Worst setup and hold slack and their totals, by scene
+proc report_corners {stage} {
+  set lines {}
+  foreach corner [dict keys $::corner_libraries] {
+    foreach {side label} {max setup min hold} {
+      with_output_to_variable text {
+        report_checks -path_delay $side -scenes $corner -format slack_only
+      }
+      set worst {}
+      foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
+          lappend worst $slack
+        }
+      }
+      set worst [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : "none"}]
+      with_output_to_variable text {
+        report_checks -path_delay $side -scenes $corner -group_path_count 100000 -slack_max 0 -format end
+      }
+      set total 0.0
+      set count 0
+      foreach line [split $text "\n"] {
+        if {[regexp {\s(-[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+          set total [expr {$total + $slack}]
+          incr count
+        }
+      }
+      lappend lines [format "%s %s %s WNS %s TNS %.3f ends %d" $stage $corner $label $worst $total $count]
+    }
+  }
+  set handle [open $::report_dir/$stage.corners.rpt w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+}
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 4 $pin
+  }
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# SRAM clock pins against the registers' mean arrival at both corners; returns the slow corner's advances
+proc report_sram_clocks {stage} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set advances {}
+  set handle [open $::report_dir/$stage.sram_clock.rpt w]
+  foreach corner [dict keys $::corner_libraries] {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $corner]
+      set advance [expr {$mean - $arrival}]
+      set line [format "%s %s %s arrival %.3f registers %.3f ahead %.3f" $stage $corner [get_full_name $pin] $arrival $mean $advance]
+      puts $line
+      puts $handle $line
+      if {$corner eq "slow"} {
+        lappend advances $advance
+      }
+    }
+  }
+  close $handle
+  return $advances
+}
