@@ -1,0 +1,55 @@
+# Lane views for the top: the abstract LEF, and the timing model of one corner (CORNER), in a session of its own
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set corner $::env(CORNER)
+set view_corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $view_corners $corner]} {
+  error "views: unknown corner $corner"
+}
+lassign [dict get $view_corners $corner] cell_corner macro_corner
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_liberty $lib_dir/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+read_db $build_dir/final.odb
+
+# A model counts the clock port's driver into every arc, so the views are timed from a copy of the constraints
+# without the port drivers. The flow mode leaves the test pins free, which keeps the shift paths in the model.
+set sdc_copy $view_dir/$design.views.sdc
+set source_handle [open $flow_dir/../constraints/$design.sdc]
+set copy_handle [open $sdc_copy w]
+set dropped 0
+foreach line [split [read $source_handle] "\n"] {
+  if {[string match "set_driving_cell *" [string trim $line]]} {
+    incr dropped
+    continue
+  }
+  puts $copy_handle $line
+}
+close $source_handle
+close $copy_handle
+if {$dropped == 0} {
+  error "views: the constraints have no set_driving_cell line to leave out"
+}
+
+set ::clock_tree_built 1
+set ::env(MODE) flow
+read_sdc $sdc_copy
+read_spef $build_dir/final.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+report_clock_latency -digits 3
+
+# One LEF serves every corner, with the chain lengths beside it for the top's chain report
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  file copy -force $report_dir/stitch.chains.rpt $view_dir/$design.chains.rpt
+}
