@@ -18,3 +18,45 @@ $(LANE)/final.odb: $(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
 $(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb
+
+# Views for the top, one corner a session, since a session with several corners gives every view the slow
+# corner's clock-to-output
+LANE_VIEWS := $(LANE)/views/rcmc_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rcmc_lane_$(corner).lib)
+
+.PHONY: views-lane
+
+views-lane: $(LANE_VIEWS)
+
+$(LANE)/views/rcmc_lane_%.lib: $(LANE)/final.odb flow/rcmc_lane/views.tcl $(LANE_FLOW)
+	mkdir -p $(LANE)/views
+	CORNER=$* LEVEL=rcmc_lane BUILD_DIR=$(LANE) LIB_DIR=$(LIB_DIR) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(LANE)/logs/views_$*.log flow/rcmc_lane/views.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
+
+$(LANE)/views/rcmc_lane.lef: $(LANE)/views/rcmc_lane_slow.lib
+
+# GDS with the kit's cell and SRAM layouts, and a picture of it
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: gds-lane layout-picture-lane
+
+gds-lane: $(LANE)/final.gds
+layout-picture-lane: $(LANE)/final.png
+
+$(LANE)/final.gds: $(LANE)/final.def scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $< --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(call sram_lef,$(LANE_SRAM)) \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
+
+$(LANE)/final.png: $(LANE)/final.gds scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+
+# Sign-off of the lane: the whole run, and the timing and electrical checks alone between layouts
+.PHONY: signoff-lane signoff-timing-lane
+
+signoff-lane: $(LANE)/final.def $(LANE)/final.gds
+	signoff run signoff/rcmc_lane.toml --out $(BUILD)/signoff/rcmc_lane_full -j $(THREADS)
+
+signoff-timing-lane: $(LANE)/final.def
+	signoff run signoff/rcmc_lane.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_lane_timing -j $(THREADS)
