@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join $flow_dir top views.tcl]
 
 load_stage stitch
-plan_bank_clocks
+plan_macro_clocks
 hold_scan_enable
 
 detailed_placement

@@ -4,8 +4,11 @@ set design rcmc
 set bank RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lane rcmc_lane
 set macros [list $bank]
-set synth_netlist $::env(TOP_NETLIST)
-set abstract_dir $::env(ABSTRACT_DIR)
+set lane_views [file dirname $build_dir]/rcmc_lane/views
+set synth_netlist [file dirname $build_dir]/rcmc/synth.v
+if {[info exists ::env(TOP_NETLIST)]} {
+  set synth_netlist $::env(TOP_NETLIST)
+}
 
 # Floorplan: margins on the site and row grid (0.48 x 3.78 um), channels and strips between macro edges
 set core_margin_x 20.16

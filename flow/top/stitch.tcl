@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join $flow_dir top views.tcl]
 
 load_stage place
-plan_bank_clocks
+plan_macro_clocks
 hold_scan_enable
 
 set block [ord::get_db_block]
@@ -219,7 +219,7 @@ $out_port connect $last
 lappend report [list $packet_chain pkt_clk - 0 [llength $packet_order]]
 
 # Whole chain lengths count the lane's own chains, as its stitching reported them
-set handle [open $abstract_dir/$lane.chains.rpt]
+set handle [open $lane_views/$lane.chains.rpt]
 set lane_lengths {}
 foreach line [split [read $handle] "\n"] {
   if {[lindex $line 0] eq "lengths"} {

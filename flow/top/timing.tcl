@@ -12,7 +12,7 @@ read_libraries
 read_db $build_dir/detail.odb
 set ::env(MODE) $mode
 read_sdc $flow_dir/../constraints/$design.sdc
-plan_bank_clocks
+plan_macro_clocks
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
