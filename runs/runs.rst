@@ -37,3 +37,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - not routed
      - 437,341
      - lane_placement_1.rst
+   * - top packing study
+     - efbc1fe
+     - floorplan figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 781,000 (estimate)
+     - top_packing.rst
+   * - top placement 1 (stand-in scheduler)
+     - c92254d
+     - detailed placement
+     - +1.537
+     - 0
+     - +0.199
+     - 0.099
+     - not routed
+     - 798,269
+     - top_placement_1.rst
