@@ -24,3 +24,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Lane port budgets: every lane port is registered on the lane side, and the top takes 60% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.76]
+output_ns = [0.0, 5.76]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20

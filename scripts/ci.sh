@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Landing checks; each step runs even if an earlier one failed, and the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$LOG_DIR/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL pass
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@" --out "$LOG_DIR/$name" -j "$THREADS"
+}
+
+# Reference model and unit tests
+step model python3 model/test_model.py
+step unit make unit
+
+# Function at both levels
+signoff_step signoff_rcmc signoff/rcmc.toml --only lock,design,bench
+signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
+
+# Library, synthesis, audit
+step audit_selftest make audit-selftest
+step synth_lane make THREADS="$THREADS" synth-lane audit-lane
+step synth_top make THREADS="$THREADS" synth-top audit-top
+
+# Lane layout through global placement, its checks and equivalence
+step place_lane make THREADS="$THREADS" ci-place-lane
+step floorplan_lane make check-floorplan-lane
+step eqcheck_lane make THREADS="$THREADS" eqcheck-lane
+
+# Constraints at both levels
+signoff_step early_lane signoff/rcmc_lane.toml --early build/rcmc_lane/ci_placed.def
+signoff_step early_rcmc signoff/rcmc.toml --early build/rcmc/synth.v
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
