@@ -57,3 +57,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - not routed
      - 798,269
      - top_placement_1.rst
+   * - top placement 2 (whole top RTL of the working copy)
+     - dd32d28
+     - detailed placement
+     - +0.872
+     - 0
+     - +0.199
+     - 0.100
+     - not routed
+     - 827,909
+     - top_placement_2.rst
