@@ -150,6 +150,14 @@ crossbar strip. With the lane at 890.40 x 1,349.46 um:
      - 28.1%
 
 The utilization target of 52% in the top's free area stays missed in every packing and is
-listed as pending with its measured figure. The floorplan figures rest on a top netlist whose
-scheduler was a stand-in for flow trials, so they are estimates until the top is synthesized
-whole.
+listed as pending with its measured figure.
+
+Once the scheduler was written, the whole top synthesized to 647,978 um2 of standard cells with
+7,459 flip-flops (top_placement_2.rst). The study then reads 0.870 mm2 of cells at the end and
+1.67 mm2 of free area needed at 52%. Packings A to D give 30.2%, 29.8%, 7.0% and 18.4%, so the
+ranking and the choice stand. On the outline above that is 31.2%, and the placed cells before
+the clock tree fill 29.7%.
+
+::
+
+   python3 scripts/packing.py --lane build/rcmc_lane/synth.v --top build/top_synth/synth.v
