@@ -34,33 +34,48 @@ module rcmc_stacker
     end
   endfunction
 
-  logic [LANES-1:0][5:0]   head_slot;
-  logic [LANES-1:0]        head_first;
-  logic [LANES-1:0][9:0]   lane_address;
+  logic [LANES-1:0][BANKS-1:0] head_bank;
+  logic [LANES-1:0][2:0]       head_base;
+  logic [LANES-1:0]            head_first;
+  logic [LANES-1:0][9:0]       lane_address;
+  logic [LANES-1:0]            lane_last;
+  logic [LANES-1:0]            lane_ended;
   logic [LANES-1:0][BANKS-1:0] lane_to_bank;
 
-  // Destination queues and word counters
+  // Destination queues and word counters of the lanes. The head entry sits in
+  // its own registers, so the crossbar's controls come straight from flip-flops.
+  // A lane's next window starts at the earliest two cycles after its last word,
+  // so the head moves on one cycle after that word, off the out_valid path.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [QUEUE_DEPTH-1:0][5:0] queue_slot;
     logic [QUEUE_DEPTH-1:0]      queue_first;
     logic [2:0]                  queue_head;
     logic [2:0]                  queue_tail;
+    logic [2:0]                  next_head;
     logic                        queue_empty;
     logic                        queue_full;
     logic                        push;
-    logic                        last_word;
+    logic                        head_from_grant;
+    logic [5:0]                  next_slot;
     logic [6:0]                  word_index;
-    logic [DONE_DELAY-1:0]       done_delay;
+    logic [DONE_DELAY-2:0]       done_delay;
 
     assign push = grant_valid && grant_lane == 2'(l);
     assign queue_empty = queue_head == queue_tail;
     assign queue_full = queue_head == {~queue_tail[2], queue_tail[1:0]};
-    assign last_word = lane_out_valid[l] && word_index == 7'd127;
+    assign lane_last[l] = lane_out_valid[l] && word_index == 7'd127;
+    assign next_head = queue_head + 3'(lane_ended[l]);
+    assign head_from_grant = push && queue_tail == next_head;
+    assign next_slot = head_from_grant ? grant_slot : queue_slot[next_head[1:0]];
 
     always_ff @(posedge clk) begin
       if (push) begin
         queue_slot[queue_tail[1:0]] <= grant_slot;
         queue_first[queue_tail[1:0]] <= grant_first;
+      end
+      if (head_from_grant || lane_ended[l]) begin
+        head_base[l] <= next_slot[5:3];
+        head_first[l] <= head_from_grant ? grant_first : queue_first[next_head[1:0]];
       end
     end
 
@@ -68,30 +83,29 @@ module rcmc_stacker
       if (!rst_n) begin
         queue_head <= '0;
         queue_tail <= '0;
+        head_bank[l] <= '0;
         word_index <= '0;
+        lane_ended[l] <= 1'b0;
         done_delay <= '0;
       end else begin
         if (push) begin
           queue_tail <= queue_tail + 3'd1;
         end
-        if (last_word) begin
-          queue_head <= queue_head + 3'd1;
+        queue_head <= next_head;
+        if (head_from_grant || lane_ended[l]) begin
+          head_bank[l] <= BANKS'(1) << next_slot[2:0];
         end
         if (lane_out_valid[l]) begin
           word_index <= word_index + 7'd1;
         end
-        done_delay <= {done_delay[DONE_DELAY-2:0], last_word};
+        lane_ended[l] <= lane_last[l];
+        done_delay <= {done_delay[DONE_DELAY-3:0], lane_ended[l]};
       end
     end
 
-    assign head_slot[l] = queue_slot[queue_head[1:0]];
-    assign head_first[l] = queue_first[queue_head[1:0]];
-    assign lane_address[l] = {head_slot[l][5:3], bitrev7(word_index)};
-    assign window_done[l] = done_delay[DONE_DELAY-1];
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_select
-      assign lane_to_bank[l][b] = lane_out_valid[l] && head_slot[l][2:0] == 3'(b);
-    end
+    assign lane_address[l] = {head_base[l], bitrev7(word_index)};
+    assign lane_to_bank[l] = {BANKS{lane_out_valid[l]}} & head_bank[l];
+    assign window_done[l] = done_delay[DONE_DELAY-2];
 
     assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full))
       else $error("lane %0d: destination queue overflow", l);
@@ -99,32 +113,62 @@ module rcmc_stacker
       else $error("lane %0d: output word without a grant", l);
   end
 
-  // Bank pipes
+  // Bank pipes. Windows of one bank start in the order of their grants, so each
+  // bank keeps the order of its lanes and selects its lane from a register. A
+  // lane's out_valid then only qualifies the word and steers no data.
   logic [BANKS-1:0]       bank_busy_next;
   logic [BANKS-1:0][63:0] bank_read_data;
   logic [BANKS-1:0]       bank_write_valid;
   logic [BANKS-1:0][9:0]  bank_write_address;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [LANES-1:0] select;
-    logic             word_valid;
-    logic             word_first;
-    logic [9:0]       word_address;
-    logic [63:0]      word_data;
-    logic             drain_read;
+    logic [QUEUE_DEPTH-1:0][1:0] order_lane;
+    logic [2:0]                  order_head;
+    logic [2:0]                  order_tail;
+    logic [2:0]                  next_head;
+    logic                        order_full;
+    logic                        push;
+    logic                        window_end;
+    logic                        window_ended;
+    logic                        head_from_grant;
+    logic [1:0]                  lane;
+    logic [LANES-1:0]            select;
+    logic                        word_valid;
+    logic                        drain_read;
 
     for (genvar l = 0; l < LANES; l++) begin : g_column
       assign select[l] = lane_to_bank[l][b];
     end
 
-    always_comb begin
-      word_first = 1'b0;
-      word_address = '0;
-      word_data = '0;
-      for (int l = 0; l < LANES; l++) begin
-        word_first = word_first | (select[l] & head_first[l]);
-        word_address = word_address | ({10{select[l]}} & lane_address[l]);
-        word_data = word_data | ({64{select[l]}} & lane_out_data[l]);
+    assign push = grant_valid && grant_slot[2:0] == 3'(b);
+    assign order_full = order_head == {~order_tail[2], order_tail[1:0]};
+    assign window_end = |(lane_last & select);
+    assign next_head = order_head + 3'(window_ended);
+    assign head_from_grant = push && order_tail == next_head;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        order_lane[order_tail[1:0]] <= grant_lane;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        order_head <= '0;
+        order_tail <= '0;
+        window_ended <= 1'b0;
+        lane <= '0;
+      end else begin
+        if (push) begin
+          order_tail <= order_tail + 3'd1;
+        end
+        order_head <= next_head;
+        window_ended <= window_end;
+        if (head_from_grant) begin
+          lane <= grant_lane;
+        end else if (window_ended) begin
+          lane <= order_lane[next_head[1:0]];
+        end
       end
     end
 
@@ -136,9 +180,9 @@ module rcmc_stacker
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .word_valid    (word_valid),
-      .word_first    (word_first),
-      .word_address  (word_address),
-      .word_data     (word_data),
+      .word_first    (head_first[lane]),
+      .word_address  (lane_address[lane]),
+      .word_data     (lane_out_data[lane]),
       .drain_read    (drain_read),
       .drain_address (drain_read_address),
       .busy_next     (bank_busy_next[b]),
@@ -147,8 +191,12 @@ module rcmc_stacker
       .write_address (bank_write_address[b])
     );
 
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && order_full))
+      else $error("bank %0d: window order queue overflow", b);
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select))
       else $error("bank %0d: two lanes in one cycle", b);
+    assert property (@(posedge clk) disable iff (!rst_n) select == '0 || select == LANES'(1) << lane)
+      else $error("bank %0d: a lane wrote out of grant order", b);
   end
 
   // Drain port. The drain's bank is known a cycle ahead of its first read, so

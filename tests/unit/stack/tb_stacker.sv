@@ -78,6 +78,8 @@ module tb_stacker;
   int          done_expected [LANES];
   int          queued [LANES];
   int          most_queued = 0;
+  int          bank_queued [BANKS];
+  int          most_bank_queued = 0;
   int          abutting = 0;
 
   // Grants on even cycles, a lane's starts and a bank's windows 256 cycles apart
@@ -143,6 +145,10 @@ module tb_stacker;
         if (queued[plan[w].lane] > most_queued) begin
           most_queued = queued[plan[w].lane];
         end
+        bank_queued[plan[w].slot % BANKS]++;
+        if (bank_queued[plan[w].slot % BANKS] > most_bank_queued) begin
+          most_bank_queued = bank_queued[plan[w].slot % BANKS];
+        end
       end
       offset = cycle + 1 - plan[w].grant - LATENCY;
       if (offset >= 0 && offset < 256 && offset % 2 == 0) begin
@@ -164,6 +170,7 @@ module tb_stacker;
         end
         in_flight[plan[w].slot]--;
         queued[plan[w].lane]--;
+        bank_queued[plan[w].slot % BANKS]--;
         done_expected[plan[w].lane]++;
         if (!window_done[plan[w].lane]) begin
           errors++;
@@ -262,12 +269,13 @@ module tb_stacker;
       errors++;
       $display("ERROR: only %0d drain reads were checked", reads);
     end
-    if (most_queued < 3 || abutting < 4) begin
+    if (most_queued < 3 || most_bank_queued < 2 || abutting < 4) begin
       errors++;
-      $display("ERROR: the plan queued at most %0d grants a lane and abutted %0d windows", most_queued, abutting);
+      $display("ERROR: the plan queued at most %0d grants a lane and %0d a bank, and abutted %0d windows",
+               most_queued, most_bank_queued, abutting);
     end
-    $display("tb_stacker: %0d windows (%0d abutting, up to %0d grants queued a lane), %0d drain reads checked, %0d errors",
-             WINDOWS, abutting, most_queued, reads, errors);
+    $display("tb_stacker: %0d windows (%0d abutting, up to %0d grants queued a lane and %0d a bank), %0d drain reads checked, %0d errors",
+             WINDOWS, abutting, most_queued, most_bank_queued, reads, errors);
     if (errors != 0) begin
       $fatal(1, "tb_stacker FAILED");
     end
