@@ -114,6 +114,7 @@ module rcmc_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d errors)", errors);
+      $error("rcmc_tb: %0d errors", errors);
     end
     $finish;
   endfunction
@@ -395,8 +396,11 @@ module rcmc_tb;
       end
     end
     if (differing != 0) begin
-      fail($sformatf("stack of location %0d (expected stack %0d of case %s): %0d of %0d words differ",
-                     location, found, case_name, differing, STACK_WORDS));
+      want = expected[found * STACK_WORDS + STACK_WORDS - 1][64:0];
+      got = stack_words[STACK_WORDS - 1];
+      fail($sformatf("stack of location %0d (expected stack %0d of case %s): %0d of %0d words differ; looks %0d generation %0d reason %0d, expected looks %0d generation %0d reason %0d",
+                     location, found, case_name, differing, STACK_WORDS,
+                     got[39:32], got[41:40], got[44:42], want[39:32], want[41:40], want[44:42]));
     end else begin
       stacks_exact++;
     end
@@ -623,7 +627,8 @@ module rcmc_tb;
         finish_test();
       end
       if (checks_on && $realtime - last_beam_time > 150000.0 && $realtime - last_stack_time > 150000.0) begin
-        fail("watchdog: no transfer on either link for 150 us");
+        fail($sformatf("watchdog: no transfer on either link for 150 us, %0d beam link words waiting", beam_queue.size() + beam_valid));
+        if (exact_epoch == core_epoch) report_missing();
         finish_test();
       end
     end
@@ -749,11 +754,34 @@ module rcmc_tb;
     return stretch * (4.0 * stimulus_words * clk_period + 2.0 * expected_stacks * STACK_WORDS * PKT_PERIOD) + 200000.0;
   endfunction
 
+  function automatic void report_missing();
+    int missing;
+    logic [67:0] header;
+    logic [67:0] trailer;
+    missing = 0;
+    for (int s = 0; s < expected_stacks; s++) begin
+      if (!expected_matched[s]) begin
+        missing++;
+        header = expected[s * STACK_WORDS];
+        trailer = expected[s * STACK_WORDS + STACK_WORDS - 1];
+        if (missing <= 8 && !finished) begin
+          $display("  missing: expected stack %0d, location %0d looks %0d generation %0d reason %0d",
+                   s, header[15:0], header[39:32], header[41:40], trailer[44:42]);
+        end
+      end
+    end
+    all_stacks: assert (missing == 0)
+      else fail($sformatf("case %s: %0d of %0d expected stacks not received", case_name, missing, expected_stacks));
+  endfunction
+
+  // The wait ends early once every beam word is taken and the stack link has been quiet for 60 us
   task automatic finish_exact_case(real limit_ns);
     real deadline;
-    int missing;
     deadline = $realtime + limit_ns;
-    while ((beam_busy() || matched_count < expected_stacks) && $realtime < deadline) @(posedge pkt_clk);
+    while ((beam_busy() || matched_count < expected_stacks) && $realtime < deadline &&
+           !(!beam_busy() && $realtime - last_stack_time > 60000.0)) begin
+      @(posedge pkt_clk);
+    end
     if (beam_busy()) begin
       fail($sformatf("case %s: %0d beam link words still waiting after %0.0f ns", case_name,
                      beam_queue.size() + beam_valid, limit_ns));
@@ -761,15 +789,7 @@ module rcmc_tb;
 
     // A quiet link for a while, to catch stacks beyond the expected ones
     wait_link_quiet(4000.0, 40000.0);
-    missing = 0;
-    for (int s = 0; s < expected_stacks; s++) begin
-      if (!expected_matched[s]) begin
-        missing++;
-        if (missing <= 8) $display("  missing: expected stack %0d, location %0d", s, expected[s * STACK_WORDS][15:0]);
-      end
-    end
-    all_stacks: assert (missing == 0)
-      else fail($sformatf("case %s: %0d of %0d expected stacks not received", case_name, missing, expected_stacks));
+    report_missing();
     final_error: assert (beam_error === expected_error)
       else fail($sformatf("case %s: beam_error is %b at the end, expected %b", case_name, beam_error, expected_error));
     note($sformatf("case %s: %0d of %0d stacks received", case_name, matched_count, expected_stacks));
