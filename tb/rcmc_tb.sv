@@ -299,6 +299,9 @@ module rcmc_tb;
   int ready_mode = READY_HIGH;
   bit ready_hold_low = 1'b0;
   int ready_low_left = 0;
+  int stalls_short = 0;
+  int stalls_medium = 0;
+  int stalls_long = 0;
 
   // Stalls of 400 ns, about 1 us, 4 us and 24 us
   function automatic int stall_length();
@@ -322,6 +325,13 @@ module rcmc_tb;
       end else if (next_random(ready_random) % 1000 < 5) begin
         ready_low_left = stall_length();
         stack_ready <= 1'b0;
+        if (ready_low_left < 250) begin
+          stalls_short++;
+        end else if (ready_low_left < 1500) begin
+          stalls_medium++;
+        end else begin
+          stalls_long++;
+        end
       end else begin
         stack_ready <= chance(ready_random, 80);
       end
@@ -1020,7 +1030,9 @@ module rcmc_tb;
     end else if (test_name == "errors") begin
       test_errors();
     end else if (test_name == "backpressure") begin
-      run_case("limits", 0, READY_STALLS, "", 4.0);
+      run_case("bank_collisions", 0, READY_STALLS, "", 4.0);
+      note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",
+                     stalls_short, stalls_medium, stalls_long));
     end else if (test_name == "core_reset") begin
       test_core_reset();
     end else if (test_name == "pkt_reset") begin
