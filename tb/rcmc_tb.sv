@@ -784,12 +784,12 @@ module rcmc_tb;
       else fail($sformatf("case %s: %0d of %0d expected stacks not received", case_name, missing, expected_stacks));
   endfunction
 
-  // The wait ends early once every beam word is taken and the stack link has been quiet for 60 us
+  // The wait ends early once both links have been quiet for 60 us
   task automatic finish_exact_case(real limit_ns);
     real deadline;
     deadline = $realtime + limit_ns;
     while ((beam_busy() || matched_count < expected_stacks) && $realtime < deadline &&
-           !(!beam_busy() && $realtime - last_stack_time > 60000.0)) begin
+           !($realtime - last_beam_time > 60000.0 && $realtime - last_stack_time > 60000.0)) begin
       @(posedge pkt_clk);
     end
     if (beam_busy()) begin
