@@ -33,7 +33,7 @@ proc report_corners {stage} {
   foreach corner [dict keys $::corner_libraries] {
     foreach {side label} {max setup min hold} {
       with_output_to_variable text {
-        report_checks -path_delay $side -scenes $corner -format slack_only
+        report_checks -path_delay $side -scenes $corner -format slack_only -digits 3
       }
       set worst {}
       foreach line [split $text "\n"] {
