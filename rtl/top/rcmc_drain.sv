@@ -89,7 +89,9 @@ module rcmc_drain
     .q     (acknowledge_sync)
   );
 
-  assign drain_ready = state == DRAIN_IDLE && !acknowledge_sync;
+  // No stack is taken while the packetizer is in reset, since the FIFO's write
+  // side is held clear then.
+  assign drain_ready = state == DRAIN_IDLE && !acknowledge_sync && !fifo_clear;
   assign accept = drain_valid && drain_ready;
 
   // Bank reads in order, the first read of each pair only with a FIFO entry free

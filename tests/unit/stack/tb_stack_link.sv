@@ -1,6 +1,6 @@
 // Drain, stack FIFO and packetizer behind the stacker, with pkt_clk asynchronous
 // to clk. Run with +case=NAME: traffic, core_cut, packet_reset, ack_race,
-// cut_new_request or both_resets.
+// idle_reset, cut_new_request or both_resets.
 `timescale 1ns/1ps
 module tb_stack_link;
   import rcmc_pkg::*;
@@ -516,6 +516,25 @@ module tb_stack_link;
         expected_complete = 2;
         expected_cut = 0;
         expected_dones = 1;
+      end
+
+      "idle_reset": begin
+        // Packetizer reset just after an acknowledge, with the next drain
+        // request waiting: the request is taken only once the reset is over
+        fill(4, 400);
+        fill(13, 401);
+        drain(4, 400, CLOSE_FLUSH);
+        fork
+          drain(13, 401, CLOSE_SLOT);
+          begin
+            wait (dones == 1);
+            packet_reset(70.0);
+          end
+        join
+        wait_idle();
+        expected_complete = 2;
+        expected_cut = 0;
+        expected_dones = 2;
       end
 
       "cut_new_request": begin
