@@ -99,8 +99,15 @@ checks and that the RTL follows.
   path treats a marked entry behind the footprint as closed with reason 1 and closes it itself. An
   entry that opens after the new burst carries no mark. A following new burst, flush or
   configuration packet waits until the sweep has finished.
-- The grant path looks up the beam's slot and decides in the next cycle. A decision is taken only
-  on a lookup that no write to that slot (grant, close, sweep, drain done) has touched since.
+- The grant path looks up the beam's slot and decides in the next cycle. In the model a decision
+  is taken only on a lookup that no write to that slot (grant, close, sweep, drain done) has
+  touched since, however old it is. The RTL's lookup is one cycle old, so it retries only after a
+  decision or a close of all entries. A drain done in that cycle leaves a lookup of a closed slot,
+  which only waits, and a sweep write leaves a marked entry whose decision equals the sweep's
+  result. The stale lookup case below needs both of those writes between lookup and decision.
+- The RTL registers the decision's entry write and lands it one cycle later. Until then a lookup
+  of that slot counts as stale and a new burst, flush or configuration packet waits, so no one
+  sees the table between the two.
 - Any closed slot without a running window may be drained next. The model leaves the choice free,
   so any arbiter is covered.
 - The drain and the packetizer use a four-phase request and acknowledge. The drain raises the
@@ -278,3 +285,11 @@ Each is a bench case for the scheduler unit test or the top-level testbench.
      - A first look that adds to the old bank contents leaves the previous stack's sums in the new
        one.
      - Reuse a slot for a new location and compare its first stack gate by gate.
+
+The scheduler's unit test (``tests/unit/scheduler``) runs six of these cases against the RTL:
+``sweep_marks``, ``flush_after_burst``, ``limit_record``, ``stale_lookup``, ``drain_after_window``
+and ``bank_spacing``. Its ``generation`` case adds one that model A reaches but that no directed
+case had: a location closes at its limit, a configuration packet arrives before its drain is
+done, and the limit record left by the drain is of the old generation, so the next beam of that
+location opens a new stack. The other cases need the drain, the packetizer or the stacker and
+belong to the top-level testbench.
