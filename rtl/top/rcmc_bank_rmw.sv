@@ -3,7 +3,9 @@
 // at t+4 and written at t+5. Windows of one bank read on even and write on odd
 // cycles and never overlap on a word, so we keep no forwarding path. The drain
 // reads in cycles that the pipe leaves free.
-module rcmc_bank_rmw (
+module rcmc_bank_rmw
+  import rcmc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,7 +13,7 @@ module rcmc_bank_rmw (
   input  logic        word_valid,
   input  logic        word_first,
   input  logic [9:0]  word_address,
-  input  logic [63:0] word_data,
+  input  logic [1:0][POWER_WIDTH-1:0] word_powers,
 
   input  logic        drain_read,
   input  logic [9:0]  drain_address,
@@ -30,10 +32,10 @@ module rcmc_bank_rmw (
 
   logic        fetch_first;
   logic [9:0]  fetch_address;
-  logic [63:0] fetch_data;
+  logic [1:0][POWER_WIDTH-1:0] fetch_powers;
   logic        access_first;
   logic [9:0]  access_address;
-  logic [63:0] access_data;
+  logic [1:0][POWER_WIDTH-1:0] access_powers;
   logic [63:0] read_word;
   logic [9:0]  store_address;
   logic [63:0] store_sum;
@@ -78,12 +80,12 @@ module rcmc_bank_rmw (
   always_ff @(posedge pipe_clk) begin
     fetch_first <= word_first;
     fetch_address <= word_address;
-    fetch_data <= word_data;
+    fetch_powers <= word_powers;
 
     if (fetch_valid) begin
       access_first <= fetch_first;
       access_address <= fetch_address;
-      access_data <= fetch_data;
+      access_powers <= fetch_powers;
     end
 
     read_word <= ram_data;
@@ -92,14 +94,34 @@ module rcmc_bank_rmw (
     store_sum <= sum;
   end
 
-  // Saturating sums, or the powers alone on a first look
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [32:0] total;
+  // Saturating sums, or the powers alone on a first look. A power has only
+  // POWER_WIDTH bits, so the accumulator's upper bits only take the carry of
+  // the lower ones. We increment them beside the lower add and select, which
+  // keeps the incrementer off the carry path.
+  localparam int UPPER_WIDTH = 32 - POWER_WIDTH;
 
-    assign total = {1'b0, read_word[32*h +: 32]} + {1'b0, access_data[32*h +: 32]};
-    assign sum[32*h +: 32] = access_first ? access_data[32*h +: 32]
-                           : total[32] ? 32'hFFFF_FFFF
-                           : total[31:0];
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [POWER_WIDTH:0]   lower;
+    logic [UPPER_WIDTH-1:0] upper;
+    logic [UPPER_WIDTH-1:0] upper_next;
+    logic                   full;
+
+    assign lower = {1'b0, read_word[32*h +: POWER_WIDTH]} + {1'b0, access_powers[h]};
+    assign upper = read_word[32*h + POWER_WIDTH +: UPPER_WIDTH];
+    assign upper_next = upper + UPPER_WIDTH'(1);
+    assign full = &upper;
+
+    always_comb begin
+      if (access_first) begin
+        sum[32*h +: 32] = 32'(access_powers[h]);
+      end else if (!lower[POWER_WIDTH]) begin
+        sum[32*h +: 32] = {upper, lower[POWER_WIDTH-1:0]};
+      end else if (full) begin
+        sum[32*h +: 32] = 32'hFFFF_FFFF;
+      end else begin
+        sum[32*h +: 32] = {upper_next, lower[POWER_WIDTH-1:0]};
+      end
+    end
   end
 
   // Bank port

@@ -109,6 +109,10 @@ module rcmc_stacker
 
     assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full))
       else $error("lane %0d: destination queue overflow", l);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     lane_out_valid[l] |-> lane_out_data[l][63:32+POWER_WIDTH] == '0
+                                           && lane_out_data[l][31:POWER_WIDTH] == '0)
+      else $error("lane %0d: a power wider than %0d bits", l, POWER_WIDTH);
     assert property (@(posedge clk) disable iff (!rst_n) !(lane_out_valid[l] && queue_empty))
       else $error("lane %0d: output word without a grant", l);
   end
@@ -134,6 +138,7 @@ module rcmc_stacker
     logic [1:0]                  lane;
     logic [LANES-1:0]            select;
     logic                        word_valid;
+    logic [1:0][POWER_WIDTH-1:0] word_powers;
     logic                        drain_read;
 
     for (genvar l = 0; l < LANES; l++) begin : g_column
@@ -173,6 +178,8 @@ module rcmc_stacker
     end
 
     assign word_valid = |select;
+    assign word_powers[0] = lane_out_data[lane][POWER_WIDTH-1:0];
+    assign word_powers[1] = lane_out_data[lane][32 +: POWER_WIDTH];
     assign drain_read = drain_read_valid && drain_read_ready && drain_bank == 3'(b);
 
     rcmc_bank_rmw u_pipe (
@@ -182,7 +189,7 @@ module rcmc_stacker
       .word_valid    (word_valid),
       .word_first    (head_first[lane]),
       .word_address  (lane_address[lane]),
-      .word_data     (lane_out_data[lane]),
+      .word_powers   (word_powers),
       .drain_read    (drain_read),
       .drain_address (drain_read_address),
       .busy_next     (bank_busy_next[b]),

@@ -1,6 +1,7 @@
 // Bank pipe: first looks, saturating adds, abutting windows and drain reads
 `timescale 1ns/1ps
 module tb_bank_rmw;
+  import rcmc_pkg::*;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -10,7 +11,7 @@ module tb_bank_rmw;
   logic        word_valid = 1'b0;
   logic        word_first = 1'b0;
   logic [9:0]  word_address = '0;
-  logic [63:0] word_data = '0;
+  logic [1:0][POWER_WIDTH-1:0] word_powers = '0;
   logic        drain_read = 1'b0;
   logic [9:0]  drain_address = '0;
   logic        busy_next;
@@ -26,7 +27,7 @@ module tb_bank_rmw;
     .word_valid    (word_valid),
     .word_first    (word_first),
     .word_address  (word_address),
-    .word_data     (word_data),
+    .word_powers   (word_powers),
     .drain_read    (drain_read),
     .drain_address (drain_address),
     .busy_next     (busy_next),
@@ -41,9 +42,14 @@ module tb_bank_rmw;
     end
   endfunction
 
+  int saturated = 0;
+
   function automatic logic [31:0] saturate(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] total;
     total = {1'b0, a} + {1'b0, b};
+    if (total[32]) begin
+      saturated++;
+    end
     return total[32] ? 32'hFFFF_FFFF : total[31:0];
   endfunction
 
@@ -63,28 +69,35 @@ module tb_bank_rmw;
     int          start;
     logic [2:0]  base;
     logic        first;
-    logic [63:0] words [128];
+    logic [1:0][POWER_WIDTH-1:0] words [128];
   } window_t;
 
   window_t windows [$];
 
-  function automatic logic [31:0] random_power(input int style);
-    case (style)
-      0: return $urandom() & 32'h00FF_FFFF;
-      1: return 32'hFFFF_FFFF - ($urandom() & 32'h0000_FFFF);
-      default: return $urandom();
-    endcase
-  endfunction
-
-  task automatic add_window(input int start, input logic [2:0] base, input logic first, input int style);
+  task automatic add_window(input int start, input logic [2:0] base, input logic first);
     window_t window;
     window.start = start;
     window.base = base;
     window.first = first;
     for (int k = 0; k < 128; k++) begin
-      window.words[k] = {random_power(style), random_power(style)};
+      window.words[k][0] = POWER_WIDTH'($urandom());
+      window.words[k][1] = POWER_WIDTH'($urandom());
     end
     windows.push_back(window);
+  endtask
+
+  // Sums near the top of the range, written into the bank's model directly,
+  // since powers of POWER_WIDTH bits cannot reach them in a few looks
+  task automatic preload(input logic [2:0] base);
+    for (int b = 0; b < 128; b++) begin
+      int          address;
+      logic [63:0] value;
+      address = 128 * int'(base) + b;
+      value = {32'hFE00_0000 + 32'($urandom() % 32'h0100_0000), 32'hFFFF_FFFF - 32'($urandom() % 32'h0100_0000)};
+      dut.u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = value;
+      model[address] = value;
+      known[address] = 1'b1;
+    end
   endtask
 
   // The expected contents follow the writes as the windows define them
@@ -93,10 +106,10 @@ module tb_bank_rmw;
       int address;
       address = 128 * int'(window.base) + int'(bitrev7(7'(k)));
       if (window.first) begin
-        model[address] = window.words[k];
+        model[address] = {32'(window.words[k][1]), 32'(window.words[k][0])};
       end else begin
-        model[address] = {saturate(model[address][63:32], window.words[k][63:32]),
-                          saturate(model[address][31:0], window.words[k][31:0])};
+        model[address] = {saturate(model[address][63:32], 32'(window.words[k][1])),
+                          saturate(model[address][31:0], 32'(window.words[k][0]))};
       end
       known[address] = 1'b1;
     end
@@ -113,7 +126,7 @@ module tb_bank_rmw;
         valid = 1'b1;
         word_first <= windows[i].first;
         word_address <= {windows[i].base, bitrev7(7'(offset / 2))};
-        word_data <= windows[i].words[offset / 2];
+        word_powers <= windows[i].words[offset / 2];
       end
     end
     word_valid <= valid;
@@ -181,13 +194,14 @@ module tb_bank_rmw;
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    // Abutting windows: first looks, then looks that saturate
-    add_window(20, 3'd4, 1'b1, 2);
-    add_window(276, 3'd1, 1'b1, 0);
-    add_window(532, 3'd0, 1'b1, 1);
-    add_window(788, 3'd0, 1'b0, 1);
-    add_window(1044, 3'd0, 1'b0, 0);
-    add_window(1300, 3'd1, 1'b0, 2);
+    // Abutting windows: first looks, adds, and adds that saturate
+    preload(3'd0);
+    add_window(20, 3'd4, 1'b1);
+    add_window(276, 3'd1, 1'b1);
+    add_window(532, 3'd0, 1'b0);
+    add_window(788, 3'd0, 1'b0);
+    add_window(1044, 3'd2, 1'b1);
+    add_window(1300, 3'd1, 1'b0);
 
     wait (cycle == 300);
     drain_on = 1'b1;
@@ -199,12 +213,12 @@ module tb_bank_rmw;
     wait (readback_address == 1024);
     repeat (4) @(posedge clk);
 
-    if (checks < 384 + 100) begin
+    if (checks < 512 + 50 || saturated < 100) begin
       errors++;
-      $display("ERROR: only %0d reads were checked", checks);
+      $display("ERROR: only %0d reads were checked and %0d sums saturated", checks, saturated);
     end
-    $display("tb_bank_rmw: %0d reads checked, %0d drain reads between windows, %0d errors",
-             checks, drain_reads, errors);
+    $display("tb_bank_rmw: %0d reads checked, %0d drain reads between windows, %0d sums saturated, %0d errors",
+             checks, drain_reads, saturated, errors);
     if (errors != 0) begin
       $fatal(1, "tb_bank_rmw FAILED");
     end

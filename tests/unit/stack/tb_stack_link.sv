@@ -157,12 +157,13 @@ module tb_stack_link;
     end
   endfunction
 
-  // Gate values of a location, never zero so that cut words stand out
+  // Gate values of a location, powers of a single look that are never zero, so
+  // that cut words stand out
   function automatic logic [31:0] gate_value(input int location, input int gate);
     logic [31:0] value;
     value = 32'(location) * 32'h9E37_79B9 + 32'(gate) * 32'h85EB_CA6B;
     value = value ^ (value >> 13);
-    return value | 32'd1;
+    return 32'(POWER_WIDTH'(value)) | 32'd1;
   endfunction
 
   int errors = 0;

@@ -116,7 +116,7 @@ module tb_stacker;
       plan[w].first = !opened[slot];
       opened[slot] = 1'b1;
       for (int k = 0; k < 128; k++) begin
-        plan[w].words[k] = {32'($urandom()) >> ($urandom() % 8), 32'($urandom()) >> ($urandom() % 8)};
+        plan[w].words[k] = {32'(POWER_WIDTH'($urandom())), 32'(POWER_WIDTH'($urandom()))};
       end
       if (grant == bank_next[slot % BANKS]) begin
         abutting++;
