@@ -1,8 +1,8 @@
 // Read-modify-write pipe of one bank. A lane word is registered at t+1, its bank
-// word is read at t+2 and registered at t+3, the two saturated sums are registered
-// at t+4 and written at t+5. Windows of one bank read on even and write on odd
-// cycles and never overlap on a word, so we keep no forwarding path. The drain
-// reads in cycles that the pipe leaves free.
+// word is read at t+2 and registered at t+3, and the two saturated sums are
+// registered at t+4 and written at t+5. Windows of one bank read on even and write
+// on odd cycles and never meet on a word, so there is no forwarding path. The
+// drain reads in the cycles that windows leave free.
 module rcmc_bank_rmw
   import rcmc_pkg::*;
 (

@@ -1,7 +1,7 @@
-// Crossbar from the four lanes to the eight bank pipes. Each lane keeps a small
-// queue of granted destinations, since a grant for its next window can arrive while
-// the current one is still writing, and the head of the queue steers the lane's
-// words. The drain reads a bank in any cycle in which no window uses it.
+// Crossbar from the four lanes to the eight bank pipes. A grant names the
+// destination of its lane's next window, which may arrive while the current window
+// still writes, so each lane queues its grants and each bank queues its lanes in
+// grant order. The drain reads a bank in any cycle in which no window uses it.
 module rcmc_stacker
   import rcmc_pkg::*;
 (
