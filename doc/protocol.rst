@@ -119,6 +119,9 @@ checks and that the RTL follows.
   and sequence number 0, zero gate words, trailer with the cut bit). The packetizer acknowledges it
   like every stack that it read from the FIFO. Stacks that the packetizer completes itself after a
   core reset are never acknowledged.
+- A location that closes at its limit leaves a limit record from that look on. A flush or
+  configuration packet that arrives while its stack is still being drained removes the record, so
+  the slot is free after the drain. The scheduler keeps one bit per entry for this.
 - Windows of one bank write it in grant order. That stands for the 256-cycle bank rule, which
   model B checks at cycle level.
 
@@ -201,9 +204,9 @@ Results
      - rules fired
      - time (4 threads)
    * - A, messages
-     - 4,272,184
-     - 13,952,670
-     - 62 s
+     - 4,250,916
+     - 13,927,538
+     - 70 s
    * - B, bank pipe
      - 16,164
      - 26,567
@@ -215,8 +218,12 @@ Counterexamples and bench cases
 -------------------------------
 
 The first counterexample came from the model as first written, whose drain started numbering at 0
-after a core reset and sent nothing else. The others come from removing one rule of the design.
-Each is a bench case for the scheduler unit test or the top-level testbench.
+after a core reset and sent nothing else. The second was not found by the models at first: their
+reference kept the limit record of a stack that was still being drained when a flush came, the
+same misreading as the scheduler RTL, and the top-level testbench found it. The reference now
+follows the stacking rules, and removing the rule from the table gives the trace below. The others
+come from removing one rule of the design. Each is a bench case for the scheduler unit test or the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +239,12 @@ Each is a bench case for the scheduler unit test or the top-level testbench.
      - Send one stack, assert ``rst_n`` for the minimum length between stacks, then send beams of
        another location and flush. Expect a cut stack first, then the new stack, and check that
        the receiver keeps it.
+   * - flush during a limit drain
+     - A configuration packet, then a beam of location 2 closes at a look limit of 1. A flush
+       arrives while its stack is being drained, and a scheduler that keeps the limit record drops
+       the next beam of location 2.
+     - Look limit 1, a beam, a flush before its stack has left, then two beams of the same
+       location. Expect the first granted as a first look and the second dropped.
    * - acknowledge still high
      - The drain goes idle at drain done without waiting for the acknowledge to fall. It takes the
        next request, and the acknowledge of the first stack frees the second slot before its
@@ -286,9 +299,9 @@ Each is a bench case for the scheduler unit test or the top-level testbench.
        one.
      - Reuse a slot for a new location and compare its first stack gate by gate.
 
-The scheduler's unit test (``tests/unit/scheduler``) runs six of these cases against the RTL:
-``sweep_marks``, ``flush_after_burst``, ``limit_record``, ``stale_lookup``, ``drain_after_window``
-and ``bank_spacing``. Its ``generation`` case adds one that model A reaches but that no directed
+The scheduler's unit test (``tests/unit/scheduler``) runs seven of these cases against the RTL:
+``flush_in_drain``, ``sweep_marks``, ``flush_after_burst``, ``limit_record``, ``stale_lookup``,
+``drain_after_window`` and ``bank_spacing``. Its ``generation`` case adds one that model A reaches but that no directed
 case had: a location closes at its limit, a configuration packet arrives before its drain is
 done, and the limit record left by the drain is of the old generation, so the next beam of that
 location opens a new stack. The other cases need the drain, the packetizer or the stacker and

@@ -79,6 +79,9 @@ if [ "${1:-}" = mutants ]; then
   mutant scheduler limit_record_lost \
     's/  finish_drain\(table\[s\]\);/  make_free(table[s]);/' \
     'table agrees with the stacking rules in link order' || failures=$((failures + 1))
+  mutant scheduler flush_keeps_limit_record \
+    's/    elsif table\[s\].state = CLOSED then\n      table\[s\].keeps_record := false;\n      reference\[s\].keeps_record := false;\n    elsif table\[s\].state = LIMIT_RECORD then\n      make_free\(table\[s\]\);\n      make_free\(reference\[s\]\);\n    end;\n  end;\n  consume_event/    elsif table[s].state = CLOSED then\n      reference[s].keeps_record := false;\n    elsif table[s].state = LIMIT_RECORD then\n      make_free(table[s]);\n      make_free(reference[s]);\n    end;\n  end;\n  consume_event/' \
+    'table agrees with the stacking rules in link order' || failures=$((failures + 1))
   mutant scheduler stale_lookup \
     's/\n *invalidate_lookup\(s\);//g' \
     'a beam passed a footprint close' || failures=$((failures + 1))

@@ -54,6 +54,7 @@ type
     generation: generation_t;
     looks: looks_t;
     reason: reason_t;
+    keeps_record: boolean;
     first_beam: beam_t;
     granted: beams_t;
   end;
@@ -168,18 +169,22 @@ begin
   entry.state := FREE;
 end;
 
+-- A location closed at its limit leaves a limit record from that look on, which a later flush or
+-- configuration packet removes even while the stack is still being drained
 procedure close_entry(var entry: entry_t; reason: reason_t);
 begin
   entry.state := CLOSED;
   entry.reason := reason;
+  entry.keeps_record := reason = CLOSE_LIMIT;
 end;
 
 procedure finish_drain(var entry: entry_t);
 begin
-  if entry.reason = CLOSE_LIMIT then
+  if entry.keeps_record then
     entry.state := LIMIT_RECORD;
     undefine entry.looks;
     undefine entry.reason;
+    undefine entry.keeps_record;
     undefine entry.first_beam;
     undefine entry.granted;
   else
@@ -212,7 +217,7 @@ begin
     return false;
   end;
   if a.state = CLOSED then
-    return a.reason = b.reason;
+    return a.reason = b.reason & a.keeps_record = b.keeps_record;
   end;
   return true;
 end;
@@ -222,7 +227,7 @@ function agrees(entry: entry_t; marked: boolean; target: entry_t): boolean;
 begin
   if entry.state = OPEN & marked then
     if behind(entry.location) then
-      return target.state = CLOSED & target.reason = CLOSE_FOOTPRINT
+      return target.state = CLOSED & target.reason = CLOSE_FOOTPRINT & !target.keeps_record
         & target.location = entry.location & target.generation = entry.generation
         & target.looks = entry.looks & target.first_beam = entry.first_beam
         & target.granted = entry.granted;
@@ -595,6 +600,7 @@ begin
         entry.generation := generation;
         entry.looks := 1;
         undefine entry.reason;
+        undefine entry.keeps_record;
         entry.first_beam := beam;
         empty_beams(entry.granted);
       else
@@ -654,6 +660,9 @@ begin
     if table[s].state = OPEN then
       close_entry(table[s], CLOSE_FLUSH);
       close_entry(reference[s], CLOSE_FLUSH);
+    elsif table[s].state = CLOSED then
+      table[s].keeps_record := false;
+      reference[s].keeps_record := false;
     elsif table[s].state = LIMIT_RECORD then
       make_free(table[s]);
       make_free(reference[s]);
@@ -670,6 +679,9 @@ begin
     if table[s].state = OPEN then
       close_entry(table[s], CLOSE_CONFIG);
       close_entry(reference[s], CLOSE_CONFIG);
+    elsif table[s].state = CLOSED then
+      table[s].keeps_record := false;
+      reference[s].keeps_record := false;
     elsif table[s].state = LIMIT_RECORD then
       make_free(table[s]);
       make_free(reference[s]);
@@ -1085,3 +1097,6 @@ cover "a stack is sent again after a packetizer reset"
 
 cover "a core reset cuts a stack"
   packetizer_state = PACK_CUT_BODY;
+
+cover "a flush or configuration packet removes the record of a stack in drain"
+  exists s: slot_t do table[s].state = CLOSED & table[s].reason = CLOSE_LIMIT & !table[s].keeps_record end;
