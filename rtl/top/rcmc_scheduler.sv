@@ -63,6 +63,7 @@ module rcmc_scheduler
   logic [SLOTS-1:0][7:0] entry_looks;
   logic [SLOTS-1:0][1:0] entry_generation;
   logic [SLOTS-1:0]      entry_marked;
+  logic [SLOTS-1:0]      entry_record;
 
   logic        phase;
   logic [1:0]  generation;
@@ -405,12 +406,24 @@ module rcmc_scheduler
     assign sweep_here = sweep_write && (port_read_slot == 6'(slot));
     assign done_here = drain_done_valid && (drain_done_slot == 6'(slot));
 
+    // A stack closed at its limit leaves a limit record from that look on. A flush or
+    // configuration packet removes it, also while the stack is still being drained.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_record[slot] <= 1'b0;
+      end else if (decision_here) begin
+        entry_record[slot] <= (write_code_held == closed_code(CLOSE_LIMIT));
+      end else if (take_close_all) begin
+        entry_record[slot] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_code[slot] <= CODE_FREE;
         entry_marked[slot] <= 1'b0;
       end else if (done_here) begin
-        entry_code[slot] <= (entry_code[slot] == closed_code(CLOSE_LIMIT)) ? CODE_LIMIT : CODE_FREE;
+        entry_code[slot] <= entry_record[slot] ? CODE_LIMIT : CODE_FREE;
       end else if (decision_here) begin
         // The decision wins a slot that the sweep checks in the same cycle; its result is the sweep's
         entry_code[slot] <= write_code_held;

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/scheduler_rtl/unit}
-tests=${*:-basic slot_needed sweep_marks flush_after_burst limit_record stale_lookup drain_after_window bank_spacing generation throughput receding random}
+tests=${*:-basic slot_needed sweep_marks flush_after_burst limit_record flush_in_drain stale_lookup drain_after_window bank_spacing generation throughput receding random}
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j 4 --unroll-count 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \

@@ -72,6 +72,7 @@ module tb_scheduler;
     int looks;
     int generation;
     int reason;
+    bit record;
     bit requested;
   } entry_t;
 
@@ -136,15 +137,19 @@ module tb_scheduler;
     return offset[15];
   endfunction
 
+  // A close at the limit leaves a limit record from that look on
   function automatic void close_entry(input int slot, input int reason);
     reference[slot].state = CLOSED;
     reference[slot].reason = reason;
+    reference[slot].record = (reason == CLOSE_LIMIT);
   endfunction
 
   function automatic void reference_close_all(input int reason);
     for (int s = 0; s < SLOTS; s++) begin
       if (reference[s].state == OPEN) begin
         close_entry(s, reason);
+      end else if (reference[s].state == CLOSED) begin
+        reference[s].record = 1'b0;
       end else if (reference[s].state == LIMIT) begin
         reference[s].state = FREE;
       end
@@ -350,7 +355,7 @@ module tb_scheduler;
     if (drain_done_valid) begin
       int slot;
       slot = drain_active_slot;
-      reference[slot].state = (reference[slot].reason == CLOSE_LIMIT) ? LIMIT : FREE;
+      reference[slot].state = reference[slot].record ? LIMIT : FREE;
       reference[slot].requested = 1'b0;
       drain_active_slot = -1;
     end
@@ -498,6 +503,15 @@ module tb_scheduler;
         stream.push_back(beam(1, 64, EXPECT_FIRST));
       end
 
+      // A flush while a stack closed at its limit still drains removes its limit record
+      "flush_in_drain": begin
+        stream.push_back(command(EVENT_LOOK_LIMIT, 1));
+        stream.push_back(beam(0, 12, EXPECT_FIRST));
+        stream.push_back(command(EVENT_FLUSH));
+        stream.push_back(beam(1, 12, EXPECT_FIRST));
+        stream.push_back(beam(2, 12, EXPECT_DROP));
+      end
+
       // Look limit 1: the stack closes at its grant and drains only after its window
       "drain_after_window": begin
         stream.push_back(command(EVENT_LOOK_LIMIT, 1));
@@ -594,6 +608,11 @@ module tb_scheduler;
           fail($sformatf("%0d stacks, expected 2", drains.size()));
         end else if (grant_cycles[1] > drains[0].cycle + drain_cycles + 4) begin
           fail("the waiting beam was granted late after drain_done");
+        end
+      end
+      "flush_in_drain": begin
+        if (drains.size() != 2 || drains[0].reason != CLOSE_LIMIT || drains[1].reason != CLOSE_LIMIT) begin
+          fail("location 12 must leave two stacks closed at their limit");
         end
       end
       "drain_after_window": begin
