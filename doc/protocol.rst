@@ -16,10 +16,10 @@ Model A: messages
 
 The model is the smallest system in which requests collide: two lanes, two slots that share one
 bank, three locations (0 and 2 share slot 0), a look limit of 2 after reset that a look limit
-event can lower to 1, and one drain. The link sends a stream of at most four items in link order,
-chosen freely from beams (either lane, any location), a new burst (footprint 1 or 2), a flush, a
-configuration packet, a look limit, a core reset and a packetizer reset, each of the last five at
-most once. The stream always ends with a flush, so that every stack leaves.
+event can lower to 1, and one drain. The link sends a stream of four items in link order, chosen
+freely from beams (either lane, any location), flushes, a new burst (footprint 1 or 2), a
+configuration packet, a look limit, a core reset and a packetizer reset, the last five at most once
+each. The stream always ends with one more flush, so that every stack leaves.
 
 .. list-table:: Processes and messages
    :header-rows: 1
