@@ -67,3 +67,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - not routed
      - 827,909
      - top_placement_2.rst
+   * - top synthesis 1
+     - 2a0ff13
+     - synthesis
+     - +0.12 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 603,172
+     - top_synthesis_1.rst
