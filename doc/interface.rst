@@ -283,6 +283,11 @@ whose number it has already received complete since the last cut trailer. A cut 
 location, sequence number, look count and generation from the header of its stack, and has
 reason 0.
 
+Every core reset reaches the receiver as a cut trailer, so that the numbering that restarts at 0
+is never taken for a repeat. A stack in progress is completed as a cut stack. A core reset between
+stacks is announced by an empty cut stack: a header whose fields are all zero, 128 zero gate words
+and a cut trailer. A receiver tells it from a real stack by its look count of 0.
+
 Stacking rules
 --------------
 
@@ -366,11 +371,16 @@ Resets
      - a stack that was cut is sent again from its header, with the same sequence number
 
 Each reset must be held low for at least 4 periods of ``clk`` and 4 periods of ``pkt_clk``
-(64 ns at the functional periods), so that the other domain's synchronizer sees it.
+(64 ns at the functional periods), so that the other domain's synchronizer sees it. When both
+resets are applied together, ``pkt_rst_n`` must rise at least 4 periods of ``pkt_clk`` before
+``rst_n``, so that the packetizer is running when the core reset ends and can announce it. The
+packetizer ignores the core reset in the first 3 cycles after its own reset, while its synchronizer
+settles.
 
 A core reset in the middle of a stack (after its header and before its trailer has been taken)
 loses the rest of the stack. The packetizer then completes the stack to 130 words with zero gate
-words and a cut trailer, without waiting for the core. A packetizer reset in the middle of a
+words and a cut trailer, without waiting for the core. A core reset between stacks makes the
+packetizer send an empty cut stack, and a cut stack is never acknowledged to the core. A packetizer reset in the middle of a
 stack makes the core send the whole stack again after release. Bank contents are not cleared by
 either reset; a slot's first look overwrites them.
 

@@ -1,6 +1,6 @@
 // Drain, stack FIFO and packetizer behind the stacker, with pkt_clk asynchronous
 // to clk. Run with +case=NAME: traffic, core_cut, packet_reset, ack_race,
-// idle_reset, cut_new_request or both_resets.
+// idle_reset, cut_new_request, idle_core_reset or both_resets.
 `timescale 1ns/1ps
 module tb_stack_link;
   import rcmc_pkg::*;
@@ -298,6 +298,7 @@ module tb_stack_link;
   int          stacks_complete = 0;
   int          stacks_cut = 0;
   int          stacks_truncated = 0;
+  int          stacks_empty = 0;
   int          cut_after = -1;
   int          words_in_stack = 0;
   bit          packet_reset_seen = 1'b0;
@@ -326,6 +327,17 @@ module tb_stack_link;
     end
     if (trailer[41:0] != header[41:0]) begin
       fail($sformatf("trailer %h does not match header %h", trailer, header));
+    end
+    // A core reset between stacks is announced by an empty cut stack
+    if (cut && header[55:0] == '0) begin
+      foreach (words[m]) begin
+        if (m > 0 && m < 129 && words[m] != '0) begin
+          fail($sformatf("empty cut stack with gate word %0d = %h", m - 1, words[m]));
+        end
+      end
+      stacks_cut++;
+      stacks_empty++;
+      return;
     end
     if (!started.exists(location)) begin
       fail($sformatf("location %0d was never drained", location));
@@ -559,6 +571,25 @@ module tb_stack_link;
         expected_complete = 1;
         expected_cut = 1;
         expected_dones = 1;
+      end
+
+      "idle_core_reset": begin
+        // Core reset between stacks: one empty cut stack, then the next stack
+        // whole, numbered from 0 again
+        fill(8, 800);
+        drain(8, 800, CLOSE_FLUSH);
+        wait_idle();
+        core_reset(70.0);
+        repeat (10) @(posedge clk);
+        fill(11, 801);
+        drain(11, 801, CLOSE_FLUSH);
+        wait_idle();
+        if (stacks_empty != 1) begin
+          fail($sformatf("%0d empty cut stacks after an idle core reset, expected 1", stacks_empty));
+        end
+        expected_complete = 2;
+        expected_cut = 1;
+        expected_dones = 2;
       end
 
       "both_resets": begin
