@@ -80,7 +80,8 @@
   "model": "model/rcmc_model.py",
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "rcmc_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": null,
