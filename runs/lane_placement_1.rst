@@ -130,7 +130,6 @@ Not checked
 -----------
 
 No clock tree, routing or extraction was run, and hold at the fast corner was not timed. The
-early sign-off (``make early-lane``) passed its constraint checks only in a scratch
-configuration that adds the lane's port budgets (60% of the period to the top in ``func``, a
-quarter in ``shift``, ``sg13g2_buf_4`` and 20 fF), which the lane's configuration does not
-give yet.
+early sign-off on the placed DEF (``make early-lane``) passes its constraint checks in both
+modes once the lane's configuration gives its port budgets (60% of the period to the top in
+``func``, a quarter in ``shift``, ``sg13g2_buf_4`` and 20 fF).
