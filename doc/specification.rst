@@ -246,3 +246,21 @@ TopMetal2 straps for power only, joined to the lanes' TopMetal1 pins, Metal5 str
 and its own rails and straps for its cells. TopMetal2 lines keep 5 um apart where one is wider than
 5 um and they run side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
+
+Sizes
+-----
+
+The first synthesis of the whole RTL (runs/, first top synthesis) gives each lane 20,368 cells
+(4,216 flip-flops) at ``FFT_WIDTH`` 12, which is nearest the plan's 20,000. Each bit of the FFT
+word costs about 1,170 cells, and widths 10 to 14 give 18,065 to 22,710 cells a lane.
+
+The top's own logic is 34,471 cells with 7,309 flip-flops, against the plan's 14,000 cells and
+3,900 flip-flops, and the whole block is about 116,000 cells against the requirements' 94,000. The
+difference is in registers that the plan's estimate left out or undercounted. The eight bank pipes
+and the crossbar hold 2,457 flip-flops, because each pipe registers a lane word, the read data and
+the sums of both halves. The location table holds 1,971, since every one of its 64 entries keeps
+state, location, look count, generation and close reason in flip-flops. The stack FIFO holds
+1,100, as 16 words of 65 bits with its synchronizers. None of these can be removed without losing
+a function that the interface states, so the top stays at this size. It lies within the
+specification's ceiling of 28,000 cells a level with the allowed margin of half as much again for
+synthesis (42,000).

@@ -41,8 +41,13 @@ step unit make unit
 signoff_step signoff_rcmc signoff/rcmc.toml --only lock,design,bench
 signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
 
-# Library, synthesis, audit
+# Own checks on bad inputs, and the reset check on the lane's RTL
 step audit_selftest make audit-selftest
+step floorplan_selftest make check-floorplan-selftest
+step checks_selftest make checks-selftest
+step xprop_lane make xprop-lane
+
+# Library, synthesis, audit
 step synth_lane make THREADS="$THREADS" synth-lane audit-lane
 step synth_top make THREADS="$THREADS" synth-top audit-top
 
@@ -50,6 +55,7 @@ step synth_top make THREADS="$THREADS" synth-top audit-top
 step place_lane make THREADS="$THREADS" ci-place-lane
 step floorplan_lane make check-floorplan-lane
 step eqcheck_lane make THREADS="$THREADS" eqcheck-lane
+step scan_shift_lane make scan-shift-lane
 
 # Constraints at both levels
 signoff_step early_lane signoff/rcmc_lane.toml --early build/rcmc_lane/ci_placed.def
