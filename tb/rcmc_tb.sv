@@ -101,6 +101,8 @@ module rcmc_tb;
   int stacks_cut = 0;
   int stacks_aborted = 0;
   int stacks_repeated = 0;
+  int stacks_empty_cut = 0;
+  int stacks_started = 0;
 
   // $finish ends the run only at the end of the time step, so the verdict is latched
   bit finished = 1'b0;
@@ -108,8 +110,8 @@ module rcmc_tb;
   function automatic void finish_test();
     if (finished) return;
     finished = 1'b1;
-    $display("rcmc_tb: %0d stacks exact, %0d framing only, %0d cut, %0d cut off by a packetizer reset, %0d repeated",
-             stacks_exact, stacks_framing, stacks_cut, stacks_aborted, stacks_repeated);
+    $display("rcmc_tb: %0d stacks exact, %0d framing only, %0d cut (%0d of them empty), %0d cut off by a packetizer reset, %0d repeated",
+             stacks_exact, stacks_framing, stacks_cut, stacks_empty_cut, stacks_aborted, stacks_repeated);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -351,6 +353,9 @@ module rcmc_tb;
   int stack_epoch = 0;
   int stack_reset_word = -1;
   bit held_header = 1'b0;
+  bit stack_empty_cut = 1'b0;
+  bit cut_owed = 1'b0;
+  real cut_owed_since = 0.0;
   int core_epoch = 0;
   int exact_epoch = -1;
   int seq_next = 0;
@@ -418,7 +423,9 @@ module rcmc_tb;
 
   function automatic void open_stack(stack_word_t header);
     logic [15:0] sequence_number;
-    stack_old = !rst_n || held_header;
+    stacks_started++;
+    stack_empty_cut = (header[39:32] == 8'd0);
+    stack_old = !rst_n || held_header || stack_empty_cut;
     held_header = 1'b0;
     stack_epoch = core_epoch;
     stack_reset_word = stack_old ? 0 : -1;
@@ -428,8 +435,14 @@ module rcmc_tb;
       else fail($sformatf("header marker %h, expected %h", header[63:56], HEADER_MARKER));
     header_zero: assert (header[55:42] == 14'd0)
       else fail($sformatf("header bits 55:42 are %h, expected zero", header[55:42]));
-    header_looks: assert (header[39:32] != 8'd0)
-      else fail("header look count is zero");
+
+    // Look count 0 marks the empty cut stack that announces a core reset between stacks
+    if (stack_empty_cut) begin
+      empty_cut_fields: assert (header[41:0] == 42'd0)
+        else fail($sformatf("header %h has look count 0 but is not an empty cut stack", header[63:0]));
+      empty_cut_cause: assert (cut_owed)
+        else fail("empty cut stack without a core reset to announce");
+    end
 
     // Numbers count from 0 after rst_n; one repeats only after a packetizer reset
     sequence_number = header[31:16];
@@ -467,11 +480,13 @@ module rcmc_tb;
       else fail($sformatf("location %0d: close reason %0d", header[15:0], trailer[44:42]));
     if (cut) begin
       stacks_cut++;
+      if (stack_empty_cut) stacks_empty_cut++;
+      cut_owed = 1'b0;
       cut_reason: assert (trailer[44:42] == 3'd0)
         else fail($sformatf("location %0d: cut trailer with close reason %0d", header[15:0], trailer[44:42]));
       cut_cause: assert (stack_reset_word >= 0)
         else fail($sformatf("location %0d: cut trailer on a stack that no core reset met", header[15:0]));
-    end else if (stack_reset_word >= 0 && STACK_WORDS - stack_reset_word > CUT_SLACK) begin
+    end else if (stack_empty_cut || (stack_reset_word >= 0 && STACK_WORDS - stack_reset_word > CUT_SLACK)) begin
       cut_missing: assert (0)
         else fail($sformatf("location %0d: a core reset met the stack at word %0d but its trailer is not cut",
                             header[15:0], stack_reset_word));
@@ -529,7 +544,7 @@ module rcmc_tb;
     index = stack_count;
     stack_words[index] = word;
     stack_count++;
-    if (stack_reset_word >= 0 && index >= stack_reset_word + CUT_SLACK && index >= 1 && index <= STACK_WORDS - 2) begin
+    if (stack_reset_word >= 0 && (index >= stack_reset_word + CUT_SLACK || stack_empty_cut) && index >= 1 && index <= STACK_WORDS - 2) begin
       cut_zero: assert (word[63:0] == 64'd0)
         else fail($sformatf("location %0d word %0d is %h, expected zero after the core reset at word %0d",
                             stack_words[0][15:0], index, word[63:0], stack_reset_word));
@@ -553,6 +568,13 @@ module rcmc_tb;
 
   // Reset bookkeeping
   always @(negedge rst_n) begin
+    // An announcement still on the link ends with the cut trailer that answers this reset as well
+    if (checks_on) begin
+      announced: assert (!cut_owed || stack_count > 0 || stack_valid === 1'b1)
+        else fail($sformatf("the core reset at %0.1f ns never reached the stack link as a cut trailer", cut_owed_since));
+    end
+    cut_owed = checks_on;
+    cut_owed_since = $realtime;
     core_epoch++;
     seq_next = 0;
     repeat_allowed = 1'b0;
@@ -564,7 +586,9 @@ module rcmc_tb;
     held_header = (stack_count == 0 && stack_valid === 1'b1);
   end
 
+  // A packetizer reset after the core reset has ended drops the announcement, which is never sent again
   always @(negedge pkt_rst_n) begin
+    if (rst_n) cut_owed = 1'b0;
     if (checks_on && stack_count > 0) stacks_aborted++;
     stack_count = 0;
     held_header = 1'b0;
@@ -660,7 +684,7 @@ module rcmc_tb;
     return distance;
   endfunction
 
-  function automatic real clear_delay(bit core, bit pkt, real core_delay, real pkt_delay);
+  function automatic real clear_delay(bit core, bit pkt, real core_delay, real pkt_delay, real core_length);
     real shift;
     real start;
     bit clear;
@@ -669,7 +693,7 @@ module rcmc_tb;
       start = $realtime + shift;
       clear = 1'b1;
       if (core && (edge_distance(start + core_delay) < EDGE_MARGIN ||
-                   edge_distance(start + core_delay + reset_length) < EDGE_MARGIN)) clear = 1'b0;
+                   edge_distance(start + core_delay + core_length) < EDGE_MARGIN)) clear = 1'b0;
       if (pkt && (edge_distance(start + pkt_delay) < EDGE_MARGIN ||
                   edge_distance(start + pkt_delay + reset_length) < EDGE_MARGIN)) clear = 1'b0;
       if (clear) return shift;
@@ -678,15 +702,23 @@ module rcmc_tb;
     return shift;
   endfunction
 
+  // Overlapping resets: pkt_rst_n keeps the minimum length and rst_n is held until 4 pkt_clk
+  // periods after pkt_rst_n rises, as the interface requires for the announcement of the core reset
   task automatic pulse_resets(bit core, bit pkt, real core_delay, real pkt_delay);
-    #(clear_delay(core, pkt, core_delay, pkt_delay));
+    real core_length;
+    core_length = reset_length;
+    if (core && pkt && pkt_delay < core_delay + reset_length && core_delay < pkt_delay + reset_length) begin
+      core_length = pkt_delay + reset_length + 4.0 * PKT_PERIOD + 1.0 - core_delay;
+      if (core_length < reset_length) core_length = reset_length;
+    end
+    #(clear_delay(core, pkt, core_delay, pkt_delay, core_length));
     fork
       begin
         if (core) begin
           #(core_delay);
           rst_n = 1'b0;
           beam_abort = 1'b1;
-          #(reset_length);
+          #(core_length);
           rst_n = 1'b1;
         end
       end
@@ -707,12 +739,14 @@ module rcmc_tb;
     beam_abort = 1'b1;
     #(40.0);
     checks_on = 1'b1;
+    cut_owed = 1'b1;
+    cut_owed_since = $realtime;
     #(8.0 * PKT_PERIOD);
-    #(clear_delay(1'b1, 1'b0, 0.0, 0.0));
-    rst_n = 1'b1;
-    #(3.0);
-    #(clear_delay(1'b0, 1'b1, 0.0, 0.0));
+    #(clear_delay(1'b0, 1'b1, 0.0, 0.0, 0.0));
     pkt_rst_n = 1'b1;
+    #(4.0 * PKT_PERIOD + 1.0);
+    #(clear_delay(1'b1, 1'b0, 0.0, 0.0, 0.0));
+    rst_n = 1'b1;
   endtask
 
   // Waiting
@@ -858,7 +892,7 @@ module rcmc_tb;
 
     // Mid-traffic, before the first stack
     wait_beam_words(150);
-    note($sformatf("core reset in mid-traffic, %0d stacks on the link so far", stacks_framing + stack_count));
+    note($sformatf("core reset in mid-traffic, %0d stacks started on the link so far", stacks_started));
     staging = 1'b1;
     queue_bench_traffic(12);
     staging = 1'b0;
@@ -886,6 +920,7 @@ module rcmc_tb;
     pulse_resets(1'b1, 1'b0, 0.0, 0.0);
     #(2000.0);
     ready_hold_low = 1'b0;
+    wait_link_quiet(2000.0, 40000.0);
 
     // Clean start, a word on offer from the first cycle
     load_case("short");
@@ -945,16 +980,16 @@ module rcmc_tb;
   endtask
 
   task automatic test_both_resets();
-    real core_delays [5] = '{0.0, 0.0, 24.3, 0.0, 61.3};
-    real pkt_delays [5] = '{0.0, 24.3, 0.0, 61.3, 0.0};
+    real core_delays [7] = '{0.0, 0.0, 24.3, 0.0, 61.3, 0.0, 70.3};
+    real pkt_delays [7] = '{0.0, 24.3, 0.0, 61.3, 0.0, 74.3, 0.0};
     ready_mode = READY_HIGH;
     staging = 1'b1;
     queue_bench_traffic(12);
     staging = 1'b0;
     initial_reset();
 
-    // Together, and overlapping in both orders
-    for (int k = 0; k < 5; k++) begin
+    // Together, overlapping in both orders, and back to back
+    for (int k = 0; k < 7; k++) begin
       expect_stack_word(20 + 17 * k, "both resets");
       note($sformatf("core reset after %0.1f ns, packetizer reset after %0.1f ns", core_delays[k], pkt_delays[k]));
       staging = 1'b1;
@@ -1042,6 +1077,9 @@ module rcmc_tb;
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
+    wait_link_quiet(4000.0, 40000.0);
+    last_announced: assert (!cut_owed)
+      else fail($sformatf("the core reset at %0.1f ns never reached the stack link as a cut trailer", cut_owed_since));
     finish_test();
   end
 
