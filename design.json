@@ -29,18 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.6, "target_ns": 9.6},
-    {"port": "pkt_clk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk",
+      "period_ns": 9.6,
+      "target_ns": 9.6
+    },
+    {
+      "port": "pkt_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pkt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pkt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rcmc_tb",
-    "files": ["tb/rcmc_tb.sv"],
+    "files": [
+      "tb/rcmc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -66,5 +86,8 @@
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
