@@ -77,3 +77,33 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - 603,172
      - top_synthesis_1.rst
+   * - lane clock tree 1
+     - d5ae63f
+     - clock tree and repair
+     - +1.077
+     - 0
+     - +0.100 (fast)
+     - n/a
+     - n/a
+     - 452,962
+     - lane_route_1.rst
+   * - lane routing 1
+     - d5ae63f
+     - detailed routing, fill, extraction
+     - +1.087
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 453,518
+     - lane_route_1.rst
+   * - lane sign-off 1 and 2
+     - d5ae63f
+     - GDS, views, whole sign-off
+     - +1.214
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 453,518
+     - lane_route_1.rst, lane_signoff_1.txt
