@@ -7,8 +7,8 @@ set clock_cluster_size 8
 set clock_max_skew 0.15
 set clock_max_slew 0.25
 
-# SRAM clock branches: the macros sample about 1 ns after their clock pin, so their pins run this far ahead of the
-# registers' mean arrival at the slow corner
+# SRAM clock branches. The macros sample about 1 ns after their clock pin, so their pins run this far ahead of the
+# registers' mean arrival at the slow corner.
 set sram_clock_cell sg13g2_buf_16
 set sram_clock_advance 0.9
 set sram_clock_tolerance 0.15
@@ -25,5 +25,5 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
-# Fill: plain fill cells only, since decap cells break the kit's M1.b
+# Fill, with plain fill cells only, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
