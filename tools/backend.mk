@@ -1,4 +1,4 @@
-# Lane stages after detailed placement: clock tree, routing, fill and views (laypnr), GDS and picture (KLayout, openroad)
+# Lane stages after detailed placement: clock tree, routing, fill and views (laypnr), GDS and picture (KLayout)
 
 LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/rcmc_lane/backend_settings.tcl
 
