@@ -42,3 +42,17 @@ output_pct = [0.0, 25.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The bench is the top's testbench, whose banks need the kit's model
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[24]", "out_data[25]", "out_data[26]", "out_data[27]", "out_data[28]", "out_data[29]", "out_data[30]", "out_data[31]", "out_data[56]", "out_data[57]", "out_data[58]", "out_data[59]", "out_data[60]", "out_data[61]", "out_data[62]", "out_data[63]"]
+reason = "each power is 24 bits at FFT_WIDTH 12, zero-extended to 32 in its half of the output word"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset comes synchronized from the top and its clock gates take scan_en as test enable, so nothing inside reads test_mode"
