@@ -1,0 +1,48 @@
+# Top level, from the clock tree to the views
+
+source [file join $flow_dir top views.tcl]
+
+# Each scene times the lanes by their own view of that corner
+rename corner_files kit_corner_files
+
+proc corner_files {corner} {
+  concat [kit_corner_files $corner] [list $::lane_views/${::lane}_$corner.lib]
+}
+
+# Every stage holds the scan enable low, as placement did. The scan inputs' hold checks do not depend on
+# it, so hold repair still sees the shift paths. The test mode is a constant in both sign-off modes, so
+# its own paths across the die are left out, while the reset bypass that it selects stays timed from the
+# reset ports.
+rename read_constraints read_flow_constraints
+
+proc read_constraints {} {
+  read_flow_constraints
+  hold_scan_enable
+  set_false_path -from [get_ports test_mode]
+}
+
+# Clock tree
+set clock_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+set clock_root_cell sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_max_slew 0.25
+
+# Macro clock branches: banks run bank_clock_advance ahead of the registers' mean arrival at the slow
+# corner, lanes their own insertion delay
+set branch_cell sg13g2_buf_16
+set branch_tolerance 0.15
+set branch_step 0.1
+
+# Timing repair at both corners
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing: TopMetal2 carries power alone
+set route_layers Metal2-TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill: plain fill cells only, since decap cells break the kit's M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
