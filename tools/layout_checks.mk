@@ -1,0 +1,120 @@
+# Layout checks beside the sign-off: flat timing in laypnr, TopMetal2 spacing and the IR-drop split
+
+LAYOUT_CHECK_DIR := $(BUILD)/layout_checks
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_LANE_DB ?= $(BUILD)/rcmc_lane/final.odb
+FLAT_LANE_NETLIST ?= $(BUILD)/rcmc_lane/final.v
+FLAT_TOP_DB ?= $(BUILD)/rcmc/final.odb
+FLAT_TOP_NETLIST ?= $(BUILD)/rcmc/final.v
+FLAT_PLACED_DB ?= $(BUILD)/top/detail.odb
+FLAT_PLACED_NETLIST ?= $(BUILD)/top/detail.v
+FLAT_PLACED_LIBERTY = $(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)) $(BUILD)/rcmc_lane/views/rcmc_lane_slow.lib
+
+.PHONY: flat-timing flat-timing-placed flat-timing-selftest tm2-spacing-top tm2-spacing-lane tm2-spacing-placed \
+  tm2-spacing-selftest ir-drop-sum ir-drop-selftest layout-checks layout-checks-selftest
+
+# Parasitics of one level: $(1) database, $(2) SPEF, $(3) max, min or estimate, $(4) libraries for an estimate
+define flat_parasitics
+	mkdir -p $(FLAT_DIR)/logs
+	FLAT_DATABASE=$(1) FLAT_SPEF=$(2) FLAT_RC=$(3) FLAT_LIBERTY="$(4)" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log \
+	  scripts/flat_parasitics.tcl > /dev/null 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log; exit 1; }
+	grep '^flat parasitics:' $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log
+endef
+
+$(FLAT_DIR)/lane_%.spef: $(FLAT_LANE_DB) scripts/flat_parasitics.tcl
+	$(call flat_parasitics,$<,$@,$*)
+
+$(FLAT_DIR)/top_%.spef: $(FLAT_TOP_DB) scripts/flat_parasitics.tcl
+	$(call flat_parasitics,$<,$@,$*)
+
+# Flat timing in both modes at both corners, slow with max RC and fast with min RC:
+# $(1) folder, $(2) top netlist, $(3) top SPEF, with % for the RC corner
+define flat_timing
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    rc=$$( [ $$corner = slow ] && echo max || echo min ); \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(1)/$$mode.$$corner.rpt LIB_DIR=$(LIB_DIR) \
+	    FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(subst %,$$rc,$(3)) \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_DIR)/lane_$$rc.spef \
+	    $(RUN_CHECK) "flat timing $$mode $$corner" $(1)/$$mode.$$corner.log \
+	      $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+flat-timing: $(FLAT_TOP_DB) $(FLAT_LANE_DB) $(FLAT_DIR)/lane_max.spef $(FLAT_DIR)/lane_min.spef $(FLAT_DIR)/top_max.spef $(FLAT_DIR)/top_min.spef \
+  $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/flat_timing.tcl $(LIB_FILES)
+	$(call flat_timing,$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_DIR)/top_%.spef)
+
+# The placed top, on estimated wires and without its tree, while the routed top is not there. Its database is
+# read as it stands and never rebuilt from here, since its flow is still changing.
+flat-timing-placed: $(FLAT_DIR)/lane_max.spef $(FLAT_DIR)/lane_min.spef $(FLAT_LANE_NETLIST) scripts/flat_timing.tcl \
+  scripts/flat_parasitics.tcl $(LIB_FILES)
+	test -f $(FLAT_PLACED_DB) -a -f $(FLAT_PLACED_NETLIST) || { echo "flat timing: no placed top in $(dir $(FLAT_PLACED_DB))"; exit 1; }
+	$(call flat_parasitics,$(FLAT_PLACED_DB),$(FLAT_DIR)/placed/top_estimate.spef,estimate,$(FLAT_PLACED_LIBERTY))
+	$(call flat_timing,$(FLAT_DIR)/placed,$(FLAT_PLACED_NETLIST),$(FLAT_DIR)/placed/top_estimate.spef)
+
+# Lanes that clock their register through twelve buffers must fail hold
+FLAT_CASE := tests/cases/flat_timing
+
+flat-timing-selftest: scripts/flat_timing.tcl $(LIB_FILES)
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_DIR)/case/func.slow.rpt LIB_DIR=$(LIB_DIR) \
+	FLAT_TOP_NETLIST=$(FLAT_CASE)/rcmc.v FLAT_TOP_SPEF=$(FLAT_CASE)/rcmc.spef \
+	FLAT_LANE_NETLIST=$(FLAT_CASE)/rcmc_lane.v FLAT_LANE_SPEF=$(FLAT_CASE)/rcmc_lane.spef \
+	$(RUN_CHECK) "flat timing func slow" $(FLAT_DIR)/case/func.slow.log \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl; test $$? -eq 1
+	grep -q 'FAIL, .*hold into -' $(FLAT_DIR)/case/func.slow.log
+	@echo "flat timing self-test: the bad case failed as expected"
+
+# TopMetal2 spacing
+TM2_DEF_VIEWS := --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+tm2-spacing-top: $(BUILD)/rcmc/final.gds scripts/tm2_spacing.py
+	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_spacing_rcmc.log \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $< --require-shapes
+
+tm2-spacing-lane: $(LANE)/final.gds scripts/tm2_spacing.py
+	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_spacing_rcmc_lane.log \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $<
+
+# The placed top's grid, read as it stands
+TM2_PLACED_DEF ?= $(BUILD)/top/detail.def
+
+tm2-spacing-placed: scripts/tm2_spacing.py
+	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_spacing_placed.log \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TM2_PLACED_DEF) $(TM2_DEF_VIEWS) --require-shapes
+
+# Two 6 um lines 4 um apart over 100 um must fail; lines just outside the rule must pass
+tm2-spacing-selftest: scripts/tm2_spacing.py tests/cases/tm2_lines.py
+	$(KLAYOUT_PYTHON) tests/cases/tm2_lines.py $(LAYOUT_CHECK_DIR)/tm2
+	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_close_lines.log \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(LAYOUT_CHECK_DIR)/tm2/close_lines.gds; test $$? -eq 1
+	grep -q '6.00 um wide are 4.00 um apart over 100.00 um' $(LAYOUT_CHECK_DIR)/tm2_close_lines.log
+	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_near_lines.log \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(LAYOUT_CHECK_DIR)/tm2/near_lines.gds
+	@echo "tm2 spacing self-test: the close lines failed and the near ones passed"
+
+# IR drop of both levels against the rail
+IR_LANE_REPORT ?= $(BUILD)/signoff/rcmc_lane_full/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/rcmc_full/report.json
+IR_CASE := tests/cases/ir_drop
+
+ir-drop-sum: scripts/ir_drop_sum.py
+	$(RUN_CHECK) "ir drop sum" $(LAYOUT_CHECK_DIR)/ir_drop_sum.log \
+	  $(PYTHON) scripts/ir_drop_sum.py $(IR_LANE_REPORT) $(IR_TOP_REPORT)
+
+ir-drop-selftest: scripts/ir_drop_sum.py
+	$(RUN_CHECK) "ir drop sum" $(LAYOUT_CHECK_DIR)/ir_drop_over.log \
+	  $(PYTHON) scripts/ir_drop_sum.py $(IR_CASE)/lane/report.json $(IR_CASE)/top_over/report.json; test $$? -eq 1
+	grep -q 'FAIL, 2.550% over' $(LAYOUT_CHECK_DIR)/ir_drop_over.log
+	$(RUN_CHECK) "ir drop sum" $(LAYOUT_CHECK_DIR)/ir_drop_missing.log \
+	  $(PYTHON) scripts/ir_drop_sum.py $(IR_CASE)/lane/report.json $(IR_CASE)/top_missing/report.json; test $$? -eq 1
+	grep -q 'ir_case_top has no ir_drop_pct' $(LAYOUT_CHECK_DIR)/ir_drop_missing.log
+	@echo "ir drop self-test: the high and the missing figure failed as expected"
+
+layout-checks: flat-timing tm2-spacing-top tm2-spacing-lane ir-drop-sum
+
+layout-checks-selftest: flat-timing-selftest tm2-spacing-selftest ir-drop-selftest
