@@ -107,3 +107,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 453,518
      - lane_route_1.rst, lane_signoff_1.txt
+   * - flat timing 1 (placed top, routed lanes)
+     - fc9040d
+     - detailed placement of the top, estimated wires
+     - +0.934
+     - 0
+     - +0.051 (fast)
+     - n/a
+     - not routed
+     - n/a
+     - flat_timing_1.rst
