@@ -839,7 +839,8 @@ module rcmc_tb;
     note($sformatf("case %s: %0d of %0d stacks received", case_name, matched_count, expected_stacks));
   endtask
 
-  function automatic void report_figure(string figure);
+  // The interface's rates: 64 cycles a beam advancing, 89.2 receding (18.2 kHz bursts)
+  function automatic void report_figure(string figure, real limit);
     int groups;
     real value;
     groups = group_cycles.size();
@@ -851,10 +852,12 @@ module rcmc_tb;
     // Beams 8 onwards: from the third group header to the last
     value = real'(group_cycles[groups - 1] - group_cycles[2]) / (4.0 * (groups - 3));
     $display("FIGURE %s %0.2f", figure, value);
+    rate: assert (value <= limit)
+      else fail($sformatf("%s is %0.2f, above the interface's %0.1f", figure, value, limit));
   endfunction
 
   // Tests
-  task automatic run_case(string name, int gap_percent, int mode, string figure, real stretch);
+  task automatic run_case(string name, int gap_percent, int mode, string figure, real limit, real stretch);
     load_case(name);
     beam_gap_percent = gap_percent;
     ready_mode = mode;
@@ -865,12 +868,12 @@ module rcmc_tb;
     initial_reset();
     begin_exact();
     finish_exact_case(case_budget(stretch));
-    if (figure != "") report_figure(figure);
+    if (figure != "") report_figure(figure, limit);
   endtask
 
   task automatic test_errors();
     beam_error_allowed = 1'b1;
-    run_case("errors", 10, READY_HIGH, "", 1.0);
+    run_case("errors", 10, READY_HIGH, "", 0.0, 1.0);
 
     // Sticky over a packetizer reset, cleared by a core reset
     pulse_resets(1'b0, 1'b1, 0.0, 0.0);
@@ -1053,19 +1056,19 @@ module rcmc_tb;
              test_name, seed, clk_period, PKT_PERIOD, reset_length);
 
     if (test_name == "workload") begin
-      run_case("workload", 0, READY_HIGH, "cycles_per_beam", 1.0);
+      run_case("workload", 0, READY_HIGH, "cycles_per_beam", 64.0, 1.0);
     end else if (test_name == "reversed") begin
-      run_case("reversed", 0, READY_HIGH, "reversed_cycles_per_beam", 1.0);
+      run_case("reversed", 0, READY_HIGH, "reversed_cycles_per_beam", 89.2, 1.0);
     end else if (test_name == "take_start") begin
-      run_case("take_start", 5, READY_RANDOM, "", 1.5);
+      run_case("take_start", 5, READY_RANDOM, "", 0.0, 1.5);
     end else if (test_name == "bank_collisions") begin
-      run_case("bank_collisions", 5, READY_RANDOM, "", 1.5);
+      run_case("bank_collisions", 5, READY_RANDOM, "", 0.0, 1.5);
     end else if (test_name == "limits") begin
-      run_case("limits", 5, READY_RANDOM, "", 1.5);
+      run_case("limits", 5, READY_RANDOM, "", 0.0, 1.5);
     end else if (test_name == "errors") begin
       test_errors();
     end else if (test_name == "backpressure") begin
-      run_case("bank_collisions", 0, READY_STALLS, "", 4.0);
+      run_case("bank_collisions", 0, READY_STALLS, "", 0.0, 4.0);
       note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",
                      stalls_short, stalls_medium, stalls_long));
     end else if (test_name == "core_reset") begin
