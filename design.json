@@ -73,7 +73,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=pkt_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=bank_collisions +seed=2",
+      "+test=limits +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
