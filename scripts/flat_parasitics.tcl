@@ -31,6 +31,7 @@ if {$rc eq "estimate"} {
   }
   set input [open $spef.all]
   set output [open $spef w]
+  puts $output "// Estimated from the placement of [file tail $database] by scripts/flat_parasitics.tcl"
   set skip 0
   set indices {}
   while {[gets $input line] >= 0} {
@@ -126,6 +127,7 @@ if {$rc eq "estimate"} {
   extract $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $spef.nominal
   set input [open $spef.nominal]
   set output [open $spef w]
+  puts $output [format "// Extracted from %s at %s RC by scripts/flat_parasitics.tcl" [file tail $database] $rc]
   set section ""
   while {[gets $input line] >= 0} {
     if {[regexp {^(\*D_NET \S+) (\S+)$} $line -> head total]} {

@@ -32,6 +32,11 @@ foreach lane $lanes {
   }
 }
 
+# Estimated top wires are marked in their file's first line
+set handle [open $::env(FLAT_TOP_SPEF)]
+set top_estimated [string match "// Estimated*" [gets $handle]]
+close $handle
+
 # A clock port that still drives thousands of pins has no tree behind it, as on the placed top. The top's own
 # clock pins are then ideal and each lane's tree is timed from the lane's clock pin, with the top's clock as late
 # as the lane's insertion delay, as the top's placement assumes.
@@ -131,10 +136,9 @@ foreach {side check} {max setup min hold} {
 }
 
 # Report
-if {$top_tree} {
-  set top_wires "extracted"
-} else {
-  set top_wires "estimated from placement, no clock tree at the top (clk has $top_clock_loads loads), lane insertion $insertion ns"
+set top_wires [expr {$top_estimated ? "estimated from placement" : "extracted"}]
+if {!$top_tree} {
+  append top_wires ", no clock tree at the top (clk has $top_clock_loads loads), lane insertion $insertion ns"
 }
 set summary [list \
   "$label: top [file tail $::env(FLAT_TOP_NETLIST)], top wires $top_wires" \
@@ -170,16 +174,19 @@ foreach check {setup hold} {
 if {$lane_missing} {
   lappend failures "$lane_missing lane nets without parasitics"
 }
-if {$top_tree && $top_missing} {
+if {!$top_estimated && $top_missing} {
   lappend failures "$top_missing top nets without parasitics"
+}
+if {!$top_estimated && !$top_tree} {
+  lappend failures "no clock tree at the top"
 }
 if {[llength $failures]} {
   set verdict "$label: FAIL, [join [lsort -unique $failures] {, }]"
 } else {
   set verdict "$label: PASS"
 }
-if {!$top_tree} {
-  append verdict " (top estimated, not a sign-off)"
+if {$top_estimated} {
+  append verdict " (top wires estimated, not a sign-off)"
 }
 
 set handle [open $report w]
