@@ -32,7 +32,7 @@ def read_layout(path, tech, lefs):
         layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
-        sys.exit(f"tm2 spacing: {path} has {len(tops)} top cells")
+        sys.exit(f"tm2 spacing: FAIL, {path} has {len(tops)} top cells")
     return layout, tops[0]
 
 
