@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit picture-lane
+.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model picture-lane
 
 all: detail-lane
 
@@ -135,6 +135,10 @@ ci:
 
 unit:
 	bash tests/unit/run_all.sh
+
+# Protocol models, outside CI (Debian's rumur)
+model:
+	bash protocol/run.sh
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
