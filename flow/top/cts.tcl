@@ -6,6 +6,10 @@ source $flow_dir/top/backend_settings.tcl
 
 load_corners detail
 
+# Sign-off wants a buffer between every switching port and the logic behind it
+buffer_ports
+detailed_placement
+
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
