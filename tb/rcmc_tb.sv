@@ -893,7 +893,7 @@ module rcmc_tb;
     staging = 1'b0;
     initial_reset();
 
-    // Mid-traffic, before the first stack
+    // Mid-traffic, while the power-on reset's empty cut stack is on the link
     wait_beam_words(150);
     note($sformatf("core reset in mid-traffic, %0d stacks started on the link so far", stacks_started));
     staging = 1'b1;
