@@ -10,7 +10,15 @@ load_corners detail
 buffer_ports
 detailed_placement
 
+# An inner net that keeps a port's name reads as a second driver of the port in the netlist
 set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename [string map {[ _ ] _} [$bterm getName]]inner
+  }
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 
 # Bank and lane clock pins leave the net, so that the tree is built for the registers and clock gates alone
