@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model picture-lane
+.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model picture-lane picture-top
 
 all: detail-lane
 
@@ -116,6 +116,15 @@ picture-lane: $(LANE)/detail.png
 $(LANE)/detail.png: $(LANE)/detail.def flow/picture.tcl
 	DEF=$< PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
+
+# The README's picture of the placed top, small enough for the page
+picture-top: doc/images/rcmc_placed.png
+
+doc/images/rcmc_placed.png: $(BUILD)/top/detail.def flow/picture.tcl $(LANE)/views/rcmc_lane.lef
+	mkdir -p doc/images
+	DEF=$< PICTURE=$@ PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(LANE)/views/rcmc_lane.lef $(call sram_lef,$(BANK_SRAM)) $(call sram_lef,$(LANE_SRAM))" \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_top.log 2>&1
 
 # Constraints and taps of each level before routing
 early-lane: $(LANE)/detail.def

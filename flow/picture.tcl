@@ -6,4 +6,8 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 1.5 $::env(PICTURE)
+set resolution 1.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
