@@ -144,6 +144,63 @@ A beam group is one header word and 128 sample words. The link can deliver a gro
 but a lane needs 256 cycles a beam (128 samples and 128 zeros), so the lanes set the rate: four
 beams every 256 cycles, one beam every 64 cycles.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``lane_buffer``
+     - lane
+     - ping-pong beam buffer on one two-port SRAM; a started beam is read as 128 samples and
+       128 zeros
+   * - ``lane_ramp``
+     - lane
+     - phase accumulator, sine and cosine table, complex multiply to ``FFT_WIDTH`` bits
+   * - ``lane_fft``
+     - lane
+     - 256-point radix-2^2 SDF FFT with its 128-word delay in the second SRAM
+   * - ``lane_power``
+     - lane
+     - power of each bin, two bins a word
+   * - ``rcmc_link_rx``
+     - top
+     - pin registers, skid FIFO, packet parser, configuration registers, ``beam_error``
+   * - ``rcmc_mapper``
+     - top
+     - location, delay and footprint of each beam, in link order with the configuration
+   * - ``rcmc_dispatch``
+     - top
+     - lane credits, sample routing, the ordered event queue, lane starts and drops
+   * - ``rcmc_scheduler``
+     - top
+     - 64-entry location table, grants and drops, closes, drain requests
+   * - ``rcmc_stacker``
+     - top
+     - crossbar from lanes to banks, window order per bank, eight ``rcmc_bank_rmw`` pipes
+   * - ``rcmc_drain``
+     - top
+     - reads a closed slot into the FIFO, sequence numbers, restart after a packetizer reset
+   * - ``rcmc_async_fifo``
+     - top
+     - 16 x 65-bit FIFO from ``clk`` to ``pkt_clk``
+   * - ``rcmc_packetizer``
+     - top
+     - stack link registers, cut stacks, acknowledge of the trailer
+
+The units of the top talk through a few narrow interfaces. Dispatch hands the scheduler one event
+at a time in link order: a beam (lane and location), a new burst (the footprint's low end), a
+flush, a configuration change or a look limit. Dispatch shows a beam only when its 128 samples
+are in the lane's buffer and the lane may take a start. The scheduler takes a beam in the cycle
+in which it decides it, with a grant (slot, and whether it is the location's first look) or a
+drop. The stacker takes each grant as the destination of that lane's next window and reports
+the window's last write with ``window_done``. The scheduler asks the drain for one closed slot at
+a time, with the stack's header fields, once no window of that slot is running, and the drain
+reports the packetizer's acknowledge of the trailer with ``drain_done``.
+
 Scheduling
 ----------
 
