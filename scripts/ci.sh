@@ -38,7 +38,7 @@ step model python3 model/test_model.py
 step unit make unit
 
 # Function at both levels
-signoff_step signoff_rcmc signoff/rcmc.toml --only lock,design,bench,mutants
+signoff_step signoff_rcmc signoff/rcmc.toml --only lock,design,bench,mutants,coverage
 signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
 
 # Own checks on bad inputs, and the reset check on the lane's RTL
