@@ -34,9 +34,12 @@ set branch_cell sg13g2_buf_16
 set branch_tolerance 0.15
 set branch_step 0.1
 
-# Timing repair at both corners
+# Timing repair at both corners. The tree stage leaves slew and load margins on long nets, since
+# antenna diodes and extraction later load them further.
 set setup_margin 0.05
 set hold_margin 0.1
+set slew_margin 10
+set cap_margin 10
 
 # Routing: TopMetal2 carries power alone
 set route_layers Metal2-TopMetal1

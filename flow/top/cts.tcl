@@ -142,7 +142,7 @@ puts "cts: [llength $delay_cells] delay buffers"
 set_dont_use $clock_cells
 report_corners cts_tree
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
