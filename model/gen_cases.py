@@ -200,6 +200,13 @@ def limits():
     stream.coefficients(c0=0x0040, c1=2000, c2=-30)
     stream.burst(23, range(5, 9))
 
+    # grid change inside burst 23, two looks on every slot
+    # The new locations lie behind the footprint that burst 23 set, but only a new burst
+    # number closes locations behind the footprint, so each of them stacks both looks.
+    stream.grid(origin=0xFF42, step=0)
+    stream.burst(23, range(64))
+    stream.burst(23, range(64))
+
     # receding burst numbers, a beam needs a slot held by a location ahead
     stream.look_limit(255)
     stream.grid(origin=0xFFF6, step=1)
@@ -262,7 +269,8 @@ CASES = {
     "reversed": (reversed_footprint, "receding footprint, 5 bursts of 64 beams"),
     "take_start": (take_start, "first bursts of a take with burst 2 missing, reset configuration"),
     "bank_collisions": (bank_collisions, "one bank a group, repeated locations, limit 1 and 3"),
-    "limits": (limits, "limits 1, 255 and 3, returning footprint, grid and coefficient changes"),
+    "limits": (limits, "limits 1, 255 and 3, returning footprint, grid and coefficient changes, "
+                       "some inside a burst"),
     "errors": (errors, "every framing and configuration error among valid traffic"),
     "short": (short, "six groups at look limit 2 and a flush"),
 }
