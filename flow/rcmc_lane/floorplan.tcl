@@ -41,9 +41,10 @@ set sram_height [ord::dbu_to_microns [[$input_sram getMaster] getHeight]]
 place_macro -macro_name [$input_sram getName] -orientation MX -exact \
   -location [list $core_margin_x $core_margin_y]
 
-# The FFT delay sits at the east end, upright, so that its pins face south into the logic
+# The FFT delay sits on the north edge at the same west end, upright, so that its pins face south
+# into the logic and the FFT starts beside the beam buffer
 place_macro -macro_name [$delay_sram getName] -orientation R0 -exact \
-  -location [list [expr {$core_right - $sram_width}] [expr {$core_top - $sram_height}]]
+  -location [list $core_margin_x [expr {$core_top - $sram_height}]]
 
 foreach inst [list $input_sram $delay_sram] {
   $inst setPlacementStatus FIRM

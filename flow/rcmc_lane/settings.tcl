@@ -5,8 +5,8 @@ set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set macros [list $sram]
 
 # Floorplan
-set die_width 890.40
-set die_height 1349.46
+set die_width 1676.16
+set die_height 687.96
 
 # Core margins on the site and row grid (0.48 x 3.78 um)
 set core_margin_x 20.16

@@ -1,4 +1,4 @@
-# Top floorplan: lanes 2 x 2 west of centre, banks in two columns of four on the east, monitor keep-out in the north-east
+# Top floorplan: lanes in one column or two west of centre, banks in two columns of four on the east, monitor keep-out in the north-east
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join $flow_dir top views.tcl]
@@ -57,8 +57,9 @@ set row_height 3.78
 
 # Outline from the parts, west to east: west strip, lanes, crossbar strip, two bank columns. Lanes and
 # banks get two tracks or sites of room each way for their snap to the track grid.
-set lanes_width [expr {2 * $lane_width + $lane_channel}]
-set lanes_height [expr {2 * $lane_height + $lane_channel + 2 * 0.42}]
+set lane_rows [expr {4 / $lane_columns}]
+set lanes_width [expr {$lane_columns * $lane_width + ($lane_columns - 1) * $lane_channel}]
+set lanes_height [expr {$lane_rows * $lane_height + ($lane_rows - 1) * $lane_channel + 2 * 0.42}]
 set banks_height [expr {4 * $bank_height + 2 * $pin_channel + 2 * $macro_halo}]
 set core_width [expr {$west_strip + $lanes_width + $crossbar_strip + 2 * $bank_width + 2 * $macro_halo + 4 * $site_width}]
 set core_height [expr {max($lanes_height, ($core_margin_y + $banks_height + $drain_strip) / (1.0 - $keepout_fraction) - 2 * $core_margin_y)}]
@@ -99,8 +100,8 @@ set lanes_left [snap [expr {$core_left + $west_strip}] $site_width]
 set lanes_bottom [snap [expr {$core_bottom + ($core_height - $lanes_height) / 2}] 0.42]
 set index 0
 foreach inst $lanes {
-  set column [expr {$index / 2}]
-  set row [expr {$index % 2}]
+  set column [expr {$index / $lane_rows}]
+  set row [expr {$index % $lane_rows}]
   set x [snap_down [expr {$lanes_left + $column * ($lane_width + $lane_channel)}] $site_width]
   set y [snap_down [expr {$lanes_bottom + $row * ($lane_height + $lane_channel)}] 0.42]
   place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list $x $y]
@@ -137,8 +138,10 @@ dict for {index inst} $banks {
 }
 
 # Monitor keep-out: no cells, and no wires below TopMetal2
-set keepout_left [expr {$die_width * (1.0 - $keepout_fraction)}]
-set keepout_bottom [expr {$die_height * (1.0 - $keepout_fraction)}]
+# Its west and south edges are rounded outward to the site and row grid, so that rows and rails
+# end on the manufacturing grid
+set keepout_left [expr {$core_left + [snap_down [expr {$die_width * (1.0 - $keepout_fraction) - $core_left}] $site_width]}]
+set keepout_bottom [expr {$core_bottom + [snap_down [expr {$die_height * (1.0 - $keepout_fraction) - $core_bottom}] $row_height]}]
 create_blockage -region [list $keepout_left $keepout_bottom $die_width $die_height]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
@@ -199,12 +202,17 @@ foreach inst $macro_insts {
 }
 
 # Channels between the lanes: at most the specification's 30 um
-lassign [lmap inst $lanes { $inst getBBox }] south_west north_west south_east north_east
-set channels [list \
-  [microns [expr {[$north_west yMin] - [$south_west yMax]}]] \
-  [microns [expr {[$north_east yMin] - [$south_east yMax]}]] \
-  [microns [expr {[$south_east xMin] - [$south_west xMax]}]] \
-  [microns [expr {[$north_east xMin] - [$north_west xMax]}]]]
+set channels {}
+set boxes [lmap inst $lanes { $inst getBBox }]
+for {set index 0} {$index < 4} {incr index} {
+  set box [lindex $boxes $index]
+  if {$index % $lane_rows != $lane_rows - 1} {
+    lappend channels [microns [expr {[[lindex $boxes [expr {$index + 1}]] yMin] - [$box yMax]}]]
+  }
+  if {$index + $lane_rows < 4} {
+    lappend channels [microns [expr {[[lindex $boxes [expr {$index + $lane_rows}]] xMin] - [$box xMax]}]]
+  }
+}
 foreach channel $channels {
   if {$channel > $lane_channel_limit} {
     error "floorplan: a lane channel is $channel um wide, over $lane_channel_limit um"

@@ -15,7 +15,11 @@ set core_margin_x 20.16
 set core_margin_y 22.68
 set macro_halo 20.0
 set channel_row_gap 4.0
-set lane_channel 30.0
+# Lanes stand in one column of four, so that no lane's words or samples cross another lane; in two
+# columns the nets between them overflowed the 30 um channels (runs/top_route_1.rst)
+set lane_columns 1
+# The lanes snap to the track grid, which can widen a channel by 0.4 um
+set lane_channel 29.6
 set lane_channel_limit 30.0
 set west_strip 120.0
 set crossbar_strip 150.0
