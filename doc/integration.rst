@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip's integration team. The block is ``rcmc``, a rectangle of about
-3.7 x 2.8 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
+3.6 x 2.9 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
 formats and reset behaviour are in the interface document; the numbers below are what the chip
 around the block must respect.
 

@@ -269,30 +269,36 @@ the FFT's delay lines, the buffer's write side, each bank pipe, the drain and th
 Floorplan
 ---------
 
-The sizes below are the plan's and are redone from the first synthesis, recorded in runs/.
+A lane has 4,216 flip-flops, mostly the FFT's delay lines, and about 16,000 other cells. After
+the clock tree, repair and fill of its first routed layout its cells cover 453,500 um2. At the
+specification's 53% that needs 855,700 um2 of core besides the two SRAMs (702.8 x 137.0 um,
+192,500 um2 together), so the core is 1,636 x 642.6 um and the lane 1,676.16 x 687.96 um with
+20 um of core margin and SRAM halo. Both SRAMs stand at the lane's west end, the beam buffer on the
+south edge (mirrored) and the FFT delay on the north edge, with their pins facing the logic
+between them. Inputs enter on the west edge and outputs leave on the east edge, so the data flows
+from west to east through buffer, ramp, FFT and power.
 
-A lane has about 4,500 flip-flops, mostly the FFT's delay lines, at 63.5 um2 each as scan
-flip-flops (0.29 mm2), and about 15,500 other cells at 9 to 10 um2 (0.15 mm2). With 15% for the
-clock tree and repair that is 0.51 mm2, which needs 0.96 mm2 of core at 53%. The two SRAMs
-(702.8 x 137.0 um each) add 0.19 mm2, and their 20 um halos and the 20 um core offset about
-0.06 mm2, so the lane is about 850 x 1350 um. One SRAM lies along the south edge and the other
-along the north edge, with their pins facing the logic between them, the beam buffer at the input
-end. Inputs enter on the west edge and outputs leave on the east edge.
-
-At the top, the four lanes form a block of two by two with 30 um channels, west of centre. A strip
-of about 120 um along the west edge holds the link receiver, mapper and dispatch, and a strip of
-about 150 um east of the lanes holds the crossbar and scheduler. The eight banks (784.5 x 336.5 um)
+At the top, the four lanes stand in one column west of centre, with channels of 29.4 to 29.8 um.
+A strip of 120 um along the west edge holds the link receiver, mapper and dispatch, and a strip of
+about 160 um east of the lanes holds the crossbar and scheduler. The eight banks (784.5 x 336.5 um)
 stand in two columns of four on the east, paired so that the pin edges of each pair face one
-horizontal channel of about 150 um with that pair's four bank pipes. The drain, FIFO and
-packetizer sit beside the east edge under the monitor keep-out, which covers the north-east fifth
-of the width and of the height with no cells and no routing below TopMetal2. Macros and lanes are
-placed R0 or MX only, since their supply pins must cross the straps above them.
+horizontal channel of 150 um with that pair's four bank pipes. The drain, FIFO and packetizer sit
+beside the east edge under the monitor keep-out, which covers the north-east fifth of the width
+and of the height, rounded outward to the row grid, with no cells and no routing below TopMetal2.
+Macros and lanes are placed R0 or MX only, since their supply pins must cross the straps above
+them.
 
-The width is 20 + 120 + 2 x 850 + 30 + 150 + 2 x 784.5 + 20 + 20 um, about 3,630 um, and the
-height about 2,760 um (1.31:1). The free area (core less lanes, banks and keep-out) is then about
-2.6 mm2 for about 0.43 mm2 of the top's own cells, near 17% against the 52% target. No packing of
-four lanes, eight banks and the keep-out into a 1.3:1 outline with channels of 30 um or less comes
-near 52%, so the target is listed as pending with its measured figure.
+The lanes first stood two by two, the plan's packing, which is the most compact (runs/, top
+packing study). But the lanes block every layer up to TopMetal1, TopMetal1 runs north to south and
+TopMetal2 carries power only, so about 300 nets between the west lanes and the crossbar, and
+between dispatch and the east lanes, had to pass the 30 um channel between the lane rows, and
+global routing failed. In one column, every lane takes its inputs from the west strip and gives
+its words to the crossbar strip, and no net passes a lane.
+
+The top is then 3,608.64 x 2,887.92 um (1.25:1). The free area (core less lanes, banks and
+keep-out) is about 3.0 mm2 for about 0.6 mm2 of the top's own cells, near 20% against the 52%
+target. No packing of four lanes, eight banks and the keep-out into a 1.3:1 outline with channels
+of 30 um or less comes near 52%, so the target is listed as pending with its measured figure.
 
 Power grid
 ----------
