@@ -35,3 +35,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out
+[decks]
+extra_rules = false

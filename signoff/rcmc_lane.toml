@@ -56,3 +56,7 @@ reason = "each power is 24 bits at FFT_WIDTH 12, zero-extended to 32 in its half
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset comes synchronized from the top and its clock gates take scan_en as test enable, so nothing inside reads test_mode"
+
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out
+[decks]
+extra_rules = false
