@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model picture-lane picture-top
+.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model handoff signoff picture-lane picture-top
 
 all: detail-lane
 
@@ -144,6 +144,13 @@ ci:
 
 unit:
 	bash tests/unit/run_all.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: views-lane gds-lane handoff-top
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and the own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # Protocol models, outside CI (Debian's rumur)
 model:
