@@ -117,3 +117,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - not routed
      - n/a
      - flat_timing_1.rst
+   * - top route 1 (lanes two by two)
+     - 90844c6
+     - global routing, stopped by congestion
+     - +1.834 (tree)
+     - 0
+     - +0.100 (fast)
+     - 26,069 (GRT-0116)
+     - not routed
+     - n/a
+     - top_route_1.rst
+   * - top sign-off 1 (lanes in one column)
+     - aa0cb62
+     - GDS, whole sign-off
+     - +1.669
+     - 0
+     - +0.112 (fast)
+     - 1 gcell edge
+     - 0 routing, 1 TM2.bR
+     - 849,734
+     - top_signoff_1.rst
