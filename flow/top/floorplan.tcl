@@ -126,9 +126,8 @@ foreach inst $macro_insts {
   $inst setPlacementStatus FIRM
 }
 
-# Rows stop 20 um short of every macro's side, but only 4 um short of its top and bottom, so that the
-# horizontal channel between the lane rows keeps rows for the repeaters of the nets that cross the lanes.
-# The banks get their full halo back from blockages.
+# Rows stop short of every macro by the halo, and of the lanes' tops and bottoms by the channel row
+# gap. The banks get their full halo back from blockages.
 cut_rows -halo_width_x $macro_halo -halo_width_y $channel_row_gap
 dict for {index inst} $banks {
   set box [$inst getBBox]

@@ -14,7 +14,9 @@ if {[info exists ::env(TOP_NETLIST)]} {
 set core_margin_x 20.16
 set core_margin_y 22.68
 set macro_halo 20.0
-set channel_row_gap 4.0
+# No rows in the channels between the lanes: no net crosses them in one column, and the grid would
+# repair rows there with half-width TopMetal2 straps 4.5 um from the full ones (TM2.bR)
+set channel_row_gap 20.0
 # Lanes stand in one column of four, so that no lane's words or samples cross another lane; in two
 # columns the nets between them overflowed the 30 um channels (runs/top_route_1.rst)
 set lane_columns 1
