@@ -11,11 +11,11 @@ RUN_CHECK := bash scripts/run_check.sh
 LANE_NETLIST ?= $(BUILD)/rcmc_lane/synth.v
 TOP_NETLIST ?= $(BUILD)/rcmc/synth.v
 LANE_SCAN_NETLIST ?= $(BUILD)/rcmc_lane/detail.v
-TOP_SCAN_NETLIST ?= $(BUILD)/rcmc/detail.v
+TOP_SCAN_NETLIST ?= $(BUILD)/top/detail.v
 LANE_CHAIN_REPORT ?= $(BUILD)/rcmc_lane/reports/stitch.chains.rpt
 LANE_DEF ?= $(BUILD)/rcmc_lane/final.def
 TOP_DEF ?= $(BUILD)/rcmc/final.def
-LANE_ABSTRACT ?= $(BUILD)/rcmc_abstract/rcmc_lane.lef
+LANE_ABSTRACT ?= $(BUILD)/rcmc_lane/views/rcmc_lane.lef
 
 XPROP_TOP_RTL = $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL))
 
