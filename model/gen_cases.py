@@ -82,7 +82,18 @@ class Stream:
             samples.append((i, q))
         return samples
 
-    def group(self, beams, header_types=(1, 1, 1), starts=()):
+    def tone(self, burst, index, gate):
+        """A full-scale square wave that lands in one gate, the most power that a look can add."""
+        frequency = gate + model.delay(self.config, index) / 256.0
+        samples = []
+        for n in range(model.SAMPLES):
+            phase = 2.0 * math.pi * n * frequency / 256.0
+            i = FULL_SCALE if math.cos(phase) >= 0.0 else -FULL_SCALE - 1
+            q = FULL_SCALE if math.sin(phase) >= 0.0 else -FULL_SCALE - 1
+            samples.append((i, q))
+        return samples
+
+    def group(self, beams, header_types=(1, 1, 1), starts=(), echoes=None):
         """Adds four (burst, index) beams in lane order, with sop on the samples in starts."""
         header = 0
         for lane, (burst, index) in enumerate(beams):
@@ -90,7 +101,8 @@ class Stream:
             header |= ((kind << 28) | ((burst & 0xFFFF) << 12) | index) << (32 * lane)
         self.words.append((1, header))
 
-        echoes = [self.echo(burst, index) for burst, index in beams]
+        if echoes is None:
+            echoes = [self.echo(burst, index) for burst, index in beams]
         for n in range(model.SAMPLES):
             word = 0
             for lane, samples in enumerate(echoes):
@@ -113,7 +125,9 @@ class Stream:
 def workload(reverse=0, seed=1):
     stream = Stream(seed)
     stream.grid(origin=0xFFE2, step=1, reverse=reverse)
-    stream.coefficients(c0=0x1280, c1=-300, c2=45)
+
+    # odd c1 and c2, so that the low bits of both products reach some delays
+    stream.coefficients(c0=0x1280, c1=-301, c2=45)
     stream.look_limit(64)
 
     # burst numbers and locations both wrap through zero
@@ -214,6 +228,15 @@ def limits():
     stream.burst(10, range(60, 64))
     stream.burst(10, range(56, 60))
 
+    # gates past 2^24 in both halves of every bank: 80 looks on each of slots 0 to 7
+    # A look adds at most about 422,000 to a gate, so each half needs 40 looks of its own.
+    for look in range(80):
+        half = 128 * (look % 2)
+        for first in (0, 4):
+            beams = [(10, index) for index in range(first, first + 4)]
+            tones = [stream.tone(10, index, half + 16 * index + 5) for _, index in beams]
+            stream.group(beams, echoes=tones)
+
     # flush right behind beams that still wait for lanes
     stream.burst(10, range(4))
     stream.flush()
@@ -270,7 +293,7 @@ CASES = {
     "take_start": (take_start, "first bursts of a take with burst 2 missing, reset configuration"),
     "bank_collisions": (bank_collisions, "one bank a group, repeated locations, limit 1 and 3"),
     "limits": (limits, "limits 1, 255 and 3, returning footprint, grid and coefficient changes, "
-                       "some inside a burst"),
+                       "some inside a burst, gate sums past 2^24"),
     "errors": (errors, "every framing and configuration error among valid traffic"),
     "short": (short, "six groups at look limit 2 and a flush"),
 }
