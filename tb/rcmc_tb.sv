@@ -278,15 +278,19 @@ module rcmc_tb;
     for (int i = 0; i < stimulus_words; i++) push_beam_word(stimulus[i][128:0]);
   endfunction
 
-  // Own traffic for the reset runs: look limit 1, then groups of noise, so every beam is a stack
+  // Own traffic for the reset runs: look limit 1, then groups of noise, so every beam is a stack.
+  // Each group takes a new burst number far from the last, so the locations of cut stacks
+  // set and clear every bit of the header's location field.
   int bench_beam = 0;
 
   function automatic void queue_bench_traffic(int groups);
     logic [127:0] word;
+    logic [15:0] burst;
     push_beam_word({1'b1, 4'd4, 116'd0, 8'd1});
     for (int g = 0; g < groups; g++) begin
+      burst = 16'(bench_beam / 4 * 16'h2F1B + 16'h00A5);
       for (int lane = 0; lane < 4; lane++) begin
-        word[32 * lane +: 32] = {4'd1, 16'(bench_beam / 64), 6'd0, 6'(bench_beam % 64)};
+        word[32 * lane +: 32] = {4'd1, burst, 6'd0, 6'(bench_beam % 64)};
         bench_beam++;
       end
       push_beam_word({1'b1, word});
