@@ -137,3 +137,33 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 routing, 1 TM2.bR
      - 849,734
      - top_signoff_1.rst
+   * - lane sign-off 2 (one-column outline)
+     - 6e6eca9
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.838
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 452,764
+     - lane_signoff_2.txt
+   * - top sign-off 2 (no rows in the lane channels)
+     - c8bf09f
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +1.822
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 810,099
+     - top_signoff_2.txt
+   * - flat timing 2 (routed top and lanes)
+     - c8bf09f
+     - GDS
+     - +0.704
+     - 0
+     - +0.021 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - own check, make flat-timing

@@ -1,4 +1,19 @@
 name,figure,value
+rcmc,bench_cycles_per_beam,63.63
+rcmc,bench_reversed_cycles_per_beam,71.24
+rcmc,cell_area_um2,810099
+rcmc,core_area_um2,1.01432e+07
+rcmc,die_area_um2,1.04215e+07
+rcmc,excepted_endpoints,5774
+rcmc,exceptions,10
+rcmc,hold_slack_ns,0.098532
+rcmc,max_delays_ns,9.6
+rcmc,period_ns,9.6
+rcmc,power_mw,164.548
+rcmc,setup_slack_ns,1.82193
+rcmc,synth_cells,34693
+rcmc,timed_endpoints,36376
+rcmc,wire_length_um,3.52285e+06
 rcmc_lane,bench_cycles_per_beam,63.63
 rcmc_lane,bench_reversed_cycles_per_beam,71.24
 rcmc_lane,cell_area_um2,452764
