@@ -94,7 +94,8 @@ First review
        lanes, eight banks and the keep-out in a 1.3:1 outline.
      - The miss is stated. Top utilization stays pending with its measured figure, and three
        packings are compared before the outline is frozen.
-     - floorplan check in CI, packing record in runs/
+     - floorplan check in CI, packing study and top routing records in runs/ (two by two did not
+       route through 30 um channels; one column does)
    * - DR-12
      - medium
      - SRAM input hold was budgeted at the fast corner only. At the slow corner the bank's data
