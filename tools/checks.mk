@@ -8,8 +8,8 @@ CHECK_SIM = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THRE
 RUN_CHECK := bash scripts/run_check.sh
 
 # Netlists and layouts; the top's netlist is simulated with the lane's beside it
-LANE_NETLIST ?= $(BUILD)/rcmc_lane/synth.v
-TOP_NETLIST ?= $(BUILD)/rcmc/synth.v
+XPROP_LANE_NETLIST ?= $(BUILD)/rcmc_lane/synth.v
+XPROP_TOP_NETLIST ?= $(BUILD)/rcmc/synth.v
 LANE_SCAN_NETLIST ?= $(BUILD)/rcmc_lane/detail.v
 TOP_SCAN_NETLIST ?= $(BUILD)/top/detail.v
 LANE_CHAIN_REPORT ?= $(BUILD)/rcmc_lane/reports/stitch.chains.rpt
@@ -38,11 +38,11 @@ xprop-lane: $(LANE_RTL) tb/xprop_tb.sv
 xprop-top: $(XPROP_TOP_RTL) tb/xprop_tb.sv
 	$(call xprop,rcmc_rtl,-f sim/kit_models.f $(XPROP_TOP_RTL) -GTOP=1)
 
-xprop-lane-netlist: $(LANE_NETLIST) tb/xprop_tb.sv
-	$(call xprop,rcmc_lane_netlist,-nospecify -f sim/kit_models.f $(LANE_NETLIST))
+xprop-lane-netlist: $(XPROP_LANE_NETLIST) tb/xprop_tb.sv
+	$(call xprop,rcmc_lane_netlist,-nospecify -f sim/kit_models.f $(XPROP_LANE_NETLIST))
 
-xprop-top-netlist: $(TOP_NETLIST) $(LANE_NETLIST) tb/xprop_tb.sv
-	$(call xprop,rcmc_netlist,-nospecify -f sim/kit_models.f $(TOP_NETLIST) $(LANE_NETLIST) -GTOP=1)
+xprop-top-netlist: $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) tb/xprop_tb.sv
+	$(call xprop,rcmc_netlist,-nospecify -f sim/kit_models.f $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) -GTOP=1)
 
 # The lane with a copy of its buffer whose read sequencer has no reset must fail
 xprop-selftest: $(LANE_RTL) tb/xprop_tb.sv tests/cases/xcheck_bad/lane_buffer.sv
