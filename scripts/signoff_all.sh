@@ -30,8 +30,8 @@ step() {
 LANE=build/rcmc_lane
 TOP=build/rcmc
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-LANE_FINAL="LANE_NETLIST=$LANE/final.v LANE_SCAN_NETLIST=$LANE/final.v LANE_DEF=$LANE/final.def"
-TOP_FINAL="TOP_NETLIST=$TOP/final.v TOP_SCAN_NETLIST=$TOP/final.v TOP_DEF=$TOP/final.def LANE_ABSTRACT=$LANE/views/rcmc_lane.lef"
+LANE_FINAL="XPROP_LANE_NETLIST=$LANE/final.v LANE_SCAN_NETLIST=$LANE/final.v LANE_DEF=$LANE/final.def"
+TOP_FINAL="XPROP_TOP_NETLIST=$TOP/final.v TOP_SCAN_NETLIST=$TOP/final.v TOP_DEF=$TOP/final.def LANE_ABSTRACT=$LANE/views/rcmc_lane.lef"
 
 # Both levels to GDS with their hand-off views
 step handoff make THREADS="$THREADS" handoff
