@@ -167,3 +167,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - own check, make flat-timing
+   * - make signoff 1 (clean clone)
+     - 61f4780
+     - GDS at both levels, SIGNOFF PASS at both, own checks 9 of 10
+     - +1.822 (top)
+     - 0
+     - +0.099 (top)
+     - 0
+     - 0
+     - 810,099 (top)
+     - make_signoff_1.rst
