@@ -55,3 +55,6 @@ set handle [open $report_dir/final.timing.rpt w]
 puts $handle $text
 close $handle
 report_design_area
+if {[info procs report_free_area] ne ""} {
+  report_free_area final
+}

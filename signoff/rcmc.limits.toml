@@ -79,3 +79,10 @@ max = 64.0
 [[goal]]
 figure = "bench_reversed_cycles_per_beam"
 max = 89.2
+
+# Outline at 52% of the top's free area (core less lanes, banks and keep-out), from the top's routed cell
+# area of about 810,000 um2: free area 1.57 mm2, four lanes 4.61 mm2, eight banks 2.11 mm2, the keep-out
+# a twenty-fifth of the die and 20 um core margins, held to the die of 51.5% so that the figure rounds to 52%
+[[goal]]
+figure = "die_area_um2"
+max = 8870000

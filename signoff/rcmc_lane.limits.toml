@@ -27,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at the partition's 53% utilization (cells over the core less its two SRAMs), from the lane's
+# routed cell area of about 453,000 um2 at FFT_WIDTH 12: about 1.15 mm2 with the core margins, held to
+# the die of 52.5% so that the figure rounds to 53%
+[[goal]]
+figure = "die_area_um2"
+max = 1157000

@@ -1,6 +1,7 @@
 # Top level, from the clock tree to the views
 
 source [file join $flow_dir top views.tcl]
+source [file join $flow_dir top area.tcl]
 
 # Each scene times the lanes by their own view of that corner
 rename corner_files kit_corner_files
