@@ -32,7 +32,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
-.PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
+.PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane equivalence-lane
 .PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model handoff signoff picture-lane picture-top
 
 all: detail-lane
@@ -90,7 +90,7 @@ $(LANE)/detail.odb: $(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)
 $(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb
 
 # Equivalence of the placed, stitched netlist with the RTL, in functional mode
-eqcheck-lane: $(LANE)/detail.v $(LIB_FILES)
+equivalence-lane: $(LANE)/detail.v $(LIB_FILES)
 	$(call equivalence,rcmc_lane,$(LANE)/detail.v,$(LANE_RTL),$(SLOW_LIB) $(call sram_lib,$(LANE_SRAM),$(SLOW)),scan_out)
 
 # Floorplan and scan targets of the placed lane

@@ -4,7 +4,7 @@ First lane placement
 ``make detail-lane`` took the lane of commit 926a13a (flow at 09bef2a) from the synthesized
 netlist to detailed placement in 10.5 s at 4 threads: 4.1 s for the library and synthesis,
 4.5 s from floorplan to global placement, 1.4 s for stitching and detailed placement.
-``make eqcheck-lane`` then proved the placed netlist equal to the RTL in 7.2 s.
+``make equivalence-lane`` (then named after the tool) then proved the placed netlist equal to the RTL in 7.2 s.
 
 Results
 -------

@@ -54,7 +54,7 @@ step synth_top make THREADS="$THREADS" synth-top audit-top
 # Lane layout through global placement, its checks and equivalence
 step place_lane make THREADS="$THREADS" ci-place-lane
 step floorplan_lane make check-floorplan-lane
-step eqcheck_lane make THREADS="$THREADS" eqcheck-lane
+step equivalence_lane make THREADS="$THREADS" equivalence-lane
 step scan_shift_lane make scan-shift-lane
 
 # Constraints at both levels
