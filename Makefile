@@ -117,14 +117,12 @@ $(LANE)/detail.png: $(LANE)/detail.def flow/picture.tcl
 	DEF=$< PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
-# The README's picture of the placed top, small enough for the page
-picture-top: doc/images/rcmc_placed.png
+# The README's picture of the routed top: lanes, banks, keep-out, crossbar strip, rows and cells
+picture-top: doc/images/rcmc_routed.png
 
-doc/images/rcmc_placed.png: $(BUILD)/top/detail.def flow/picture.tcl $(LANE)/views/rcmc_lane.lef
+doc/images/rcmc_routed.png: $(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def scripts/top_picture.py
 	mkdir -p doc/images
-	DEF=$< PICTURE=$@ PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
-	  MACRO_LEFS="$(LANE)/views/rcmc_lane.lef $(call sram_lef,$(BANK_SRAM)) $(call sram_lef,$(LANE_SRAM))" \
-	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_top.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/top_picture.py $< --def $(BUILD)/rcmc/final.def --bank $(BANK_SRAM) --out $@
 
 # Constraints and taps of each level before routing
 early-lane: $(LANE)/detail.def
