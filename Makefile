@@ -9,6 +9,22 @@ LIB_DIR := $(BUILD)/lib
 THREADS ?= 4
 PYTHON ?= python3
 
+# Content stamps: a stage depends on a stamp of its inputs' hashes, which is rewritten only when one of
+# them changed, so that a fresh checkout beside a kept build/ redoes exactly the stages whose inputs differ.
+# $(1) targets of one recipe, $(2) inputs.
+STAMP_DIR := $(BUILD)/stamps
+
+define stamped
+$(1): $(STAMP_DIR)/$(firstword $(1)).sha
+$(STAMP_DIR)/$(firstword $(1)).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 # Kit views
@@ -42,7 +58,10 @@ LIB_FILES := $(LIB_DIR)/approved_cells.txt $(LIB_DIR)/clock_only_cells.txt $(LIB
 
 lib: $(LIB_DIR)/approved_cells.txt
 
-$(LIB_DIR)/approved_cells.txt: scripts/derive_library.py
+KIT_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+$(eval $(call stamped,$(LIB_DIR)/approved_cells.txt,scripts/derive_library.py $(KIT_CELL_LIBS)))
+$(LIB_DIR)/approved_cells.txt:
 	$(PYTHON) scripts/derive_library.py --out $(LIB_DIR)
 
 $(filter-out $(LIB_DIR)/approved_cells.txt,$(LIB_FILES)): $(LIB_DIR)/approved_cells.txt
@@ -50,17 +69,24 @@ $(filter-out $(LIB_DIR)/approved_cells.txt,$(LIB_FILES)): $(LIB_DIR)/approved_ce
 # Synthesis
 synth-lane: $(BUILD)/rcmc_lane/synth.v
 
-$(BUILD)/rcmc_lane/synth.v: $(LANE_RTL) constraints/rcmc_lane.sdc tools/synth.tcl $(LIB_FILES)
+$(eval $(call stamped,$(BUILD)/rcmc_lane/synth.v,$(LANE_RTL) constraints/rcmc_lane.sdc tools/synth.tcl $(LIB_FILES) \
+  $(call sram_lib,$(LANE_SRAM),$(SLOW)) $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(LANE_SRAM))))
+$(BUILD)/rcmc_lane/synth.v:
 	$(call synthesize,rcmc_lane,$(LANE_RTL),$(SLOW_LIB) $(call sram_lib,$(LANE_SRAM),$(SLOW)),$(CELL_LEF) $(call sram_lef,$(LANE_SRAM)),)
 
 synth-top: $(BUILD)/rcmc/synth.v
 
-$(BUILD)/rcmc/synth.v: $(TOP_RTL) constraints/rcmc.sdc tools/synth.tcl $(LIB_FILES)
+$(eval $(call stamped,$(BUILD)/rcmc/synth.v,$(TOP_RTL) constraints/rcmc.sdc tools/synth.tcl $(LIB_FILES) \
+  $(call sram_lib,$(BANK_SRAM),$(SLOW)) $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(BANK_SRAM))))
+$(BUILD)/rcmc/synth.v:
 	$(call synthesize,rcmc,$(TOP_RTL),$(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)),$(CELL_LEF) $(call sram_lef,$(BANK_SRAM)),rcmc_lane)
 
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
-LANE_FLOW := flow/common.tcl flow/rcmc_lane/settings.tcl constraints/rcmc_lane.sdc tools/tools.mk
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT_VIEWS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/rcx_patterns.rules
+LANE_FLOW := flow/common.tcl flow/rcmc_lane/settings.tcl constraints/rcmc_lane.sdc tools/tools.mk $(LIB_FILES) $(FLOW_KIT_VIEWS) \
+  $(call sram_lef,$(LANE_SRAM)) $(call sram_lib,$(LANE_SRAM),$(SLOW))
 
 floorplan-lane: $(LANE)/floorplan.odb
 scan-lane: $(LANE)/scan.odb
@@ -69,22 +95,28 @@ place-lane: $(LANE)/place.odb
 stitch-lane: $(LANE)/stitch.odb
 detail-lane: $(LANE)/detail.odb
 
-$(LANE)/floorplan.odb: $(LANE)/synth.v flow/rcmc_lane/floorplan.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/floorplan.odb,$(LANE)/synth.v flow/rcmc_lane/floorplan.tcl $(LANE_FLOW)))
+$(LANE)/floorplan.odb:
 	$(call layout_stage,rcmc_lane,flow/rcmc_lane/floorplan.tcl)
 
-$(LANE)/scan.odb: $(LANE)/floorplan.odb flow/scan_replace.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/scan.odb,$(LANE)/floorplan.odb flow/scan_replace.tcl $(LANE_FLOW)))
+$(LANE)/scan.odb:
 	$(call layout_stage,rcmc_lane,flow/scan_replace.tcl)
 
-$(LANE)/pdn.odb: $(LANE)/scan.odb flow/rcmc_lane/pdn.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/pdn.odb,$(LANE)/scan.odb flow/rcmc_lane/pdn.tcl $(LANE_FLOW)))
+$(LANE)/pdn.odb:
 	$(call layout_stage,rcmc_lane,flow/rcmc_lane/pdn.tcl)
 
-$(LANE)/place.odb: $(LANE)/pdn.odb flow/global_place.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/place.odb,$(LANE)/pdn.odb flow/global_place.tcl $(LANE_FLOW)))
+$(LANE)/place.odb:
 	$(call layout_stage,rcmc_lane,flow/global_place.tcl)
 
-$(LANE)/stitch.odb: $(LANE)/place.odb flow/scan_stitch.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/stitch.odb,$(LANE)/place.odb flow/scan_stitch.tcl $(LANE_FLOW)))
+$(LANE)/stitch.odb:
 	$(call layout_stage,rcmc_lane,flow/scan_stitch.tcl)
 
-$(LANE)/detail.odb: $(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)
+$(eval $(call stamped,$(LANE)/detail.odb,$(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)))
+$(LANE)/detail.odb:
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
 $(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb
@@ -113,16 +145,18 @@ check-floorplan-selftest:
 # Picture of the placed lane
 picture-lane: $(LANE)/detail.png
 
-$(LANE)/detail.png: $(LANE)/detail.def flow/picture.tcl
-	DEF=$< PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
+$(eval $(call stamped,$(LANE)/detail.png,$(LANE)/detail.def flow/picture.tcl))
+$(LANE)/detail.png:
+	DEF=$(LANE)/detail.def PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
 # The README's picture of the routed top: lanes, banks, keep-out, crossbar strip, rows and cells
 picture-top: doc/images/rcmc_routed.png
 
-doc/images/rcmc_routed.png: $(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def scripts/top_picture.py
+$(eval $(call stamped,doc/images/rcmc_routed.png,$(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def scripts/top_picture.py))
+doc/images/rcmc_routed.png:
 	mkdir -p doc/images
-	$(KLAYOUT_PYTHON) scripts/top_picture.py $< --def $(BUILD)/rcmc/final.def --bank $(BANK_SRAM) --out $@
+	$(KLAYOUT_PYTHON) scripts/top_picture.py $(BUILD)/rcmc/final.gds --def $(BUILD)/rcmc/final.def --bank $(BANK_SRAM) --out $@
 
 # Constraints and taps of each level before routing
 early-lane: $(LANE)/detail.def
@@ -134,8 +168,9 @@ early-top: $(BUILD)/rcmc/synth.v
 # Continuous integration: the lane through placement and stitching, whose DEF the early check reads
 ci-place-lane: $(LANE)/ci_placed.def
 
-$(LANE)/ci_placed.def: $(LANE)/detail.def
-	cp $< $@
+$(eval $(call stamped,$(LANE)/ci_placed.def,$(LANE)/detail.def))
+$(LANE)/ci_placed.def:
+	cp $(LANE)/detail.def $@
 
 ci:
 	bash scripts/ci.sh
