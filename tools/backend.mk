@@ -8,13 +8,16 @@ cts-lane: $(LANE)/cts.odb
 route-lane: $(LANE)/route.odb
 finish-lane: $(LANE)/final.odb
 
-$(LANE)/cts.odb: $(LANE)/detail.odb flow/cts.tcl $(LANE_BACKEND)
+$(eval $(call stamped,$(LANE)/cts.odb,$(LANE)/detail.odb flow/cts.tcl $(LANE_BACKEND)))
+$(LANE)/cts.odb:
 	$(call layout_stage,rcmc_lane,flow/cts.tcl)
 
-$(LANE)/route.odb: $(LANE)/cts.odb flow/route.tcl $(LANE_BACKEND)
+$(eval $(call stamped,$(LANE)/route.odb,$(LANE)/cts.odb flow/route.tcl $(LANE_BACKEND)))
+$(LANE)/route.odb:
 	$(call layout_stage,rcmc_lane,flow/route.tcl)
 
-$(LANE)/final.odb: $(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)
+$(eval $(call stamped,$(LANE)/final.odb,$(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)))
+$(LANE)/final.odb:
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
 $(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb
@@ -27,7 +30,9 @@ LANE_VIEWS := $(LANE)/views/rcmc_lane.lef $(foreach corner,slow typ fast,$(LANE)
 
 views-lane: $(LANE_VIEWS)
 
-$(LANE)/views/rcmc_lane_%.lib: $(LANE)/final.odb flow/rcmc_lane/views.tcl $(LANE_FLOW)
+$(foreach corner,slow typ fast,$(eval $(call stamped,$(LANE)/views/rcmc_lane_$(corner).lib,$(LANE)/final.odb flow/rcmc_lane/views.tcl $(LANE_FLOW))))
+
+$(LANE)/views/rcmc_lane_%.lib:
 	mkdir -p $(LANE)/views
 	CORNER=$* LEVEL=rcmc_lane BUILD_DIR=$(LANE) LIB_DIR=$(LIB_DIR) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(LANE)/logs/views_$*.log flow/rcmc_lane/views.tcl \
@@ -44,13 +49,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 gds-lane: $(LANE)/final.gds
 layout-picture-lane: $(LANE)/final.png
 
-$(LANE)/final.gds: $(LANE)/final.def scripts/gds_merge.py
-	$(KLAYOUT_PYTHON) scripts/gds_merge.py $< --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
+$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/final.def scripts/gds_merge.py $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds))
+$(LANE)/final.gds:
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(LANE)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(call sram_lef,$(LANE_SRAM)) \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
 
-$(LANE)/final.png: $(LANE)/final.gds scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+$(eval $(call stamped,$(LANE)/final.png,$(LANE)/final.gds scripts/layout_picture.py))
+$(LANE)/final.png:
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(LANE)/final.gds --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
 
 # Sign-off of the lane: the whole run, and the timing and electrical checks alone between layouts
 .PHONY: signoff-lane signoff-timing-lane

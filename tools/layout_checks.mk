@@ -22,11 +22,15 @@ define flat_parasitics
 	grep '^flat parasitics:' $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log
 endef
 
-$(FLAT_DIR)/lane_%.spef: $(FLAT_LANE_DB) scripts/flat_parasitics.tcl
-	$(call flat_parasitics,$<,$@,$*)
+$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/lane_$(rc).spef,$(FLAT_LANE_DB) scripts/flat_parasitics.tcl)))
 
-$(FLAT_DIR)/top_%.spef: $(FLAT_TOP_DB) scripts/flat_parasitics.tcl
-	$(call flat_parasitics,$<,$@,$*)
+$(FLAT_DIR)/lane_%.spef:
+	$(call flat_parasitics,$(FLAT_LANE_DB),$@,$*)
+
+$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/top_$(rc).spef,$(FLAT_TOP_DB) scripts/flat_parasitics.tcl)))
+
+$(FLAT_DIR)/top_%.spef:
+	$(call flat_parasitics,$(FLAT_TOP_DB),$@,$*)
 
 # Flat timing in both modes at both corners, slow with max RC and fast with min RC:
 # $(1) folder, $(2) top netlist, $(3) top SPEF, with % for the RC corner

@@ -2,7 +2,8 @@
 
 TOP := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/rcmc/synth.v
-TOP_FLOW := flow/common.tcl flow/top/settings.tcl flow/top/views.tcl constraints/rcmc.sdc tools/top.mk
+TOP_FLOW := flow/common.tcl flow/top/settings.tcl flow/top/views.tcl constraints/rcmc.sdc tools/top.mk $(LIB_FILES) $(FLOW_KIT_VIEWS) \
+  $(call sram_lef,$(BANK_SRAM)) $(call sram_lib,$(BANK_SRAM),$(SLOW))
 TOP_LANE_VIEWS := $(foreach view,rcmc_lane.lef rcmc_lane.chains.rpt rcmc_lane_slow.lib,$(BUILD)/rcmc_lane/views/$(view))
 
 # One stage of the top: $(1) script, $(2) log name, $(3) further environment
@@ -25,25 +26,33 @@ stitch-top: $(TOP)/stitch.odb
 detail-top: $(TOP)/detail.odb
 timing-top: $(TOP)/reports/timing.func.rpt $(TOP)/reports/timing.shift.rpt
 
-$(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_VIEWS) flow/top/floorplan.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/floorplan.odb,$(TOP_NETLIST) $(TOP_LANE_VIEWS) flow/top/floorplan.tcl $(TOP_FLOW)))
+$(TOP)/floorplan.odb:
 	$(call top_stage,flow/top/floorplan.tcl,floorplan)
 
-$(TOP)/scan.odb: $(TOP)/floorplan.odb flow/scan_replace.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/scan.odb,$(TOP)/floorplan.odb flow/scan_replace.tcl $(TOP_FLOW)))
+$(TOP)/scan.odb:
 	$(call top_stage,flow/scan_replace.tcl,scan_replace)
 
-$(TOP)/pdn.odb: $(TOP)/scan.odb flow/top/pdn.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/pdn.odb,$(TOP)/scan.odb flow/top/pdn.tcl $(TOP_FLOW)))
+$(TOP)/pdn.odb:
 	$(call top_stage,flow/top/pdn.tcl,pdn)
 
-$(TOP)/place.odb: $(TOP)/pdn.odb flow/top/place.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/place.odb,$(TOP)/pdn.odb flow/top/place.tcl $(TOP_FLOW)))
+$(TOP)/place.odb:
 	$(call top_stage,flow/top/place.tcl,place)
 
-$(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/stitch.odb,$(TOP)/place.odb flow/top/stitch.tcl $(TOP_FLOW)))
+$(TOP)/stitch.odb:
 	$(call top_stage,flow/top/stitch.tcl,stitch)
 
-$(TOP)/detail.odb: $(TOP)/stitch.odb flow/top/detail.tcl $(TOP_FLOW)
+$(eval $(call stamped,$(TOP)/detail.odb,$(TOP)/stitch.odb flow/top/detail.tcl $(TOP_FLOW)))
+$(TOP)/detail.odb:
 	$(call top_stage,flow/top/detail.tcl,detail)
 
 $(TOP)/detail.def $(TOP)/detail.v: $(TOP)/detail.odb
 
-$(TOP)/reports/timing.%.rpt: $(TOP)/detail.odb flow/top/timing.tcl $(TOP_FLOW)
+$(foreach mode,func shift,$(eval $(call stamped,$(TOP)/reports/timing.$(mode).rpt,$(TOP)/detail.odb flow/top/timing.tcl $(TOP_FLOW))))
+
+$(TOP)/reports/timing.%.rpt:
 	$(call top_stage,flow/top/timing.tcl,timing_$*,TIMING_MODE=$*)

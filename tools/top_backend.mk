@@ -11,13 +11,16 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 finish-top: $(TOP)/final.odb
 
-$(TOP)/cts.odb: $(TOP)/detail.odb flow/top/cts.tcl $(TOP_BACKEND)
+$(eval $(call stamped,$(TOP)/cts.odb,$(TOP)/detail.odb flow/top/cts.tcl $(TOP_BACKEND)))
+$(TOP)/cts.odb:
 	$(call top_stage,flow/top/cts.tcl,cts)
 
-$(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)
+$(eval $(call stamped,$(TOP)/route.odb,$(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)))
+$(TOP)/route.odb:
 	$(call top_stage,flow/route.tcl,route)
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/finish.tcl $(TOP_BACKEND)
+$(eval $(call stamped,$(TOP)/final.odb,$(TOP)/route.odb flow/finish.tcl $(TOP_BACKEND)))
+$(TOP)/final.odb:
 	$(call top_stage,flow/finish.tcl,finish)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb
@@ -27,22 +30,27 @@ TOP_VIEWS := $(foreach view,def v sdc spef,$(TOP_HANDOFF)/final.$(view))
 
 handoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
 
-$(TOP_VIEWS): $(TOP_HANDOFF)/final.%: $(TOP)/final.%
-	cp $< $@
+$(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view),$(TOP)/final.$(view))))
+
+$(TOP_VIEWS): $(TOP_HANDOFF)/final.%:
+	cp $(TOP)/final.$* $@
 
 # GDS with the kit's cells and banks and the lanes' own GDS
 gds-top: $(TOP_HANDOFF)/final.gds
 layout-picture-top: $(TOP_HANDOFF)/final.png
 
-$(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF)/final.def $(LANE)/final.gds $(LANE)/views/rcmc_lane.lef scripts/gds_merge_top.py
-	$(KLAYOUT_PYTHON) scripts/gds_merge_top.py $< --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
+$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/final.def $(LANE)/final.gds $(LANE)/views/rcmc_lane.lef scripts/gds_merge_top.py \
+  $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds))
+$(TOP_HANDOFF)/final.gds:
+	$(KLAYOUT_PYTHON) scripts/gds_merge_top.py $(TOP_HANDOFF)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(call sram_lef,$(BANK_SRAM)) --lef $(LANE)/views/rcmc_lane.lef \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
 	  --block $(LANE)/final.gds
 
-$(TOP_HANDOFF)/final.png: $(TOP_HANDOFF)/final.gds scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+$(eval $(call stamped,$(TOP_HANDOFF)/final.png,$(TOP_HANDOFF)/final.gds scripts/layout_picture.py))
+$(TOP_HANDOFF)/final.png:
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_HANDOFF)/final.gds --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
 
 # Sign-off of the top: the whole run, and the timing and electrical checks alone between layouts
 signoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
