@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/$level/backend_settings.tcl
 
 set ::clock_tree_built 1
-load_corners route
+load_corners eco
 
 filler_placement $fill_cells
 global_connect

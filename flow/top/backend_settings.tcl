@@ -48,5 +48,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# Engineering changes. A hold margin just under zero stops hold repair from padding ends that already
+# meet hold, so that a change adds buffers only where hold fails.
+set eco_setup_margin 0.02
+set eco_hold_margin -0.001
+
 # Fill: plain fill cells only, since decap cells break the kit's M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
