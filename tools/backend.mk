@@ -2,10 +2,11 @@
 
 LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/rcmc_lane/backend_settings.tcl
 
-.PHONY: cts-lane route-lane finish-lane
+.PHONY: cts-lane route-lane eco-lane finish-lane
 
 cts-lane: $(LANE)/cts.odb
 route-lane: $(LANE)/route.odb
+eco-lane: $(LANE)/eco.odb
 finish-lane: $(LANE)/final.odb
 
 $(LANE)/cts.odb: $(LANE)/detail.odb flow/cts.tcl $(LANE_BACKEND)
@@ -14,7 +15,13 @@ $(LANE)/cts.odb: $(LANE)/detail.odb flow/cts.tcl $(LANE_BACKEND)
 $(LANE)/route.odb: $(LANE)/cts.odb flow/route.tcl $(LANE_BACKEND)
 	$(call layout_stage,rcmc_lane,flow/route.tcl)
 
-$(LANE)/final.odb: $(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)
+# Engineering changes: flow/eco.tcl sources $(ECO_DIR)/rcmc_lane.tcl where there is one
+ECO_DIR ?= eco
+
+$(LANE)/eco.odb: $(LANE)/route.odb flow/eco.tcl $(wildcard $(ECO_DIR)/rcmc_lane.tcl) $(LANE_BACKEND)
+	$(call layout_stage,rcmc_lane,flow/eco.tcl)
+
+$(LANE)/final.odb: $(LANE)/eco.odb flow/finish.tcl $(LANE_BACKEND)
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
 $(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb

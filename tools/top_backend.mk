@@ -1,14 +1,16 @@
-# Top stages after detailed placement: clock tree (laypnr, flow/top/cts.tcl), routing and fill (laypnr, the
-# lane's flow/route.tcl and flow/finish.tcl through flow/top/backend_settings.tcl), GDS (KLayout), sign-off
+# Top stages after detailed placement: clock tree (laypnr, flow/top/cts.tcl), routing, changes and fill (laypnr,
+# the lane's flow/route.tcl, flow/eco.tcl and flow/finish.tcl through flow/top/backend_settings.tcl), GDS
+# (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
 TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/top/backend_settings.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib)
 
-.PHONY: cts-top route-top finish-top handoff-top gds-top layout-picture-top signoff-top signoff-timing-top
+.PHONY: cts-top route-top eco-top finish-top handoff-top gds-top layout-picture-top signoff-top signoff-timing-top
 
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 finish-top: $(TOP)/final.odb
 
 $(TOP)/cts.odb: $(TOP)/detail.odb flow/top/cts.tcl $(TOP_BACKEND)
@@ -17,7 +19,13 @@ $(TOP)/cts.odb: $(TOP)/detail.odb flow/top/cts.tcl $(TOP_BACKEND)
 $(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)
 	$(call top_stage,flow/route.tcl,route)
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/finish.tcl $(TOP_BACKEND)
+# Engineering changes: flow/eco.tcl sources $(ECO_DIR)/rcmc.tcl where there is one
+ECO_DIR ?= eco
+
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl $(wildcard $(ECO_DIR)/rcmc.tcl) $(TOP_BACKEND)
+	$(call top_stage,flow/eco.tcl,eco)
+
+$(TOP)/final.odb: $(TOP)/eco.odb flow/finish.tcl $(TOP_BACKEND)
 	$(call top_stage,flow/finish.tcl,finish)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb
