@@ -310,6 +310,70 @@ and its own rails and straps for its cells. TopMetal2 lines keep 5 um apart wher
 5 um and they run side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
 
+Changes after routing
+---------------------
+
+Each level is laid out by one script a stage, and every stage reads the database of the stage
+before it. After routing (``route.odb``) comes a change stage, ``flow/eco.tcl``, which writes
+``eco.odb``, and fill, the DEF, the netlist and the SPEF are made from that. In a normal build
+the stage finds nothing to do and writes the routed database as it is, so the final layout is the
+same as without the stage (runs/, ECO stage 1).
+
+The stage extracts the routed database with the kit's rules, as the final stage does, and writes
+two reports, which it then reads back with the router's check from the route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report (``build/LEVEL/reports``)
+     - contents
+   * - ``route.check.rpt``
+     - routing violations left by the route stage
+   * - ``eco_start.corners.rpt``
+     - WNS, TNS and failing ends of setup and hold at the slow and fast corners
+   * - ``eco_start.limits.rpt``
+     - worst slew, capacitance and fanout against their limits at each corner, and every pin
+       over a limit
+
+A missing report, or a line that it cannot read, stops the flow. The log gives every figure that
+was read. A negative slack, a pin over a limit or a routing violation is something to repair.
+
+If there is something to repair, or a patch, the stage opens an incremental global route, runs
+the patch, then ``repair_design`` and ``repair_timing`` for setup and hold. The setup margin is
+0.02 ns. The hold margin is -0.001 ns, because with any margin of zero or more the repair also pads
+ends that already meet hold, and a change should add buffers only where hold fails. Every cell that
+kept its master and place is then locked while the new and resized cells are legalized. Comparing
+the design with a snapshot taken before the edits gives the nets on the pins of new, removed,
+resized or moved cells and on pins that changed net. Only those nets lose their wires before the
+incremental global route closes and detailed routing runs. ``eco.changes.rpt`` lists each changed
+cell and rerouted net. Any routing or antenna violation, or any setup, hold or limit miss after a
+second extraction, stops the flow, and ``eco.odb`` is written only when all of them pass.
+
+The patch is ``eco/rcmc_lane.tcl`` for the lane and ``eco/rcmc.tcl`` for the top, or the same
+names in the folder that ``ECO_DIR`` gives. The eco/ folder is absent in the frozen design. A patch
+is a list of plain database edits, run in the stage's session after the start reports, with
+``$block`` as the database block, for example in the lane::
+
+    replace_cell load_slew3712 sg13g2_buf_4
+    insert_buffer -net {u_buffer.write_data[13]} -buffer_cell sg13g2_buf_2 \
+      -buffer_name eco_din13 -net_name eco_din13
+
+A metal-only patch reconnects spare cells and sets ``eco_repair`` to 0, so that repair adds and
+resizes nothing. Fill is placed after the stage, so fill cells stay where they were wherever no
+cell changed. Neither level places spare cells yet, so a metal-only change first needs spares
+added at placement, which changes the frozen layout.
+
+An ECO asked for after sign-off keeps the frozen RTL, constraints and scripts as they are, so make
+rebuilds the frozen design to ``route.odb`` exactly as before (at 8 threads). The database edits go
+into the patch above. No tool computes a functional patch here, so for an RTL change the patch
+copies the changed logic into the database by hand. The RTL and testbench changes themselves are
+kept as a patch in eco/ that make applies to a copy of the sources in the build folder, and
+synthesis of that copy gives the netlist against which the final netlist must prove equal. The
+ECO's own sign-off configuration includes the same limits, names that netlist as the synthesized
+one and adds a ``[frozen]`` table whose start is the frozen final DEF. It keeps placement, pins and
+outline, and for a metal-only change also the base layers, with the cells that ``eco.changes.rpt``
+lists as removed under ``except``.
+
 Sizes
 -----
 
