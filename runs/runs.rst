@@ -177,3 +177,24 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,099 (top)
      - make_signoff_1.rst
+   * - ECO stage 1 (both levels, nothing to repair)
+     - 08db96b
+     - change stage after routing, GDS at both levels, sign-off slack, electrical, routing and
+       equivalence
+     - +0.838 (lane), +1.822 (top)
+     - 0
+     - +0.111 (lane), +0.099 (top)
+     - n/a
+     - 0 routing
+     - 810,099 (top)
+     - eco_1.rst
+   * - ECO trial (copy of the routed top with two hold chains out and one buffer undersized)
+     - 08db96b
+     - change stage, fill, sign-off slack, electrical, routing and equivalence
+     - +1.822
+     - 0
+     - +0.099
+     - n/a
+     - 0 routing
+     - 810,075
+     - eco_1.rst
