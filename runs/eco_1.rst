@@ -185,7 +185,10 @@ Checks seen to fail, and a patch
   no ``eco.odb`` was written.
 - A patch on a copy of the routed lane that puts a ``sg13g2_buf_2`` before
   ``u_buffer.u_sram.u_macro/A_DIN[13]`` with ``insert_buffer`` gave 1 cell added, 1 rewired and 2
-  nets rerouted, 0 routing violations, with the lane's setup and hold unchanged.
+  nets rerouted, 0 routing violations, with the lane's setup and hold unchanged. Run through make
+  (``make THREADS=8 ECO_DIR=FOLDER finish-lane``) it gave the same. make does not see a change of
+  ``ECO_DIR`` by itself, so ``eco.odb`` had to be removed before the normal build came back, whose
+  final DEF and netlists were then again the same as before.
 
 Equivalence and what was not run
 --------------------------------
