@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Holds a netlist (Verilog) or a layout (DEF) to the approved cell list
+# Holds a netlist (Verilog) or a layout (DEF or GDS) to the approved cell list
 
 import argparse
 import os
@@ -289,19 +289,107 @@ def clock_nets(design, library, clock_ports):
     return found
 
 
+# GDS layouts hold cells as structures, without instance names or nets
+def fingerprint(layout, cell):
+    shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+    return shapes, cell.child_instances(), str(cell.bbox())
+
+
+def kit_fingerprints(paths):
+    import klayout.db as db
+    found = {}
+    for path in paths:
+        layout = db.Layout()
+        layout.read(path)
+        for cell in layout.each_cell():
+            found.setdefault(cell.name, fingerprint(layout, cell))
+    return found
+
+
+def audit_gds(options, approved, clock_only):
+    """Walks the layout from its top cell. Macros are leaves, blocks are entered, and every other structure must
+    be an approved cell, equal to the kit's layout of that name where the kit's GDS is given, or a via."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(options.layout)
+    tops = [cell for cell in layout.top_cells() if not options.top or cell.name == options.top]
+    if len(tops) != 1:
+        sys.exit(f"error: {options.layout} has {len(tops)} top cells named {options.top or 'anything'}")
+    kit = kit_fingerprints(options.kit_gds)
+
+    def verdict(cell):
+        name = cell.name
+        if name.startswith("VIA_") and name not in options.macro:
+            return "is named as a via and holds other cells" if cell.child_instances() else None
+        if name not in options.macro and name not in approved:
+            return "is not an approved cell"
+        if kit and name not in kit:
+            return "is not in the kit's layouts"
+        if kit and fingerprint(layout, cell) != kit[name]:
+            return "differs from the kit's layout of that name"
+        return None
+
+    verdicts = {}
+    counts = defaultdict(int)
+    faults = defaultdict(int)
+    entered = defaultdict(int)
+    pending = [(tops[0], tops[0].name, 1)]
+    while pending:
+        parent, where, copies = pending.pop()
+        for inst in parent.each_inst():
+            cell = layout.cell(inst.cell_index)
+            name = cell.name
+            number = copies * inst.size()
+            counts[name] += number
+            if name in options.block:
+                entered[name] += number
+                pending.append((cell, f"{where}/{name}", number))
+                continue
+            if name not in verdicts:
+                verdicts[name] = verdict(cell)
+            if verdicts[name]:
+                faults[f"{where}: {name} {verdicts[name]}"] += number
+
+    if not counts:
+        sys.exit(f"error: no instance read from {options.layout}")
+    library = sum(number for name, number in counts.items() if not name.startswith("VIA_") and name not in options.block)
+    clock_only_count = sum(counts.get(master, 0) for master in clock_only)
+    blocks = ", ".join(f"{number} {name}" for name, number in sorted(entered.items())) or "none"
+    compared = f"compared with {len(kit)} kit layouts" if kit else "no kit layouts given"
+    print(f"{options.layout}: {library} cell and macro instances of {len(counts)} structures below {tops[0].name}, "
+          f"blocks entered: {blocks}, {compared}")
+    print(f"note: {clock_only_count} clock-only buffers and inverters; a GDS has no nets, so their use is judged "
+          f"in the netlists and DEFs")
+    lines = sorted(faults.items())
+    for fault, number in lines[:50]:
+        print(f"FAIL {fault} ({number} instances)")
+    if len(lines) > 50:
+        print(f"FAIL ... and {len(lines) - 50} more")
+    if lines:
+        print(f"cell audit: FAIL, {sum(faults.values())} instances")
+        sys.exit(1)
+    print("cell audit: PASS")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cell audit against the approved list")
-    parser.add_argument("layout", help="Verilog netlist (.v) or DEF (.def)")
-    parser.add_argument("--top", help="top module of a Verilog netlist")
+    parser.add_argument("layout", help="Verilog netlist (.v), DEF (.def) or GDS (.gds)")
+    parser.add_argument("--top", help="top module of a Verilog netlist, or top cell of a GDS")
     parser.add_argument("--lib", default="build/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
     parser.add_argument("--approved", default="build/lib/approved_cells.txt")
     parser.add_argument("--clock-only", default="build/lib/clock_only_cells.txt")
     parser.add_argument("--macro", action="append", default=[], help="a macro or hardened block that may stand")
+    parser.add_argument("--block", action="append", default=[],
+                        help="a hardened block, which a GDS holds and the audit enters")
+    parser.add_argument("--kit-gds", action="append", default=[], help="the kit's GDS of the cells and macros")
     parser.add_argument("--clock", action="append", default=[], help="a clock port (default clk and pkt_clk)")
     options = parser.parse_args()
 
     approved = set(read_list(options.approved))
     clock_only = set(read_list(options.clock_only))
+    if options.layout.endswith(".gds"):
+        audit_gds(options, approved, clock_only)
+        return
     library = Library(options.lib)
     if options.layout.endswith(".def"):
         design = read_def(options.layout)
@@ -317,7 +405,7 @@ def main():
     faults = []
     for instance, master in sorted(design.instances.items()):
         counts[master] += 1
-        if master in options.macro:
+        if master in options.macro or master in options.block:
             continue
         if master not in approved:
             faults.append(f"{instance}: {master} is not an approved cell")
