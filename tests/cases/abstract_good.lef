@@ -1,0 +1,71 @@
+# Abstract of abstract_case.def that must pass
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO abstract_case
+  FOREIGN abstract_case 0 0 ;
+  CLASS BLOCK ;
+  SIZE 200 BY 160 ;
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  0 75 200 85 ;
+    END
+  END VDD
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal5 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  59.9 0 60.1 0.72 ;
+    END
+  END clk
+  PIN in_a
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 39.9 0.72 40.1 ;
+    END
+  END in_a
+  PIN in_b
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 59.9 0.72 60.1 ;
+    END
+  END in_b
+  PIN out_a
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  199.28 39.9 200 40.1 ;
+    END
+  END out_a
+  OBS
+    LAYER Metal1 ;
+     RECT  0 0 200 160 ;
+    LAYER Metal2 ;
+     RECT  0 0 200 160 ;
+    LAYER Metal3 ;
+     RECT  0 0 200 160 ;
+    LAYER Metal4 ;
+     RECT  0 0 200 160 ;
+    LAYER Metal5 ;
+     RECT  0 0 200 160 ;
+    LAYER TopMetal1 ;
+     RECT  0 0 200 160 ;
+    LAYER TopMetal2 ;
+     RECT  0 0 200 160 ;
+  END
+END abstract_case
+END LIBRARY
