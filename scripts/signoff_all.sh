@@ -41,8 +41,8 @@ step signoff_lane make THREADS="$THREADS" signoff-lane
 step signoff_top make THREADS="$THREADS" signoff-top
 
 # Own checks on the final layouts
-step audit_lane python3 scripts/cell_audit.py --macro RM_IHPSG13_2P_256x32_c2_bm_bist "$LANE/final.def"
-step audit_top python3 scripts/cell_audit.py --macro RM_IHPSG13_1P_1024x64_c2_bm_bist --macro rcmc_lane "$TOP/final.def"
+step audit make audit-all
+step abstracts make check-abstracts
 step floorplan_lane make check-floorplan-lane
 step hold_area make $LANE_FINAL $TOP_FINAL hold-area-lane hold-area-top
 step scan_shift make $LANE_FINAL $TOP_FINAL scan-shift-lane scan-shift-top
