@@ -62,7 +62,10 @@ def main():
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(top_name)
     merged_top.copy_tree(layout.cell(top_name))
-    merged.write(args.out)
+    # Without time stamps a rebuild of the same layout gives the same file and checksum
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
 
     instances = sum(1 for _ in layout.cell(top_name).each_inst())
     print(f"gds merge: {args.out}, top cell {top_name}, {instances} instances of {len(used)} cells")

@@ -109,7 +109,10 @@ def main():
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(top_name)
     merged_top.copy_tree(layout.cell(top_name))
-    merged.write(args.out)
+    # Without time stamps a rebuild of the same layout gives the same file and checksum
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     if len(merged.top_cells()) != 1:
         sys.exit(f"gds merge: {args.out} has {len(merged.top_cells())} top cells")
 
