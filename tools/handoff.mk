@@ -24,7 +24,8 @@ handoff: $(HANDOFF)/manifest.txt
 
 handoff-views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+$(eval $(call stamped,$(HANDOFF)/manifest.txt,$(HANDOFF_VIEWS) scripts/handoff_manifest.py))
+$(HANDOFF)/manifest.txt:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS)
 
 # One laypnr session for the hand-off: $(1) script, $(2) log name, $(3) environment
@@ -35,55 +36,66 @@ define handoff_session
 	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 endef
 
-# Copies of the views that the flow already writes
-$(HANDOFF_LANE)/rcmc_lane.gds $(HANDOFF_LANE)/rcmc_lane.v: $(HANDOFF_LANE)/rcmc_lane.%: $(LANE)/final.%
-	mkdir -p $(@D)
-	cp $< $@
+# Copies of the views that the flow already writes: $(1) copy, $(2) original
+define handoff_copy
+$(eval $(call stamped,$(1),$(2)))
+$(1):
+	mkdir -p $$(@D)
+	cp $(2) $$@
+endef
 
-$(HANDOFF_LANE)/rcmc_lane.lef $(foreach corner,slow typ fast,$(HANDOFF_LANE)/rcmc_lane_$(corner).lib): \
-  $(HANDOFF_LANE)/%: $(LANE)/views/%
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_TOP)/rcmc.gds $(HANDOFF_TOP)/rcmc.v: $(HANDOFF_TOP)/rcmc.%: $(TOP_FINAL)/final.%
-	mkdir -p $(@D)
-	cp $< $@
+$(foreach view,gds v,$(eval $(call handoff_copy,$(HANDOFF_LANE)/rcmc_lane.$(view),$(LANE)/final.$(view))))
+$(foreach view,rcmc_lane.lef $(foreach corner,slow typ fast,rcmc_lane_$(corner).lib),\
+  $(eval $(call handoff_copy,$(HANDOFF_LANE)/$(view),$(LANE)/views/$(view))))
+$(foreach view,gds v,$(eval $(call handoff_copy,$(HANDOFF_TOP)/rcmc.$(view),$(TOP_FINAL)/final.$(view))))
 
 # LVS netlist and typical extraction, from the final DEF as sign-off reads it
-$(HANDOFF_LANE)/rcmc_lane.lvs.v $(HANDOFF_LANE)/rcmc_lane_typ.spef &: $(LANE)/final.def flow/handoff/parasitics.tcl
-	$(call handoff_session,flow/handoff/parasitics.tcl,parasitics_rcmc_lane,DESIGN=rcmc_lane DEF=$< \
+$(eval $(call stamped,$(HANDOFF_LANE)/rcmc_lane.lvs.v $(HANDOFF_LANE)/rcmc_lane_typ.spef,\
+  $(LANE)/final.def flow/handoff/parasitics.tcl $(call sram_lef,$(LANE_SRAM))))
+$(HANDOFF_LANE)/rcmc_lane.lvs.v $(HANDOFF_LANE)/rcmc_lane_typ.spef &:
+	$(call handoff_session,flow/handoff/parasitics.tcl,parasitics_rcmc_lane,DESIGN=rcmc_lane DEF=$(LANE)/final.def \
 	  HANDOFF_DIR=$(HANDOFF_LANE) MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))")
 
-$(HANDOFF_TOP)/rcmc.lvs.v $(HANDOFF_TOP)/rcmc_typ.spef &: $(TOP_FINAL)/final.def $(LANE)/views/rcmc_lane.lef \
-  flow/handoff/parasitics.tcl
-	$(call handoff_session,flow/handoff/parasitics.tcl,parasitics_rcmc,DESIGN=rcmc DEF=$< \
+$(eval $(call stamped,$(HANDOFF_TOP)/rcmc.lvs.v $(HANDOFF_TOP)/rcmc_typ.spef,\
+  $(TOP_FINAL)/final.def $(LANE)/views/rcmc_lane.lef flow/handoff/parasitics.tcl $(call sram_lef,$(BANK_SRAM))))
+$(HANDOFF_TOP)/rcmc.lvs.v $(HANDOFF_TOP)/rcmc_typ.spef &:
+	$(call handoff_session,flow/handoff/parasitics.tcl,parasitics_rcmc,DESIGN=rcmc DEF=$(TOP_FINAL)/final.def \
 	  HANDOFF_DIR=$(HANDOFF_TOP) MACRO_LEFS="$(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef")
 
 # Max and min RC corners: sign-off's capacitance spread around the typical extraction
-$(HANDOFF)/%_max.spef: $(HANDOFF)/%_typ.spef scripts/spef_scale.py
-	$(PYTHON) scripts/spef_scale.py $< --factor 1.12 --out $@
+define handoff_spef
+$(eval $(call stamped,$(1)_$(2).spef,$(1)_typ.spef scripts/spef_scale.py))
+$(1)_$(2).spef:
+	$(PYTHON) scripts/spef_scale.py $(1)_typ.spef --factor $(3) --out $$@
+endef
 
-$(HANDOFF)/%_min.spef: $(HANDOFF)/%_typ.spef scripts/spef_scale.py
-	$(PYTHON) scripts/spef_scale.py $< --factor 0.88 --out $@
+$(foreach level,$(HANDOFF_LANE)/rcmc_lane $(HANDOFF_TOP)/rcmc,\
+  $(eval $(call handoff_spef,$(level),max,1.12))$(eval $(call handoff_spef,$(level),min,0.88)))
 
 # Constraints of each mode, resolved at both corners
-$(HANDOFF_LANE)/rcmc_lane_func.sdc $(HANDOFF_LANE)/rcmc_lane_shift.sdc: $(HANDOFF_LANE)/rcmc_lane_%.sdc: \
+$(foreach mode,func shift,$(eval $(call stamped,$(HANDOFF_LANE)/rcmc_lane_$(mode).sdc,\
   $(LANE)/final.odb $(HANDOFF_LANE)/rcmc_lane_max.spef $(HANDOFF_LANE)/rcmc_lane_min.spef \
-  constraints/rcmc_lane.sdc flow/handoff/constraints.tcl flow/corners.tcl
+  constraints/rcmc_lane.sdc flow/handoff/constraints.tcl flow/corners.tcl)))
+
+$(HANDOFF_LANE)/rcmc_lane_func.sdc $(HANDOFF_LANE)/rcmc_lane_shift.sdc: $(HANDOFF_LANE)/rcmc_lane_%.sdc:
 	$(call handoff_session,flow/handoff/constraints.tcl,constraints_rcmc_lane_$*,LEVEL=rcmc_lane \
 	  BUILD_DIR=$(LANE) MODE=$* HANDOFF_DIR=$(HANDOFF_LANE))
 
-$(HANDOFF_TOP)/rcmc_func.sdc $(HANDOFF_TOP)/rcmc_shift.sdc: $(HANDOFF_TOP)/rcmc_%.sdc: \
+$(foreach mode,func shift,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(mode).sdc,\
   $(TOP_DATABASE) $(HANDOFF_TOP)/rcmc_max.spef $(HANDOFF_TOP)/rcmc_min.spef \
   $(foreach corner,slow fast,$(LANE)/views/rcmc_lane_$(corner).lib) \
-  constraints/rcmc.sdc flow/handoff/constraints.tcl flow/corners.tcl
+  constraints/rcmc.sdc flow/handoff/constraints.tcl flow/corners.tcl)))
+
+$(HANDOFF_TOP)/rcmc_func.sdc $(HANDOFF_TOP)/rcmc_shift.sdc: $(HANDOFF_TOP)/rcmc_%.sdc:
 	$(call handoff_session,flow/handoff/constraints.tcl,constraints_rcmc_$*,LEVEL=top \
 	  BUILD_DIR=$(BUILD)/top MODE=$* HANDOFF_DIR=$(HANDOFF_TOP))
 
 # The top's timing model, one corner a session, and its abstract with the slow one
-$(HANDOFF_TOP)/rcmc_slow.lib $(HANDOFF_TOP)/rcmc_typ.lib $(HANDOFF_TOP)/rcmc_fast.lib: $(HANDOFF_TOP)/rcmc_%.lib: \
-  $(TOP_DATABASE) $(LANE)/views/rcmc_lane_%.lib $(foreach rc,max typ min,$(HANDOFF_TOP)/rcmc_$(rc).spef) \
-  constraints/rcmc.sdc flow/top/handoff_views.tcl
+$(foreach corner,slow typ fast,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(corner).lib,\
+  $(TOP_DATABASE) $(LANE)/views/rcmc_lane_$(corner).lib $(foreach rc,max typ min,$(HANDOFF_TOP)/rcmc_$(rc).spef) \
+  constraints/rcmc.sdc flow/top/handoff_views.tcl)))
+
+$(HANDOFF_TOP)/rcmc_slow.lib $(HANDOFF_TOP)/rcmc_typ.lib $(HANDOFF_TOP)/rcmc_fast.lib: $(HANDOFF_TOP)/rcmc_%.lib:
 	$(call handoff_session,flow/top/handoff_views.tcl,views_rcmc_$*,LEVEL=top BUILD_DIR=$(BUILD)/top \
 	  CORNER=$* HANDOFF_DIR=$(HANDOFF_TOP))
 
