@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model handoff signoff picture-lane picture-top
+.PHONY: check-floorplan-lane check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest early-lane early-top ci-place-lane ci unit model handoff signoff picture-lane picture-top
 
 all: detail-lane
 
@@ -109,6 +109,27 @@ check-floorplan-selftest:
 	grep -q 'sample_valid (input) on the east side' $(BUILD)/floorplan_bad.log
 	grep -q 'not scan cells' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check self-test: the bad layout failed as expected"
+
+# Floorplan targets of the routed top: macros, lane channels, keep-out, pin sides and layers
+TOP_FLOORPLAN_LEFS := --lef $(CELL_LEF) --lef $(call sram_lef,$(BANK_SRAM))
+
+check-floorplan-top: $(BUILD)/rcmc/final.def $(LANE)/views/rcmc_lane.lef
+	$(PYTHON) scripts/check_floorplan_top.py $< --settings flow/top/settings.tcl $(TOP_FLOORPLAN_LEFS) \
+	  --lef $(LANE)/views/rcmc_lane.lef
+
+# The top's check must fail on a bad layout
+check-floorplan-top-selftest:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_floorplan_top.py tests/cases/floorplan_top_bad.def --settings flow/top/settings.tcl \
+	  $(TOP_FLOORPLAN_LEFS) --lef tests/cases/floorplan_top_lane.lef > $(BUILD)/floorplan_top_bad.log; test $$? -eq 1
+	grep -q 'u_lane2 is placed W, not R0' $(BUILD)/floorplan_top_bad.log
+	grep -q 'u_lane3 is 40.00 um, over 30.0 um' $(BUILD)/floorplan_top_bad.log
+	grep -q '1 instances reach into the keep-out' $(BUILD)/floorplan_top_bad.log
+	grep -q 'wires below TopMetal2 in the keep-out' $(BUILD)/floorplan_top_bad.log
+	grep -q 'beam_valid not on the west edge' $(BUILD)/floorplan_top_bad.log
+	grep -q 'stack_valid beside the keep-out' $(BUILD)/floorplan_top_bad.log
+	grep -q 'signal wires off Metal2-TopMetal1' $(BUILD)/floorplan_top_bad.log
+	@echo "top floorplan check self-test: the bad layout failed as expected"
 
 # Picture of the placed lane
 picture-lane: $(LANE)/detail.png

@@ -44,6 +44,7 @@ signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
 # Own checks on bad inputs, and the reset check on the lane's RTL
 step audit_selftest make audit-selftest
 step floorplan_selftest make check-floorplan-selftest
+step floorplan_top_selftest make check-floorplan-top-selftest
 step checks_selftest make checks-selftest
 step xprop_lane make xprop-lane
 

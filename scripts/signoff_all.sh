@@ -44,6 +44,7 @@ step signoff_top make THREADS="$THREADS" signoff-top
 step audit_lane python3 scripts/cell_audit.py --macro RM_IHPSG13_2P_256x32_c2_bm_bist "$LANE/final.def"
 step audit_top python3 scripts/cell_audit.py --macro RM_IHPSG13_1P_1024x64_c2_bm_bist --macro rcmc_lane "$TOP/final.def"
 step floorplan_lane make check-floorplan-lane
+step floorplan_top make check-floorplan-top
 step hold_area make $LANE_FINAL $TOP_FINAL hold-area-lane hold-area-top
 step scan_shift make $LANE_FINAL $TOP_FINAL scan-shift-lane scan-shift-top
 step xprop_netlists make $LANE_FINAL $TOP_FINAL xprop-lane-netlist xprop-top-netlist
