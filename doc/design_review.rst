@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone. Each finding was worked as
-a concrete case, and the plan now contains every fix below. The last column names the test, run,
-model or script that covers the finding. Bench runs are the ``+test=`` runs of the top-level
-testbench, and the protocol models are described in the protocol document.
+The plan was reviewed twice from the requirements and the plan alone, before the design work.
+Each finding was worked as a concrete case, and the plan now contains every fix of those two
+reviews. The lanes' move into one column was reviewed a third time, on the built layout. The last
+column names the test, run, model or script that covers the finding. Bench runs are the
+``+test=`` runs of the top-level testbench, and the protocol models are described in the protocol
+document.
 
 First review
 ------------
@@ -165,3 +167,155 @@ Second review
      - A limit record lasts until another location takes the slot, the generation changes or a
        flush arrives. The same rule holds in the interface, the model and the scheduler.
      - bench ``limits`` (returning footprint)
+
+Third review: lanes in one column
+---------------------------------
+
+The lanes moved from two by two into one column of four (top routing records 1 and 2 in runs/),
+which changed the floorplan, the clock branches and the grid around them. Each case below was
+measured on the layout of d7e0b10, rebuilt with ``make handoff``, and the figures come from the
+floorplan review 1 record in runs/ unless the last column names another run. A case that held says
+so. Fixes marked open touch the placement, scan stitching or clock tree stages or the lane's
+outline, and are not made here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R3-1
+     - none
+     - Top pins per edge against the pitch, and each port's side against the interface.
+     - Held. West 153 pins in room for 676 (2,842 um at 4.2 um), east 86 below the keep-out in
+       room for 540. Every port is on the side that the interface and the integration notes give.
+     - None.
+     - ``check-floorplan-top``
+   * - R3-2
+     - none
+     - Lane pins per edge, both SRAMs at the west end.
+     - Held. 59 inputs and 70 outputs, each in the 328.7 um band between the SRAM halos, which
+       holds 79 pins at 4.2 um. The east edge is 89% full, although no SRAM stands there.
+     - None now. A shorter lane (R3-9) must let its outputs use the whole east edge.
+     - ``check-floorplan-lane``
+   * - R3-3
+     - low
+     - Nets through each 30 um lane channel. The plan says that the channels carry only scan and
+       clock nets and that no net passes a lane.
+     - Routing held, the plan's account failed. 17, 44 and 68 nets cross the three channels over
+       the whole lane length, in the north channel on 53 of 71 Metal3 and 59 of 71 Metal5 tracks.
+       392 of dispatch's 681 named cells and 85 of the mapper's 308 sit east of the lanes, so their
+       nets cross back. 0 routing violations.
+     - Correct the specification's floorplan section. A change that adds nets between the strips
+       must look at the north channel's margin first.
+     - top sign-off 2 (routing), floorplan review 1 (count)
+   * - R3-4
+     - none
+     - Nets through the crossbar strip, where four lanes' words meet the bank pipes.
+     - Held. At most 240 nets cross the 162.7 um strip, on 249 of 727 vertical tracks. Global
+       routing is tightest in the pin channel of banks 4 to 7 (109%), and detailed routing ends
+       clean. Flat setup from the lanes' words to the bank pipes is +3.99 ns (``u_lane3``) to
+       +4.63 ns at the slow corner.
+     - None.
+     - top sign-off 2, flat timing
+   * - R3-5
+     - low
+     - Every top port registered next to its pin, with the link receiver in a 120 um strip along
+       the 2,842 um column.
+     - Held in timing, not in placement. The median ``beam_data`` register is 111 um from its
+       pin, 28 of 128 are over 200 um and ``beam_data[30]`` is 921 um away. Port skew is 0.100 ns
+       against 0.5 ns and the port budgets are met.
+     - Place the top's pins again after global placement (``flow/top/place.tcl``), so that they
+       follow their registers. Open.
+     - sign-off clocks and slack
+   * - R3-6
+     - low
+     - Scan chains along the column: wire length, hold on the lane hops.
+     - Held. Chains of 1,500 to 1,502 flip-flops, hold out of the lanes +0.21 ns and into them
+       +0.44 ns (flat, shift, fast). Five chains cross the column twice, with hops of 1.9 to
+       2.4 mm from a lane's scan output to a west-strip flip-flop, because the stitch sorts by
+       global placement and legalization moves the flip-flops. Chain 0 zigzags between the bank
+       pin channels (50 mm of hops against 8.7 to 13.0 mm).
+     - ``flow/top/stitch.tcl``: sort west and east after detailed placement, or at the lanes'
+       east edge, and band the east segment by pin channel. Expected to remove the five crossings
+       and bring chain 0 near the others. Open.
+     - ``scan-shift-top``, flat timing (shift)
+   * - R3-7
+     - medium
+     - Scan enable tree from the west port to the far lane and the packetizer.
+     - Held at the 40 ns shift period, but nothing times it. ``scan_en`` is a chain of 1,277
+       buffers and inverters, 47 deep, 141 mm of wire. From the port it takes 13.8 ns to the
+       farthest enable and 2.6 to 7.0 ns to the lanes' clock gates (flat, slow). Both sign-off
+       modes hold it constant, and the flow holds it at 0 through placement and repair, so it was
+       buffered for slew and fanout alone.
+     - Build ``scan_en`` as a tree after the clock tree (``flow/top/cts.tcl``), and add a bound
+       from the port to every scan enable to the own checks, for example a quarter of the shift
+       period. Open.
+     - floorplan review 1 only
+   * - R3-8
+     - none
+     - Clock to the far lane: insertion and skew to each lane.
+     - Held. The lane branch starts beside ``clk``, 183 um from ``u_lane2`` and 1,618 um from
+       ``u_lane0``. The four lane clock pins arrive within 2 ps (0.780 to 0.782 ns slow), 1.210 to
+       1.212 ns ahead of the top's registers against the lane's insertion of 1.216 ns. Flat, the
+       lanes' registers are 0.12 ns (slow) and 0.08 ns (fast) ahead of the top's and within 3 ps of
+       each other. Hold across the lane boundary is +0.21 ns at least.
+     - None.
+     - ``final.sram_clock.rpt`` of the top flow, flat timing
+   * - R3-9
+     - low
+     - The top's free area and the 52% target, and whether a cheaper arrangement was overlooked.
+     - The figures hold: 3.029 mm2 of free area, 810,099 um2 of cells, 26.7% (the specification
+       and README still give the floorplan's 20.0%). One was overlooked. The die is set by the
+       lane column and stands at the aspect's lower limit (1.250). A lane of the same core area at
+       1,751 x 660 um gives a die of 10.19 mm2 instead of 10.42 and 28.9%, and 1,779 x 650 gives
+       10.14 mm2 and 29.5% at 1.35. Neither comes near 52%.
+     - If the die-area goal is worth a new lane sign-off, set the lane's die to about 1,751 x
+       660 um in ``flow/rcmc_lane/settings.tcl`` and let its outputs use the whole east edge.
+       Computed with the floorplan's sums, not built. Open.
+     - ``check-floorplan-top``, the flow's ``final.area.rpt``
+   * - R3-10
+     - low
+     - IR drop to the far lane, against 1.25% a level.
+     - Held. Sign-off 0.159% at the top (1.91 mV, beside ``u_lane1``), 0.143 to 0.157 mV at the
+       lanes' loads. Straps fed only at the die's west and east edges: 0.294%, 1.75 mV
+       (``u_lane0``) to 2.04 mV (``u_lane3``). West edge only: 0.438%. A lane fed only where the
+       top's TopMetal2 straps cross its TopMetal1 straps: 0.091% against 0.090% on its own.
+     - The integration notes should say that the chip feeds the TopMetal2 straps at both ends at
+       least, since the sign-off feeds them over their whole length.
+     - sign-off ir at both levels, ``ir-drop-sum``, floorplan review 1 (other supply points)
+   * - R3-11
+     - medium
+     - Keep-out in the north-east fifth: no cells and no routing below TopMetal2.
+     - Held: 0 instances and 0 wires or vias below TopMetal2 in it, 11 TopMetal2 straps over it.
+       But no project check held the routed top to the keep-out, its pin sides or its signal
+       layers; the floorplan stage checks only macros and channels.
+     - Made: ``scripts/check_floorplan_top.py`` (``make check-floorplan-top`` in make signoff, a
+       self-test on a bad layout in CI), which passes on the routed top.
+     - ``check-floorplan-top``, ``check-floorplan-top-selftest``
+   * - R3-12
+     - none
+     - TopMetal2 spacing of the 10 um straps over the column and the keep-out.
+     - Held: 57 lines, the closest pair 40.00 um apart.
+     - None.
+     - ``tm2-spacing-top``
+   * - R3-13
+     - none
+     - Macro orientation and lane channel widths.
+     - Held: lanes R0, banks R0 and MX with their pins facing the pin channels, channels 29.40,
+       29.40 and 29.82 um.
+     - None.
+     - floorplan stage, ``check-floorplan-top``
+   * - R3-14
+     - none
+     - Drain, FIFO and packetizer under the keep-out, and the ``pkt_clk`` domain.
+     - Held. Their cells lie between the banks (top at 1,708.5 um) and the keep-out (2,309.6 um)
+       beside the east edge, with the stack pins at 1,778 to 2,068 um. ``pkt_clk`` arrives at
+       0.767 ns (slow) with 0.023 ns of skew over its 91 port registers. ``scan_in[16]``, which
+       the interface puts on the west edge, runs 4.7 mm to the FIFO.
+     - None.
+     - sign-off clocks and slack

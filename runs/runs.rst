@@ -177,3 +177,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,099 (top)
      - make_signoff_1.rst
+   * - floorplan review 1 (lanes in one column, measured)
+     - d7e0b10
+     - GDS at both levels, sign-off slack, clocks, electrical, power and IR, flat timing
+     - +1.822
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0 (router)
+     - 810,099
+     - floorplan_review_1.rst
