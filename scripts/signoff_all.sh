@@ -44,6 +44,7 @@ step signoff_top make THREADS="$THREADS" signoff-top
 step audit make audit-all
 step abstracts make check-abstracts
 step floorplan_lane make check-floorplan-lane
+step floorplan_top make check-floorplan-top
 step hold_area make $LANE_FINAL $TOP_FINAL hold-area-lane hold-area-top
 step scan_shift make $LANE_FINAL $TOP_FINAL scan-shift-lane scan-shift-top
 step xprop_netlists make $LANE_FINAL $TOP_FINAL xprop-lane-netlist xprop-top-netlist
