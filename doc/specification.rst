@@ -293,12 +293,20 @@ packing study). But the lanes block every layer up to TopMetal1, TopMetal1 runs 
 TopMetal2 carries power only, so about 300 nets between the west lanes and the crossbar, and
 between dispatch and the east lanes, had to pass the 30 um channel between the lane rows, and
 global routing failed. In one column, every lane takes its inputs from the west strip and gives
-its words to the crossbar strip, and no net passes a lane.
+its words to the crossbar strip. Some nets still run along the lane channels, because part of the
+dispatch and mapper logic is placed east of the lanes. The third review counted 17, 44 and 68 nets
+in the three channels, the north channel on 53 of 71 Metal3 tracks, and they route without
+violations (design review, third review, R3-3).
 
-The top is then 3,608.64 x 2,887.92 um (1.25:1). The free area (core less lanes, banks and
-keep-out) is about 3.0 mm2 for about 0.6 mm2 of the top's own cells, near 20% against the 52%
-target. No packing of four lanes, eight banks and the keep-out into a 1.3:1 outline with channels
-of 30 um or less comes near 52%, so the target is listed as pending with its measured figure.
+The top is then 3,608.64 x 2,887.92 um (1.25:1), 10.42 mm2 against the outline goal of
+8.87 mm2. The free area (core less lanes, banks and keep-out) is 3.03 mm2. The synthesized cells
+cover 20.0% of it at the floorplan, and the routed top's 810,099 um2 of cells (after the tree,
+repair and routing, without fill) cover 26.7%, against the 52% target. No packing of four lanes,
+eight banks and the keep-out into a 1.3:1 outline with channels of 30 um or less comes near 52%.
+A flatter lane of the same core area (about 1,751 x 660 um) would give 10.19 mm2 and 28.9%
+(computed in the third review, not built). The utilization target and the outline goal are
+therefore listed as pending with their measured figures, and the top is SIGNOFF OPEN on the
+outline goal alone.
 
 Power grid
 ----------
