@@ -1,4 +1,4 @@
-// Four-state check that no control output is unknown after a minimum-length reset
+// Four-state check that no control or scan output is unknown after a minimum-length reset
 `timescale 1ns/1ps
 
 module xprop_tb #(
@@ -89,8 +89,8 @@ module xprop_tb #(
     );
   end
 
-  // Control outputs of the level
-  localparam int OUTPUTS = TOP ? 5 : 2;
+  // Control and scan outputs of the level
+  localparam int OUTPUTS = TOP ? 5 : 3;
 
   function automatic string output_name(int index);
     if (TOP) begin
@@ -102,7 +102,11 @@ module xprop_tb #(
         default: return "scan_out";
       endcase
     end
-    return index == 0 ? "buffer_release" : "out_valid";
+    case (index)
+      0: return "buffer_release";
+      1: return "out_valid";
+      default: return "scan_out";
+    endcase
   endfunction
 
   function automatic string output_value(int index);
@@ -115,7 +119,11 @@ module xprop_tb #(
         default: return $sformatf("%b", scan_out);
       endcase
     end
-    return $sformatf("%b", index == 0 ? buffer_release : out_valid);
+    case (index)
+      0: return $sformatf("%b", buffer_release);
+      1: return $sformatf("%b", out_valid);
+      default: return $sformatf("%b", scan_out[3:0]);
+    endcase
   endfunction
 
   function automatic bit output_unknown(int index);
@@ -128,7 +136,11 @@ module xprop_tb #(
         default: return $isunknown(scan_out);
       endcase
     end
-    return index == 0 ? $isunknown(buffer_release) : $isunknown(out_valid);
+    case (index)
+      0: return $isunknown(buffer_release);
+      1: return $isunknown(out_valid);
+      default: return $isunknown(scan_out[3:0]);
+    endcase
   endfunction
 
   // Sampling after release
@@ -216,7 +228,7 @@ module xprop_tb #(
     if (failures != "") begin
       $error("xprop %s: FAIL, unknown after reset:%s", run_name, failures);
     end else begin
-      $display("xprop %s: PASS, %0d control outputs known in %0d samples over %0d cycles after reset",
+      $display("xprop %s: PASS, %0d outputs known in %0d samples over %0d cycles after reset",
                run_name, OUTPUTS, samples, cycles);
     end
     $finish;
