@@ -263,6 +263,10 @@ Every flip-flop becomes ``sg13g2_sdfrbpq``. The lane has four chains of about 1,
 stitched by location after the first global placement. At the top, each of the 16 lane chains is
 extended by a segment of top core flip-flops, and the packetizer domain has its own chain, so no
 chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+Every chain ends on a flip-flop with a reset, so ``scan_out`` is known in functional mode after
+reset. The stitching moves the last such flip-flop of a chain's order to its end. At the top, a
+band of east segment flip-flops can hold only bank pipe data registers, which have no reset, and
+then trades one of them for a flip-flop with a reset from another band.
 Clock gates are instantiated in the RTL (``rcmc_clock_gate``, whose test enable is ``scan_en``) on
 the FFT's delay lines, the buffer's write side, each bank pipe, the drain and the packetizer.
 

@@ -51,6 +51,34 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# True where a reset net drives the flip-flop's reset pin, false where a tie cell or a supply holds it
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Scan flip-flops in bands of equal count from south to north, one chain a band
 set flops {}
 foreach inst [$block getInsts] {
@@ -77,6 +105,7 @@ foreach entry [lsort -real -index 1 $inputs] {
 set column [ord::microns_to_dbu $scan_column]
 set scan_port_master [[ord::get_db] findMaster $scan_port_buffer]
 set lengths {}
+set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [dict get $band_of_chain $chain]
   set first [expr {$band * $flop_count / $scan_chains}]
@@ -93,10 +122,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lsort -integer -index 1 [lsort -real -index 2 $members]]
   set order [lmap member $members { lindex $member 0 }]
 
-  # No chain may end on a synchronizer's first stage: such a flop moves one place up
-  if {[string match $scan_never_last [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # The last flip-flop in the order that has a reset and is no synchronizer's first stage moves to the
+  # end. A chain that ends on a data flip-flop without reset leaves scan_out unknown after reset.
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    set inst [lindex $order $last]
+    if {[has_reset $inst] && ![string match $scan_never_last [$inst getName]]} {
+      break
+    }
   }
+  if {$last < 0} {
+    error "scan: chain $chain holds no flip-flop with a reset to end on"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # The scan input gets a port buffer of its own beside the chain's first flip-flop
   set in_buffer [odb::dbInst_create $block $scan_port_master "scan_in_buffer_$chain"]
@@ -130,12 +167,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend lengths [llength $order]
+  lappend ends [[lindex $order end] getName]
 }
 puts "scan: $scan_chains chains of [join $lengths {, }] flip-flops"
 
+# The top reads the lengths, and the flip-flop that ends each chain
 set handle [open $report_dir/stitch.chains.rpt w]
 puts $handle "chains $scan_chains"
 puts $handle "lengths $lengths"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  puts $handle "end $chain [lindex $ends $chain]"
+  puts "scan: chain $chain ends on [lindex $ends $chain]"
+}
 close $handle
 
 # The enable and the new links get buffers like any other net

@@ -65,9 +65,59 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Serpentine order: columns west to east, up one column and down the next. A synchronizer's first
-# stage never ends a segment, since its output would then leave for another flip-flop's data or a port.
-proc serpentine {entries} {
+# True where a reset net drives the flip-flop's reset pin, false where a tie cell or a supply holds it
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A synchronizer's first stage never ends a segment, since its output would then leave for another
+# flip-flop's data or a port. A segment that ends at scan_out ends on a flip-flop with a reset, or
+# scan_out is unknown in functional mode after reset.
+proc may_end {inst at_port} {
+  if {[string match $::scan_never_last [$inst getName]]} {
+    return 0
+  }
+  expr {!$at_port || [has_reset $inst]}
+}
+
+proc end_count {entries} {
+  set count 0
+  foreach entry $entries {
+    incr count [may_end [lindex $entry 0] 1]
+  }
+  return $count
+}
+
+proc distance {entry x y} {
+  expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}
+}
+
+# Serpentine order: columns west to east, up one column and down the next, with the last flip-flop
+# that may end the segment moved to its end
+proc serpentine {entries {at_port 0}} {
   set members {}
   foreach entry $entries {
     lassign $entry inst x y
@@ -78,12 +128,12 @@ proc serpentine {entries} {
   set members [lsort -integer -index 1 [lsort -real -index 2 $members]]
   set order [lmap member $members { lindex $member 0 }]
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $::scan_never_last [[lindex $order $index] getName]]} {
+    if {[may_end [lindex $order $index] $at_port]} {
       break
     }
   }
   if {$index < 0 && [llength $order]} {
-    error "scan: a segment holds nothing but synchronizer first stages"
+    error "scan: no flip-flop of a segment may end it"
   }
   return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
@@ -168,6 +218,63 @@ foreach entry [lsort -integer -index 1 $out_pins] band [bands $east $chains] {
   dict set east_of_chain [lindex $entry 0] $band
 }
 
+# A band of bank pipe data registers can hold no flip-flop with a reset. Such a band takes one from a
+# band that has two or more, the one that adds the least wire between its serpentine end and scan_out,
+# and gives back its own flip-flop nearest to it, so the segments keep their lengths.
+foreach chain [dict keys $east_of_chain] {
+  set band [dict get $east_of_chain $chain]
+  if {![llength $band] || [end_count $band]} {
+    continue
+  }
+  lassign [center [lindex [serpentine $band] end]] end_x end_y
+  set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set best {}
+  dict for {donor entries} $east_of_chain {
+    if {$donor == $chain || [end_count $entries] < 2} {
+      continue
+    }
+    foreach entry $entries {
+      if {![may_end [lindex $entry 0] 1]} {
+        continue
+      }
+      set wire [expr {[distance $entry $end_x $end_y] + [distance $entry $port_x $port_y]}]
+      if {$best eq {} || $wire < [lindex $best 0]} {
+        set best [list $wire $donor $entry]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "scan: no east segment can spare a flip-flop with a reset for chain $chain"
+  }
+  lassign [lrange $best 1 2] donor taken
+  lassign [lrange $taken 1 2] x y
+  set given [lindex [lsort -integer -index 0 [lmap entry $band { list [distance $entry $x $y] $entry }]] 0 1]
+  set entries [dict get $east_of_chain $donor]
+  set index [lsearch -exact $entries $taken]
+  dict set east_of_chain $donor [lreplace $entries $index $index $given]
+  set index [lsearch -exact $band $given]
+  dict set east_of_chain $chain [lreplace $band $index $index $taken]
+  puts "scan: chain $chain takes [[lindex $taken 0] getName] from chain $donor for [[lindex $given 0] getName]"
+}
+
+# The lane's chains as its stitching reported them: lengths, and the flip-flop with a reset that ends
+# each, which also ends the top's chain when no east segment follows
+set handle [open $lane_views/$lane.chains.rpt]
+set lane_lengths {}
+set lane_ends {}
+foreach line [split [read $handle] "\n"] {
+  switch -- [lindex $line 0] {
+    lengths { set lane_lengths [lrange $line 1 end] }
+    end { dict set lane_ends [lindex $line 1] [lindex $line 2] }
+  }
+}
+close $handle
+if {[llength $lane_lengths] != $lane_chains || [dict size $lane_ends] != $lane_chains} {
+  error "scan: the lane's chain report gives [llength $lane_lengths] lengths and [dict size $lane_ends] ends, not $lane_chains"
+}
+
 set report {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set lane_inst [lindex $lanes [expr {$chain / $lane_chains}]]
@@ -187,7 +294,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # East segment, after the lane
-  set east_order [serpentine [dict get $east_of_chain $chain]]
+  set east_order [serpentine [dict get $east_of_chain $chain] 1]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set lane_net [$lane_out getNet]
   if {$lane_net eq "NULL"} {
@@ -202,12 +309,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $out_port connect $last
 
-  lappend report [list $chain clk [$lane_inst getName] [llength $west_order] [llength $east_order]]
+  if {[llength $east_order]} {
+    set end [[lindex $east_order end] getName]
+  } else {
+    set end [$lane_inst getName]/[dict get $lane_ends $bit]
+  }
+  lappend report [list $chain clk [$lane_inst getName] [llength $west_order] [llength $east_order] $end]
 }
 
 # Chain 16: the packetizer's clock domain alone
 set packet_chain $chains
-set packet_order [serpentine $packet]
+set packet_order [serpentine $packet 1]
 set last [link_chain [port_net "scan_in\[$packet_chain\]"] $packet_order]
 set out_port [$block findBTerm "scan_out\[$packet_chain\]"]
 set old_net [$out_port getNet]
@@ -216,20 +328,9 @@ if {$old_net ne "NULL" && $old_net ne $last} {
   remove_dead_drivers $old_net
 }
 $out_port connect $last
-lappend report [list $packet_chain pkt_clk - 0 [llength $packet_order]]
+lappend report [list $packet_chain pkt_clk - 0 [llength $packet_order] [[lindex $packet_order end] getName]]
 
 # Whole chain lengths count the lane's own chains, as its stitching reported them
-set handle [open $lane_views/$lane.chains.rpt]
-set lane_lengths {}
-foreach line [split [read $handle] "\n"] {
-  if {[lindex $line 0] eq "lengths"} {
-    set lane_lengths [lrange $line 1 end]
-  }
-}
-close $handle
-if {[llength $lane_lengths] != $lane_chains} {
-  error "scan: the lane's chain report gives [llength $lane_lengths] lengths, not $lane_chains"
-}
 set lengths {}
 foreach row $report {
   lassign $row chain clock lane_name ahead after
@@ -240,7 +341,7 @@ foreach row $report {
 set handle [open $report_dir/stitch.chains.rpt w]
 puts $handle "chains [llength $report]"
 puts $handle "lengths $lengths"
-puts $handle "chain clock lane top_ahead top_after"
+puts $handle "chain clock lane top_ahead top_after last"
 foreach row $report {
   puts $handle [join $row " "]
   puts "scan: chain [join $row { }]"
