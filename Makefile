@@ -87,7 +87,7 @@ $(LANE)/stitch.odb: $(LANE)/place.odb flow/scan_stitch.tcl $(LANE_FLOW)
 $(LANE)/detail.odb: $(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
-$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb
+$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb ;
 
 # Equivalence of the placed, stitched netlist with the RTL, in functional mode
 eqcheck-lane: $(LANE)/detail.v $(LIB_FILES)
@@ -108,6 +108,7 @@ check-floorplan-selftest:
 	grep -q 'cells lie within 20.0 um of a macro' $(BUILD)/floorplan_bad.log
 	grep -q 'sample_valid (input) on the east side' $(BUILD)/floorplan_bad.log
 	grep -q 'not scan cells' $(BUILD)/floorplan_bad.log
+	grep -q 'whose reset pin no reset net drives' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check self-test: the bad layout failed as expected"
 
 # Picture of the placed lane

@@ -13,6 +13,7 @@ SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ALLOWED_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 MAX_FANOUT = 8
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 SIDE_NAMES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
 
 
@@ -199,6 +200,27 @@ def trace_chains(layout, settings, check):
                     found.extend(next_links(out_net, seen, inverting != flips))
         return found
 
+    def reset_driven(flop):
+        """True where a port or a logic cell drives the reset pin, through buffers and inverters."""
+        net = net_of(flop, "RESET_B")
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = [(owner, pin) for owner, pin in layout.nets.get(net, [])
+                       if owner == "PIN" or pin in OUTPUT_PINS]
+            if len(drivers) != 1:
+                return False
+            owner, pin = drivers[0]
+            if owner == "PIN":
+                return True
+            master = layout.components[owner]["master"]
+            if master.startswith("sg13g2_tie"):
+                return False
+            if not re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                return True
+            net = net_of(owner, "A")
+        return False
+
     chains = int(settings["scan_chains"])
     lengths = []
     stitched = set()
@@ -230,6 +252,7 @@ def trace_chains(layout, settings, check):
         if last is not None:
             never_last = settings.get("scan_never_last", "").replace("*", ".*")
             check.require(not re.fullmatch(never_last, last), f"chain {chain}: ends on a synchronizer's first stage {last}")
+            check.require(reset_driven(last), f"chain {chain}: ends on {last}, whose reset pin no reset net drives")
 
     check.require(len(lengths) == chains, f"{len(lengths)} chains traced, {chains} wanted")
     check.require(stitched == scan_flops, f"{len(scan_flops - stitched)} scan flip-flops are on no chain")
