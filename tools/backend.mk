@@ -17,7 +17,8 @@ $(LANE)/route.odb: $(LANE)/cts.odb flow/route.tcl $(LANE_BACKEND)
 $(LANE)/final.odb: $(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
-$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb
+# Empty recipes, so that make reads the dates of files that a stage writes again after it
+$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
 
 # Views for the top, one corner a session, since a session with several corners gives every view the slow
 # corner's clock-to-output
@@ -33,7 +34,7 @@ $(LANE)/views/rcmc_lane_%.lib: $(LANE)/final.odb flow/rcmc_lane/views.tcl $(LANE
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(LANE)/logs/views_$*.log flow/rcmc_lane/views.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
 
-$(LANE)/views/rcmc_lane.lef: $(LANE)/views/rcmc_lane_slow.lib
+$(LANE)/views/rcmc_lane.lef: $(LANE)/views/rcmc_lane_slow.lib ;
 
 # GDS with the kit's cell and SRAM layouts, and a picture of it
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

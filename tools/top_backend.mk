@@ -20,7 +20,9 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)
 $(TOP)/final.odb: $(TOP)/route.odb flow/finish.tcl $(TOP_BACKEND)
 	$(call top_stage,flow/finish.tcl,finish)
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb
+# Written by the finish stage. The empty recipe makes make read their dates again after the stage; without
+# it a rebuild in the same call copied the previous layout's DEF to the hand-off.
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # Hand-off views beside the synthesized netlist, where sign-off reads them
 TOP_VIEWS := $(foreach view,def v sdc spef,$(TOP_HANDOFF)/final.$(view))
