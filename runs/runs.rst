@@ -177,3 +177,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,099 (top)
      - make_signoff_1.rst
+   * - scan ends 1 (every chain ends on a flip-flop with a reset)
+     - 2b1140e
+     - GDS at both levels, sign-off crossings, structure and slack
+     - +1.829 (top), +0.852 (lane)
+     - 0
+     - +0.074 (top), +0.097 (lane)
+     - 0
+     - 0
+     - 812,436 (top)
+     - scan_ends_1.rst
