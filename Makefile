@@ -119,7 +119,7 @@ $(eval $(call stamped,$(LANE)/detail.odb,$(LANE)/stitch.odb flow/detail_place.tc
 $(LANE)/detail.odb:
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
-$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb
+$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb ;
 
 # Equivalence of the placed, stitched netlist with the RTL, in functional mode
 equivalence-lane: $(LANE)/detail.v $(LIB_FILES)
@@ -140,6 +140,7 @@ check-floorplan-selftest:
 	grep -q 'cells lie within 20.0 um of a macro' $(BUILD)/floorplan_bad.log
 	grep -q 'sample_valid (input) on the east side' $(BUILD)/floorplan_bad.log
 	grep -q 'not scan cells' $(BUILD)/floorplan_bad.log
+	grep -q 'whose reset pin no reset net drives' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check self-test: the bad layout failed as expected"
 
 # Floorplan targets of the routed top: macros, lane channels, keep-out, pin sides and layers
