@@ -253,8 +253,17 @@ buffers. It leaves about 2.5 ns of the bank's 7.27 ns read cycle for wire and se
 data goes straight into flip-flops placed at the pins.
 
 The lane's clock pin is driven early by the lane's own insertion delay, so that lane and top
-flip-flops see the same edge. Every lane port is registered on the lane side, and the lane's port
-budgets give the top 60% of the period on each side.
+flip-flops see the same edge. The insertion delay is the longest clock tree path of the lane's view
+of each corner, read at the slew on the lane's clock pin (about 1.22 ns at slow and 0.57 ns at
+fast). The tree stage sets the lane branch on estimated wires, which leaves the lanes early once
+the wires are extracted, because the long register tree slows down more than the short branch. The
+route stage therefore delays the branch again on extracted wires, with the kit's via resistance and
+each corner's RC, choosing the buffers that leave the smallest skew over both corners. A buffer
+changes the slow corner about twice as much as the fast one, so the two corners cannot both be
+exact, and the lanes come out a little late at slow and a little early at fast.
+
+Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
+period on each side.
 
 Scan
 ----

@@ -109,6 +109,12 @@ check_placement -verbose -report_file_name $report_dir/route.antenna_placement.r
 check_antennas -report_file $report_dir/route.antenna_global.rpt
 
 detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1
+
+# A level's own step on the routed wires, ahead of the checks
+if {[info exists post_route_script]} {
+  source $post_route_script
+}
+
 detailed_route -check_only -output_drc $report_dir/route.check.rpt
 set handle [open $report_dir/route.check.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]

@@ -84,26 +84,19 @@ read_constraints
 set_extraction_rules_file -flow $platform/rcx_patterns.rules
 estimate_parasitics -placement
 
-# Insertion delay of the lane's own tree, from the longest clock tree path of its view
-proc lane_insertion {corner} {
-  set handle [open $::lane_views/${::lane}_$corner.lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.]+)} $text -> insertion]} {
-    error "cts: no clock tree path in the lane's $corner view"
-  }
-  return $insertion
-}
-
 proc latest_arrival {pins corner} {
   tcl::mathfunc::max {*}[lmap iterm $pins {
     clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner
   }]
 }
 
-# Balance at the slow corner: the registers are made later at their root until both branches can run
-# their advance ahead of them, then each branch is delayed at its own root down to its advance.
-# Every buffer goes between the port and the root that it delays.
+# Balance at the slow corner on estimated wires: the registers are made later at their root until both branches can
+# run their advance ahead of them, then each branch is delayed at its own root down to its advance. Every buffer goes
+# between the port and the root that it delays.
+# The lanes' advance is their view's insertion delay behind a sharp edge, as placement planned it. At the slew on their
+# pins that leaves the lanes about 0.1 ns late on estimated wires, where the repairs below see them. Extraction slows the
+# register tree far more than the short lane branch, so the route stage balances the lane branch again on extracted
+# wires at both corners (balance.tcl), and only ever delays it.
 set advance [dict create bank $bank_clock_advance lane [lane_insertion slow]]
 set branch_pins [dict create bank $bank_pins lane $lane_pins]
 set delay_cells {}
@@ -189,14 +182,15 @@ check_placement -verbose -report_file_name $report_dir/cts.placement.rpt
 set lines {}
 foreach corner [dict keys $corner_libraries] {
   set mean [mean_clock_arrival clk $corner]
-  set insertion [lane_insertion $corner]
+  set lane_arrivals [lane_register_arrivals $corner]
   foreach iterm [concat $bank_pins $lane_pins] {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [clock_arrival $pin $corner]
     set line [format "cts %s %s arrival %.3f registers %.3f ahead %.3f" $corner [get_full_name $pin] \
       $arrival $mean [expr {$mean - $arrival}]]
     if {[[[$iterm getInst] getMaster] getName] eq $lane} {
-      append line [format " lane registers %.3f" [expr {$arrival + $insertion}]]
+      set insertion [lindex [dict get $lane_arrivals [[$iterm getInst] getName]] 2]
+      append line [format " insertion %.3f lane registers %.3f" $insertion [expr {$arrival + $insertion}]]
     }
     lappend lines $line
   }

@@ -18,8 +18,59 @@ proc read_netlist {netlist} {
   read_constraints
 }
 
+# The lane's own insertion delay: the longest clock tree path of its view at one corner, looked up at the
+# slew on its clock pin. The table grows by about 0.1 ns from a sharp edge to the slew that the top's branch gives.
+proc lane_insertion {corner {slew 0.0}} {
+  set handle [open $::lane_views/${::lane}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> template values]} {
+    error "views: no clock tree path in the lane's $corner view"
+  }
+  set pattern {lu_table_template\(TEMPLATE\)\s*\{\s*variable_1\s*:\s*input_net_transition\s*;\s*index_1\s*\(\s*"([^"]+)"}
+  if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
+    error "views: the clock tree path of the lane's $corner view has no slew index"
+  }
+  set slews [split [string map {" " ""} $index] ,]
+  set delays [split [string map {" " ""} $values] ,]
+  if {[llength $slews] != [llength $delays]} {
+    error "views: the clock tree path of the lane's $corner view has [llength $delays] values for [llength $slews] slews"
+  }
+
+  # Linear between the table's slews, and held at its ends
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set upper [lindex $slews $i]
+    if {$slew <= $upper} {
+      set lower [lindex $slews $i-1]
+      set share [expr {($slew - $lower) / ($upper - $lower)}]
+      return [expr {[lindex $delays $i-1] + $share * ([lindex $delays $i] - [lindex $delays $i-1])}]
+    }
+  }
+  return [lindex $delays end]
+}
+
+# Arrival of clk at each lane's registers at one corner, from the arrival and slew at its clock pin: a list of
+# arrival, slew and insertion delay for each lane
+proc lane_register_arrivals {corner} {
+  set arrivals {}
+  foreach inst [get_cells -filter "ref_name == $::lane"] {
+    set pin [get_pins -of_objects $inst -filter "name == clk"]
+    with_output_to_variable text {
+      report_slews -scenes $corner -digits 4 $pin
+    }
+    if {![regexp {\^ -?[0-9.]+:(-?[0-9.]+)} $text -> slew]} {
+      error "views: no rising slew at [get_full_name $pin]"
+    }
+    dict set arrivals [get_full_name $inst] [list [clock_arrival $pin $corner] $slew [lane_insertion $corner $slew]]
+  }
+  return $arrivals
+}
+
 # Until the tree is built, each bank's clock pin is taken as early as its planned branch, and each
-# lane's as early as the lane's own insertion delay, which its view gives as the longest clock tree path
+# lane's as early as the lane's own insertion delay behind an ideal edge
 proc plan_macro_clocks {} {
   set pins {}
   foreach inst [get_cells -hierarchical -filter "ref_name == $::bank"] {
@@ -27,12 +78,7 @@ proc plan_macro_clocks {} {
   }
   set_clock_latency [expr {-$::bank_clock_advance}] $pins
 
-  set handle [open $::lane_views/${::lane}_slow.lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.]+)} $text -> insertion]} {
-    error "views: no clock tree path in the lane's view"
-  }
+  set insertion [lane_insertion slow]
   set_clock_latency [expr {-$insertion}] [get_pins -of_objects [get_cells -filter "ref_name == $::lane"] -filter "name == clk"]
   puts "views: bank clocks [format %.3f -$::bank_clock_advance] ns, lane clocks [format %.3f -$insertion] ns"
 }

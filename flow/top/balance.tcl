@@ -1,0 +1,218 @@
+# Lane clock branch against the register tree on extracted wires, sourced by the route stage after detailed routing
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# SPEF with its capacitance and resistance scaled
+proc scale_spef {source target capacitance_factor resistance_factor} {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\*D_NET \S+) (\S+)$} $line -> head total]} {
+      set line "$head [format %.6g [expr {$total * $capacitance_factor}]]"
+    } elseif {[regexp {^\*(RES|CAP|CONN|END)} $line -> section]} {
+    } elseif {$section in {CAP RES} && [regexp {^(\d+ .*\S) +(\S+)$} $line -> head value]} {
+      set factor [expr {$section eq "CAP" ? $capacitance_factor : $resistance_factor}]
+      set line "$head [format %.6g [expr {$value * $factor}]]"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# Extraction as sign-off reads it. The flow's wire settings give each cut a tenth of the kit's resistance, so the
+# kit's values stand in during the extraction and the flow's come back after it.
+proc read_corner_parasitics {name} {
+  set flow_resistance {}
+  foreach {layer resistance} $::kit_cut_resistance {
+    set cut [$::tech findLayer $layer]
+    dict set flow_resistance $layer [$cut getResistance]
+    $cut setResistance $resistance
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  dict for {layer resistance} $flow_resistance {
+    [$::tech findLayer $layer] setResistance $resistance
+  }
+
+  foreach corner [dict keys $::corner_libraries] {
+    lassign [dict get $::corner_rc_scale $corner] capacitance_factor resistance_factor
+    scale_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $capacitance_factor $resistance_factor
+    read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    file delete $::build_dir/${name}_$corner.spef
+  }
+  file delete $::build_dir/$name.spef
+
+  set ::register_means {}
+  foreach corner [dict keys $::corner_libraries] {
+    dict set ::register_means $corner [mean_clock_arrival clk $corner]
+  }
+}
+
+# Lane registers less the top's registers, by corner and lane
+proc lane_skews {} {
+  set skews {}
+  foreach corner [dict keys $::corner_libraries] {
+    dict for {name values} [lane_register_arrivals $corner] {
+      lassign $values arrival slew insertion
+      dict set skews $corner $name [expr {$arrival + $insertion - [dict get $::register_means $corner]}]
+    }
+  }
+  return $skews
+}
+
+proc worst_skew {skews {corners {}}} {
+  set worst 0.0
+  dict for {corner lanes} $skews {
+    if {[llength $corners] && $corner ni $corners} {
+      continue
+    }
+    dict for {name skew} $lanes {
+      set worst [expr {max($worst, abs($skew))}]
+    }
+  }
+  return $worst
+}
+
+proc report_lane_clocks {stage} {
+  set lines {}
+  foreach corner [dict keys $::corner_libraries] {
+    set registers [dict get $::register_means $corner]
+    dict for {name values} [lane_register_arrivals $corner] {
+      lassign $values arrival slew insertion
+      lappend lines [format "%s %s %s/clk arrival %.3f slew %.3f insertion %.3f lane registers %.3f registers %.3f skew %+.3f" \
+        $stage $corner $name $arrival $slew $insertion [expr {$arrival + $insertion}] $registers \
+        [expr {$arrival + $insertion - $registers}]]
+    }
+  }
+  set handle [open $::report_dir/$stage.lane_clock.rpt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
+
+# Trial buffer ahead of the lane branch's root, taken out again by hand
+proc insert_delay {name cell} {
+  set root [$::block findInst lane_clock_root]
+  lassign [$root getLocation] x y
+  unset_dont_touch [get_cells lane_clock_root]
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins lane_clock_root/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+  set_dont_touch [get_cells lane_clock_root]
+  $::block findInst [get_full_name $inst]
+}
+
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  unset_dont_touch [get_cells lane_clock_root]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set_dont_touch [get_cells lane_clock_root]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Buffers that are new or have changed size are placed with every other cell held, and their nets are routed anew
+proc route_delays {insts} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/route_balance.drc.rpt -verbose 1
+  read_corner_parasitics balance
+}
+
+unset_dont_use $clock_cells
+read_corner_parasitics balance
+report_lane_clocks route_before_balance
+
+# Each round puts one more buffer ahead of the root, tries every size of it, and keeps the size that leaves the
+# smallest skew over both corners. A buffer that no longer brings the skew down is taken out again.
+set worst [worst_skew [lane_skews]]
+set added {}
+global_route -start_incremental
+while {[llength $added] < $balance_buffers} {
+  set trial [insert_delay lane_balance [lindex $balance_cells 0]]
+  set best {}
+  foreach cell $balance_cells {
+    $trial swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    set skew [worst_skew $skews]
+    puts [format "balance: %d buffers, the last %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      [expr {[llength $added] + 1}] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {![llength $best] || $skew < [lindex $best 1]} {
+      set best [list $cell $skew]
+    }
+  }
+  if {[lindex $best 1] > $worst - $balance_gain} {
+    remove_delay $trial
+    break
+  }
+  $trial swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  lappend added $trial
+  set worst [lindex $best 1]
+}
+puts "balance: [llength $added] buffers ahead of the lane branch: [lmap inst $added {[$inst getMaster] getName}]"
+
+# The trials have taken the wires off the net into the root, so that net is routed anew with the buffers' own, even
+# where no buffer is kept
+route_delays $added
+
+# The trials time the new nets without wire. On the extracted wires the buffer next to the root is tried in every
+# size once more, and changed where another size leaves less skew.
+if {[llength $added]} {
+  set last [lindex $added end]
+  set current [[$last getMaster] getName]
+  set best [list $current [worst_skew [lane_skews]]]
+  foreach cell $balance_cells {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    puts [format "balance: routed, the last buffer %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $current]
+  if {[lindex $best 0] ne $current} {
+    global_route -start_incremental
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    route_delays [list $last]
+    puts "balance: the last buffer is now [lindex $best 0]"
+  }
+  set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
+}
+
+report_lane_clocks route
+set skews [lane_skews]
+dict for {name skew} [dict get $skews slow] {
+  if {abs($skew) > $balance_tolerance} {
+    error [format "balance: %s registers %+.3f ns from the top's at the slow corner, over %.3f" $name $skew $balance_tolerance]
+  }
+}
+set_dont_use $clock_cells
