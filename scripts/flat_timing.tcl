@@ -135,6 +135,37 @@ foreach {side check} {max setup min hold} {
   dict set results $check out [worst $side -through $lane_outputs]
 }
 
+# Mean arrival of clk at the top's registers and at each lane's, midway between early and late
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  with_output_to_variable text {
+    report_arrival -digits 4 $pin
+  }
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "$label: no arrival of clk at [get_full_name $pin]"
+  }
+  set level [expr {[regexp {^(u_lane\d)/} [get_full_name $pin] -> lane] ? $lane : "top"}]
+  dict lappend arrivals $level [expr {($early + $late) / 2.0}]
+}
+if {![dict exists $arrivals top]} {
+  error "$label: clk reaches no register of the top"
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set top_arrival [mean [dict get $arrivals top]]
+set clock_line [format "%s: clk at the registers, mean: top %.3f ns" $label $top_arrival]
+foreach lane $lanes {
+  if {![dict exists $arrivals $lane]} {
+    error "$label: clk reaches no register of $lane"
+  }
+  set arrival [mean [dict get $arrivals $lane]]
+  append clock_line [format ", %s %.3f ns (%+.3f)" $lane $arrival [expr {$arrival - $top_arrival}]]
+}
+
 # Report
 set top_wires [expr {$top_estimated ? "estimated from placement" : "extracted"}]
 if {!$top_tree} {
@@ -143,7 +174,8 @@ if {!$top_tree} {
 set summary [list \
   "$label: top [file tail $::env(FLAT_TOP_NETLIST)], top wires $top_wires" \
   "$label: parasitics [file tail $::env(FLAT_TOP_SPEF)] and [file tail $::env(FLAT_LANE_SPEF)] for each lane" \
-  "$label: nets without parasitics: $top_missing at the top, $lane_missing in the lanes"]
+  "$label: nets without parasitics: $top_missing at the top, $lane_missing in the lanes" \
+  $clock_line]
 foreach check {setup hold} {
   lappend summary [format "%s: %s worst %s, into the lanes %s, out of the lanes %s" $label $check \
     [dict get $results $check all] [dict get $results $check into] [dict get $results $check out]]
