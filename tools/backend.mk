@@ -17,7 +17,8 @@ $(LANE)/route.odb: $(LANE)/cts.odb flow/route.tcl $(LANE_BACKEND)
 $(LANE)/final.odb: $(LANE)/route.odb flow/finish.tcl $(LANE_BACKEND)
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
-$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
+$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
 
 # Views for the top, one corner a session, since a session with several corners gives every view the slow
 # corner's clock-to-output

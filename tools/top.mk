@@ -43,7 +43,8 @@ $(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_FLOW)
 $(TOP)/detail.odb: $(TOP)/stitch.odb flow/top/detail.tcl $(TOP_FLOW)
 	$(call top_stage,flow/top/detail.tcl,detail)
 
-$(TOP)/detail.def $(TOP)/detail.v: $(TOP)/detail.odb
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
+$(TOP)/detail.def $(TOP)/detail.v: $(TOP)/detail.odb ;
 
 $(TOP)/reports/timing.%.rpt: $(TOP)/detail.odb flow/top/timing.tcl $(TOP_FLOW)
 	$(call top_stage,flow/top/timing.tcl,timing_$*,TIMING_MODE=$*)

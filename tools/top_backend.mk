@@ -1,8 +1,9 @@
 # Top stages after detailed placement: clock tree (laypnr, flow/top/cts.tcl), routing and fill (laypnr, the
-# lane's flow/route.tcl and flow/finish.tcl through flow/top/backend_settings.tcl), GDS (KLayout), sign-off
+# lane's flow/route.tcl and flow/finish.tcl through flow/top/backend_settings.tcl, with the routed lane clock
+# balance of flow/top/balance.tcl), GDS (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
-TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/top/backend_settings.tcl \
+TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/top/backend_settings.tcl flow/top/balance.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib)
 
 .PHONY: cts-top route-top finish-top handoff-top gds-top layout-picture-top signoff-top signoff-timing-top
@@ -20,7 +21,8 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)
 $(TOP)/final.odb: $(TOP)/route.odb flow/finish.tcl $(TOP_BACKEND)
 	$(call top_stage,flow/finish.tcl,finish)
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # Hand-off views beside the synthesized netlist, where sign-off reads them
 TOP_VIEWS := $(foreach view,def v sdc spef,$(TOP_HANDOFF)/final.$(view))
