@@ -87,7 +87,8 @@ $(LANE)/stitch.odb: $(LANE)/place.odb flow/scan_stitch.tcl $(LANE_FLOW)
 $(LANE)/detail.odb: $(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
-$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
+$(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb ;
 
 # Equivalence of the placed, stitched netlist with the RTL, in functional mode
 eqcheck-lane: $(LANE)/detail.v $(LIB_FILES)
