@@ -177,3 +177,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,099 (top)
      - make_signoff_1.rst
+   * - clock balance 1 (lane branch balanced on extracted wires)
+     - 24b027e
+     - GDS, flat timing, sign-off slack, clocks and electrical
+     - +1.822
+     - 0
+     - +0.099, flat +0.042 (fast)
+     - 0
+     - 0
+     - 810,113
+     - clock_balance_1.rst
