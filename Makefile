@@ -119,6 +119,7 @@ $(eval $(call stamped,$(LANE)/detail.odb,$(LANE)/stitch.odb flow/detail_place.tc
 $(LANE)/detail.odb:
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
 $(LANE)/detail.def $(LANE)/detail.v: $(LANE)/detail.odb ;
 
 # Equivalence of the placed, stitched netlist with the RTL, in functional mode

@@ -50,6 +50,7 @@ $(eval $(call stamped,$(TOP)/detail.odb,$(TOP)/stitch.odb flow/top/detail.tcl $(
 $(TOP)/detail.odb:
 	$(call top_stage,flow/top/detail.tcl,detail)
 
+# Written by the stage beside its database: the empty recipe has make read their dates again once it has run
 $(TOP)/detail.def $(TOP)/detail.v: $(TOP)/detail.odb ;
 
 $(foreach mode,func shift,$(eval $(call stamped,$(TOP)/reports/timing.$(mode).rpt,$(TOP)/detail.odb flow/top/timing.tcl $(TOP_FLOW))))

@@ -1,9 +1,9 @@
 # Top stages after detailed placement: clock tree (laypnr, flow/top/cts.tcl), routing, changes and fill (laypnr,
-# the lane's flow/route.tcl, flow/eco.tcl and flow/finish.tcl through flow/top/backend_settings.tcl), GDS
-# (KLayout), sign-off
+# the lane's flow/route.tcl, flow/eco.tcl and flow/finish.tcl through flow/top/backend_settings.tcl, with the
+# routed lane clock balance of flow/top/balance.tcl), GDS (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
-TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/top/backend_settings.tcl \
+TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/top/backend_settings.tcl flow/top/balance.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib)
 
 .PHONY: cts-top route-top eco-top finish-top handoff-top gds-top layout-picture-top signoff-top signoff-timing-top
