@@ -6,18 +6,294 @@ These notes are for the chip's integration team. The block is ``rcmc``, a rectan
 formats and reset behaviour are in the interface document; the numbers below are what the chip
 around the block must respect.
 
-Placement in the chip
----------------------
+Outline and pins
+----------------
 
-The beam link enters on the west edge and the stack link leaves on the east edge. The scan inputs,
-``scan_en`` and ``test_mode`` are on the west edge and the scan outputs on the east edge. The chip's
-process and temperature monitor takes the block's north-east corner, a fifth of its width by a fifth
-of its height, where the block has no cells and no routing below TopMetal2. The block is placed R0
-or MX, since its supply pins must meet the chip's straps.
+.. list-table::
+   :header-rows: 1
 
-The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power only. Its supply pins are its
-TopMetal2 straps. The static IR drop inside the block is held to 1.25% of the supply on each rail,
-half of the chip's 2.5%, so the chip's own grid may drop at most 1.25% up to the block's pins.
+   * - level
+     - outline (um)
+     - core (um)
+     - signal layers
+     - supply pins
+   * - ``rcmc``
+     - 3,608.64 x 2,887.92
+     - 3,568.32 x 2,842.56
+     - Metal2 to TopMetal1
+     - ``VDD``, ``VSS`` straps on TopMetal2
+   * - ``rcmc_lane``
+     - 1,676.16 x 687.96
+     - 1,636 x 642.6
+     - Metal2 to Metal5
+     - ``VDD``, ``VSS`` straps on TopMetal1
+
+The beam link, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan inputs enter on the west
+edge. The stack link, ``pkt_clk``, ``pkt_rst_n`` and the scan outputs are on the east edge, below
+the keep-out. Every signal pin is on Metal3, and neighbouring pins are 4.2 um apart or more. The
+table comes from ``scripts/pin_table.py`` on the final DEF of each level (positions in um from the
+south-west corner, along the pin's edge). The block is placed R0 or MX, since its supply straps must
+meet the chip's.
+
+Top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - side
+     - layer
+     - span along the edge (um)
+   * - ``beam_data``
+     - input
+     - 128
+     - west
+     - Metal3
+     - 1215.5 to 2034.5
+   * - ``beam_error``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 1954.7 to 1954.7
+   * - ``beam_ready``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 1975.7 to 1975.7
+   * - ``beam_sop``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1895.9 to 1895.9
+   * - ``beam_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1967.3 to 1967.3
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1921.1 to 1921.1
+   * - ``pkt_clk``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1971.5 to 1971.5
+   * - ``pkt_rst_n``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1963.1 to 1963.1
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2076.5 to 2076.5
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1232.3 to 1232.3
+   * - ``scan_in``
+     - input
+     - 17
+     - west
+     - Metal3
+     - 26.9 to 2601.5
+   * - ``scan_out``
+     - output
+     - 17
+     - east
+     - Metal3
+     - 207.5 to 2286.5
+   * - ``stack_data``
+     - output
+     - 64
+     - east
+     - Metal3
+     - 1782.5 to 2059.7
+   * - ``stack_ready``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 2063.9 to 2063.9
+   * - ``stack_sop``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 1778.3 to 1778.3
+   * - ``stack_valid``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 2068.1 to 2068.1
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1690.1 to 1690.1
+   * - ``VDD``
+     - supply
+     - 84 shapes
+     - all
+     - TopMetal2
+     - straps
+   * - ``VSS``
+     - supply
+     - 87 shapes
+     - all
+     - TopMetal2
+     - straps
+
+The lane's pins, for a chip that uses the lane on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - side
+     - layer
+     - span along the edge (um)
+   * - ``buffer_release``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 207.5 to 207.5
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 404.9 to 404.9
+   * - ``drop_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 211.7 to 211.7
+   * - ``out_data``
+     - output
+     - 64
+     - east
+     - Metal3
+     - 194.9 to 505.7
+   * - ``out_valid``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 371.3 to 371.3
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 400.7 to 400.7
+   * - ``sample_data``
+     - input
+     - 32
+     - west
+     - Metal3
+     - 182.3 to 316.7
+   * - ``sample_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 320.9 to 320.9
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 396.5 to 396.5
+   * - ``scan_in``
+     - input
+     - 4
+     - west
+     - Metal3
+     - 409.1 to 425.9
+   * - ``scan_out``
+     - output
+     - 4
+     - east
+     - Metal3
+     - 182.3 to 472.1
+   * - ``start_delay``
+     - input
+     - 16
+     - west
+     - Metal3
+     - 325.1 to 388.1
+   * - ``start_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 392.3 to 392.3
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 421.7 to 421.7
+   * - ``VDD``
+     - supply
+     - 81 shapes
+     - all
+     - TopMetal1
+     - straps
+   * - ``VSS``
+     - supply
+     - 84 shapes
+     - all
+     - TopMetal1
+     - straps
+
+Supplies and IR drop
+--------------------
+
+The top's supply pins are its TopMetal2 straps, 10 um wide at a 100 um pitch, running across the
+whole die (``VDD`` and ``VSS`` alternating). Below them the top has TopMetal1 straps, Metal5 straps
+over the banks, and the lanes' own TopMetal1 straps, which the TopMetal2 straps join. TopMetal2
+lines keep 5 um apart where one is wider than 5 um over more than 50 um, and the chip's own
+TopMetal2 must keep that spacing to the block's straps.
+
+The static IR-drop limit of 2.5% a rail is shared: 1.25% inside the lane and 1.25% in the top, so
+the chip's grid must deliver the supply to the block's TopMetal2 straps within its own budget. The
+sign-off model feeds every TopMetal2 strap along its whole length. The third design review found
+0.159% at the top with that model, 0.294% with the straps fed only at the west and east die edges
+and 0.438% with the west edge alone (design review, R3-10). The chip must therefore connect each
+strap at both ends at least, and preferably along its length.
+
+Keep-out
+--------
+
+The chip's process and temperature monitor takes the block's north-east corner, from x = 2,886.72
+to 3,608.64 um and y = 2,309.58 to 2,887.92 um (721.92 x 578.34 um, a fifth of the die's width and
+of its height, rounded outward to the row grid). The block has no cells there and no wires below
+TopMetal2. Its TopMetal2 straps cross the corner. The LEF abstract blocks every layer below
+TopMetal2 there, as elsewhere over the block, and ``make check-floorplan-top`` checks the final DEF
+for cells and wires in the corner.
 
 Clocks and timing
 -----------------
@@ -35,29 +311,100 @@ Clocks and timing
      - 16 ns (``func``), 40 ns (``shift``)
      - packetizer, stack link, asynchronous to ``clk``
 
+The block's own trees are built and balanced inside it. The chip delivers each clock to the block's
+pin with its own skew budget, and its tree is balanced against the insertion delays below, which
+the top's Liberty gives as its clock tree paths. The shortest ``clk`` paths are the banks' early
+branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). The
+lanes' registers are balanced to the top's within 16 ps at the slow corner and 22 ps at the fast
+corner (flat timing on the build of commit da737da).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, min to max (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``rcmc`` ``clk``
+     - 1.023 to 2.263
+     - 0.715 to 1.500
+     - 0.497 to 1.065
+   * - ``rcmc`` ``pkt_clk``
+     - 0.757 to 0.823
+     - 0.484 to 0.538
+     - 0.335 to 0.376
+   * - ``rcmc_lane`` ``clk``
+     - 0.205 to 1.208
+     - 0.135 to 0.801
+     - 0.097 to 0.565
+
+The figures are from the hand-off Liberty of the build of commit da737da (``make handoff``). The
+lane's shortest path is the SRAMs' early branch.
+
 Every port is registered next to its pin. The block's budgets assume that the far side of the beam
 link takes 3.8 ns of the core period and the far side of the stack link 7.2 ns of the packetizer
 period, in both directions, counted from the mean clock arrival at the block's port registers. In
 functional mode the scan ports get 2.4 ns outside, and in scan shift every port gets a quarter of
 the 40 ns period. The block's timing assumes a ``sg13g2_buf_4`` driving each input and 20 fF on
-each output.
+each output. The resets have no budget, since they assert asynchronously and are released through
+the block's synchronizers.
 
 Resets
 ------
 
 ``rst_n`` and ``pkt_rst_n`` are asserted asynchronously and released through the block's own
 synchronizers. Each must be held low for at least 4 periods of ``clk`` and 4 periods of
-``pkt_clk``. Either reset may be applied alone, for example to restart the stack receiver, and the
-interface document says what the other domain does then.
+``pkt_clk``. Either reset may be applied alone, for example to restart the stack receiver. When
+both are applied together, ``pkt_rst_n`` must be released at least 4 ``pkt_clk`` periods before
+``rst_n``, so that the packetizer is running when the core announces its reset with an empty cut
+stack (interface, Resets).
 
 Test
 ----
 
-There are 17 scan chains: chains 0 to 15 in the ``clk`` domain, each running through one lane and a
-segment of the top's flip-flops, and chain 16 in the ``pkt_clk`` domain. In scan shift, ``scan_en``
-and ``test_mode`` are high and both clocks run at 40 ns. ``test_mode`` makes the internal resets
-follow the reset ports, so the reset synchronizers cannot reset the design while it shifts. The
-SRAMs' BIST ports are tied off inside their wrappers.
+Every flip-flop is a scan flip-flop. There are 17 chains, each from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 15 are in the ``clk`` domain, each running through one lane's chain
+and then a segment of the top's flip-flops. Chain 16 is in the ``pkt_clk`` domain. Every chain ends
+on a flip-flop with a reset, so the scan outputs are known after reset in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - lane
+     - flip-flops each
+   * - 0 to 3
+     - ``clk``
+     - ``u_lane0``
+     - 1,500 to 1,502 (1,054 in the lane)
+   * - 4 to 7
+     - ``clk``
+     - ``u_lane1``
+     - 1,500 to 1,502
+   * - 8 to 11
+     - ``clk``
+     - ``u_lane2``
+     - 1,500 to 1,502
+   * - 12 to 15
+     - ``clk``
+     - ``u_lane3``
+     - 1,500 to 1,502
+   * - 16
+     - ``pkt_clk``
+     - none
+     - 155
+
+In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns. In capture,
+``scan_en`` is low and ``test_mode`` stays high. ``test_mode`` makes the internal resets follow the
+reset ports, so the reset synchronizers cannot reset the design while it shifts, and it is low in
+functional mode. The clock gates take ``scan_en`` as their test enable. Chain lengths are from the
+stitch report of the build of commit da737da, and ``make scan-shift-top`` shifts a pattern through
+every chain of the routed netlists.
+
+The SRAMs' BIST ports are tied off inside their wrappers (BIST enable and every BIST input tied low),
+and their ``A_DLY`` and ``B_DLY`` pins are tied high, as the SRAM datasheet asks. The block offers no
+memory test of its own.
 
 Views handed over
 -----------------
