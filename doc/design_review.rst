@@ -210,8 +210,8 @@ outline, and are not made here.
        the whole lane length, in the north channel on 53 of 71 Metal3 and 59 of 71 Metal5 tracks.
        392 of dispatch's 681 named cells and 85 of the mapper's 308 sit east of the lanes, so their
        nets cross back. 0 routing violations.
-     - Correct the specification's floorplan section. A change that adds nets between the strips
-       must look at the north channel's margin first.
+     - Fixed in the specification's floorplan section, which now gives the channel counts. A
+       change that adds nets between the strips must look at the north channel's margin first.
      - top sign-off 2 (routing), floorplan review 1 (count)
    * - R3-4
      - none
@@ -274,9 +274,9 @@ outline, and are not made here.
        lane column and stands at the aspect's lower limit (1.250). A lane of the same core area at
        1,751 x 660 um gives a die of 10.19 mm2 instead of 10.42 and 28.9%, and 1,779 x 650 gives
        10.14 mm2 and 29.5% at 1.35. Neither comes near 52%.
-     - If the die-area goal is worth a new lane sign-off, set the lane's die to about 1,751 x
-       660 um in ``flow/rcmc_lane/settings.tcl`` and let its outputs use the whole east edge.
-       Computed with the floorplan's sums, not built. Open.
+     - The specification and the README now give 26.7% from the routed top. The flatter lane is
+       not built: at 28.9% it leaves the 52% target and the outline goal missed, and it would need
+       a new lane layout and sign-off. Both stay listed in signoff/pending.
      - ``check-floorplan-top``, the flow's ``final.area.rpt``
    * - R3-10
      - low
@@ -285,8 +285,8 @@ outline, and are not made here.
        lanes' loads. Straps fed only at the die's west and east edges: 0.294%, 1.75 mV
        (``u_lane0``) to 2.04 mV (``u_lane3``). West edge only: 0.438%. A lane fed only where the
        top's TopMetal2 straps cross its TopMetal1 straps: 0.091% against 0.090% on its own.
-     - The integration notes should say that the chip feeds the TopMetal2 straps at both ends at
-       least, since the sign-off feeds them over their whole length.
+     - Done: the integration notes (Supplies and IR drop) ask the chip to feed each TopMetal2
+       strap at both ends at least, since the sign-off feeds them over their whole length.
      - sign-off ir at both levels, ``ir-drop-sum``, floorplan review 1 (other supply points)
    * - R3-11
      - medium
