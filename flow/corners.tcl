@@ -1,9 +1,12 @@
 # Slow and fast scenes for the stages from the clock tree on
 
+source $flow_dir/extraction.tcl
+
 set corner_libraries {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
+set corner_rc {slow max fast min}
 
 proc corner_files {corner} {
   lassign [dict get $::corner_libraries $corner] cell_corner macro_corner
@@ -25,6 +28,16 @@ proc load_corners {stage} {
     define_scene $corner -liberty [corner_files $corner]
   }
   set_extraction_rules_file -flow $::platform/rcx_patterns.rules
+}
+
+# One extraction of the routed layout in NAME.spef, with its max and min copies beside it, each read by its scene
+proc read_corner_parasitics {name} {
+  extract_kit $::build_dir/$name.spef
+  foreach corner [dict keys $::corner_libraries] {
+    set rc [dict get $::corner_rc $corner]
+    scale_spef $::build_dir/$name.spef $::build_dir/${name}_$rc.spef $rc
+    read_spef -corner $corner $::build_dir/${name}_$rc.spef
+  }
 }
 
 # Worst setup and hold slack and their totals, by scene

@@ -15,9 +15,7 @@ if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
 set patch [file join $eco_dir $design.tcl]
 
 proc extract_and_report {stage} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$stage.spef
-  read_spef $::build_dir/$stage.spef
+  read_corner_parasitics $stage
   report_corners $stage
   set handle [open $::report_dir/$stage.limits.rpt w]
   foreach corner [dict keys $::corner_libraries] {

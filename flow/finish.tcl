@@ -36,10 +36,9 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
-# Extraction drops the router's patches from the database, so it comes after the DEF
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# Extraction drops the router's patches from the database, so it comes after the DEF. final.spef is the typical
+# extraction, and its max and min copies time the slow and fast scenes and the lane's views.
+read_corner_parasitics final
 
 report_sram_clocks final
 report_corners final

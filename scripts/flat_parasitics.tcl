@@ -57,39 +57,8 @@ if {$rc eq "estimate"} {
 
   # The flow's wire settings leave 2 ohm a cut in the database, a tenth of the kit's figure, so every cut layer
   # takes its resistance back from the kit's technology LEF before extraction.
-  set handle [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
-  set lef [read $handle]
-  close $handle
-  set restored 0
-  set layer ""
-  foreach line [split $lef "\n"] {
-    set words [regexp -all -inline {[^\s;]+} $line]
-    switch -- [lindex $words 0] {
-      LAYER {
-        set layer [lindex $words 1]
-        set cut 0
-      }
-      TYPE {
-        set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}]
-      }
-      RESISTANCE {
-        if {$layer ne "" && $cut} {
-          set tech_layer [[ord::get_db_tech] findLayer $layer]
-          if {$tech_layer eq "NULL"} {
-            error "flat parasitics: cut layer $layer of the kit is not in the database"
-          }
-          $tech_layer setResistance [lindex $words 1]
-          incr restored
-        }
-      }
-      END {
-        set layer ""
-      }
-    }
-  }
-  if {$restored == 0} {
-    error "flat parasitics: no cut resistance found in the kit's technology LEF"
-  }
+  source [file join [file dirname [info script]] .. flow extraction.tcl]
+  use_kit_cut_resistances
 
   # The platform's rules, which the flow and sign-off extract with, give the nominal wires. The kit's own max and min
   # rules read about 2.3 times their capacitance, so they set only the spread: the nominal wires are scaled by the

@@ -4,6 +4,9 @@
 import argparse
 import sys
 
+# Sign-off's spread of the kit's nominal extraction rules; resistance is kept
+SPREAD = {"max": 1.12, "min": 0.88}
+
 
 def scale_line(words, factor):
     words[-1] = f"{float(words[-1]) * factor:.6g}"
@@ -13,9 +16,10 @@ def scale_line(words, factor):
 def main():
     parser = argparse.ArgumentParser(description="Scale the capacitances of a SPEF")
     parser.add_argument("spef")
-    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--corner", choices=sorted(SPREAD), required=True)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    factor = SPREAD[options.corner]
 
     nets = 0
     values = 0
@@ -32,7 +36,7 @@ def main():
             if keyword == "*D_NET":
                 nets += 1
                 section = None
-                target.write(scale_line(words, options.factor))
+                target.write(scale_line(words, factor))
                 continue
             if keyword.startswith("*"):
                 section = keyword
@@ -43,13 +47,13 @@ def main():
                 if len(words) not in (3, 4):
                     sys.exit(f"spef scale: unreadable capacitance line: {line.strip()}")
                 values += 1
-                target.write(scale_line(words, options.factor))
+                target.write(scale_line(words, factor))
                 continue
             target.write(line)
 
     if not nets:
         sys.exit(f"spef scale: no *D_NET in {options.spef}")
-    print(f"spef scale: {options.out}, {nets} nets, {values} capacitances times {options.factor}")
+    print(f"spef scale: {options.out}, {nets} nets, {values} capacitances times {factor}")
 
 
 if __name__ == "__main__":

@@ -2,16 +2,17 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 
+# Cell, macro and extraction corner of each view, as sign-off pairs them
 set corner $::env(CORNER)
 set view_corners {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  slow {slow_1p08V_125C slow_1p08V_125C final_max.spef}
+  typ {typ_1p20V_25C typ_1p20V_25C final.spef}
+  fast {fast_1p32V_m40C fast_1p32V_m55C final_min.spef}
 }
 if {![dict exists $view_corners $corner]} {
   error "views: unknown corner $corner"
 }
-lassign [dict get $view_corners $corner] cell_corner macro_corner
+lassign [dict get $view_corners $corner] cell_corner macro_corner spef
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -43,7 +44,7 @@ if {$dropped == 0} {
 set ::clock_tree_built 1
 set ::env(MODE) flow
 read_sdc $sdc_copy
-read_spef $build_dir/final.spef
+read_spef $build_dir/$spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 report_clock_latency -digits 3

@@ -35,12 +35,9 @@ set branch_cell sg13g2_buf_16
 set branch_tolerance 0.15
 set branch_step 0.1
 
-# Lane clock balance on routed wires. The extraction takes the kit's cut resistances (its technology LEF) and scales
-# the platform's rules to each corner as the kit's own corner rules spread from their nominal on this layout. Each
-# buffer of the list is tried ahead of the lane branch, up to balance_buffers of them.
+# Lane clock balance on routed wires, extracted as sign-off extracts them. Each buffer of the list is tried ahead of
+# the lane branch, up to balance_buffers of them.
 set post_route_script $flow_dir/top/balance.tcl
-set kit_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set corner_rc_scale {slow {1.114 1.029} fast {0.887 0.971}}
 set balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set balance_buffers 4
 set balance_gain 0.005

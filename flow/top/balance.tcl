@@ -1,49 +1,11 @@
 # Lane clock branch against the register tree on extracted wires, sourced by the route stage after detailed routing
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
-# SPEF with its capacitance and resistance scaled
-proc scale_spef {source target capacitance_factor resistance_factor} {
-  set input [open $source]
-  set output [open $target w]
-  set section ""
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(\*D_NET \S+) (\S+)$} $line -> head total]} {
-      set line "$head [format %.6g [expr {$total * $capacitance_factor}]]"
-    } elseif {[regexp {^\*(RES|CAP|CONN|END)} $line -> section]} {
-    } elseif {$section in {CAP RES} && [regexp {^(\d+ .*\S) +(\S+)$} $line -> head value]} {
-      set factor [expr {$section eq "CAP" ? $capacitance_factor : $resistance_factor}]
-      set line "$head [format %.6g [expr {$value * $factor}]]"
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-}
-
-# Extraction as sign-off reads it. The flow's wire settings give each cut a tenth of the kit's resistance, so the
-# kit's values stand in during the extraction and the flow's come back after it.
-proc read_corner_parasitics {name} {
-  set flow_resistance {}
-  foreach {layer resistance} $::kit_cut_resistance {
-    set cut [$::tech findLayer $layer]
-    dict set flow_resistance $layer [$cut getResistance]
-    $cut setResistance $resistance
-  }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  dict for {layer resistance} $flow_resistance {
-    [$::tech findLayer $layer] setResistance $resistance
-  }
-
-  foreach corner [dict keys $::corner_libraries] {
-    lassign [dict get $::corner_rc_scale $corner] capacitance_factor resistance_factor
-    scale_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $capacitance_factor $resistance_factor
-    read_spef -corner $corner $::build_dir/${name}_$corner.spef
-    file delete $::build_dir/${name}_$corner.spef
-  }
-  file delete $::build_dir/$name.spef
+# Extraction as sign-off reads it, and the mean arrival at the top's registers on it
+proc read_balance_parasitics {} {
+  read_corner_parasitics balance
+  file delete $::build_dir/balance.spef $::build_dir/balance_max.spef $::build_dir/balance_min.spef
 
   set ::register_means {}
   foreach corner [dict keys $::corner_libraries] {
@@ -144,11 +106,11 @@ proc route_delays {insts} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::report_dir/route_balance.drc.rpt -verbose 1
-  read_corner_parasitics balance
+  read_balance_parasitics
 }
 
 unset_dont_use $clock_cells
-read_corner_parasitics balance
+read_balance_parasitics
 report_lane_clocks route_before_balance
 
 # Each round puts one more buffer ahead of the root, tries every size of it, and keeps the size that leaves the
