@@ -1,6 +1,6 @@
 # Lane stages after detailed placement: clock tree, routing, fill and views (laypnr), GDS and picture (KLayout)
 
-LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/rcmc_lane/backend_settings.tcl
+LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/extraction.tcl scripts/spef_scale.py flow/rcmc_lane/backend_settings.tcl
 
 .PHONY: cts-lane route-lane eco-lane finish-lane
 
@@ -30,17 +30,22 @@ $(LANE)/final.odb:
 	$(call layout_stage,rcmc_lane,flow/finish.tcl)
 
 # Empty recipes, so that make reads the dates of files that a stage writes again after it
-$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef $(LANE)/final_max.spef $(LANE)/final_min.spef: $(LANE)/final.odb ;
 
 # Views for the top, one corner a session, since a session with several corners gives every view the slow
-# corner's clock-to-output
+# corner's clock-to-output. Each is timed on its own extraction corner from the finish stage.
 LANE_VIEWS := $(LANE)/views/rcmc_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rcmc_lane_$(corner).lib)
 
 .PHONY: views-lane
 
 views-lane: $(LANE_VIEWS)
 
-$(foreach corner,slow typ fast,$(eval $(call stamped,$(LANE)/views/rcmc_lane_$(corner).lib,$(LANE)/final.odb flow/rcmc_lane/views.tcl $(LANE_FLOW))))
+LANE_VIEW_SPEF_slow := $(LANE)/final_max.spef
+LANE_VIEW_SPEF_typ := $(LANE)/final.spef
+LANE_VIEW_SPEF_fast := $(LANE)/final_min.spef
+
+$(foreach corner,slow typ fast,$(eval $(call stamped,$(LANE)/views/rcmc_lane_$(corner).lib,$(LANE)/final.odb $(LANE_VIEW_SPEF_$(corner)) \
+  flow/rcmc_lane/views.tcl $(LANE_FLOW))))
 
 $(LANE)/views/rcmc_lane_%.lib:
 	mkdir -p $(LANE)/views

@@ -66,16 +66,16 @@ $(HANDOFF_TOP)/rcmc.lvs.v $(HANDOFF_TOP)/rcmc_typ.spef &:
 define handoff_spef
 $(eval $(call stamped,$(1)_$(2).spef,$(1)_typ.spef scripts/spef_scale.py))
 $(1)_$(2).spef:
-	$(PYTHON) scripts/spef_scale.py $(1)_typ.spef --factor $(3) --out $$@
+	$(PYTHON) scripts/spef_scale.py $(1)_typ.spef --corner $(2) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LANE)/rcmc_lane $(HANDOFF_TOP)/rcmc,\
-  $(eval $(call handoff_spef,$(level),max,1.12))$(eval $(call handoff_spef,$(level),min,0.88)))
+  $(eval $(call handoff_spef,$(level),max))$(eval $(call handoff_spef,$(level),min)))
 
 # Constraints of each mode, resolved at both corners
 $(foreach mode,func shift,$(eval $(call stamped,$(HANDOFF_LANE)/rcmc_lane_$(mode).sdc,\
   $(LANE)/final.odb $(HANDOFF_LANE)/rcmc_lane_max.spef $(HANDOFF_LANE)/rcmc_lane_min.spef \
-  constraints/rcmc_lane.sdc flow/handoff/constraints.tcl flow/corners.tcl)))
+  constraints/rcmc_lane.sdc flow/handoff/constraints.tcl flow/corners.tcl flow/extraction.tcl)))
 
 $(HANDOFF_LANE)/rcmc_lane_func.sdc $(HANDOFF_LANE)/rcmc_lane_shift.sdc: $(HANDOFF_LANE)/rcmc_lane_%.sdc:
 	$(call handoff_session,flow/handoff/constraints.tcl,constraints_rcmc_lane_$*,LEVEL=rcmc_lane \
@@ -84,7 +84,7 @@ $(HANDOFF_LANE)/rcmc_lane_func.sdc $(HANDOFF_LANE)/rcmc_lane_shift.sdc: $(HANDOF
 $(foreach mode,func shift,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(mode).sdc,\
   $(TOP_DATABASE) $(HANDOFF_TOP)/rcmc_max.spef $(HANDOFF_TOP)/rcmc_min.spef \
   $(foreach corner,slow fast,$(LANE)/views/rcmc_lane_$(corner).lib) \
-  constraints/rcmc.sdc flow/handoff/constraints.tcl flow/corners.tcl)))
+  constraints/rcmc.sdc flow/handoff/constraints.tcl flow/corners.tcl flow/extraction.tcl)))
 
 $(HANDOFF_TOP)/rcmc_func.sdc $(HANDOFF_TOP)/rcmc_shift.sdc: $(HANDOFF_TOP)/rcmc_%.sdc:
 	$(call handoff_session,flow/handoff/constraints.tcl,constraints_rcmc_$*,LEVEL=top \

@@ -22,12 +22,12 @@ define flat_parasitics
 	grep '^flat parasitics:' $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log
 endef
 
-$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/lane_$(rc).spef,$(FLAT_LANE_DB) scripts/flat_parasitics.tcl)))
+$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/lane_$(rc).spef,$(FLAT_LANE_DB) scripts/flat_parasitics.tcl flow/extraction.tcl)))
 
 $(FLAT_DIR)/lane_%.spef:
 	$(call flat_parasitics,$(FLAT_LANE_DB),$@,$*)
 
-$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/top_$(rc).spef,$(FLAT_TOP_DB) scripts/flat_parasitics.tcl)))
+$(foreach rc,max min,$(eval $(call stamped,$(FLAT_DIR)/top_$(rc).spef,$(FLAT_TOP_DB) scripts/flat_parasitics.tcl flow/extraction.tcl)))
 
 $(FLAT_DIR)/top_%.spef:
 	$(call flat_parasitics,$(FLAT_TOP_DB),$@,$*)
