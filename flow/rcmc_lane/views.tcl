@@ -49,6 +49,12 @@ read_spef $build_dir/$spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 report_clock_latency -digits 3
 
+# The model gives only the longest and shortest clock tree paths, so the mean arrival at the registers, which the top
+# balances its lane branch against, goes beside it
+set handle [open $view_dir/${design}_$corner.clock.rpt w]
+puts $handle [format "%s %s clk mean register arrival %.4f ns behind a sharp edge" $design $corner [mean_clock_arrival clk]]
+close $handle
+
 # One LEF serves every corner, with the chain lengths beside it for the top's chain report
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

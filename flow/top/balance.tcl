@@ -81,6 +81,26 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
 }
 
+# Every size of one buffer, printed with the skews that it leaves; returns the size with the smallest worst skew over
+# both corners, and leaves the buffer at that size
+proc best_size {inst label} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set best {}
+  foreach cell $::balance_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    puts [format "balance: %s %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      $label $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {![llength $best] || [worst_skew $skews] < [lindex $best 1]} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $inst setDoNotTouch $held
+  return $best
+}
+
 # Buffers that are new or have changed size are placed with every other cell held, and their nets are routed anew
 proc route_delays {insts} {
   set held {}
@@ -113,9 +133,23 @@ unset_dont_use $clock_cells
 read_balance_parasitics
 report_lane_clocks route_before_balance
 
+# The root's own size moves the branch by less than a buffer ahead of it does, so it is tried first and changed
+# where another size leaves less skew
+set root [$block findInst lane_clock_root]
+set root_cell [[$root getMaster] getName]
+set worst [worst_skew [lane_skews]]
+lassign [best_size $root "root"] cell skew
+if {$cell ne $root_cell && $skew < $worst - $balance_gain} {
+  set worst $skew
+} else {
+  $root setDoNotTouch 0
+  $root swapMaster [[ord::get_db] findMaster $root_cell]
+  $root setDoNotTouch 1
+}
+set resized [expr {[[$root getMaster] getName] ne $root_cell ? [list $root] : {}}]
+
 # Each round puts one more buffer ahead of the root, tries every size of it, and keeps the size that leaves the
 # smallest skew over both corners. A buffer that no longer brings the skew down is taken out again.
-set worst [worst_skew [lane_skews]]
 set added {}
 global_route -start_incremental
 while {[llength $added] < $balance_buffers} {
@@ -139,34 +173,29 @@ while {[llength $added] < $balance_buffers} {
   lappend added $trial
   set worst [lindex $best 1]
 }
-puts "balance: [llength $added] buffers ahead of the lane branch: [lmap inst $added {[$inst getMaster] getName}]"
+puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead of it: [lmap inst $added {[$inst getMaster] getName}]"
 
 # The trials have taken the wires off the net into the root, so that net is routed anew with the buffers' own, even
 # where no buffer is kept
-route_delays $added
+route_delays [concat $resized $added]
 
-# The trials time the new nets without wire. On the extracted wires the buffer next to the root is tried in every
-# size once more, and changed where another size leaves less skew.
+# The trials time the new nets without wire. On the extracted wires the buffer next to the root, or the root where
+# none was kept, is tried in every size once more, and changed where another size leaves less skew.
+set last [expr {[llength $added] ? [lindex $added end] : $root}]
+set current [[$last getMaster] getName]
+set worst [worst_skew [lane_skews]]
+set held [$last isDoNotTouch]
+lassign [best_size $last "routed, [$last getName]"] cell skew
+$last setDoNotTouch 0
+$last swapMaster [[ord::get_db] findMaster $current]
+if {$cell ne $current && $skew < $worst - $balance_gain} {
+  global_route -start_incremental
+  $last swapMaster [[ord::get_db] findMaster $cell]
+  route_delays [list $last]
+  puts "balance: [$last getName] is now $cell"
+}
+$last setDoNotTouch $held
 if {[llength $added]} {
-  set last [lindex $added end]
-  set current [[$last getMaster] getName]
-  set best [list $current [worst_skew [lane_skews]]]
-  foreach cell $balance_cells {
-    $last swapMaster [[ord::get_db] findMaster $cell]
-    set skews [lane_skews]
-    puts [format "balance: routed, the last buffer %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
-      $cell [worst_skew $skews slow] [worst_skew $skews fast]]
-    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
-      set best [list $cell [worst_skew $skews]]
-    }
-  }
-  $last swapMaster [[ord::get_db] findMaster $current]
-  if {[lindex $best 0] ne $current} {
-    global_route -start_incremental
-    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    route_delays [list $last]
-    puts "balance: the last buffer is now [lindex $best 0]"
-  }
   set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
 }
 

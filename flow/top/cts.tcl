@@ -93,7 +93,7 @@ proc latest_arrival {pins corner} {
 # Balance at the slow corner on estimated wires: the registers are made later at their root until both branches can
 # run their advance ahead of them, then each branch is delayed at its own root down to its advance. Every buffer goes
 # between the port and the root that it delays.
-# The lanes' advance is their view's insertion delay behind a sharp edge, as placement planned it. At the slew on their
+# The lanes' advance is their own insertion delay behind a sharp edge, as placement planned it. At the slew on their
 # pins that leaves the lanes about 0.1 ns late on estimated wires, where the repairs below see them. Extraction slows the
 # register tree far more than the short lane branch, so the route stage balances the lane branch again on extracted
 # wires at both corners (balance.tcl), and only ever delays it.

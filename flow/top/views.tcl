@@ -18,9 +18,9 @@ proc read_netlist {netlist} {
   read_constraints
 }
 
-# The lane's own insertion delay: the longest clock tree path of its view at one corner, looked up at the
-# slew on its clock pin. The table grows by about 0.1 ns from a sharp edge to the slew that the top's branch gives.
-proc lane_insertion {corner {slew 0.0}} {
+# Longest clock tree path of the lane's view at one corner, looked up at a slew on its clock pin, linear between
+# the table's slews and held at its ends
+proc lane_clock_tree_path {corner slew} {
   set handle [open $::lane_views/${::lane}_$corner.lib]
   set text [read $handle]
   close $handle
@@ -37,7 +37,6 @@ proc lane_insertion {corner {slew 0.0}} {
     error "views: the clock tree path of the lane's $corner view has [llength $delays] values for [llength $slews] slews"
   }
 
-  # Linear between the table's slews, and held at its ends
   if {$slew <= [lindex $slews 0]} {
     return [lindex $delays 0]
   }
@@ -50,6 +49,21 @@ proc lane_insertion {corner {slew 0.0}} {
     }
   }
   return [lindex $delays end]
+}
+
+# The lane's own insertion delay at one corner: the mean clock arrival at its registers behind a sharp edge, which
+# the session that wrote the view measured, and the growth of the view's longest clock tree path from a sharp edge
+# to the slew on the clock pin (about 0.1 ns at the slew that the top's branch gives). The longest path itself lies
+# about 0.1 ns after the mean on the lane's extracted wires, so balancing on it would leave the lanes early.
+proc lane_insertion {corner {slew 0.0}} {
+  set file $::lane_views/${::lane}_$corner.clock.rpt
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean register arrival (-?[0-9.]+) ns} $text -> mean]} {
+    error "views: no mean register arrival in $file"
+  }
+  expr {$mean + [lane_clock_tree_path $corner $slew] - [lane_clock_tree_path $corner 0.0]}
 }
 
 # Arrival of clk at each lane's registers at one corner, from the arrival and slew at its clock pin: a list of
