@@ -34,7 +34,8 @@ $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef $(LANE)/final_max.spef $(LA
 
 # Views for the top, one corner a session, since a session with several corners gives every view the slow
 # corner's clock-to-output. Each is timed on its own extraction corner from the finish stage.
-LANE_VIEWS := $(LANE)/views/rcmc_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rcmc_lane_$(corner).lib)
+LANE_VIEWS := $(LANE)/views/rcmc_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rcmc_lane_$(corner).lib \
+  $(LANE)/views/rcmc_lane_$(corner).clock.rpt)
 
 .PHONY: views-lane
 
@@ -54,6 +55,7 @@ $(LANE)/views/rcmc_lane_%.lib:
 	  > /dev/null 2>&1 || { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
 
 $(LANE)/views/rcmc_lane.lef: $(LANE)/views/rcmc_lane_slow.lib ;
+$(LANE)/views/rcmc_lane_%.clock.rpt: $(LANE)/views/rcmc_lane_%.lib ;
 
 # GDS with the kit's cell and SRAM layouts, and a picture of it
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -3,7 +3,8 @@
 TOP := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/rcmc/synth.v
 # Every stage reads the lane's abstract and slow view, so a new lane view redoes the whole top
-TOP_LANE_VIEWS := $(foreach view,rcmc_lane.lef rcmc_lane.chains.rpt rcmc_lane_slow.lib,$(BUILD)/rcmc_lane/views/$(view))
+TOP_LANE_VIEWS := $(foreach view,rcmc_lane.lef rcmc_lane.chains.rpt rcmc_lane_slow.lib rcmc_lane_slow.clock.rpt,\
+  $(BUILD)/rcmc_lane/views/$(view))
 TOP_FLOW := flow/common.tcl flow/top/settings.tcl flow/top/views.tcl constraints/rcmc.sdc tools/top.mk $(LIB_FILES) $(FLOW_KIT_VIEWS) \
   $(call sram_lef,$(BANK_SRAM)) $(call sram_lib,$(BANK_SRAM),$(SLOW)) $(TOP_LANE_VIEWS)
 
