@@ -128,6 +128,46 @@ proc signal_net {net} {
   expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
+# Input pins over their slew limit at either corner
+proc slew_violators {} {
+  set pins {}
+  foreach corner [dict keys $::corner_libraries] {
+    with_output_to_variable text {
+      report_check_types -scenes $corner -max_slew -violators -digits 3
+    }
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]
+          && [get_property [get_pins $name] direction] eq "input"} {
+        lappend pins $name
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+# Buffer that drives one load pin from beside it, outside the edge of a macro that the pin lies on
+proc buffer_beside {name buffer_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set step [ord::microns_to_dbu 2.0]
+    set edges [list \
+      [list [expr {$x - [$outline xMin]}] x [expr {[$outline xMin] - $step}]] \
+      [list [expr {[$outline xMax] - $x}] x [expr {[$outline xMax] + $step}]] \
+      [list [expr {$y - [$outline yMin]}] y [expr {[$outline yMin] - $step}]] \
+      [list [expr {[$outline yMax] - $y}] y [expr {[$outline yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] gap axis place
+    set $axis $place
+  }
+  insert_buffer -buffer_cell $::eco_pin_buffer -load_pins [get_pins $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name
+  puts "eco: buffer $buffer_name beside $name"
+}
+
 # Routed start: routing violations of the route stage, timing and limits on extracted wires
 set start_violations [read_violations $report_dir/route.check.rpt]
 puts "eco: $start_violations routing violations in $report_dir/route.check.rpt"
@@ -164,9 +204,14 @@ if {[file exists $patch]} {
   source $patch
 }
 
-# Repair on extracted wires
+# Repair on extracted wires. Repair cannot buffer a routed net along a stretch where no cell fits, such as a bank
+# address that runs over two banks, so a load pin that it leaves over its slew limit gets a buffer of its own beside it.
 if {$eco_repair} {
   repair_design
+  set index 0
+  foreach pin [slew_violators] {
+    buffer_beside $pin eco_pin[incr index]
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 }

@@ -29,6 +29,7 @@ set antenna_margin 10
 # meet hold, so that a change adds buffers only where hold fails.
 set eco_setup_margin 0.02
 set eco_hold_margin -0.001
+set eco_pin_buffer sg13g2_buf_2
 
 # Fill, with plain fill cells only, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
