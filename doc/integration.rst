@@ -315,8 +315,8 @@ The block's own trees are built and balanced inside it. The chip delivers each c
 pin with its own skew budget, and its tree is balanced against the insertion delays below, which
 the top's Liberty gives as its clock tree paths. The shortest ``clk`` paths are the banks' early
 branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). The
-lanes' registers are balanced to the top's within 16 ps at the slow corner and 22 ps at the fast
-corner (flat timing on the build of commit da737da).
+lanes' registers are balanced to the top's within 21 ps at the slow corner and 30 ps at the fast
+corner, both early (flat timing, runs/, extraction 1).
 
 .. list-table::
    :header-rows: 1
@@ -326,20 +326,20 @@ corner (flat timing on the build of commit da737da).
      - typical (ns)
      - fast (ns)
    * - ``rcmc`` ``clk``
-     - 1.023 to 2.263
-     - 0.715 to 1.500
-     - 0.497 to 1.065
+     - 0.937 to 2.118
+     - 0.616 to 1.385
+     - 0.420 to 0.989
    * - ``rcmc`` ``pkt_clk``
-     - 0.757 to 0.823
-     - 0.484 to 0.538
-     - 0.335 to 0.376
+     - 0.573 to 0.640
+     - 0.375 to 0.421
+     - 0.262 to 0.298
    * - ``rcmc_lane`` ``clk``
-     - 0.205 to 1.208
-     - 0.135 to 0.801
-     - 0.097 to 0.565
+     - 0.230 to 1.300
+     - 0.154 to 0.870
+     - 0.112 to 0.621
 
-The figures are from the hand-off Liberty of the build of commit da737da (``make handoff``). The
-lane's shortest path is the SRAMs' early branch.
+The figures are from the hand-off Liberty of the build of commit 5887830 (``make handoff``),
+behind a sharp edge. The lane's shortest path is the SRAMs' early branch.
 
 Every port is registered next to its pin. The block's budgets assume that the far side of the beam
 link takes 3.8 ns of the core period and the far side of the stack link 7.2 ns of the packetizer
@@ -461,10 +461,11 @@ and min SPEF scale every capacitance by 1.12 and 0.88 and keep the resistances, 
 that sign-off puts on its own extraction. The top's Liberty is the block's timing model for the
 chip. It gives setup and hold for every beam, stack and scan input and clock-to-output for every
 output, against ``clk``, or against ``pkt_clk`` for the stack link and scan chain 16. The lane's
-Liberty and LEF are the views that the top is built and signed off with. Unlike the top's, that
-Liberty is timed on the flow's own extraction at nominal capacitance, in which vias have a tenth of
-the kit's resistance. Written from the max SPEF instead, the lane's slow view of this build gives a
-clock insertion delay of 1.247 ns against 1.128 ns.
+Liberty and LEF are the views that the top is built and signed off with. Like the top's, each lane
+Liberty corner is timed on its own extraction corner, with the kit's via resistances, and the
+lane's SPEF of the hand-off is the same extraction. The lane's slow view gives a clock insertion
+delay of 1.300 ns behind a sharp edge, where the views of commit 0d4cf04, timed at nominal
+capacitance with a tenth of the via resistance, gave 1.208 ns (runs/, extraction 1).
 
 Each SDC holds the mode's constraints as the timer read them from ``constraints/LEVEL.sdc`` on the
 final layout, with the slow and fast corners loaded. Port delays count from the register nearest

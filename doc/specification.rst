@@ -253,14 +253,20 @@ buffers. It leaves about 2.5 ns of the bank's 7.27 ns read cycle for wire and se
 data goes straight into flip-flops placed at the pins.
 
 The lane's clock pin is driven early by the lane's own insertion delay, so that lane and top
-flip-flops see the same edge. The insertion delay is the longest clock tree path of the lane's view
-of each corner, read at the slew on the lane's clock pin (about 1.22 ns at slow and 0.57 ns at
-fast). The tree stage sets the lane branch on estimated wires, which leaves the lanes early once
-the wires are extracted, because the long register tree slows down more than the short branch. The
-route stage therefore delays the branch again on extracted wires, with the kit's via resistance and
-each corner's RC, choosing the buffers that leave the smallest skew over both corners. A buffer
-changes the slow corner about twice as much as the fast one, so the two corners cannot both be
-exact, and the lanes come out a little late at slow and a little early at fast.
+flip-flops see the same edge. The insertion delay is the mean clock arrival at the lane's registers
+behind a sharp edge, which the session that writes the lane's view of each corner measures and
+writes beside it, plus the growth of the view's longest clock tree path from a sharp edge to the
+slew on the lane's clock pin (about 1.29 ns at slow and 0.59 ns at fast). The view itself gives only
+the longest and shortest paths, and on the lane's extracted wires the longest path lies about 0.1 ns
+after the mean, so a branch balanced on it would leave the lanes early.
+
+The tree stage sets the lane branch on estimated wires, which leaves the lanes early once the wires
+are extracted, because the long register tree slows down more than the short branch. The route
+stage therefore balances the branch again on extracted wires at both corners (Extraction). It first
+tries every size of the branch's root buffer, then buffers ahead of the root, and keeps what leaves
+the smallest skew over both corners. A buffer moves the slow corner by about 0.1 ns and about twice
+as much as the fast one, so the two corners cannot both be exact. The stage stops if a lane is more
+than 50 ps off at slow.
 
 Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
 period on each side.
@@ -331,6 +337,27 @@ and its own rails and straps for its cells. TopMetal2 lines keep 5 um apart wher
 5 um and they run side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
 
+Extraction
+----------
+
+Every routed layout is extracted once, with the platform's nominal rules and the cut resistances
+of the kit's technology LEF (22 ohm on contacts, 20 ohm on Via1 to Via4, 4.0 and 2.2 ohm on the
+top vias). The wire settings of placement and routing give each cut a tenth of that, so the kit's
+values stand in only while the extraction runs. The max and min corners are copies of the
+extraction with every capacitance scaled by 1.12 and 0.88 and the resistance kept, which is the
+spread that sign-off puts on the same rules. The slow scene reads the max copy and the fast scene the
+min copy, in the top's lane balance, in the change stage and in the final stage. The final stage
+keeps all three as ``final.spef``, ``final_max.spef`` and ``final_min.spef``, and the lane's slow,
+typical and fast views are timed on the max, typical and min extraction, one corner a session.
+These are the extractions of the hand-off (integration notes, Views handed over). The flat timing
+check takes its cut resistances from the same place, ``flow/extraction.tcl``, and keeps its own
+spread, taken from the kit's corner rules on each layout.
+
+On the same layout and settings the router's extraction reads about 7% more capacitance than the
+one that sign-off runs (111.3 against 104.0 pF on the lane), so the flow's figures are a little
+pessimistic against sign-off's. With the kit's cuts the lane's wires have 3.85 MOhm in all, against
+0.69 MOhm with the flow's (runs/, extraction 1).
+
 Changes after routing
 ---------------------
 
@@ -340,8 +367,8 @@ before it. After routing (``route.odb``) comes a change stage, ``flow/eco.tcl``,
 the stage finds nothing to do and writes the routed database as it is, so the final layout is the
 same as without the stage (runs/, ECO stage 1).
 
-The stage extracts the routed database with the kit's rules, as the final stage does, and writes
-two reports, which it then reads back with the router's check from the route stage:
+The stage extracts the routed database as the final stage does (Extraction), and writes two
+reports, which it then reads back with the router's check from the route stage:
 
 .. list-table::
    :header-rows: 1
@@ -362,13 +389,17 @@ was read. A negative slack, a pin over a limit or a routing violation is somethi
 If there is something to repair, or a patch, the stage opens an incremental global route, runs
 the patch, then ``repair_design`` and ``repair_timing`` for setup and hold. The setup margin is
 0.02 ns. The hold margin is -0.001 ns, because with any margin of zero or more the repair also pads
-ends that already meet hold, and a change should add buffers only where hold fails. Every cell that
-kept its master and place is then locked while the new and resized cells are legalized. Comparing
-the design with a snapshot taken before the edits gives the nets on the pins of new, removed,
-resized or moved cells and on pins that changed net. Only those nets lose their wires before the
-incremental global route closes and detailed routing runs. ``eco.changes.rpt`` lists each changed
-cell and rerouted net. Any routing or antenna violation, or any setup, hold or limit miss after a
-second extraction, stops the flow, and ``eco.odb`` is written only when all of them pass.
+ends that already meet hold, and a change should add buffers only where hold fails. The repair
+cannot buffer a routed net along a stretch where no cell fits, such as a bank address that runs over
+two banks, so an input pin that it leaves over its slew limit gets a ``sg13g2_buf_2`` of its own
+beside it, just outside the macro where the pin lies on a macro's edge (runs/, extraction 1). Every
+cell that kept its master and place is then locked while the new and resized cells are legalized.
+Comparing the design with a snapshot taken before the edits gives the nets on the pins of new,
+removed, resized or moved cells and on pins that changed net. Only those nets lose their wires
+before the incremental global route closes and detailed routing runs. ``eco.changes.rpt`` lists
+each changed cell and rerouted net. Any routing or antenna violation, or any setup, hold or limit
+miss after a second extraction, stops the flow, and ``eco.odb`` is written only when all of them
+pass.
 
 The patch is ``eco/rcmc_lane.tcl`` for the lane and ``eco/rcmc.tcl`` for the top, or the same
 names in the folder that ``ECO_DIR`` gives. The eco/ folder is absent in the frozen design. A patch

@@ -228,3 +228,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,113
      - clock_balance_1.rst
+   * - extraction 1 (kit's via resistances, lane views on their own extraction corners, lane
+       balance on the lane's mean register arrival)
+     - 5887830
+     - GDS and hand-off views at both levels, flat timing, sign-off slack, clocks and electrical
+     - +1.799 (top), +0.852 (lane), flat +0.616
+     - 0
+     - +0.112 (top), +0.097 (lane), flat +0.042 (fast)
+     - 72 at global route
+     - 0
+     - 803,124 (top)
+     - extraction_1.rst
