@@ -12,6 +12,67 @@ check_constrained place
 
 global_placement -timing_driven -density $place_density
 
+# Pins again, now that the cells are placed. The floorplan placed them from a trial placement, which left
+# beam_data[30] 921 um from its register, so each pin now follows its register along its own edge. The
+# east ports stay below the keep-out, whose obstructions give its south edge.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set keepout_bottom [tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] {[$obstruction getBBox] yMin}]]
+set east_top [expr {[ord::dbu_to_microns $keepout_bottom] - $macro_halo}]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set_io_pin_constraint -pin_names [get_ports $west_ports] -region "left:$core_bottom-$core_top"
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region "right:$core_bottom-$east_top"
+place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing
+
+# Port registers beside their pins, just inside the core edge: the flip-flop whose data input a port
+# drives, or that drives an output port, with any buffer that placement put between them. Detailed placement
+# legalizes them there.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set path {}
+  set register NULL
+  while {$register eq "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ${scan_cell}_* $master] && $pin eq [expr {$input ? "D" : "Q"}]} {
+        set register $inst
+      } elseif {[string match sg13g2_buf_* $master] && [llength [$net getITerms]] == 1} {
+        set next $inst
+      }
+    }
+    if {$register ne "NULL" || $next eq "NULL"} {
+      break
+    }
+    lappend path $next
+    set net [[$next findITerm [expr {$input ? "X" : "A"}]] getNet]
+  }
+  if {$register eq "NULL"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+  foreach inst [concat $path [list $register]] {
+    set master [$inst getMaster]
+    set x [expr {$west ? [$core xMin] : [$core xMax] - [$master getWidth]}]
+    $inst setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  }
+  incr moved
+}
+puts "place: $moved port registers moved beside their pins"
+
 estimate_parasitics -placement
 repair_design
 
