@@ -52,6 +52,10 @@ set scan_cell sg13g2_sdfrbpq
 set scan_never_last {*stage1*}
 set scan_column 30.0
 set lane_chains 4
+set scan_enable_cells {sg13g2_buf_4}
+set scan_enable_root sg13g2_buf_4
+set scan_enable_fanout 8
+set scan_enable_slew 0.4
 
 # Placement
 set signal_layers Metal2-TopMetal1
