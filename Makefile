@@ -142,7 +142,9 @@ check-floorplan-selftest:
 	grep -q 'not scan cells' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check self-test: the bad layout failed as expected"
 
-# Floorplan targets of the routed top: macros, lane channels, keep-out, pin sides and layers
+# Floorplan targets of the routed top: macros, lane channels, keep-out, pin sides, port registers and layers.
+# A port register must stand within 80 um of its pin: the 20.16 um core margin, the register and its port
+# buffer side by side (about 21 um) and ten rows (37.8 um) along the edge.
 TOP_FLOORPLAN_LEFS := --lef $(CELL_LEF) --lef $(call sram_lef,$(BANK_SRAM))
 
 check-floorplan-top: $(BUILD)/rcmc/final.def $(LANE)/views/rcmc_lane.lef
@@ -159,6 +161,7 @@ check-floorplan-top-selftest:
 	grep -q '1 instances reach into the keep-out' $(BUILD)/floorplan_top_bad.log
 	grep -q 'wires below TopMetal2 in the keep-out' $(BUILD)/floorplan_top_bad.log
 	grep -q 'beam_valid not on the west edge' $(BUILD)/floorplan_top_bad.log
+	grep -q '1 port registers over 80 um from their pins, such as beam_valid' $(BUILD)/floorplan_top_bad.log
 	grep -q 'stack_valid beside the keep-out' $(BUILD)/floorplan_top_bad.log
 	grep -q 'signal wires off Metal2-TopMetal1' $(BUILD)/floorplan_top_bad.log
 	@echo "top floorplan check self-test: the bad layout failed as expected"

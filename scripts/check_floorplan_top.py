@@ -11,6 +11,10 @@ from check_floorplan import Check, box_of, overlaps, read_lef_sizes
 ALLOWED_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 UTILIZATION_TARGET = 0.52
+# Core margin (20.16 um), a register and its port buffer side by side (about 21 um) and ten rows along the edge
+PORT_REGISTER_LIMIT = 80.0
+REGISTER = "sg13g2_sdfrbpq"
+BUFFER = "sg13g2_buf_"
 FILL = ("sg13g2_fill", "sg13g2_decap")
 ROUTE_KEYWORDS = ("ROUTED", "NEW", "FIXED", "COVER")
 SHAPE_WORDS = ("SHAPE", "STRIPE", "FOLLOWPIN", "RING", "COREWIRE", "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING")
@@ -45,6 +49,7 @@ class Layout:
         self.components = {}
         self.wires = []
         self.vias = []
+        self.connections = {}
         with open(path) as handle:
             text = handle.read()
         section = None
@@ -104,6 +109,13 @@ class Layout:
         self.components[name] = component
 
     def read_routing(self, net, words, special):
+        if not special:
+            connections = []
+            index = 2
+            while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+                connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
+                index += 4
+            self.connections[net] = connections
         starts = [index for index, word in enumerate(words) if word in ROUTE_KEYWORDS]
         for start, end in zip(starts, starts[1:] + [len(words)]):
             segment = words[start + 1:end]
@@ -146,6 +158,37 @@ def in_box(first, second, box):
     low_x, high_x = sorted((first[0], second[0]))
     low_y, high_y = sorted((first[1], second[1]))
     return span_inside(low_x, high_x, box[0], box[2]) and span_inside(low_y, high_y, box[1], box[3])
+
+
+def port_registers(layout):
+    """Each port's register: the flip-flop whose data input it drives, or that drives it, through buffers alone"""
+    pin_net = {}
+    terminals = {}
+    for net, connections in layout.connections.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_net[pin] = net
+            else:
+                terminals[(inst, pin)] = net
+    found = {}
+    for port, net in pin_net.items():
+        input_port = layout.pins[port]["direction"] == "INPUT"
+        registers = []
+        nets = [net]
+        while nets:
+            net = nets.pop()
+            for inst, pin in layout.connections.get(net, []):
+                master = layout.components.get(inst, {}).get("master", "")
+                if input_port and master.startswith(REGISTER) and pin == "D":
+                    registers.append(inst)
+                elif input_port and master.startswith(BUFFER) and pin == "A":
+                    nets.append(terminals[(inst, "X")])
+                elif not input_port and master.startswith(REGISTER) and pin == "Q":
+                    registers.append(inst)
+                elif not input_port and master.startswith(BUFFER) and pin == "X":
+                    nets.append(terminals[(inst, "A")])
+        found[port] = registers
+    return found
 
 
 def matches(name, patterns):
@@ -267,6 +310,28 @@ def main():
         check.require(pin["layers"] <= {settings["pin_layer"]}, f"pin {name} on {sorted(pin['layers'])}")
     check.require(not wrong, f"{len(wrong)} pins off their side: {'; '.join(wrong[:4])}")
 
+    # Port registers next to their pins: the distance along the wire's two directions from the pin to the
+    # register's centre, by port group; scan ports end chains, which are placed by the stitch, not at the pins
+    groups = {}
+    unregistered = []
+    for port, registers in sorted(port_registers(layout).items()):
+        if matches(port, ["scan_*"]) or layout.pins[port]["at"] is None:
+            continue
+        if not registers:
+            unregistered.append(port)
+            continue
+        x, y = layout.pins[port]["at"]
+        distances = []
+        for name in registers:
+            box = box_of(layout.components[name], sizes[layout.components[name]["master"]])
+            distances.append(abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y))
+        groups.setdefault(re.sub(r"\[\d+\]$", "", port), []).append((max(distances), port))
+    check.require(groups, "no port registers found")
+    far = sorted((distance, port) for items in groups.values() for distance, port in items
+                 if distance > PORT_REGISTER_LIMIT)
+    check.require(not far, f"{len(far)} port registers over {PORT_REGISTER_LIMIT:.0f} um from their pins, "
+                           f"such as {far[-1][1]} at {far[-1][0]:.1f} um" if far else "")
+
     # Signals stay on their layers; the top layer carries power alone
     low, high = settings["signal_layers"].split("-")
     allowed = set(LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]) | {"Metal1"}
@@ -287,6 +352,15 @@ def main():
     print(f"keep-out from ({keepout[0]:.2f}, {keepout[1]:.2f}) um: {len(intruders)} instances, "
           f"{len(wires_in)} nets with wires and {len(vias_in)} with vias below {settings['top_layer']}")
     print(f"pins: {sum(1 for p in layout.pins.values() if p['use'] not in ('POWER', 'GROUND'))} signal pins, {len(wrong)} off their side")
+    for group, items in sorted(groups.items()):
+        distances = sorted(distance for distance, port in items)
+        median = distances[len(distances) // 2] if len(distances) % 2 else \
+            (distances[len(distances) // 2 - 1] + distances[len(distances) // 2]) / 2
+        worst = max(items)
+        print(f"port registers {group}: {len(items)}, median {median:.1f} um, worst {worst[0]:.1f} um ({worst[1]}), "
+              f"limit {PORT_REGISTER_LIMIT:.0f} um")
+    if unregistered:
+        print(f"ports without a register: {', '.join(unregistered)}")
     print(f"utilization {100 * utilization:.1f}% of {free / 1e6:.3f} mm2 of free area ({cell_area:.0f} um2 of cells), "
           f"target {100 * UTILIZATION_TARGET:.0f}%: "
           + ("met" if utilization >= UTILIZATION_TARGET else "unmet, listed in signoff/pending as top_utilization and not judged here"))

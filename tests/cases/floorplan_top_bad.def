@@ -22,24 +22,26 @@ PINS 4 ;
         + LAYER TopMetal2 ( -5000 0 ) ( 5000 10000 )
         + FIXED ( 5000 100000 ) N ;
 END PINS
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - u_lane0 rcmc_lane + FIXED ( 40320 40320 ) N ;
     - u_lane1 rcmc_lane + FIXED ( 40320 380320 ) N ;
     - u_lane2 rcmc_lane + FIXED ( 900000 40320 ) W ;
     - u_lane3 rcmc_lane + FIXED ( 40320 720320 ) N ;
     - u_bank RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1180000 400000 ) N ;
     - in_keepout sg13g2_buf_1 + PLACED ( 1700160 1300320 ) N ;
+    - u_link_rx.pin_valid sg13g2_sdfrbpq_1 + PLACED ( 400320 600180 ) N ;
 END COMPONENTS
 SPECIALNETS 1 ;
     - VDD ( * VDD )
       + ROUTED TopMetal1 4000 + SHAPE STRIPE ( 1800000 30000 ) ( 1800000 1470000 )
       NEW TopMetal2 10000 + SHAPE STRIPE ( 0 105000 ) ( 2000000 105000 ) + USE POWER ;
 END SPECIALNETS
-NETS 2 ;
+NETS 3 ;
     - into_keepout ( in_keepout A ) + USE SIGNAL
       + ROUTED Metal3 ( 1500000 1300320 ) ( 1900000 * )
       NEW Metal2 ( 1900000 1300320 ) ( * 1400000 ) ;
     - on_top_layer ( in_keepout X ) + USE SIGNAL
       + ROUTED TopMetal2 ( 100000 500000 ) ( 600000 * ) ;
+    - beam_valid ( PIN beam_valid ) ( u_link_rx.pin_valid D ) + USE SIGNAL ;
 END NETS
 END DESIGN
