@@ -1,4 +1,5 @@
-# Layout checks beside the sign-off: flat timing in laypnr, TopMetal2 spacing and the IR-drop split
+# Layout checks beside the sign-off: flat timing and the scan enable switch in laypnr, TopMetal2 spacing and the
+# IR-drop split
 
 LAYOUT_CHECK_DIR := $(BUILD)/layout_checks
 FLAT_DIR := $(BUILD)/flat_timing
@@ -10,7 +11,7 @@ FLAT_PLACED_DB ?= $(BUILD)/top/detail.odb
 FLAT_PLACED_NETLIST ?= $(BUILD)/top/detail.v
 FLAT_PLACED_LIBERTY = $(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)) $(BUILD)/rcmc_lane/views/rcmc_lane_slow.lib
 
-.PHONY: flat-timing flat-timing-placed flat-timing-selftest tm2-spacing-top tm2-spacing-lane tm2-spacing-placed \
+.PHONY: flat-timing flat-timing-placed flat-timing-selftest scan-enable-top scan-enable-selftest tm2-spacing-top tm2-spacing-lane tm2-spacing-placed \
   tm2-spacing-selftest ir-drop-sum ir-drop-selftest layout-checks layout-checks-selftest
 
 # Parasitics of one level: $(1) database, $(2) SPEF, $(3) max, min or estimate, $(4) libraries for an estimate
@@ -73,6 +74,36 @@ flat-timing-selftest: scripts/flat_timing.tcl $(LIB_FILES)
 	grep -q 'FAIL, .*hold into -' $(FLAT_DIR)/case/func.slow.log
 	@echo "flat timing self-test: the bad case failed as expected"
 
+# Scan enable switch, flat at the slow corner with max RC, from the port to every scan enable of the top and the
+# lanes (scripts/scan_enable.tcl). In scan shift the tester takes a quarter of the 40 ns period after the clock
+# edge, the shift port budget, so the switch must reach every enable within the other 30 ns, less the 0.3 ns setup
+# uncertainty and the enable's own setup (about 0.4 ns at the slow corner): about 29.3 ns from the port.
+# $(1) log name, $(2) top netlist and SPEF, $(3) lane netlist and SPEF
+define scan_enable
+	SCAN_ENABLE_REPORT=$(LAYOUT_CHECK_DIR)/$(1).rpt LIB_DIR=$(LIB_DIR) \
+	SCAN_ENABLE_TOP_NETLIST=$(word 1,$(2)) SCAN_ENABLE_TOP_SPEF=$(word 2,$(2)) \
+	SCAN_ENABLE_LANE_NETLIST=$(word 1,$(3)) SCAN_ENABLE_LANE_SPEF=$(word 2,$(3)) \
+	$(RUN_CHECK) "scan enable" $(LAYOUT_CHECK_DIR)/$(1).log \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/scan_enable.tcl
+endef
+
+scan-enable-top: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_DIR)/top_max.spef $(FLAT_DIR)/lane_max.spef \
+  scripts/scan_enable.tcl $(LIB_FILES)
+	$(call scan_enable,scan_enable,$(FLAT_TOP_NETLIST) $(FLAT_DIR)/top_max.spef,$(FLAT_LANE_NETLIST) $(FLAT_DIR)/lane_max.spef)
+
+# An enable behind a 100 kohm line and one tied low must fail, and so must a missing SPEF
+SCAN_ENABLE_CASE := tests/cases/scan_enable
+
+scan-enable-selftest: scripts/scan_enable.tcl $(LIB_FILES)
+	$(call scan_enable,scan_enable_case,$(SCAN_ENABLE_CASE)/rcmc.v $(SCAN_ENABLE_CASE)/rcmc.spef,\
+	  $(SCAN_ENABLE_CASE)/rcmc_lane.v $(SCAN_ENABLE_CASE)/rcmc_lane.spef); test $$? -eq 1
+	grep -q 'FAIL, the switch misses u_far/SCE by' $(LAYOUT_CHECK_DIR)/scan_enable_case.log
+	grep -q '1 enables not reached from scan_en, such as u_tied/SCE' $(LAYOUT_CHECK_DIR)/scan_enable_case.log
+	$(call scan_enable,scan_enable_missing,$(SCAN_ENABLE_CASE)/rcmc.v $(SCAN_ENABLE_CASE)/missing.spef,\
+	  $(SCAN_ENABLE_CASE)/rcmc_lane.v $(SCAN_ENABLE_CASE)/rcmc_lane.spef); test $$? -eq 2
+	grep -q 'scan enable: no file .*missing.spef' $(LAYOUT_CHECK_DIR)/scan_enable_missing.log
+	@echo "scan enable self-test: the slow and the tied enable failed, and the missing SPEF stopped the check"
+
 # TopMetal2 spacing
 TM2_DEF_VIEWS := --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
@@ -121,4 +152,4 @@ ir-drop-selftest: scripts/ir_drop_sum.py
 
 layout-checks: flat-timing tm2-spacing-top tm2-spacing-lane ir-drop-sum
 
-layout-checks-selftest: flat-timing-selftest tm2-spacing-selftest ir-drop-selftest
+layout-checks-selftest: flat-timing-selftest scan-enable-selftest tm2-spacing-selftest ir-drop-selftest
