@@ -46,6 +46,7 @@ step audit_selftest make audit-selftest
 step floorplan_selftest make check-floorplan-selftest
 step floorplan_top_selftest make check-floorplan-top-selftest
 step checks_selftest make checks-selftest
+step scan_enable_selftest make THREADS="$THREADS" scan-enable-selftest
 step xprop_lane make xprop-lane
 
 # Library, synthesis, audit

@@ -49,6 +49,7 @@ step hold_area make $LANE_FINAL $TOP_FINAL hold-area-lane hold-area-top
 step scan_shift make $LANE_FINAL $TOP_FINAL scan-shift-lane scan-shift-top
 step xprop_netlists make $LANE_FINAL $TOP_FINAL xprop-lane-netlist xprop-top-netlist
 step layout_checks make THREADS="$THREADS" layout-checks
+step scan_enable make THREADS="$THREADS" scan-enable-top
 
 echo
 if [ "$failed" -gt 0 ]; then
