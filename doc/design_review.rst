@@ -229,9 +229,12 @@ outline, and are not made here.
      - Held in timing, not in placement. The median ``beam_data`` register is 111 um from its
        pin, 28 of 128 are over 200 um and ``beam_data[30]`` is 921 um away. Port skew is 0.100 ns
        against 0.5 ns and the port budgets are met.
-     - Place the top's pins again after global placement (``flow/top/place.tcl``), so that they
-       follow their registers. Open.
-     - sign-off clocks and slack
+     - Made (runs/top_ports_1.rst). The pins are placed again after global placement, and each
+       link port's register moves with its buffers beside its pin: 48.8 um at worst, 927 um
+       before. ``stack_ready`` has no register, since it drives the load enable of the stack
+       link's output registers.
+     - ``check-floorplan-top`` (every link port's register within 80 um of its pin), sign-off
+       clocks and slack
    * - R3-6
      - low
      - Scan chains along the column: wire length, hold on the lane hops.
@@ -252,10 +255,11 @@ outline, and are not made here.
        farthest enable and 2.6 to 7.0 ns to the lanes' clock gates (flat, slow). Both sign-off
        modes hold it constant, and the flow holds it at 0 through placement and repair, so it was
        buffered for slew and fanout alone.
-     - Build ``scan_en`` as a tree after the clock tree (``flow/top/cts.tcl``), and add a bound
-       from the port to every scan enable to the own checks, for example a quarter of the shift
-       period. Open.
-     - floorplan review 1 only
+     - Made (runs/top_ports_1.rst). The clock tree builder gives ``scan_en`` a tree of equal depth
+       right after global placement (``flow/top/place.tcl``): 3.2 to 4.9 ns to the top's enables
+       and 4.3 to 5.8 ns into the lanes (flat, slow, max RC). The bound is the shift period less
+       the tester's quarter, the uncertainty and the enable's setup, about 29.3 ns.
+     - ``scan-enable-top`` in the whole sign-off, ``scan-enable-selftest`` in CI
    * - R3-8
      - none
      - Clock to the far lane: insertion and skew to each lane.

@@ -35,12 +35,13 @@ Clocks and timing
      - 16 ns (``func``), 40 ns (``shift``)
      - packetizer, stack link, asynchronous to ``clk``
 
-Every port is registered next to its pin. The block's budgets assume that the far side of the beam
-link takes 3.8 ns of the core period and the far side of the stack link 7.2 ns of the packetizer
-period, in both directions, counted from the mean clock arrival at the block's port registers. In
-functional mode the scan ports get 2.4 ns outside, and in scan shift every port gets a quarter of
-the 40 ns period. The block's timing assumes a ``sg13g2_buf_4`` driving each input and 20 fF on
-each output.
+Every beam and stack link port is registered next to its pin, except ``stack_ready``, which drives
+the load enable of the stack link's output registers. The block's budgets assume that the far side
+of the beam link takes 3.8 ns of the core period and the far side of the stack link 7.2 ns of the
+packetizer period, in both directions, counted from the mean clock arrival at the block's port
+registers. In functional mode the scan ports get 2.4 ns outside, and in scan shift every port gets a
+quarter of the 40 ns period. The block's timing assumes a ``sg13g2_buf_4`` driving each input and 20
+fF on each output.
 
 Resets
 ------

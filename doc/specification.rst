@@ -266,6 +266,28 @@ chain crosses clocks and no lockup latch is needed. No chain ends on a synchroni
 Clock gates are instantiated in the RTL (``rcmc_clock_gate``, whose test enable is ``scan_en``) on
 the FFT's delay lines, the buffer's write side, each bank pipe, the drain and the packetizer.
 
+At the top, ``scan_en`` reaches 7,312 flip-flops, 10 clock gates and the four lanes' ``scan_en``
+pins. The flow holds it at 0, so placement and repair would buffer it for fanout and slew alone,
+which once gave a chain 47 deep. Right after global placement its buffers are therefore removed and
+the clock tree builder gives the net a tree of equal depth from ``sg13g2_buf_4`` (drives 8 and 16
+are for clock nets only), with 8 loads a buffer at most. Later repairs keep these buffers. In the
+lane, ``scan_en`` is left free in the flow's own mode, so placement and repair buffered and timed it
+there. The lane's tree of 794 buffers and inverters, 10 deep, reaches its 4,229 enables 0.5 to 1.8
+ns after the lane's pin at the slow corner (the lane alone, with max RC).
+
+Neither sign-off mode times the switch of ``scan_en``, since both hold it constant, so
+``make scan-enable-top`` bounds it. In scan shift the tester drives ``scan_en`` as it drives every
+port, with a quarter of the 40 ns period outside, that is 10 ns after the clock edge counted from the
+registers' mean clock arrival. The switch must reach every scan enable before the next edge, less
+the 0.3 ns setup uncertainty and the enable's own setup (about 0.4 ns at the slow corner), so the
+delay from the port to any enable may be at most 40 - 10 - 0.3 - 0.4, about 29.3 ns. The check times
+this flat, at the slow corner with max RC, from the port to every enable of the top and the lanes,
+with ideal clocks, because a register's own clock arrival differs from the mean only by its skew. It
+fails on a negative slack and on an enable that ``scan_en`` does not reach. On the layout of
+runs/top_ports_1.rst the delay is 3.2 to 4.9 ns to the top's enables and 4.3 to 5.8 ns to the
+lanes', with 23.5 ns of slack. The chain before took up to 17.2 ns, which the bound also passes, so
+the bound guards against a broken or unbuffered enable net rather than measuring the tree.
+
 Floorplan
 ---------
 
@@ -287,6 +309,18 @@ beside the east edge under the monitor keep-out, which covers the north-east fif
 and of the height, rounded outward to the row grid, with no cells and no routing below TopMetal2.
 Macros and lanes are placed R0 or MX only, since their supply pins must cross the straps above
 them.
+
+The floorplan places the pins from a trial placement. After global placement they are placed
+again, each on its own edge, where its register now stands: the beam link, ``clk``, ``rst_n`` and
+the test inputs on the west edge, the stack link, ``pkt_clk``, ``pkt_rst_n`` and the scan outputs
+on the east edge below the keep-out, at least 4.2 um apart. Then every flip-flop that takes a link
+input or drives a link output is moved beside its pin, with any buffer between them, and detailed
+placement legalizes it there. The top's floorplan check holds each of these registers within 80 um
+of its pin, measured along both wire directions to the register's centre. That allows the 20.16 um
+core margin, the register and its port buffer side by side (about 21 um) and ten rows (37.8 um)
+along the edge. On the layout of runs/top_ports_1.rst the worst is 48.8 um (``beam_data[19]``),
+against 927 um (``beam_data[30]``) when the pins kept their trial order. ``stack_ready`` has no
+register, since it goes straight into the load enable of the stack link's output registers.
 
 The lanes first stood two by two, the plan's packing, which is the most compact (runs/, top
 packing study). But the lanes block every layer up to TopMetal1, TopMetal1 runs north to south and

@@ -208,3 +208,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 (router)
      - 810,099
      - floorplan_review_1.rst
+   * - top ports 1 (pins after placement, port registers at their pins, scan enable tree)
+     - 74ac1c5
+     - GDS, sign-off slack, clocks, electrical, routing and placement, flat timing
+     - +1.698
+     - 0
+     - +0.100 (fast)
+     - 153 gcell edges over the adjusted capacity, none short
+     - 0 (router)
+     - 819,534
+     - top_ports_1.rst
