@@ -183,27 +183,42 @@ puts "balance: [llength $added] buffers ahead of the lane branch: [lmap inst $ad
 # where no buffer is kept
 route_delays $added
 
-# The trials time the new nets without wire. On the extracted wires the buffer next to the root is tried in every
-# size once more, and changed where another size leaves less skew.
+# The trials time the new nets without wire. On the extracted wires each added buffer is tried in every size once
+# more, one after the other, and changed where another size leaves less skew.
 if {[llength $added]} {
-  set last [lindex $added end]
-  set current [[$last getMaster] getName]
-  set best [list $current [worst_skew [lane_skews]]]
-  foreach cell $balance_cells {
-    $last swapMaster [[ord::get_db] findMaster $cell]
-    set skews [lane_skews]
-    puts [format "balance: routed, the last buffer %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
-      $cell [worst_skew $skews slow] [worst_skew $skews fast]]
-    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
-      set best [list $cell [worst_skew $skews]]
+  set changed {}
+  set originals {}
+  foreach inst $added {
+    set current [[$inst getMaster] getName]
+    lappend originals $current
+    set best [list $current [worst_skew [lane_skews]]]
+    foreach cell $balance_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set skews [lane_skews]
+      puts [format "balance: routed, %s as %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+        [$inst getName] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+      if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
+        set best [list $cell [worst_skew $skews]]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {[lindex $best 0] ne $current} {
+      lappend changed $inst
+      puts "balance: [$inst getName] is now [lindex $best 0]"
     }
   }
-  $last swapMaster [[ord::get_db] findMaster $current]
-  if {[lindex $best 0] ne $current} {
+
+  # The incremental routing starts from the sizes that the wires were routed for
+  if {[llength $changed]} {
+    set sizes [lmap inst $added {[$inst getMaster] getName}]
+    foreach inst $added cell $originals {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
     global_route -start_incremental
-    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    route_delays [list $last]
-    puts "balance: the last buffer is now [lindex $best 0]"
+    foreach inst $added cell $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    route_delays $changed
   }
   set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
 }
