@@ -26,6 +26,9 @@ proc read_constraints {} {
 set clock_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
+# A leaf that gathered registers from both sides of the lane column drove 1.9 mm of wire and broke the
+# 150 ps clock slew limit at the typical corner, so leaf clusters are held to a span
+set clock_cluster_diameter 100
 set clock_max_skew 0.15
 set clock_max_slew 0.25
 

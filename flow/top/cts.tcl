@@ -42,7 +42,8 @@ foreach iterm [concat $bank_pins $lane_pins] {
 # Register trees
 unset_dont_use $clock_cells
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/cts.tree.rpt
 
 set tree_root {}
