@@ -238,3 +238,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 (router)
      - 819,534
      - top_ports_1.rst
+   * - top merge 1 (scan ends, clock balance and ports together, leaf span 100 um)
+     - 3b9912b
+     - GDS, sign-off slack, clocks, electrical and routing, flat timing
+     - +1.859
+     - 0
+     - +0.094 (fast), flat +0.052
+     - 0
+     - 0 (router)
+     - 813,624
+     - top_merge_1.rst
