@@ -300,6 +300,49 @@ The lane's SRAM clocks run 0.948 and 0.963 ns ahead of its registers at slow on 
 buffers fell from 3,108 cells (2.91% of the cell area) to 2,613 (2.47%). The top's floorplan check
 and the scan shift through all 17 chains of the routed netlists passed.
 
+After merging the port and leaf-span changes
+--------------------------------------------
+
+The branch was then merged with the top's port registers, scan enable tree and 100 um leaf span
+(86d04d6, runs/top_merge_1.rst), whose balance resizes every added buffer on routed wires. The
+merged balance resizes each added buffer, or the root where none is kept. The lane did not change.
+On the merged top no buffer ahead of the root came within the tolerance (0.075 ns at best), and the
+root's size did::
+
+   balance: root sg13g2_buf_4, worst lane skew 0.020 ns at slow and 0.052 ns at fast
+   balance: 1 buffers, the last sg13g2_buf_8, worst lane skew 0.075 ns at slow and 0.012 ns at fast
+   balance: root sg13g2_buf_4, 0 buffers ahead of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 86d04d6 (runs/top_merge_1.rst)
+     - merged with this run
+   * - lanes against the top's registers, route stage, slow / fast (ns)
+     - not read
+     - -0.022 to -0.020 / -0.052
+   * - lanes against the top's registers, slow / fast (ns)
+     - -0.035 / -0.041
+     - -0.038 to -0.035 / -0.050 to -0.049 (flat)
+   * - flat setup at slow / hold at fast (ns)
+     - +0.616 / +0.052
+     - +0.616 / +0.063
+   * - flat hold into / out of the lanes, fast (ns)
+     - +0.168 / +0.205
+     - +0.254 / +0.222
+   * - sign-off setup / hold (ns)
+     - +1.859 / +0.094
+     - +1.843 / +0.091
+   * - sign-off slack, clocks, electrical
+     - pass
+     - pass (48, 16 and 19 items)
+
+On the merged top the change stage found nothing to repair (worst bank address 0.461 ns at slow),
+the floorplan check passed and the hold buffers were 2.78% of the cell area. The first column is
+copied from that record, which does not say whether its lane figures are from the route stage or
+from flat timing. The merged lanes are within the 50 ps aim at slow and 50 ps early at fast.
+
 Not run and still open
 ----------------------
 

@@ -228,6 +228,26 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,113
      - clock_balance_1.rst
+   * - top ports 1 (pins after placement, port registers at their pins, scan enable tree)
+     - 74ac1c5
+     - GDS, sign-off slack, clocks, electrical, routing and placement, flat timing
+     - +1.698
+     - 0
+     - +0.100 (fast)
+     - 153 gcell edges over the adjusted capacity, none short
+     - 0 (router)
+     - 819,534
+     - top_ports_1.rst
+   * - top merge 1 (scan ends, clock balance and ports together, leaf span 100 um)
+     - 3b9912b
+     - GDS, sign-off slack, clocks, electrical and routing, flat timing
+     - +1.859
+     - 0
+     - +0.094 (fast), flat +0.052
+     - 0
+     - 0 (router)
+     - 813,624
+     - top_merge_1.rst
    * - extraction 1 (kit's via resistances, lane views on their own extraction corners, lane
        balance on the lane's mean register arrival)
      - 5887830

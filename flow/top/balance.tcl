@@ -179,22 +179,45 @@ puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead 
 # where no buffer is kept
 route_delays [concat $resized $added]
 
-# The trials time the new nets without wire. On the extracted wires the buffer next to the root, or the root where
-# none was kept, is tried in every size once more, and changed where another size leaves less skew.
-set last [expr {[llength $added] ? [lindex $added end] : $root}]
-set current [[$last getMaster] getName]
-set worst [worst_skew [lane_skews]]
-set held [$last isDoNotTouch]
-lassign [best_size $last "routed, [$last getName]"] cell skew
-$last setDoNotTouch 0
-$last swapMaster [[ord::get_db] findMaster $current]
-if {$cell ne $current && $skew < $worst - $balance_gain} {
-  global_route -start_incremental
-  $last swapMaster [[ord::get_db] findMaster $cell]
-  route_delays [list $last]
-  puts "balance: [$last getName] is now $cell"
+# The trials time the new nets without wire. On the extracted wires each added buffer, or the root where none was
+# kept, is tried in every size once more, one after the other, and changed where another size leaves less skew.
+set sized [expr {[llength $added] ? $added : [list $root]}]
+$root setDoNotTouch 0
+set changed {}
+set originals {}
+foreach inst $sized {
+  set current [[$inst getMaster] getName]
+  lappend originals $current
+  set best [list $current [worst_skew [lane_skews]]]
+  foreach cell $balance_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    puts [format "balance: routed, %s as %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      [$inst getName] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  if {[lindex $best 0] ne $current} {
+    lappend changed $inst
+    puts "balance: [$inst getName] is now [lindex $best 0]"
+  }
 }
-$last setDoNotTouch $held
+
+# The incremental routing starts from the sizes that the wires were routed for
+if {[llength $changed]} {
+  set sizes [lmap inst $sized {[$inst getMaster] getName}]
+  foreach inst $sized cell $originals {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  global_route -start_incremental
+  foreach inst $sized cell $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  route_delays $changed
+}
+$root setDoNotTouch 1
 if {[llength $added]} {
   set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
 }
