@@ -1,49 +1,11 @@
 # Lane clock branch against the register tree on extracted wires, sourced by the route stage after detailed routing
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
-# SPEF with its capacitance and resistance scaled
-proc scale_spef {source target capacitance_factor resistance_factor} {
-  set input [open $source]
-  set output [open $target w]
-  set section ""
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(\*D_NET \S+) (\S+)$} $line -> head total]} {
-      set line "$head [format %.6g [expr {$total * $capacitance_factor}]]"
-    } elseif {[regexp {^\*(RES|CAP|CONN|END)} $line -> section]} {
-    } elseif {$section in {CAP RES} && [regexp {^(\d+ .*\S) +(\S+)$} $line -> head value]} {
-      set factor [expr {$section eq "CAP" ? $capacitance_factor : $resistance_factor}]
-      set line "$head [format %.6g [expr {$value * $factor}]]"
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-}
-
-# Extraction as sign-off reads it. The flow's wire settings give each cut a tenth of the kit's resistance, so the
-# kit's values stand in during the extraction and the flow's come back after it.
-proc read_corner_parasitics {name} {
-  set flow_resistance {}
-  foreach {layer resistance} $::kit_cut_resistance {
-    set cut [$::tech findLayer $layer]
-    dict set flow_resistance $layer [$cut getResistance]
-    $cut setResistance $resistance
-  }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  dict for {layer resistance} $flow_resistance {
-    [$::tech findLayer $layer] setResistance $resistance
-  }
-
-  foreach corner [dict keys $::corner_libraries] {
-    lassign [dict get $::corner_rc_scale $corner] capacitance_factor resistance_factor
-    scale_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $capacitance_factor $resistance_factor
-    read_spef -corner $corner $::build_dir/${name}_$corner.spef
-    file delete $::build_dir/${name}_$corner.spef
-  }
-  file delete $::build_dir/$name.spef
+# Extraction as sign-off reads it, and the mean arrival at the top's registers on it
+proc read_balance_parasitics {} {
+  read_corner_parasitics balance
+  file delete $::build_dir/balance.spef $::build_dir/balance_max.spef $::build_dir/balance_min.spef
 
   set ::register_means {}
   foreach corner [dict keys $::corner_libraries] {
@@ -119,6 +81,26 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
 }
 
+# Every size of one buffer, printed with the skews that it leaves; returns the size with the smallest worst skew over
+# both corners, and leaves the buffer at that size
+proc best_size {inst label} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set best {}
+  foreach cell $::balance_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    puts [format "balance: %s %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      $label $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {![llength $best] || [worst_skew $skews] < [lindex $best 1]} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $inst setDoNotTouch $held
+  return $best
+}
+
 # Buffers that are new or have changed size are placed with every other cell held, and their nets are routed anew
 proc route_delays {insts} {
   set held {}
@@ -144,16 +126,30 @@ proc route_delays {insts} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::report_dir/route_balance.drc.rpt -verbose 1
-  read_corner_parasitics balance
+  read_balance_parasitics
 }
 
 unset_dont_use $clock_cells
-read_corner_parasitics balance
+read_balance_parasitics
 report_lane_clocks route_before_balance
+
+# The root's own size moves the branch by less than a buffer ahead of it does, so it is tried first and changed
+# where another size leaves less skew
+set root [$block findInst lane_clock_root]
+set root_cell [[$root getMaster] getName]
+set worst [worst_skew [lane_skews]]
+lassign [best_size $root "root"] cell skew
+if {$cell ne $root_cell && $skew < $worst - $balance_gain} {
+  set worst $skew
+} else {
+  $root setDoNotTouch 0
+  $root swapMaster [[ord::get_db] findMaster $root_cell]
+  $root setDoNotTouch 1
+}
+set resized [expr {[[$root getMaster] getName] ne $root_cell ? [list $root] : {}}]
 
 # Each round puts one more buffer ahead of the root, tries every size of it, and keeps the size that leaves the
 # smallest skew over both corners. A buffer that no longer brings the skew down is taken out again.
-set worst [worst_skew [lane_skews]]
 set added {}
 global_route -start_incremental
 while {[llength $added] < $balance_buffers} {
@@ -177,49 +173,52 @@ while {[llength $added] < $balance_buffers} {
   lappend added $trial
   set worst [lindex $best 1]
 }
-puts "balance: [llength $added] buffers ahead of the lane branch: [lmap inst $added {[$inst getMaster] getName}]"
+puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead of it: [lmap inst $added {[$inst getMaster] getName}]"
 
 # The trials have taken the wires off the net into the root, so that net is routed anew with the buffers' own, even
 # where no buffer is kept
-route_delays $added
+route_delays [concat $resized $added]
 
-# The trials time the new nets without wire. On the extracted wires each added buffer is tried in every size once
-# more, one after the other, and changed where another size leaves less skew.
+# The trials time the new nets without wire. On the extracted wires each added buffer, or the root where none was
+# kept, is tried in every size once more, one after the other, and changed where another size leaves less skew.
+set sized [expr {[llength $added] ? $added : [list $root]}]
+$root setDoNotTouch 0
+set changed {}
+set originals {}
+foreach inst $sized {
+  set current [[$inst getMaster] getName]
+  lappend originals $current
+  set best [list $current [worst_skew [lane_skews]]]
+  foreach cell $balance_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set skews [lane_skews]
+    puts [format "balance: routed, %s as %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+      [$inst getName] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
+    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  if {[lindex $best 0] ne $current} {
+    lappend changed $inst
+    puts "balance: [$inst getName] is now [lindex $best 0]"
+  }
+}
+
+# The incremental routing starts from the sizes that the wires were routed for
+if {[llength $changed]} {
+  set sizes [lmap inst $sized {[$inst getMaster] getName}]
+  foreach inst $sized cell $originals {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  global_route -start_incremental
+  foreach inst $sized cell $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  route_delays $changed
+}
+$root setDoNotTouch 1
 if {[llength $added]} {
-  set changed {}
-  set originals {}
-  foreach inst $added {
-    set current [[$inst getMaster] getName]
-    lappend originals $current
-    set best [list $current [worst_skew [lane_skews]]]
-    foreach cell $balance_cells {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      set skews [lane_skews]
-      puts [format "balance: routed, %s as %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
-        [$inst getName] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
-      if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
-        set best [list $cell [worst_skew $skews]]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    if {[lindex $best 0] ne $current} {
-      lappend changed $inst
-      puts "balance: [$inst getName] is now [lindex $best 0]"
-    }
-  }
-
-  # The incremental routing starts from the sizes that the wires were routed for
-  if {[llength $changed]} {
-    set sizes [lmap inst $added {[$inst getMaster] getName}]
-    foreach inst $added cell $originals {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-    }
-    global_route -start_incremental
-    foreach inst $added cell $sizes {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-    }
-    route_delays $changed
-  }
   set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
 }
 
