@@ -51,61 +51,61 @@ Top level:
      - 128
      - west
      - Metal3
-     - 1215.5 to 2034.5
+     - 963.5 to 2269.7
    * - ``beam_error``
      - output
      - 1
      - west
      - Metal3
-     - 1954.7 to 1954.7
+     - 2030.3 to 2030.3
    * - ``beam_ready``
      - output
      - 1
      - west
      - Metal3
-     - 1975.7 to 1975.7
+     - 2114.3 to 2114.3
    * - ``beam_sop``
      - input
      - 1
      - west
      - Metal3
-     - 1895.9 to 1895.9
+     - 1984.1 to 1984.1
    * - ``beam_valid``
      - input
      - 1
      - west
      - Metal3
-     - 1967.3 to 1967.3
+     - 2101.7 to 2101.7
    * - ``clk``
      - input
      - 1
      - west
      - Metal3
-     - 1921.1 to 1921.1
+     - 1942.1 to 1942.1
    * - ``pkt_clk``
      - input
      - 1
      - east
      - Metal3
-     - 1971.5 to 1971.5
+     - 1984.1 to 1984.1
    * - ``pkt_rst_n``
      - input
      - 1
      - east
      - Metal3
-     - 1963.1 to 1963.1
+     - 1971.5 to 1971.5
    * - ``rst_n``
      - input
      - 1
      - west
      - Metal3
-     - 2076.5 to 2076.5
+     - 2126.9 to 2126.9
    * - ``scan_en``
      - input
      - 1
      - west
      - Metal3
-     - 1232.3 to 1232.3
+     - 1223.9 to 1223.9
    * - ``scan_in``
      - input
      - 17
@@ -147,7 +147,7 @@ Top level:
      - 1
      - west
      - Metal3
-     - 1690.1 to 1690.1
+     - 1711.1 to 1711.1
    * - ``VDD``
      - supply
      - 84 shapes
@@ -315,8 +315,8 @@ The block's own trees are built and balanced inside it. The chip delivers each c
 pin with its own skew budget, and its tree is balanced against the insertion delays below, which
 the top's Liberty gives as its clock tree paths. The shortest ``clk`` paths are the banks' early
 branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). The
-lanes' registers are balanced to the top's within 21 ps at the slow corner and 30 ps at the fast
-corner, both early (flat timing, runs/, extraction 1).
+lanes' registers are balanced to the top's within 38 ps at the slow corner and 50 ps at the fast
+corner, both early (flat timing of the release build, runs/, make signoff 2).
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +326,19 @@ corner, both early (flat timing, runs/, extraction 1).
      - typical (ns)
      - fast (ns)
    * - ``rcmc`` ``clk``
-     - 0.937 to 2.118
-     - 0.616 to 1.385
-     - 0.420 to 0.989
+     - 1.337 to 2.592
+     - 0.918 to 1.708
+     - 0.632 to 1.191
    * - ``rcmc`` ``pkt_clk``
-     - 0.573 to 0.640
-     - 0.375 to 0.421
-     - 0.262 to 0.298
+     - 0.757 to 0.856
+     - 0.480 to 0.560
+     - 0.325 to 0.390
    * - ``rcmc_lane`` ``clk``
      - 0.230 to 1.300
      - 0.154 to 0.870
      - 0.112 to 0.621
 
-The figures are from the hand-off Liberty of the build of commit 5887830 (``make handoff``),
+The figures are from the hand-off Liberty of the release build (``make handoff``, make signoff 2),
 behind a sharp edge. The lane's shortest path is the SRAMs' early branch.
 
 Every beam and stack link port is registered next to its pin, except ``stack_ready``, which drives
@@ -401,7 +401,7 @@ In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 
 ``scan_en`` is low and ``test_mode`` stays high. ``test_mode`` makes the internal resets follow the
 reset ports, so the reset synchronizers cannot reset the design while it shifts, and it is low in
 functional mode. The clock gates take ``scan_en`` as their test enable. Chain lengths are from the
-stitch report of the build of commit da737da, and ``make scan-shift-top`` shifts a pattern through
+stitch report of the release build, and ``make scan-shift-top`` shifts a pattern through
 every chain of the routed netlists.
 
 The SRAMs' BIST ports are tied off inside their wrappers (BIST enable and every BIST input tied low),

@@ -353,8 +353,8 @@ violations (design review, third review, R3-3).
 
 The top is then 3,608.64 x 2,887.92 um (1.25:1), 10.42 mm2 against the outline goal of
 8.87 mm2. The free area (core less lanes, banks and keep-out) is 3.03 mm2. The synthesized cells
-cover 20.0% of it at the floorplan, and the routed top's 810,099 um2 of cells (after the tree,
-repair and routing, without fill) cover 26.7%, against the 52% target. No packing of four lanes,
+cover 20.0% of it at the floorplan, and the routed top's 819,777 um2 of cells (after the tree,
+repair and routing, without fill) cover 27.1%, against the 52% target. No packing of four lanes,
 eight banks and the keep-out into a 1.3:1 outline with channels of 30 um or less comes near 52%.
 A flatter lane of the same core area (about 1,751 x 660 um) would give 10.19 mm2 and 28.9%
 (computed in the third review, not built). The utilization target and the outline goal are
