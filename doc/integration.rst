@@ -520,7 +520,7 @@ only.
 that drives a data net. It reads a netlist (``--top MODULE``), a DEF or a GDS, and takes the SRAMs
 and the lanes as ``--macro``. A GDS has no nets, so there it checks names alone. It enters the
 lanes (``--block rcmc_lane``), and with ``--kit-gds`` every cell and SRAM must also match the
-kit's layout of that name. On commit ee95967 every view passed:
+kit's layout of that name. In make signoff 2 (ef0adb3) every view passed:
 
 .. list-table::
    :header-rows: 1
@@ -530,15 +530,25 @@ kit's layout of that name. On commit ee95967 every view passed:
      - GDS (cell and SRAM instances)
      - result
    * - ``rcmc_lane``
-     - synthesis 20,370, placed 22,843, final 23,746, final with fill 59,314
-     - 59,314
-     - pass, 666 clock-only cells all on clock nets
+     - synthesis 20,370, placed 22,843, final 23,709, final with fill 59,097
+     - 59,097
+     - pass, 664 clock-only cells all on clock nets
    * - ``rcmc``
-     - synthesis 34,705, placed 40,765, final 46,251, final with fill 180,452
-     - 417,704 with the four lanes entered
-     - pass, 1,140 clock-only cells all on clock nets
+     - synthesis 34,705, placed 40,733, final 45,663, final with fill 178,807
+     - 415,191 with the four lanes entered
+     - pass, 1,310 clock-only cells all on clock nets
 
 The hand-off netlists and GDS are copies of, or written from, the final layouts and gave the same
 counts. ``make check-abstracts`` passed at both levels: the top's LEF is 3608.64 x 2887.92 um with
 239 signal pins (153 west, 86 east) and the supply straps on TopMetal2, and it blocks every layer
 over the keep-out.
+
+What is not signed off
+----------------------
+
+The lane is signed off (SIGNOFF PASS in make signoff 2 and with the release bars). The top is not:
+its outline of 10,421,500 um2 misses the specification's goal of 8,870,000 um2, and its cells fill
+27.1% of the free area against the 52% target. Both stand in ``signoff/pending`` and the release
+notes give their cause. Every other check of the top passes. The kit's extra DRC rules and the
+density rules were not run, and the block has no metal fill, so the chip's fill must cover it and
+its density check must include it.

@@ -259,3 +259,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 803,124 (top)
      - extraction_1.rst
+   * - make signoff 2 (clean checkout of the release commit)
+     - ef0adb3
+     - GDS and hand-off views of both levels, whole sign-off of each, all own checks
+     - +0.852 (lane), +1.843 (top), flat +0.616
+     - 0
+     - +0.097 (lane), +0.091 (top), flat +0.063
+     - 0
+     - 0
+     - 452,029 (lane), 819,777 (top)
+     - make_signoff_2.rst
+   * - release 1 (``--release`` at both levels)
+     - ef0adb3
+     - whole sign-off with the release bars, on the build of make signoff 2
+     - +0.852 (lane), +1.843 (top)
+     - 0
+     - +0.097 (lane), +0.091 (top)
+     - 0
+     - 0
+     - 452,029 (lane), 819,777 (top)
+     - release_1.rst
