@@ -33,7 +33,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane eqcheck-lane
-.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model handoff signoff picture-lane picture-top
+.PHONY: check-floorplan-lane check-floorplan-selftest early-lane early-top ci-place-lane ci unit model mutant-proofs handoff signoff picture-lane picture-top
 
 all: detail-lane
 
@@ -155,6 +155,10 @@ signoff:
 # Protocol models, outside CI (Debian's rumur)
 model:
 	bash protocol/run.sh
+
+# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys)
+mutant-proofs:
+	python3 tests/mutants/prove.py --all
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
