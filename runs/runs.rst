@@ -177,3 +177,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 810,099 (top)
      - make_signoff_1.rst
+   * - mutants 1 (default draw and ``--seed 2``)
+     - 3ee532d
+     - RTL, mutants check and proofs of its survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_1.rst
