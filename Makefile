@@ -215,9 +215,12 @@ signoff:
 model:
 	bash protocol/run.sh
 
-# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys)
+# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys, and the simulator
+# of the synthesis front end for the FFT's windows)
 mutant-proofs:
 	python3 tests/mutants/prove.py --all
+	python3 tests/mutants/window.py
+	python3 tests/mutants/window.py --control --gaps 10
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
