@@ -267,12 +267,18 @@ def run_gap(folder, gap, controls, registers):
     faults = []
     fft_outputs = power_outputs = 0
     window = True
+    enabled = False
     for row in rows:
         cycle = int(row["cycle"], 2)
         if cycle < FIRST:
             continue
         if row["u_fft.enable"] != "1" and fft_outputs < FFT_OUTPUTS:
             window = False
+
+        # A valid output must have been written while the data clocks ran in the unchanged design
+        if row["fft_valid"] == "1" and not enabled:
+            faults.append(f"cycle {cycle}: FFT output written with the enable low")
+        enabled = row["u_fft.enable"] == "1"
         unknown = [name for name in controls if "x" in row[name]]
         if unknown:
             faults.append(f"cycle {cycle}: unknown control {unknown[0]}")
