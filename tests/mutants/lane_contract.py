@@ -38,7 +38,8 @@ DATA_REGISTERS = [
 
 # A proof runs k-induction with the invariants that make the property inductive, or PDR. A
 # control looks for a counterexample by bounded model checking, in half clock periods, from a
-# reset with the samples of two beams after it and starts and drops only right after each beam.
+# reset with the samples of two beams after it and starts and drops only right after each beam
+# and 256 cycles after the first (lane_control_stimulus).
 JOBS = {
     "lane_contract_frame": dict(prop="FRAME", defines=["FRAME_INVARIANTS"], engine="smtbmc z3", depth=4),
     "lane_contract_latency": dict(prop="LATENCY", defines=["FRAME_INVARIANTS", "LATENCY_INVARIANTS"],
@@ -50,12 +51,14 @@ JOBS = {
                                                engine="smtbmc z3", depth=4),
     "lane_contract_promises": dict(prop="PROMISES", engine="abc pdr"),
     "lane_contract_promises_early_drop": dict(prop="PROMISES", patch="lane_contract_early_drop.patch", depth=600),
+    "lane_contract_back_to_back": dict(prop="BACK_TO_BACK", depth=800),
     "lane_contract_frame_short_read": dict(prop="FRAME", patch="lane_contract_short_read.patch", depth=1000),
     "lane_contract_frame_no_spacing": dict(prop="FRAME", defines=["NO_START_SPACING"], depth=1400),
     "lane_contract_latency_early_start": dict(prop="LATENCY", patch="lane_contract_early_start.patch", depth=1000),
 }
 
-PROPERTY_CELLS = {"FRAME": "u_frame", "LATENCY": "u_latency", "PROMISES": "u_promises"}
+PROPERTY_CELLS = {"FRAME": "u_frame", "LATENCY": "u_latency", "PROMISES": "u_promises",
+                  "BACK_TO_BACK": "u_back_to_back"}
 
 
 def sby_text(job, timeout):

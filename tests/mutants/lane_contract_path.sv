@@ -175,6 +175,14 @@ module lane_contract_path
   );
 `endif
 
+`ifdef BACK_TO_BACK
+  lane_back_to_back u_back_to_back (
+    .active      (active),
+    .start_valid (start_valid),
+    .start_age   (start_age[0])
+  );
+`endif
+
 `ifdef LATENCY
   lane_latency_property u_latency (
     .active    (active),

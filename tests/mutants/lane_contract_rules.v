@@ -249,7 +249,23 @@ module lane_control_stimulus (
     assume (rst_n == (step >= 11'd2));
     assume (sample_valid == (step >= 11'd2 && step < 11'd514));
     assume (!(start_valid || drop_valid) || (step >= 11'd257 && step < 11'd273)
-            || (step >= 11'd513 && step < 11'd529));
+            || (step >= 11'd513 && step < 11'd529) || (step >= 11'd769 && step < 11'd785));
+  end
+
+endmodule
+
+// A start exactly 256 cycles after the one before never comes, which a control must refute to
+// show that the rules admit back-to-back frames
+module lane_back_to_back (
+  input       active,
+  input       start_valid,
+  input [9:0] start_age
+);
+
+  always @* begin
+    if (active) begin
+      assert (!(start_valid && start_age == 10'd256));
+    end
   end
 
 endmodule
