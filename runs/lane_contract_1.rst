@@ -21,7 +21,8 @@ Properties
      - in ``u_fft``, ``input_valid && input_position != 255`` implies ``in_valid``
    * - latency
      - ``out_valid`` is high in cycle ``s + 282 + 2k`` (``k`` from 0 to 127) after every cycle
-       ``s`` with ``start_valid`` high, and in no other cycle
+       ``s`` with ``start_valid`` and ``rst_n`` high, unless a reset comes in between, and in no
+       other cycle
    * - buffer promises
      - at the buffer's inputs, start and drop never together, a start only when no read is active
        or in its last cycle, and never three releases outstanding
