@@ -124,6 +124,10 @@ def structure(folder):
         port = "Q" if "Q" in cell["connections"] else "DATA"
         return names.get(cell["connections"][port][0], cell_name)
 
+    # The harness's cells come from its own source file; cells without a source count as the lane's
+    def in_lane(cell_name):
+        return not module["cells"][cell_name]["attributes"].get("src", "").startswith("fft_window.sv")
+
     faults = []
     checked = 0
     for cell_name, cell in module["cells"].items():
@@ -132,26 +136,62 @@ def structure(folder):
                 continue
             checked += 1
             for kind, source in sources(cell["connections"][port]):
-                in_lane = kind != "input" and output_name(source).startswith(("u_fft", "u_power"))
+                lane_source = kind not in ("input", "undriven") and in_lane(source)
                 if kind == "input" and source.startswith("unknown"):
                     faults.append(f"{cell['type']} {cell_name} {port} reads input {source}")
                 elif kind == "undriven":
                     faults.append(f"{cell['type']} {cell_name} {port} reads undriven {source}")
-                elif in_lane and kind not in RESET_CELLS:
+                elif lane_source and kind not in RESET_CELLS:
                     faults.append(f"{cell['type']} {cell_name} {port} reads {kind} {output_name(source)}")
     if checked == 0:
         faults.append("no select, address, enable or reset found")
 
-    # Registers of the lane by the name that the simulation gives their outputs
+    # Data may pass only through arithmetic and the data inputs of selects. An unknown bit then
+    # makes the same result bits unknown whatever the known data, so one run of samples stands for
+    # every other.
+    tainted = set()
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] not in STATE_CELLS or cell["type"] in RESET_CELLS:
+            continue
+        if in_lane(cell_name) or output_name(cell_name).startswith("lfsr"):
+            for port in ("Q", "DATA"):
+                if cell["port_directions"].get(port) == "output":
+                    tainted.update(b for b in cell["connections"][port] if isinstance(b, int))
+    tainted.update(bit for bit, name in inputs.items() if name.startswith("unknown"))
+    combinational = [(name, cell) for name, cell in module["cells"].items() if cell["type"] not in STATE_CELLS]
+    changed = True
+    while changed:
+        changed = False
+        for cell_name, cell in combinational:
+            reads = [b for port, direction in cell["port_directions"].items() if direction == "input"
+                     for b in cell["connections"][port]]
+            if any(b in tainted for b in reads):
+                for port, direction in cell["port_directions"].items():
+                    if direction == "output":
+                        new_bits = {b for b in cell["connections"][port] if isinstance(b, int)} - tainted
+                        if new_bits:
+                            tainted |= new_bits
+                            changed = True
+    data_ports = {"$add": "AB", "$sub": "AB", "$mul": "AB", "$neg": "A", "$pos": "A", "$mux": "AB",
+                  "$pmux": "AB", "$bmux": "A", "$shiftx": "A", "$shift": "A", "$shr": "A", "$sshr": "A",
+                  "$memwr": "DATA", "$memwr_v2": "DATA"}
+    for cell_name, cell in combinational:
+        if not in_lane(cell_name):
+            continue
+        for port, direction in cell["port_directions"].items():
+            if direction == "input" and any(b in tainted for b in cell["connections"][port]):
+                if port not in data_ports.get(cell["type"], ""):
+                    faults.append(f"{cell['type']} {cell_name} {port} reads data")
+
+    # Registers of the lane, each bit with every wire that it drives
     registers, controls = [], set()
     for cell_name, cell in module["cells"].items():
-        if "Q" in cell["connections"] and cell["type"] in STATE_CELLS:
+        if "Q" in cell["connections"] and cell["type"] in STATE_CELLS and in_lane(cell_name):
             for bit in cell["connections"]["Q"]:
-                name = names[bit].rsplit("[", 1)[0]
-                if name.startswith(("u_fft", "u_power")):
-                    registers.append(aliases[bit])
-                    if cell["type"] in RESET_CELLS:
-                        controls.add(name)
+                registers.append(aliases[bit])
+                if cell["type"] in RESET_CELLS:
+                    public = [name for name, _ in aliases[bit] if not name.startswith("$")]
+                    controls.add(public[0] if public else aliases[bit][0][0])
     return checked, faults, sorted(controls), registers
 
 
