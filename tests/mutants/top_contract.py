@@ -31,8 +31,11 @@ MODEL_FILES = ["sram_boxes.v", "top_contract_gate.v", "rules.v", "top_contract_r
 
 
 def prepare(folder, proof, patch):
-    # A control checks the properties alone, so that only a broken property counts
-    defines = [define for define in proof["defines"] if not (patch and define.endswith("INVARIANTS"))]
+    # A control checks the properties alone, so that only a broken property counts, unless its
+    # counterexample from reset is too deep for bounded model checking
+    keep = proof.get("control_invariants", False)
+    defines = [define for define in proof["defines"]
+               if not (patch and not keep and define.endswith("INVARIANTS"))]
     shutil.copytree(ROOT / "rtl", folder / "rtl")
     for name in MODEL_FILES:
         shutil.copy(HERE / name, folder / name)
@@ -66,6 +69,7 @@ def sby_text(proof, control):
         "[script]",
         "read_rtlil model.il",
         "prep -top top_contract",
+        "setundef -anyseq",
         "",
         "[files]",
         "model.il",

@@ -225,6 +225,8 @@ module queue_invariants (
   reg [6:0]        words;
 
   always @* begin
+    f = 0;
+    g = 0;
     rank = 3'd0;
     spacing_expected = 8'd0;
     words = 7'd0;
