@@ -289,3 +289,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - mutants_1.rst
+   * - top contract 1
+     - 092af28
+     - RTL, proofs of the stacker's contract and the lanes' port rules on the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_contract_1.rst
