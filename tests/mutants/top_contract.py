@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -91,7 +92,7 @@ def run_proof(key, control, out):
     # Model: one clock, clock gates as enables, cuts, and only the properties' cone left
     model = subprocess.run(["yosys", "-q", "-l", "model.log", "-y", str(HERE / "top_contract_model.py")],
                            cwd=folder, capture_output=True, text=True,
-                           env={**dict(__import__("os").environ), "TOP_CONTRACT_CONFIG": "config.json",
+                           env={**os.environ, "TOP_CONTRACT_CONFIG": "config.json",
                                 "TMPDIR": "/tmp"})
     (folder / "model.out").write_text(model.stdout + model.stderr)
     if model.returncode != 0 or not (folder / "model.il").exists():
