@@ -50,22 +50,34 @@ JOBS = {
                                                defines=["FRAME_INVARIANTS", "LATENCY_INVARIANTS", "SPACING_ONLY"],
                                                engine="smtbmc z3", depth=4),
     "lane_contract_promises": dict(prop="PROMISES", engine="abc pdr"),
+    "lane_contract_model_latency": dict(prop="LATENCY", model=True, defines=["MODEL_INVARIANTS"],
+                                        engine="smtbmc z3", depth=4),
     "lane_contract_promises_early_drop": dict(prop="PROMISES", patch="lane_contract_early_drop.patch", depth=600),
     "lane_contract_back_to_back": dict(prop="BACK_TO_BACK", depth=800),
     "lane_contract_frame_short_read": dict(prop="FRAME", patch="lane_contract_short_read.patch", depth=1000),
     "lane_contract_frame_no_spacing": dict(prop="FRAME", defines=["NO_START_SPACING"], depth=1400),
     "lane_contract_latency_early_start": dict(prop="LATENCY", patch="lane_contract_early_start.patch", depth=1000),
+    "lane_contract_model_latency_early": dict(prop="LATENCY", model=True, patch="lane_contract_model_hold.patch",
+                                              depth=1000),
 }
 
 PROPERTY_CELLS = {"FRAME": "u_frame", "LATENCY": "u_latency", "PROMISES": "u_promises",
                   "BACK_TO_BACK": "u_back_to_back"}
 
 
+# The top's timing model of the lane stands in for rcmc_lane, so that the same latency property
+# shows that the model gives its words exactly when the lane does
+MODEL = "top_contract_lane.sv"
+MODEL_DATA_REGISTERS = ["u_lane.sample_data_q", "u_lane.u_buffer.write_data", "u_lane.u_buffer.read_data_q",
+                        "u_lane.u_buffer.out_data"]
+
+
 def sby_text(job, timeout):
     control = "engine" not in job
     defines = [job["prop"], *job.get("defines", []), *(["CONTROL"] if control else [])]
     define = " ".join(f"-D {name}" for name in defines)
-    files = " ".join(["clock_gate_model.v", *RTL, "lane_contract_path.sv"])
+    rtl = [MODEL if name == "rtl/lane/rcmc_lane.sv" else name for name in RTL] if job.get("model") else RTL
+    files = " ".join(["clock_gate_model.v", *rtl, "lane_contract_path.sv"])
     return f"""[options]
 mode {"bmc" if control else "prove"}
 multiclock on
@@ -96,6 +108,7 @@ lane_contract_rules.v
 clock_gate_model.v
 lane_contract_path.sv
 rtl
+{MODEL if job.get("model") else ""}
 """
 
 
@@ -109,7 +122,8 @@ def run_job(name, out, timeout):
     folder.mkdir(parents=True)
 
     shutil.copytree(ROOT / "rtl", folder / "rtl")
-    for model in ("sram_boxes.v", "rules.v", "lane_contract_rules.v", "clock_gate_model.v", "lane_contract_path.sv"):
+    for model in ("sram_boxes.v", "rules.v", "lane_contract_rules.v", "clock_gate_model.v", "lane_contract_path.sv",
+                  MODEL):
         shutil.copy(HERE / model, folder / model)
     if patch:
         subprocess.run(["patch", "-s", "-p1", "-d", str(folder), "-i", str(HERE / patch)], check=True)
@@ -133,8 +147,9 @@ def run_job(name, out, timeout):
 
     registers = register_list("registers.txt")
     everything = register_list("all_registers.txt")
-    missing = [data for data in DATA_REGISTERS if not holds(everything, data)]
-    left = [data for data in DATA_REGISTERS if holds(registers, data)]
+    data_registers = MODEL_DATA_REGISTERS if job.get("model") else DATA_REGISTERS
+    missing = [data for data in data_registers if not holds(everything, data)]
+    left = [data for data in data_registers if holds(registers, data)]
     if not registers or missing or left:
         status = f"CONE(left {', '.join(left) or 'none'}, not found {', '.join(missing) or 'none'})"
 

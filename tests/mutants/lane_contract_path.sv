@@ -175,6 +175,21 @@ module lane_contract_path
   );
 `endif
 
+`ifdef MODEL_INVARIANTS
+  lane_model_invariants u_model_invariants (
+    .seen          (reset_seen),
+    .age_last      (start_age[0]),
+    .age_before    (start_age[1]),
+    .age_oldest    (start_age[2]),
+    .delay_active  (u_lane.delay_active),
+    .delay_count   (u_lane.delay_count),
+    .hold_active   (u_lane.hold_active),
+    .hold_count    (u_lane.hold_count),
+    .window_active (u_lane.window_active),
+    .window_count  (u_lane.window_count)
+  );
+`endif
+
 `ifdef BACK_TO_BACK
   lane_back_to_back u_back_to_back (
     .active      (active),

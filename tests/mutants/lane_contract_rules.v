@@ -269,3 +269,48 @@ module lane_back_to_back (
   end
 
 endmodule
+
+// The top's timing model of the lane: each stage holds the start whose age lies in its range
+module lane_model_invariants (
+  input        seen,
+  input  [9:0] age_last,
+  input  [9:0] age_before,
+  input  [9:0] age_oldest,
+  input        delay_active,
+  input  [7:0] delay_count,
+  input        hold_active,
+  input  [4:0] hold_count,
+  input        window_active,
+  input  [7:0] window_count
+);
+
+  function automatic within(input [9:0] age, input [9:0] first, input [9:0] last);
+    within = age >= first && age <= last;
+  endfunction
+
+  function automatic any_within(input [9:0] a, input [9:0] b, input [9:0] c, input [9:0] first, input [9:0] last);
+    any_within = within(a, first, last) || within(b, first, last) || within(c, first, last);
+  endfunction
+
+  function automatic [9:0] offset(input [9:0] a, input [9:0] b, input [9:0] c, input [9:0] first, input [9:0] last);
+    offset = within(a, first, last) ? a - first :
+             within(b, first, last) ? b - first :
+             within(c, first, last) ? c - first : 10'd0;
+  endfunction
+
+  always @* begin
+    if (seen) begin
+      assert (age_last != 10'd0 && age_last <= 10'd600);
+      assert (age_before <= 10'd600 && age_oldest <= 10'd600);
+      assert (age_before >= age_last + 10'd256 || age_before == 10'd600);
+      assert (age_oldest >= age_before + 10'd256 || age_oldest == 10'd600);
+      assert (delay_active == any_within(age_last, age_before, age_oldest, 10'd1, 10'd256));
+      assert (!delay_active || delay_count == offset(age_last, age_before, age_oldest, 10'd1, 10'd256));
+      assert (hold_active == any_within(age_last, age_before, age_oldest, 10'd257, 10'd281));
+      assert (!hold_active || hold_count == offset(age_last, age_before, age_oldest, 10'd257, 10'd281));
+      assert (window_active == any_within(age_last, age_before, age_oldest, 10'd282, 10'd536));
+      assert (!window_active || window_count == offset(age_last, age_before, age_oldest, 10'd282, 10'd536));
+    end
+  end
+
+endmodule

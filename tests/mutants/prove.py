@@ -145,7 +145,11 @@ def main():
     args = parser.parse_args()
 
     if args.all:
-        jobs = [(key, False) for key in PROOFS] + [(key, True) for key in PROOFS if "control" in PROOFS[key]]
+        for key in PROOFS:
+            if "superseded" in PROOFS[key]:
+                print(f"NOT RUN {key}: {PROOFS[key]['superseded']}")
+        current = [key for key in PROOFS if "superseded" not in PROOFS[key]]
+        jobs = [(key, False) for key in current] + [(key, True) for key in current if "control" in PROOFS[key]]
     elif args.proof:
         jobs = [(args.proof, args.control)]
     else:

@@ -361,7 +361,7 @@ def main():
     prepare(folder, args.control)
     checked, faults, controls, registers = structure(folder)
     print(f"structure: {checked} selects, addresses, enables and resets; {len(registers)} register bits, {len(controls)} registers with a reset; "
-          f"{len(faults)} read data registers", flush=True)
+          f"{len(faults)} faults", flush=True)
     for fault in faults[:10]:
         print(f"  {fault}")
 
