@@ -215,12 +215,16 @@ signoff:
 model:
 	bash protocol/run.sh
 
-# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys, and the simulator
-# of the synthesis front end for the FFT's windows)
+# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys, and Yosys's
+# simulator for the FFT's windows)
 mutant-proofs:
 	python3 tests/mutants/prove.py --all
-	python3 tests/mutants/window.py
-	python3 tests/mutants/window.py --control --gaps 10
+	python3 tests/mutants/fft_control.py
+	python3 tests/mutants/window.py --jobs $(THREADS)
+	python3 tests/mutants/window.py --control --gaps 10 --jobs $(THREADS)
+	python3 tests/mutants/lane_contract.py -j $(THREADS)
+	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase
+	python3 tests/mutants/top_contract.py --control top_contract_queues
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def

@@ -299,3 +299,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - top_contract_1.rst
+   * - lane contract 1
+     - eb75e73
+     - RTL, proofs of the FFT's frames and the lane's output timing from its port rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_contract_1.rst
+   * - mutants 2 (mutant 17 in parts, the lane model's timing)
+     - 956ebb2
+     - RTL, FFT control proofs, window simulation, contract proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_2.rst
