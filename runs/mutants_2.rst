@@ -124,6 +124,27 @@ second run on a loaded machine. The same PDR engine, given the phase control's m
 bounded model checking, found the control's counterexample, so the engine is not vacuous on this
 model.
 
+Whole run
+---------
+
+``make mutant-proofs THREADS=4`` ran on a clean clone of 5811016 with an empty build folder and
+an empty ``HOME``, beside a CI run, and took 25 min 46 s::
+
+   NOT RUN m17_drain_count: the miter timed out at 1,200 s (runs/mutants_1.rst); mutant 17 is
+   proved in parts (README)
+   8 passed, 0 failed           (prove.py --all)
+   5 passed, 0 failed, 2.6 min  (fft_control.py)
+   PASS fft_window: every valid output known
+   PASS fft_window_control: unknown output shown
+   12 passed, 0 failed          (lane_contract.py)
+   PASS top_contract_ports: proved in 11 s
+   PASS top_contract_phase: proved in 46 s
+   4 passed, 0 failed           (top_contract.py, with the two controls)
+   1 passed, 0 failed           (the queue control)
+
+Every step passed: 32 proofs and controls, and the miter that the split proof replaces is
+listed as not run.
+
 Not checked
 -----------
 
