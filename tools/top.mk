@@ -59,3 +59,22 @@ $(foreach mode,func shift,$(eval $(call stamped,$(TOP)/reports/timing.$(mode).rp
 
 $(TOP)/reports/timing.%.rpt:
 	$(call top_stage,flow/top/timing.tcl,timing_$*,TIMING_MODE=$*)
+
+# Routing, cell area and density in each strip and channel of the routed top, and the lane's outline at each
+# height (runs/area_figures_1.rst). The databases can be pointed at a saved layout.
+AREA_DIR := $(BUILD)/area_figures
+AREA_TOP_DB ?= $(TOP)/final.odb
+AREA_LANE_DB ?= $(LANE)/final.odb
+AREA_LANE_LEF ?= $(LANE)/views/rcmc_lane.lef
+
+.PHONY: area-figures
+
+area-figures: scripts/strip_usage.tcl scripts/lane_outline.py
+	mkdir -p $(AREA_DIR)
+	STRIP_DATABASE=$(AREA_TOP_DB) STRIP_LANE_DATABASE=$(AREA_LANE_DB) STRIP_REPORT=$(AREA_DIR)/strip_usage.rpt \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(AREA_DIR)/strip_usage.log scripts/strip_usage.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(AREA_DIR)/strip_usage.log; exit 1; }
+	$(PYTHON) scripts/lane_outline.py --lef $(AREA_LANE_LEF) --sram-lef $(call sram_lef,$(LANE_SRAM)) \
+	  --cell-lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	  --settings flow/rcmc_lane/settings.tcl --limits signoff/rcmc_lane.limits.toml \
+	  --report $(AREA_DIR)/strip_usage.rpt --out $(AREA_DIR)/lane_outline.rpt
