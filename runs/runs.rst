@@ -319,3 +319,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - mutants_2.rst
+   * - area figures 1 (release 1.0 layouts, strips and channels, lane outline)
+     - 054058b, on the layouts of ef0adb3
+     - routed databases read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 452,029 (lane), 819,777 (top)
+     - area_figures_1.rst
