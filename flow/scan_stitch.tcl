@@ -102,18 +102,66 @@ foreach entry [lsort -real -index 1 $inputs] {
   incr rank
 }
 
+# A band with no flip-flop that can end a chain borrows the nearest one from a neighbouring band that
+# keeps another. In a flat lane a band can hold only the FFT's delay lines, which have no reset.
+proc can_end {inst} {
+  expr {[has_reset $inst] && ![string match $::scan_never_last [$inst getName]]}
+}
+proc enders {entries} {
+  set found {}
+  foreach entry $entries {
+    if {[can_end [lindex $entry 0]]} {
+      lappend found $entry
+    }
+  }
+  return $found
+}
+set bands {}
+for {set band 0} {$band < $scan_chains} {incr band} {
+  lappend bands [lrange $flops [expr {$band * $flop_count / $scan_chains}] [expr {($band + 1) * $flop_count / $scan_chains - 1}]]
+}
+for {set band 0} {$band < $scan_chains} {incr band} {
+  if {[llength [enders [lindex $bands $band]]]} {
+    continue
+  }
+  set low [lindex $bands $band 0 2]
+  set high [lindex $bands $band end 2]
+  set best {}
+  foreach other [list [expr {$band - 1}] [expr {$band + 1}]] {
+    if {$other < 0 || $other >= $scan_chains} {
+      continue
+    }
+    set candidates [enders [lindex $bands $other]]
+    if {[llength $candidates] < 2} {
+      continue
+    }
+    foreach entry $candidates {
+      set distance [expr {$other < $band ? $low - [lindex $entry 2] : [lindex $entry 2] - $high}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $other $entry]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "scan: band $band and its neighbours hold no flip-flop with a reset to spare"
+  }
+  lassign $best distance other entry
+  set donor [lindex $bands $other]
+  lset bands $other [lreplace $donor [lsearch -exact $donor $entry] [lsearch -exact $donor $entry]]
+  lset bands $band [concat [lindex $bands $band] [list $entry]]
+  puts "scan: band $band borrows [[lindex $entry 0] getName] from band $other, [format %.1f [ord::dbu_to_microns $distance]] um away"
+}
+
 set column [ord::microns_to_dbu $scan_column]
 set scan_port_master [[ord::get_db] findMaster $scan_port_buffer]
 set lengths {}
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [dict get $band_of_chain $chain]
-  set first [expr {$band * $flop_count / $scan_chains}]
-  set last [expr {($band + 1) * $flop_count / $scan_chains - 1}]
 
   # Columns west to east, up one column and down the next
   set members {}
-  foreach entry [lrange $flops $first $last] {
+  foreach entry [lindex $bands $band] {
     lassign $entry inst x y
     set index [expr {$x / $column}]
     set key [expr {$index % 2 ? -$y : $y}]
@@ -126,7 +174,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # end. A chain that ends on a data flip-flop without reset leaves scan_out unknown after reset.
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
     set inst [lindex $order $last]
-    if {[has_reset $inst] && ![string match $scan_never_last [$inst getName]]} {
+    if {[can_end $inst]} {
       break
     }
   }

@@ -52,11 +52,11 @@ foreach inst [list $input_sram $delay_sram] {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: inputs west, outputs east, between the SRAMs' keep-outs
+# Pins: inputs west between the SRAMs' keep-outs, outputs along the whole east edge, which no SRAM reaches
 set pin_low [expr {$core_margin_y + $sram_height + $macro_halo}]
 set pin_high [expr {$core_top - $sram_height - $macro_halo}]
 set_io_pin_constraint -direction input -region "$input_side:$pin_low-$pin_high"
-set_io_pin_constraint -direction output -region "$output_side:$pin_low-$pin_high"
+set_io_pin_constraint -direction output -region "$output_side:$core_margin_y-$core_top"
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing
 
 # Macros must lie in the core, apart, upright or mirrored
