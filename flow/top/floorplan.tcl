@@ -55,13 +55,24 @@ set bank_height [microns [$bank_master getHeight]]
 set site_width 0.48
 set row_height 3.78
 
-# Outline from the parts, west to east: west strip, lanes, crossbar strip, two bank columns. Lanes and
-# banks get two tracks or sites of room each way for their snap to the track grid.
+# Outline from the parts, west to east: west strip, lanes, crossbar strip, bank block. Lanes and banks
+# get two tracks or sites of room each way for their snap to the track grid. The bank block is two
+# columns of four upright banks with horizontal pin channels, or four columns of two turned banks with
+# vertical pin channels; in both, each pin channel is faced by the pin edges of two rows or columns and
+# the banks stand back to back across bank_gap elsewhere.
 set lane_rows [expr {4 / $lane_columns}]
 set lanes_width [expr {$lane_columns * $lane_width + ($lane_columns - 1) * $lane_channel}]
 set lanes_height [expr {$lane_rows * $lane_height + ($lane_rows - 1) * $lane_channel + 2 * 0.42}]
-set banks_height [expr {4 * $bank_height + 2 * $pin_channel + 2 * $macro_halo}]
-set core_width [expr {$west_strip + $lanes_width + $crossbar_strip + 2 * $bank_width + 2 * $macro_halo + 4 * $site_width}]
+if {$bank_arrangement eq "upright"} {
+  set banks_width [expr {2 * $bank_width + $bank_gap}]
+  set banks_height [expr {4 * $bank_height + 2 * $pin_channel + $bank_gap}]
+} elseif {$bank_arrangement eq "turned"} {
+  set banks_width [expr {4 * $bank_height + 2 * $pin_channel + $bank_gap}]
+  set banks_height [expr {2 * $bank_width + $bank_gap}]
+} else {
+  error "floorplan: bank arrangement $bank_arrangement is neither upright nor turned"
+}
+set core_width [expr {$west_strip + $lanes_width + $crossbar_strip + $banks_width + 4 * $site_width}]
 set core_height [expr {max($lanes_height, ($core_margin_y + $banks_height + $drain_strip) / (1.0 - $keepout_fraction) - 2 * $core_margin_y)}]
 
 # The lanes set the height; a die still wider than the aspect allows grows in height, a narrow one in its crossbar strip
@@ -77,6 +88,10 @@ set core_width [snap [expr {$die_width - 2 * $core_margin_x}] $site_width]
 set core_height [snap [expr {$die_height - 2 * $core_margin_y}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+if {$die_width / $die_height > $aspect_target + $aspect_tolerance + 1e-9} {
+  set core_height [expr {$core_height + $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+}
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
@@ -108,17 +123,28 @@ foreach inst $lanes {
   incr index
 }
 
-# Banks: column b mod 2 against the core's east edge, row b / 2 from the south. In each pair of rows
-# the lower bank is mirrored, so that both pin edges face the pin channel between them.
-set banks_right [snap_down [expr {$core_right - $bank_width}] $site_width]
+# Banks against the core's east edge, from the south. Upright: column b mod 2, row b / 2, and in each pair
+# of rows the lower bank is mirrored so that both pin edges face the pin channel between them. Turned:
+# column b mod 4, row b / 4, and in each pair of columns the western bank has its pins east (R90) and the
+# eastern one west (R270), facing the pin channel between them.
+set banks_left [snap_down [expr {$core_right - $banks_width}] $site_width]
+set bank_orientations {}
 dict for {index inst} $banks {
-  set column [expr {$index % 2}]
-  set row [expr {$index / 2}]
-  set pair [expr {$row / 2}]
-  set x [snap_down [expr {$banks_right - (1 - $column) * ($bank_width + 2 * $macro_halo)}] $site_width]
-  set y [expr {$core_bottom + $pair * (2 * $bank_height + $pin_channel + 2 * $macro_halo) + ($row % 2) * ($bank_height + $pin_channel)}]
-  set orientation [expr {$row % 2 ? "R0" : "MX"}]
-  place_macro -macro_name [$inst getName] -orientation $orientation -exact -location [list $x [snap $y 0.01]]
+  if {$bank_arrangement eq "upright"} {
+    set column [expr {$index % 2}]
+    set row [expr {$index / 2}]
+    set x [expr {$banks_left + $column * ($bank_width + $bank_gap)}]
+    set y [expr {$core_bottom + ($row / 2) * (2 * $bank_height + $pin_channel + $bank_gap) + ($row % 2) * ($bank_height + $pin_channel)}]
+    set orientation [expr {$row % 2 ? "R0" : "MX"}]
+  } else {
+    set column [expr {$index % 4}]
+    set row [expr {$index / 4}]
+    set x [expr {$banks_left + ($column / 2) * (2 * $bank_height + $pin_channel + $bank_gap) + ($column % 2) * ($bank_height + $pin_channel)}]
+    set y [expr {$core_bottom + $row * ($bank_width + $bank_gap)}]
+    set orientation [expr {$column % 2 ? "R270" : "R90"}]
+  }
+  dict set bank_orientations $index $orientation
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact -location [list [snap_down $x $site_width] [snap $y 0.01]]
 }
 
 set macro_insts [concat $lanes [dict values $banks]]
@@ -188,8 +214,9 @@ foreach inst $macro_insts {
   if {[$box xMax] > $keepout_x && [$box yMax] > $keepout_y} {
     error "floorplan: [$inst getName] reaches into the keep-out"
   }
-  if {[$inst getOrient] ni {R0 MX}} {
-    error "floorplan: [$inst getName] is placed [$inst getOrient], not R0 or MX"
+  set allowed [expr {[[$inst getMaster] getName] eq $bank && $bank_arrangement eq "turned" ? {R90 R270} : {R0 MX}}]
+  if {[$inst getOrient] ni $allowed} {
+    error "floorplan: [$inst getName] is placed [$inst getOrient], not [join $allowed { or }]"
   }
   foreach other $boxes {
     if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {

@@ -30,12 +30,21 @@ add_pdn_connect -grid core -layers [list $strap_layer $top_layer]
 define_pdn_grid -name lane -macro -cells $lane -grid_over_boundary
 add_pdn_connect -grid lane -layers [list $strap_layer $top_layer]
 
-# Banks: supply pins VDD!, VDDARRAY! and VSS! run north-south on Metal4, crossed by Metal5 straps
+# Banks: supply pins VDD!, VDDARRAY! and VSS! run along the bank's height on Metal4. Upright banks have
+# them north-south, crossed by Metal5 straps; turned banks have them east-west, crossed by TopMetal1
+# straps joined to them through Metal5.
 define_pdn_grid -name bank -macro -cells $bank -grid_over_boundary
-add_pdn_stripe -grid bank -layer $bank_strap_layer -width $bank_strap_width -pitch $bank_strap_pitch \
-  -offset [expr {$bank_strap_pitch / 4}] -starts_with GROUND
-add_pdn_connect -grid bank -layers [list Metal4 $bank_strap_layer]
-add_pdn_connect -grid bank -layers [list $bank_strap_layer $strap_layer]
+if {$bank_arrangement eq "upright"} {
+  add_pdn_stripe -grid bank -layer $bank_strap_layer -width $bank_strap_width -pitch $bank_strap_pitch \
+    -offset [expr {$bank_strap_pitch / 4}] -starts_with GROUND
+  add_pdn_connect -grid bank -layers [list Metal4 $bank_strap_layer]
+  add_pdn_connect -grid bank -layers [list $bank_strap_layer $strap_layer]
+} else {
+  add_pdn_stripe -grid bank -layer $strap_layer -width $strap_width -pitch $bank_strap_pitch \
+    -offset [expr {$bank_strap_pitch / 4}] -starts_with GROUND
+  add_pdn_connect -grid bank -layers [list Metal4 $strap_layer]
+  add_pdn_connect -grid bank -layers [list $strap_layer $top_layer]
+}
 
 pdngen
 

@@ -5,6 +5,9 @@ set bank RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lane rcmc_lane
 set macros [list $bank]
 set lane_views [file dirname $build_dir]/rcmc_lane/views
+if {[info exists ::env(LANE_VIEW_DIR)]} {
+  set lane_views $::env(LANE_VIEW_DIR)
+}
 set synth_netlist [file dirname $build_dir]/rcmc/synth.v
 if {[info exists ::env(TOP_NETLIST)]} {
   set synth_netlist $::env(TOP_NETLIST)
@@ -20,13 +23,17 @@ set channel_row_gap 20.0
 # Lanes stand in one column of four, so that no lane's words or samples cross another lane; in two
 # columns the nets between them overflowed the 30 um channels (runs/top_route_1.rst)
 set lane_columns 1
-# The lanes snap to the track grid, which can widen a channel by 0.4 um
-set lane_channel 29.6
+# Channels, strips and the bank block's spacing, from the routed release 1.0 (runs/area_figures_1.rst).
+# The lanes snap to the track grid, which can widen a channel by 0.4 um; the channels take whatever
+# height the aspect ratio leaves over the lane column.
+set lane_channel 24.0
 set lane_channel_limit 30.0
-set west_strip 120.0
-set crossbar_strip 150.0
-set pin_channel 150.0
-set drain_strip 150.0
+set west_strip 96.0
+set crossbar_strip 146.0
+set bank_arrangement upright
+set bank_gap 10.0
+set pin_channel 141.0
+set drain_strip 452.0
 set aspect_target 1.3
 set aspect_tolerance 0.05
 set keepout_fraction 0.2
@@ -61,3 +68,8 @@ set scan_enable_slew 0.4
 set signal_layers Metal2-TopMetal1
 set place_density 0.6
 set bank_clock_advance 0.9
+
+# A packing candidate of the study overrides the floorplan's figures above
+if {[info exists ::env(TOP_CANDIDATE)]} {
+  source $::env(TOP_CANDIDATE)
+}
