@@ -25,9 +25,10 @@ set_io_pin_constraint -pin_names [get_ports $west_ports] -region "left:$core_bot
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region "right:$core_bottom-$east_top"
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing
 
-# Port registers beside their pins, just inside the core edge: the flip-flop whose data input a port
-# drives, or that drives an output port, with any buffer that placement put between them. Detailed placement
-# legalizes them there.
+# Port registers beside their pins, just inside the core edge: every flip-flop whose data input a port
+# drives, or that drives an output port, through buffers alone, with those buffers. Timing-driven placement
+# can split a port's net into a tree of buffers, so the whole tree is followed. Detailed placement legalizes
+# them there.
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -35,10 +36,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set path {}
-  set register NULL
-  while {$register eq "NULL"} {
-    set next NULL
+  set cells {}
+  set registers 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
         continue
@@ -47,24 +49,21 @@ foreach bterm [$block getBTerms] {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match ${scan_cell}_* $master] && $pin eq [expr {$input ? "D" : "Q"}]} {
-        set register $inst
-      } elseif {[string match sg13g2_buf_* $master] && [llength [$net getITerms]] == 1} {
-        set next $inst
+        lappend cells $inst
+        incr registers
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
       }
     }
-    if {$register ne "NULL" || $next eq "NULL"} {
-      break
-    }
-    lappend path $next
-    set net [[$next findITerm [expr {$input ? "X" : "A"}]] getNet]
   }
-  if {$register eq "NULL"} {
+  if {!$registers} {
     continue
   }
   set pin_box [$bterm getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
-  foreach inst [concat $path [list $register]] {
+  foreach inst $cells {
     set master [$inst getMaster]
     set x [expr {$west ? [$core xMin] : [$core xMax] - [$master getWidth]}]
     $inst setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
