@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join $flow_dir top views.tcl]
 
 load_stage place
+
+# Legal positions first: the flip-flops are split into the segments west and east of the lane column by
+# where they will stay. Split at global placement, legalization moved some across the column, and five
+# chains crossed it twice (design review, R3-6).
+detailed_placement
 plan_macro_clocks
 hold_scan_enable
 
