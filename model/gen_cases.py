@@ -352,6 +352,13 @@ def write_readme(folder, rows):
             f"     - {result.beam_error}",
             f"     - {CASES[name][1]}",
         ]
+    lines += [
+        "",
+        "The lane column cases of the scan check are written by hand. ``scan_cross_good.def`` and",
+        "``scan_cross_bad.def`` place the flip-flops of ``scan_good.v`` on both sides of a stand-in",
+        "lane column (``scan_cross_column.lef``), and ``scan_cross_lane.v`` runs a chain through a",
+        "lane, placed by ``scan_cross_lane_good.def`` and ``scan_cross_lane_bad.def``.",
+    ]
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
 
 
