@@ -66,8 +66,11 @@ endef
 scan-shift-lane: $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
 	$(call scan_shift,rcmc_lane,rcmc_lane,4,$(LANE_SCAN_NETLIST),$(if $(wildcard $(LANE_CHAIN_REPORT)),--report $(LANE_CHAIN_REPORT)),)
 
-scan-shift-top: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
-	$(call scan_shift,rcmc,rcmc,17,$(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST),--pkt-chains 16,+define+SCAN_PKT_CLOCK)
+# The chains are also held to one crossing of the lane column on the top's DEF
+scan-shift-top: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) $(TOP_DEF) $(LANE_ABSTRACT) tb/scan_shift_tb.sv scripts/scan_chains.py
+	$(if $(strip $(TOP_DEF)),,$(error scan-shift-top needs TOP_DEF, the top's routed DEF))
+	$(call scan_shift,rcmc,rcmc,17,$(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST),--pkt-chains 16 \
+	  --def $(TOP_DEF) --lef $(CELL_LEF) --lef $(LANE_ABSTRACT),+define+SCAN_PKT_CLOCK)
 
 # A test netlist whose chains trace but must fail in simulation
 define scan_shift_bad
@@ -79,8 +82,18 @@ define scan_shift_bad
 	  +chains=$(CHECK_DIR)/$(1).chains +run=$(1); test $$? -eq 1
 endef
 
-# The good test netlist must pass, the cut chain must fail its trace, and the chain behind a
-# closed clock gate and the inverted chain must fail in simulation
+# Lane column crossings of a test netlist: $(1) case, $(2) module, $(3) chains, $(4) pkt_clk chain,
+# $(5) netlist
+define scan_cross
+	$(RUN_CHECK) "scan chains $(2)" $(CHECK_DIR)/scan_chains_$(1).log \
+	  $(PYTHON) scripts/scan_chains.py --top $(2) --chains $(3) --pkt-chains $(4) \
+	  --def tests/cases/$(1).def --lef $(CELL_LEF) --lef tests/cases/scan_cross_column.lef \
+	  --column-master scan_column --out $(CHECK_DIR)/$(1).chains $(5)
+endef
+
+# The good test netlist must pass, the cut chain must fail its trace, the chain behind a closed
+# clock gate and the inverted chain must fail in simulation, and the chains that cross the lane
+# column more than once must fail their trace
 scan-shift-selftest: tb/scan_shift_tb.sv scripts/scan_chains.py
 	$(call scan_shift,scan_good,scan_case,3,tests/cases/scan_good.v,--pkt-chains 2,+define+SCAN_PKT_CLOCK)
 	$(RUN_CHECK) "scan chains scan_case" $(CHECK_DIR)/scan_chains_scan_broken.log \
@@ -91,6 +104,16 @@ scan-shift-selftest: tb/scan_shift_tb.sv scripts/scan_chains.py
 	grep -q 'chain 1 .* scan_out stays unknown' $(CHECK_DIR)/scan_scan_gated.log
 	$(call scan_shift_bad,scan_inverted)
 	grep -q 'chain 0 .*: inverted$$' $(CHECK_DIR)/scan_scan_inverted.log
+	$(call scan_cross,scan_cross_good,scan_case,3,2,tests/cases/scan_good.v)
+	grep -q 'lane column crossings: 2 core chains once each, pkt_clk chain none' $(CHECK_DIR)/scan_chains_scan_cross_good.log
+	$(call scan_cross,scan_cross_bad,scan_case,3,2,tests/cases/scan_good.v); test $$? -eq 1
+	grep -q 'core chain 0 crosses the lane column 3 times: flop_00 (west) to flop_01 (east), flop_01 (east) to flop_02 (west)' \
+	  $(CHECK_DIR)/scan_chains_scan_cross_bad.log
+	grep -q 'pkt_clk chain 2 crosses the lane column twice' $(CHECK_DIR)/scan_chains_scan_cross_bad.log
+	$(call scan_cross,scan_cross_lane_good,scan_lane_case,2,1,tests/cases/scan_cross_lane.v)
+	$(call scan_cross,scan_cross_lane_bad,scan_lane_case,2,1,tests/cases/scan_cross_lane.v); test $$? -eq 1
+	grep -q 'core chain 0 crosses the lane column 3 times: through u_lane0, u_lane0 (east) to flop_return (west)' \
+	  $(CHECK_DIR)/scan_chains_scan_cross_lane_bad.log
 	@echo "scan shift self-test: the bad cases failed as expected"
 
 # Hold buffer area of a placed or routed level
