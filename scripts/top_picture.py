@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Picture of the routed top for the README: parts drawn as filled boxes, wires left out
+# Picture of the top for the README and the packing study: parts drawn as filled boxes, wires left out
 
 import argparse
 import os
@@ -47,35 +47,72 @@ def read_def(def_path):
     sys.exit(f"top picture: no keep-out in the north-east corner of {def_path}")
 
 
+def lef_sizes(paths):
+    """Outline of each LEF macro, in nm"""
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            sizes[name] = (round(float(width) * 1000), round(float(height) * 1000))
+    return sizes
+
+
+def def_instances(def_path, sizes):
+    """(master, box) of each placed component of a DEF in nm; turned ones swap their sides"""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    found = []
+    pattern = r"^\s*- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)"
+    for master, x, y, orient in re.findall(pattern, section, re.M):
+        if master not in sizes:
+            sys.exit(f"top picture: no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        left, bottom = int(x) * 1000 // units, int(y) * 1000 // units
+        found.append((master, db.Box(left, bottom, left + width, bottom + height)))
+    return found
+
+
 def main():
-    parser = argparse.ArgumentParser(description="PNG of the routed top's parts")
-    parser.add_argument("gds", metavar="GDS")
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the keep-out")
+    parser = argparse.ArgumentParser(description="PNG of the top's parts")
+    parser.add_argument("gds", metavar="GDS", nargs="?", help="routed GDS; without it, the DEF's components and --lef")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF, for the keep-out and rows")
+    parser.add_argument("--lef", action="append", default=[], help="LEFs of the cells and macros, without a GDS")
     parser.add_argument("--lane", default="rcmc_lane")
     parser.add_argument("--bank", required=True, help="bank SRAM cell name")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=600)
     args = parser.parse_args()
 
-    for path in (args.gds, args.def_path):
-        if not os.path.isfile(path):
+    for path in [args.gds, args.def_path] + args.lef:
+        if path is not None and not os.path.isfile(path):
             sys.exit(f"top picture: {path} is missing")
+    if args.gds is None and not args.lef:
+        sys.exit("top picture: give a GDS, or LEFs for the DEF's components")
 
-    source = db.Layout()
-    source.read(args.gds)
-    top = source.top_cell()
     die_box, keepout, rows = read_def(args.def_path)
-    scale = source.dbu / 0.001
+    if args.gds is not None:
+        source = db.Layout()
+        source.read(args.gds)
+        top = source.top_cell()
+        scale = source.dbu / 0.001
+        instances = [(inst.cell.name, inst.bbox().transformed(db.ICplxTrans(scale))) for inst in top.each_inst()]
+        name = top.name
+    else:
+        instances = def_instances(args.def_path, lef_sizes(args.lef))
+        name = "top"
 
     # Instance outlines, by kind
     picture = db.Layout()
     picture.dbu = 0.001
-    cell = picture.create_cell(top.name)
+    cell = picture.create_cell(name)
     layers = {name: picture.layer(index, 0) for index, name in enumerate(PARTS)}
     lanes, banks = [], []
-    for inst in top.each_inst():
-        name = inst.cell.name
-        box = inst.bbox().transformed(db.ICplxTrans(scale))
+    for name, box in instances:
         if name == args.lane:
             lanes.append(box)
             cell.shapes(layers["lane"]).insert(box)
