@@ -113,3 +113,6 @@ foreach {key value} $figures {
   puts $handle "$key $value"
 }
 close $handle
+
+# Placed layout for its picture
+write_def $build_dir/candidate.def
