@@ -78,3 +78,45 @@ area-figures: scripts/strip_usage.tcl scripts/lane_outline.py
 	  --cell-lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
 	  --settings flow/rcmc_lane/settings.tcl --limits signoff/rcmc_lane.limits.toml \
 	  --report $(AREA_DIR)/strip_usage.rpt --out $(AREA_DIR)/lane_outline.rpt
+
+# Packing candidates (flow/top/candidates): each to its clock tree in a folder of its own, then the
+# global-route report of flow/top/candidate.tcl. The release 1.0 lane is built from its own commit.
+CANDIDATES := release_lane flat_lane turned_banks
+RELEASE_1_0 := ef0adb3
+RELEASE_1_0_DIR := $(BUILD)/release_1.0
+RELEASE_LANE_VIEWS := $(RELEASE_1_0_DIR)/build/rcmc_lane/views
+candidate_lane_views = $(if $(filter release_lane,$(1)),$(abspath $(RELEASE_LANE_VIEWS)),$(abspath $(LANE)/views))
+
+.PHONY: candidates release-lane-views
+
+release-lane-views: $(RELEASE_LANE_VIEWS)/rcmc_lane.lef
+
+$(RELEASE_LANE_VIEWS)/rcmc_lane.lef:
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) THREADS=$(THREADS) views-lane
+
+candidates: $(foreach candidate,$(CANDIDATES),$(BUILD)/candidate_$(candidate)/reports/candidate.rpt)
+
+$(BUILD)/candidate_release_lane/reports/candidate.rpt: $(RELEASE_LANE_VIEWS)/rcmc_lane.lef
+$(BUILD)/candidate_flat_lane/reports/candidate.rpt $(BUILD)/candidate_turned_banks/reports/candidate.rpt: $(LANE)/views/rcmc_lane.lef
+
+$(BUILD)/candidate_%/reports/candidate.rpt: flow/top/candidates/%.tcl flow/top/candidate.tcl flow/corners.tcl flow/top/backend_settings.tcl $(TOP_FLOW)
+	LANE_VIEW_DIR=$(call candidate_lane_views,$*) TOP_CANDIDATE=$< \
+	  $(MAKE) THREADS=$(THREADS) TOP=$(BUILD)/candidate_$* cts-top
+	LEVEL=top BUILD_DIR=$(BUILD)/candidate_$* LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) TOP_NETLIST=$(TOP_NETLIST) \
+	LANE_VIEW_DIR=$(call candidate_lane_views,$*) TOP_CANDIDATE=$< \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/candidate_$*/logs/candidate.log flow/top/candidate.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(BUILD)/candidate_$*/logs/candidate.log; exit 1; }
+	cat $@
+
+# Pictures of the placed candidates for the packing study
+.PHONY: candidate-pictures
+
+candidate-pictures: $(foreach candidate,$(CANDIDATES),doc/images/candidate_$(candidate).png)
+
+doc/images/candidate_%.png: $(BUILD)/candidate_%/reports/candidate.rpt scripts/top_picture.py
+	$(KLAYOUT_PYTHON) scripts/top_picture.py --def $(BUILD)/candidate_$*/candidate.def --bank $(BANK_SRAM) --out $@ \
+	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(call sram_lef,$(BANK_SRAM)) \
+	  --lef $(call candidate_lane_views,$*)/rcmc_lane.lef
