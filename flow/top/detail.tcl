@@ -7,13 +7,26 @@ load_stage stitch
 plan_macro_clocks
 hold_scan_enable
 
+# Port registers stay beside their pins: placement improvement pulled stack_valid's register 60 um
+# inwards, towards its other loads, and left it 104 um from the pin. They are held while the rest moves,
+# as they stand after repair.
+proc hold_port_cells {status} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach inst [port_register_cells $bterm] {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
 detailed_placement
 
 # Setup repair
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+hold_port_cells FIRM
 improve_placement
+hold_port_cells PLACED
 check_placement -verbose -report_file_name $report_dir/detail.placement.rpt
 
 report_stage detail

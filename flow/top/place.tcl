@@ -31,33 +31,8 @@ place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing
 # them there.
 set moved 0
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set cells {}
-  set registers 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match ${scan_cell}_* $master] && $pin eq [expr {$input ? "D" : "Q"}]} {
-        lappend cells $inst
-        incr registers
-      } elseif {[string match sg13g2_buf_* $master]} {
-        lappend cells $inst
-        lappend nets [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
-      }
-    }
-  }
-  if {!$registers} {
+  set cells [port_register_cells $bterm]
+  if {![llength $cells]} {
     continue
   }
   set pin_box [$bterm getBBox]

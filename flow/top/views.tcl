@@ -103,3 +103,36 @@ proc plan_macro_clocks {} {
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# A port's register tree: every flip-flop whose data input the port drives, or that drives the output
+# port, through buffers alone, with those buffers. Timing-driven placement can split a port's net into a
+# tree of buffers, so the whole tree is followed. Empty where no flip-flop is found.
+proc port_register_cells {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set cells {}
+  set registers 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ${::scan_cell}_* $master] && $pin eq [expr {$input ? "D" : "Q"}]} {
+        lappend cells $inst
+        incr registers
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
+      }
+    }
+  }
+  expr {$registers ? $cells : {}}
+}
