@@ -81,8 +81,16 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
 }
 
-# Every size of one buffer, printed with the skews that it leaves; returns the size with the smallest worst skew over
-# both corners, and leaves the buffer at that size
+# A trial's score: the worst skew over both corners where the slow corner is within the tolerance, and otherwise the
+# slow corner's skew far above any of those. The tolerance binds at the slow corner, and the root's sizes step by
+# 0.05 to 0.1 ns, so the smallest skew over both corners alone picked a root that missed it at slow.
+proc balance_score {skews} {
+  set slow [worst_skew $skews slow]
+  expr {$slow > $::balance_tolerance ? 1000.0 * $slow : [worst_skew $skews]}
+}
+
+# Every size of one buffer, printed with the skews that it leaves; returns the size with the best score, and leaves
+# the buffer at that size
 proc best_size {inst label} {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -92,8 +100,8 @@ proc best_size {inst label} {
     set skews [lane_skews]
     puts [format "balance: %s %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
       $label $cell [worst_skew $skews slow] [worst_skew $skews fast]]
-    if {![llength $best] || [worst_skew $skews] < [lindex $best 1]} {
-      set best [list $cell [worst_skew $skews]]
+    if {![llength $best] || [balance_score $skews] < [lindex $best 1]} {
+      set best [list $cell [balance_score $skews]]
     }
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
@@ -137,7 +145,7 @@ report_lane_clocks route_before_balance
 # where another size leaves less skew
 set root [$block findInst lane_clock_root]
 set root_cell [[$root getMaster] getName]
-set worst [worst_skew [lane_skews]]
+set worst [balance_score [lane_skews]]
 lassign [best_size $root "root"] cell skew
 if {$cell ne $root_cell && $skew < $worst - $balance_gain} {
   set worst $skew
@@ -158,7 +166,7 @@ while {[llength $added] < $balance_buffers} {
   foreach cell $balance_cells {
     $trial swapMaster [[ord::get_db] findMaster $cell]
     set skews [lane_skews]
-    set skew [worst_skew $skews]
+    set skew [balance_score $skews]
     puts [format "balance: %d buffers, the last %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
       [expr {[llength $added] + 1}] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
     if {![llength $best] || $skew < [lindex $best 1]} {
@@ -179,29 +187,41 @@ puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead 
 # where no buffer is kept
 route_delays [concat $resized $added]
 
-# The trials time the new nets without wire. On the extracted wires each added buffer, or the root where none was
-# kept, is tried in every size once more, one after the other, and changed where another size leaves less skew.
-set sized [expr {[llength $added] ? $added : [list $root]}]
+# The trials time the new nets without wire, and their wires added 0.04 ns at slow once routed. On the extracted wires
+# every combination of sizes of the last added buffer and the root is tried, and the best kept where it scores better
+# than the routed sizes. The root's and a buffer's sizes step by 0.03 to 0.15 ns each, so only together do they come
+# within the tolerance: one at a time left the lanes 56 ps early.
+set sized [concat [lrange $added end end] [list $root]]
 $root setDoNotTouch 0
-set changed {}
-set originals {}
+set originals [lmap inst $sized {[$inst getMaster] getName}]
+set best [list $originals [balance_score [lane_skews]]]
+set combinations {{}}
 foreach inst $sized {
-  set current [[$inst getMaster] getName]
-  lappend originals $current
-  set best [list $current [worst_skew [lane_skews]]]
-  foreach cell $balance_cells {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    set skews [lane_skews]
-    puts [format "balance: routed, %s as %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
-      [$inst getName] $cell [worst_skew $skews slow] [worst_skew $skews fast]]
-    if {[worst_skew $skews] < [lindex $best 1] - $balance_gain} {
-      set best [list $cell [worst_skew $skews]]
+  set longer {}
+  foreach combination $combinations {
+    foreach cell $balance_cells {
+      lappend longer [concat $combination [list $cell]]
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-  if {[lindex $best 0] ne $current} {
+  set combinations $longer
+}
+foreach combination $combinations {
+  foreach inst $sized cell $combination {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  set skews [lane_skews]
+  puts [format "balance: routed, %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
+    $combination [worst_skew $skews slow] [worst_skew $skews fast]]
+  if {[balance_score $skews] < [lindex $best 1] - $balance_gain} {
+    set best [list $combination [balance_score $skews]]
+  }
+}
+set changed {}
+foreach inst $sized cell [lindex $best 0] current $originals {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  if {$cell ne $current} {
     lappend changed $inst
-    puts "balance: [$inst getName] is now [lindex $best 0]"
+    puts "balance: [$inst getName] is now $cell"
   }
 }
 
