@@ -263,10 +263,12 @@ after the mean, so a branch balanced on it would leave the lanes early.
 The tree stage sets the lane branch on estimated wires, which leaves the lanes early once the wires
 are extracted, because the long register tree slows down more than the short branch. The route
 stage therefore balances the branch again on extracted wires at both corners (Extraction). It first
-tries every size of the branch's root buffer, then buffers ahead of the root, and keeps what leaves
-the smallest skew over both corners. A buffer moves the slow corner by about 0.1 ns and about twice
-as much as the fast one, so the two corners cannot both be exact. The stage stops if a lane is more
-than 50 ps off at slow.
+tries every size of the branch's root buffer, then buffers ahead of the root, and on the routed
+wires every pair of sizes of the root and the last buffer. It keeps the choice with the smallest
+skew over both corners among those within 50 ps at slow, and stops if none is. The sizes step by
+0.03 to 0.15 ns, and a buffer moves the slow corner by about 0.1 ns and the fast one by about half
+as much, so the two corners cannot both be exact. On the release 1.1 layout the lanes are 9 to
+17 ps early at slow and 94 to 98 ps early at fast.
 
 Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
 period on each side.
@@ -311,55 +313,74 @@ Floorplan
 ---------
 
 A lane has 4,216 flip-flops, mostly the FFT's delay lines, and about 16,000 other cells. After
-the clock tree, repair and fill of its first routed layout its cells cover 453,500 um2. At the
-specification's 53% that needs 855,700 um2 of core besides the two SRAMs (702.8 x 137.0 um,
-192,500 um2 together), so the core is 1,636 x 642.6 um and the lane 1,676.16 x 687.96 um with
-20 um of core margin and SRAM halo. Both SRAMs stand at the lane's west end, the beam buffer on the
-south edge (mirrored) and the FFT delay on the north edge, with their pins facing the logic
-between them. Inputs enter on the west edge and outputs leave on the east edge, so the data flows
-from west to east through buffer, ramp, FFT and power.
+placement its cells cover 436,700 um2, and 453,600 um2 after the clock tree, repair and fill. The
+core holds the placed cells at 52% of the core less the two SRAMs (702.8 x 137.0 um, 192,500 um2
+together), under the specification's 53% and inside the floorplan check's room of ten points
+below it. With 158 rows the core is 1,728.48 x 597.24 um, and with the core margins of 20.16 and
+22.68 um the lane is 1,768.80 x 642.60 um (1,136,631 um2, against the outline goal of 1,157,000).
+Both SRAMs stand at the lane's west end, the beam buffer on the south edge (mirrored) and the FFT
+delay on the north edge, with their pins facing the logic between them. The 59 inputs enter on
+the west edge between the SRAMs' halos, at 4.2 um, which needs 243.6 of the 283 um there. The 70
+outputs leave anywhere along the east edge, which no SRAM reaches. The data flows from west to
+east through buffer, ramp, FFT and power.
 
-At the top, the four lanes stand in one column west of centre, with channels of 29.4 to 29.8 um.
-A strip of 120 um along the west edge holds the link receiver, mapper and dispatch, and a strip of
-about 160 um east of the lanes holds the crossbar and scheduler. The eight banks (784.5 x 336.5 um)
-stand in two columns of four on the east, paired so that the pin edges of each pair face one
-horizontal channel of 150 um with that pair's four bank pipes. The drain, FIFO and packetizer sit
-beside the east edge under the monitor keep-out, which covers the north-east fifth of the width
-and of the height, rounded outward to the row grid, with no cells and no routing below TopMetal2.
-Macros and lanes are placed R0 or MX only, since their supply pins must cross the straps above
-them.
+At the top, the four lanes stand in one column on the west, with channels of 23.94 um. West of
+them a strip of 96 um holds the link's port registers, the receiver and most of the mapper and
+dispatch. East of them a strip of 146 um holds the crossbar and the bank pipes' input registers.
+The eight banks (784.5 x 336.5 um) stand in two columns of four against the east edge, 10 um
+apart, paired so that the pin edges of each pair face one horizontal channel of 141 um with that
+pair's four bank pipes, and back to back 10 um apart between the pairs. The scheduler, drain, FIFO
+and packetizer fill the area above the banks and beside the keep-out, which covers the north-east
+fifth of the width and of the height, rounded outward to the row grid, with no cells and no routing
+below TopMetal2. Macros and lanes are placed R0 or MX, since their supply pins must cross the
+straps above them.
+
+Each strip and channel is sized from what it used in the routed layout of release 1.0 (runs/,
+area figures 1): its cells at their 90th-percentile bin density with 10% more area, and its wires
+at 70% of the free tracks at its worst cut, whichever is wider. The crossbar strip is set by
+Metal4, where the lanes' words turn south to the pin channels: 212 of 298 tracks were used in
+142.7 um. The lane channels carry only the nets of the mapper and dispatch that are placed on
+both sides of the column, and take what the aspect ratio leaves of the height (23.94 um, under
+the specification's 30 um).
+
+The outline follows from these widths. The width is the west strip, a lane, the crossbar strip and
+the bank block with the core margins, 3,632.16 um, and the height is the width over the aspect
+ratio's upper end of 1.35, 2,691.36 um, which the lane column fills to within its channels. The
+lane's height of 642.6 um is the one at which the lane column and the aspect ratio meet: a flatter
+lane widens the die and a taller one heightens it. The top is 9.78 mm2 against the outline goal of
+8.87 mm2, and its free area (core less lanes, banks and keep-out) is 2.48 mm2. The routed top's
+cells cover about 33% of it against the 52% target.
+
+Three packings were placed and globally routed before this one was chosen (runs/, top packing
+2): the release 1.0 lane in one column (10.02 mm2, held at the aspect's lower end of 1.25 by the
+taller lane column), this flat lane (9.78 mm2), and the flat lane with the banks turned in four
+columns of two, with vertical pin channels (10.10 mm2). The banks' LEF allows R90, and the kit's
+datasheet of the macro (Physical Layout) names no restriction on orientation. Turned, their
+Metal4 supply pins run east to west and are joined by TopMetal1 straps, but two pin channels side
+by side make the bank block 59 um wider than two columns of four. Release 1.0 was 10.42 mm2
+(runs/, top route 2).
+
+No packing reaches 52%, because the fixed parts leave too little to fill. At the goal's 8.87 mm2
+the four lanes (4.55 mm2), the banks (2.11 mm2), the keep-out (0.35 mm2) and the core margins would
+leave about 1.6 mm2 for the top's 0.82 mm2 of cells, every strip, halo and channel included. In the
+one column the die's width is set by a lane beside the bank block (1,769 + 1,579 um) plus the two
+strips, and the aspect ratio then sets the height. That leaves 1.22 mm2 of rows above the banks
+and beside the keep-out, which the scheduler, drain and packetizer fill at 37%, while the west
+strip and the pin channels are filled at 51 to 62% (runs/, top route 3). The utilization target and the outline goal are
+therefore listed as pending with their measured figures, and the top is SIGNOFF OPEN on the
+outline goal alone.
 
 The floorplan places the pins from a trial placement. After global placement they are placed
 again, each on its own edge, where its register now stands: the beam link, ``clk``, ``rst_n`` and
 the test inputs on the west edge, the stack link, ``pkt_clk``, ``pkt_rst_n`` and the scan outputs
 on the east edge below the keep-out, at least 4.2 um apart. Then every flip-flop that takes a link
-input or drives a link output is moved beside its pin, with any buffer between them, and detailed
-placement legalizes it there. The top's floorplan check holds each of these registers within 80 um
-of its pin, measured along both wire directions to the register's centre. That allows the 20.16 um
-core margin, the register and its port buffer side by side (about 21 um) and ten rows (37.8 um)
-along the edge. On the layout of runs/top_ports_1.rst the worst is 48.8 um (``beam_data[19]``),
-against 927 um (``beam_data[30]``) when the pins kept their trial order. ``stack_ready`` has no
-register, since it goes straight into the load enable of the stack link's output registers.
-
-The lanes first stood two by two, the plan's packing, which is the most compact (runs/, top
-packing study). But the lanes block every layer up to TopMetal1, TopMetal1 runs north to south and
-TopMetal2 carries power only, so about 300 nets between the west lanes and the crossbar, and
-between dispatch and the east lanes, had to pass the 30 um channel between the lane rows, and
-global routing failed. In one column, every lane takes its inputs from the west strip and gives
-its words to the crossbar strip. Some nets still run along the lane channels, because part of the
-dispatch and mapper logic is placed east of the lanes. The third review counted 17, 44 and 68 nets
-in the three channels, the north channel on 53 of 71 Metal3 tracks, and they route without
-violations (design review, third review, R3-3).
-
-The top is then 3,608.64 x 2,887.92 um (1.25:1), 10.42 mm2 against the outline goal of
-8.87 mm2. The free area (core less lanes, banks and keep-out) is 3.03 mm2. The synthesized cells
-cover 20.0% of it at the floorplan, and the routed top's 819,777 um2 of cells (after the tree,
-repair and routing, without fill) cover 27.1%, against the 52% target. No packing of four lanes,
-eight banks and the keep-out into a 1.3:1 outline with channels of 30 um or less comes near 52%.
-A flatter lane of the same core area (about 1,751 x 660 um) would give 10.19 mm2 and 28.9%
-(computed in the third review, not built). The utilization target and the outline goal are
-therefore listed as pending with their measured figures, and the top is SIGNOFF OPEN on the
-outline goal alone.
+input or drives a link output is moved beside its pin, with the whole tree of buffers between
+them, and detailed placement legalizes it there. Detailed placement's improvement holds these cells
+in place, since it once pulled ``stack_valid``'s register 60 um inwards towards its other loads.
+The top's floorplan check holds each register within 80 um of its pin, measured along both wire
+directions to the register's centre. That allows the 20.16 um core margin, the register and its
+port buffer side by side (about 21 um) and ten rows (37.8 um) along the edge. ``stack_ready`` has
+no register, since it goes straight into the load enable of the stack link's output registers.
 
 Power grid
 ----------
