@@ -4,11 +4,12 @@ set design rcmc_lane
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set macros [list $sram]
 
-# Floorplan: 158 rows of core, and a core width that holds the cells at 52% of the core less the SRAMs.
-# The lane is flatter than in release 1.0 (1676.16 x 687.96 um) so that four of them in one column
-# leave the top a lower die at its aspect ratio.
-set die_width 1768.80
-set die_height 642.60
+# Floorplan: 159 rows of core, and a core width that holds the routed cells at 52.9% of the core less the
+# SRAMs, under the specification's 53%, with the die under its outline goal. The lane is flatter than in
+# release 1.0 (1676.16 x 687.96 um) so that four of them in one column leave the top a lower die at its
+# aspect ratio.
+set die_width 1788.00
+set die_height 646.38
 
 # Core margins on the site and row grid (0.48 x 3.78 um)
 set core_margin_x 20.16
