@@ -264,11 +264,12 @@ The tree stage sets the lane branch on estimated wires, which leaves the lanes e
 are extracted, because the long register tree slows down more than the short branch. The route
 stage therefore balances the branch again on extracted wires at both corners (Extraction). It first
 tries every size of the branch's root buffer, then buffers ahead of the root, and on the routed
-wires every pair of sizes of the root and the last buffer. It keeps the choice with the smallest
-skew over both corners among those within 50 ps at slow, and stops if none is. The sizes step by
-0.03 to 0.15 ns, and a buffer moves the slow corner by about 0.1 ns and the fast one by about half
-as much, so the two corners cannot both be exact. On the release 1.1 layout the lanes are 9 to
-17 ps early at slow and 94 to 98 ps early at fast.
+wires every pair of sizes of the root and the last buffer. Among the choices that leave every lane
+within 50 ps of the registers at slow, it keeps the one whose largest skew at either corner is
+smallest, and it stops if there is none. The sizes step by 0.03 to 0.15 ns, and a buffer moves the
+slow corner by about 0.1 ns and the fast one by about half as much, so the two corners cannot both
+be exact. On the release 1.1 layout the lanes are 32 to 41 ps early at slow and 52 to 56 ps early
+at fast. Hold on the lanes' ports is timed flat across both levels at both corners (flat timing).
 
 Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
 period on each side.
@@ -276,10 +277,13 @@ period on each side.
 Scan
 ----
 
-Every flip-flop becomes ``sg13g2_sdfrbpq``. The lane has four chains of about 1,200 flip-flops,
-stitched by location after the first global placement. At the top, each of the 16 lane chains is
-extended by a segment of top core flip-flops, and the packetizer domain has its own chain, so no
-chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+Every flip-flop becomes ``sg13g2_sdfrbpq``. The lane has four chains of 1,053 to 1,055
+flip-flops, stitched by location after the first global placement. At the top, each of the 16 lane
+chains gets a segment of the top's core flip-flops west of the lane column ahead of it and one
+east of the column after it, so that every chain crosses the column once, through its lane. The
+segments are split on legal positions, and the scan check counts each chain's crossings. The
+packetizer domain has its own chain, east of the column, so no chain crosses clocks and no lockup
+latch is needed. No chain ends on a synchronizer's first stage.
 Every chain ends on a flip-flop with a reset, so ``scan_out`` is known in functional mode after
 reset. The stitching moves the last such flip-flop of a chain's order to its end. At the top, a
 band of east segment flip-flops can hold only bank pipe data registers, which have no reset, and
@@ -313,14 +317,16 @@ Floorplan
 ---------
 
 A lane has 4,216 flip-flops, mostly the FFT's delay lines, and about 16,000 other cells. After
-placement its cells cover 436,700 um2, and 453,600 um2 after the clock tree, repair and fill. The
-core holds the placed cells at 52% of the core less the two SRAMs (702.8 x 137.0 um, 192,500 um2
-together), under the specification's 53% and inside the floorplan check's room of ten points
-below it. With 158 rows the core is 1,728.48 x 597.24 um, and with the core margins of 20.16 and
-22.68 um the lane is 1,768.80 x 642.60 um (1,136,631 um2, against the outline goal of 1,157,000).
+placement its cells cover 436,800 um2, and about 452,200 um2 after the clock tree and repair (fill
+left out). The specification's 53% counts these routed cells over the core less the two SRAMs
+(702.8 x 137.0 um, 192,500 um2 together), as the lane's outline goal does. With 159 rows the core
+is 1,747.68 x 601.02 um, which the routed cells cover at 52.7% and the placed ones at 50.9%, inside
+the floorplan check's room of ten points below 53%. With the core margins of 20.16 and 22.68 um the
+lane is 1,788.00 x 646.38 um (1,155,727 um2, against the outline goal of 1,157,000). Between the
+goal and the 53% the core's width has a window of about 10 um at this height.
 Both SRAMs stand at the lane's west end, the beam buffer on the south edge (mirrored) and the FFT
 delay on the north edge, with their pins facing the logic between them. The 59 inputs enter on
-the west edge between the SRAMs' halos, at 4.2 um, which needs 243.6 of the 283 um there. The 70
+the west edge between the SRAMs' halos, at 4.2 um, which needs 243.6 of the 287 um there. The 70
 outputs leave anywhere along the east edge, which no SRAM reaches. The data flows from west to
 east through buffer, ramp, FFT and power.
 
@@ -339,22 +345,25 @@ Each strip and channel is sized from what it used in the routed layout of releas
 area figures 1): its cells at their 90th-percentile bin density with 10% more area, and its wires
 at 70% of the free tracks at its worst cut, whichever is wider. The crossbar strip is set by
 Metal4, where the lanes' words turn south to the pin channels: 212 of 298 tracks were used in
-142.7 um. The lane channels carry only the nets of the mapper and dispatch that are placed on
-both sides of the column, and take what the aspect ratio leaves of the height (23.94 um, under
-the specification's 30 um).
+142.7 um. The lane channels carry every net between the west strip and the rest of the top: the
+nets of the mapper and dispatch where their logic lies on both sides of the column, the lanes'
+``buffer_release`` and ``drop_valid``, the clock trunk, the resets, and the scan enable and test
+mode trees. Release 1.0's channels carried 130 such nets on 15 to 41 of 70 Metal5 tracks each.
+Three channels of 23.94 um give 57 tracks a channel on each of Metal3 and Metal5, 342 together. On
+the release 1.1 layout 160 nets cross them (runs/, top route 3).
 
 The outline follows from these widths. The width is the west strip, a lane, the crossbar strip and
-the bank block with the core margins, 3,632.16 um, and the height is the width over the aspect
-ratio's upper end of 1.35, 2,691.36 um, which the lane column fills to within its channels. The
-lane's height of 642.6 um is the one at which the lane column and the aspect ratio meet: a flatter
-lane widens the die and a taller one heightens it. The top is 9.78 mm2 against the outline goal of
-8.87 mm2, and its free area (core less lanes, banks and keep-out) is 2.48 mm2. The routed top's
-cells cover about 33% of it against the 52% target.
+the bank block with the core margins, 3,651.36 um, and the height is the width over the aspect
+ratio's upper end of 1.35, 2,706.48 um, which the lane column fills to within its channels. The
+lane's height of 646.38 um is the one at which the lane column and the aspect ratio meet: a flatter
+lane widens the die and a taller one heightens it. The top is 9.88 mm2 against the outline goal of
+8.87 mm2, and its free area (core less lanes, banks and keep-out) is 2.50 mm2. The routed top's
+cells cover about 32% of it against the 52% target.
 
 Three packings were placed and globally routed before this one was chosen (runs/, top packing
 2): the release 1.0 lane in one column (10.02 mm2, held at the aspect's lower end of 1.25 by the
-taller lane column), this flat lane (9.78 mm2), and the flat lane with the banks turned in four
-columns of two, with vertical pin channels (10.10 mm2). The banks' LEF allows R90, and the kit's
+taller lane column), this flat lane (9.88 mm2), and the flat lane with the banks turned in four
+columns of two, with vertical pin channels (10.21 mm2). The banks' LEF allows R90, and the kit's
 datasheet of the macro (Physical Layout) names no restriction on orientation. Turned, their
 Metal4 supply pins run east to west and are joined by TopMetal1 straps, but two pin channels side
 by side make the bank block 59 um wider than two columns of four. Release 1.0 was 10.42 mm2
@@ -363,10 +372,10 @@ by side make the bank block 59 um wider than two columns of four. Release 1.0 wa
 No packing reaches 52%, because the fixed parts leave too little to fill. At the goal's 8.87 mm2
 the four lanes (4.55 mm2), the banks (2.11 mm2), the keep-out (0.35 mm2) and the core margins would
 leave about 1.6 mm2 for the top's 0.82 mm2 of cells, every strip, halo and channel included. In the
-one column the die's width is set by a lane beside the bank block (1,769 + 1,579 um) plus the two
-strips, and the aspect ratio then sets the height. That leaves 1.22 mm2 of rows above the banks
-and beside the keep-out, which the scheduler, drain and packetizer fill at 37%, while the west
-strip and the pin channels are filled at 51 to 62% (runs/, top route 3). The utilization target and the outline goal are
+one column the die's width is set by a lane beside the bank block (1,788 + 1,579 um) plus the two
+strips, and the aspect ratio then sets the height. That leaves 1.23 mm2 of rows above the banks
+and beside the keep-out, which the scheduler, drain and packetizer fill at 36%, while the west
+strip and the pin channels are filled at 48 to 61% (runs/, top route 3). The utilization target and the outline goal are
 therefore listed as pending with their measured figures, and the top is SIGNOFF OPEN on the
 outline goal alone.
 
@@ -388,8 +397,10 @@ Power grid
 The lane has Metal1 rails, Metal5 straps running east to west, which also cross the SRAMs' Metal4
 supply pins, and TopMetal1 straps running north to south, which are its supply pins. The top adds
 TopMetal2 straps for power only, joined to the lanes' TopMetal1 pins, Metal5 straps over the banks,
-and its own rails and straps for its cells. TopMetal2 lines keep 5 um apart where one is wider than
-5 um and they run side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
+and its own rails and straps for its cells. The lane's TopMetal1 straps are 2.2 um wide at a 60 um
+pitch, and the top's TopMetal2 straps 10 um wide at a 100 um pitch, so that neighbours of the two
+nets stand 40 um apart. TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run
+side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
 
 Extraction
@@ -488,7 +499,7 @@ The first synthesis of the whole RTL (runs/, first top synthesis) gives each lan
 (4,216 flip-flops) at ``FFT_WIDTH`` 12, which is nearest the plan's 20,000. Each bit of the FFT
 word costs about 1,170 cells, and widths 10 to 14 give 18,065 to 22,710 cells a lane.
 
-The top's own logic is 34,471 cells with 7,309 flip-flops, against the plan's 14,000 cells and
+The top's own logic is 34,693 cells with 7,312 flip-flops, against the plan's 14,000 cells and
 3,900 flip-flops, and the whole block is about 116,000 cells against the requirements' 94,000. The
 difference is in registers that the plan's estimate left out or undercounted. The eight bank pipes
 and the crossbar hold 2,457 flip-flops, because each pipe registers a lane word, the read data and
