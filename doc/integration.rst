@@ -2,9 +2,173 @@ Integration notes
 =================
 
 These notes are for the chip's integration team. The block is ``rcmc``, a rectangle of about
-3.6 x 2.9 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
-formats and reset behaviour are in the interface document; the numbers below are what the chip
-around the block must respect.
+3.6 x 2.7 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
+formats and reset behaviour are in the interface document, and the numbers below are what the chip
+around the block must respect. They describe release 1.1. Unless a section names another source,
+the figures come from the final DEFs and the hand-off views of the release 1.1 build, whose
+sign-off is recorded as make signoff 3 (runs/make_signoff_3.rst).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 repacks the top and gives the lane a wider and lower outline. The RTL, the ports, their
+edges and layers, the top's pin counts (153 west and 86 east) and the 4.2 um minimum pin spacing are
+unchanged. A chip that placed release 1.0 needs the new outline, pin positions and keep-out, and
+must balance its clock tree again against the new insertion delays. Both releases have their
+origin at the south-west corner and the same core offsets (20.16 um on the west and east sides,
+22.68 um on the south and north sides), so the east edge moves 23.52 um out and the north edge
+196.56 um in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``rcmc`` outline (um)
+     - 3,608.64 x 2,887.92 (10.42 mm2)
+     - 3,632.16 x 2,691.36 (9.78 mm2)
+   * - ``rcmc`` core (um)
+     - 3,568.32 x 2,842.56
+     - 3,591.84 x 2,646.00
+   * - ``rcmc_lane`` outline (um)
+     - 1,676.16 x 687.96
+     - 1,768.80 x 642.60
+   * - ``rcmc_lane`` core (um)
+     - 1,635.84 x 642.60
+     - 1,728.48 x 597.24
+   * - keep-out, south-west corner and size (um)
+     - (2,886.72, 2,309.58), 721.92 x 578.34
+     - (2,905.44, 2,150.82), 726.72 x 540.54
+   * - ``rcmc`` TopMetal2 straps, centre lines (y, um)
+     - 28 ``VDD`` from 97.68 to 2,797.68, 29 ``VSS`` from 47.68 to 2,847.68
+     - 26 ``VDD`` from 97.68 to 2,597.68, 27 ``VSS`` from 47.68 to 2,647.68
+   * - ``rcmc_lane`` TopMetal1 straps, centre lines (x, um)
+     - 27 ``VDD`` from 65.16 to 1,625.16, 28 ``VSS`` from 35.16 to 1,655.16
+     - 29 ``VDD`` from 65.16 to 1,745.16, 29 ``VSS`` from 35.16 to 1,715.16
+   * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
+     - 1.337 to 2.592, 0.918 to 1.708, 0.632 to 1.191
+     - 1.128 to 2.350, 0.767 to 1.606, 0.550 to 1.178
+   * - ``rcmc`` ``pkt_clk`` insertion delay (ns)
+     - 0.757 to 0.856, 0.480 to 0.560, 0.325 to 0.390
+     - 0.765 to 0.835, 0.493 to 0.529, 0.331 to 0.362
+   * - ``rcmc_lane`` ``clk`` insertion delay (ns)
+     - 0.230 to 1.300, 0.154 to 0.870, 0.112 to 0.621
+     - 0.221 to 1.245, 0.147 to 0.841, 0.107 to 0.601
+
+The straps keep their width and pitch and their distance from the south edge (top) or west edge
+(lane), so only their number changes with the outline. The insertion delays are read from each
+release's hand-off Liberty (make signoff 2 and make signoff 3) as described under Clocks and
+timing.
+
+Every port of the top moved along its edge. The spans below come from ``scripts/pin_table.py`` on
+the final DEF of each release, in um from the south-west corner. A single figure is a one-bit port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - release 1.0
+     - release 1.1
+   * - ``beam_data``
+     - west
+     - 963.5 to 2269.7
+     - 404.9 to 2269.7
+   * - ``beam_error``
+     - west
+     - 2030.3
+     - 2097.5
+   * - ``beam_ready``
+     - west
+     - 2114.3
+     - 2093.3
+   * - ``beam_sop``
+     - west
+     - 1984.1
+     - 2072.3
+   * - ``beam_valid``
+     - west
+     - 2101.7
+     - 2076.5
+   * - ``clk``
+     - west
+     - 1942.1
+     - 1916.9
+   * - ``rst_n``
+     - west
+     - 2126.9
+     - 2139.5
+   * - ``scan_en``
+     - west
+     - 1223.9
+     - 1173.5
+   * - ``scan_in``
+     - west
+     - 26.9 to 2601.5
+     - 26.9 to 2450.3
+   * - ``test_mode``
+     - west
+     - 1711.1
+     - 1715.3
+   * - ``pkt_clk``
+     - east
+     - 1984.1
+     - 1937.9
+   * - ``pkt_rst_n``
+     - east
+     - 1971.5
+     - 1912.7
+   * - ``scan_out``
+     - east
+     - 207.5 to 2286.5
+     - 123.5 to 2126.9
+   * - ``stack_data``
+     - east
+     - 1782.5 to 2059.7
+     - 1744.7 to 2017.7
+   * - ``stack_ready``
+     - east
+     - 2063.9
+     - 2021.9
+   * - ``stack_sop``
+     - east
+     - 1778.3
+     - 1740.5
+   * - ``stack_valid``
+     - east
+     - 2068.1
+     - 2026.1
+
+On the lane, only the east outputs and ``test_mode`` moved. Every other lane pin is where it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane port
+     - edge
+     - release 1.0
+     - release 1.1
+   * - ``buffer_release``
+     - east
+     - 207.5
+     - 203.3
+   * - ``out_data``
+     - east
+     - 194.9 to 505.7
+     - 110.9 to 404.9
+   * - ``out_valid``
+     - east
+     - 371.3
+     - 241.1
+   * - ``scan_out``
+     - east
+     - 182.3 to 472.1
+     - 98.3 to 371.3
+   * - ``test_mode``
+     - west
+     - 421.7
+     - 413.3
 
 Outline and pins
 ----------------
@@ -18,22 +182,22 @@ Outline and pins
      - signal layers
      - supply pins
    * - ``rcmc``
-     - 3,608.64 x 2,887.92
-     - 3,568.32 x 2,842.56
+     - 3,632.16 x 2,691.36
+     - 3,591.84 x 2,646.00
      - Metal2 to TopMetal1
      - ``VDD``, ``VSS`` straps on TopMetal2
    * - ``rcmc_lane``
-     - 1,676.16 x 687.96
-     - 1,636 x 642.6
+     - 1,768.80 x 642.60
+     - 1,728.48 x 597.24
      - Metal2 to Metal5
      - ``VDD``, ``VSS`` straps on TopMetal1
 
 The beam link, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan inputs enter on the west
 edge. The stack link, ``pkt_clk``, ``pkt_rst_n`` and the scan outputs are on the east edge, below
 the keep-out. Every signal pin is on Metal3, and neighbouring pins are 4.2 um apart or more. The
-table comes from ``scripts/pin_table.py`` on the final DEF of each level (positions in um from the
-south-west corner, along the pin's edge). The block is placed R0 or MX, since its supply straps must
-meet the chip's.
+tables below are the output of ``scripts/pin_table.py`` on the final DEF of each level of the
+release 1.1 build (positions in um from the south-west corner, along the pin's edge). The block is
+placed R0 or MX, since its supply straps must meet the chip's.
 
 Top level:
 
@@ -51,112 +215,112 @@ Top level:
      - 128
      - west
      - Metal3
-     - 963.5 to 2269.7
+     - 404.9 to 2269.7
    * - ``beam_error``
      - output
      - 1
      - west
      - Metal3
-     - 2030.3 to 2030.3
+     - 2097.5 to 2097.5
    * - ``beam_ready``
      - output
      - 1
      - west
      - Metal3
-     - 2114.3 to 2114.3
+     - 2093.3 to 2093.3
    * - ``beam_sop``
      - input
      - 1
      - west
      - Metal3
-     - 1984.1 to 1984.1
+     - 2072.3 to 2072.3
    * - ``beam_valid``
      - input
      - 1
      - west
      - Metal3
-     - 2101.7 to 2101.7
+     - 2076.5 to 2076.5
    * - ``clk``
      - input
      - 1
      - west
      - Metal3
-     - 1942.1 to 1942.1
+     - 1916.9 to 1916.9
    * - ``pkt_clk``
      - input
      - 1
      - east
      - Metal3
-     - 1984.1 to 1984.1
+     - 1937.9 to 1937.9
    * - ``pkt_rst_n``
      - input
      - 1
      - east
      - Metal3
-     - 1971.5 to 1971.5
+     - 1912.7 to 1912.7
    * - ``rst_n``
      - input
      - 1
      - west
      - Metal3
-     - 2126.9 to 2126.9
+     - 2139.5 to 2139.5
    * - ``scan_en``
      - input
      - 1
      - west
      - Metal3
-     - 1223.9 to 1223.9
+     - 1173.5 to 1173.5
    * - ``scan_in``
      - input
      - 17
      - west
      - Metal3
-     - 26.9 to 2601.5
+     - 26.9 to 2450.3
    * - ``scan_out``
      - output
      - 17
      - east
      - Metal3
-     - 207.5 to 2286.5
+     - 123.5 to 2126.9
    * - ``stack_data``
      - output
      - 64
      - east
      - Metal3
-     - 1782.5 to 2059.7
+     - 1744.7 to 2017.7
    * - ``stack_ready``
      - input
      - 1
      - east
      - Metal3
-     - 2063.9 to 2063.9
+     - 2021.9 to 2021.9
    * - ``stack_sop``
      - output
      - 1
      - east
      - Metal3
-     - 1778.3 to 1778.3
+     - 1740.5 to 1740.5
    * - ``stack_valid``
      - output
      - 1
      - east
      - Metal3
-     - 2068.1 to 2068.1
+     - 2026.1 to 2026.1
    * - ``test_mode``
      - input
      - 1
      - west
      - Metal3
-     - 1711.1 to 1711.1
+     - 1715.3 to 1715.3
    * - ``VDD``
      - supply
-     - 84 shapes
+     - 78 shapes
      - all
      - TopMetal2
      - straps
    * - ``VSS``
      - supply
-     - 87 shapes
+     - 81 shapes
      - all
      - TopMetal2
      - straps
@@ -177,7 +341,7 @@ The lane's pins, for a chip that uses the lane on its own:
      - 1
      - east
      - Metal3
-     - 207.5 to 207.5
+     - 203.3 to 203.3
    * - ``clk``
      - input
      - 1
@@ -195,13 +359,13 @@ The lane's pins, for a chip that uses the lane on its own:
      - 64
      - east
      - Metal3
-     - 194.9 to 505.7
+     - 110.9 to 404.9
    * - ``out_valid``
      - output
      - 1
      - east
      - Metal3
-     - 371.3 to 371.3
+     - 241.1 to 241.1
    * - ``rst_n``
      - input
      - 1
@@ -237,7 +401,7 @@ The lane's pins, for a chip that uses the lane on its own:
      - 4
      - east
      - Metal3
-     - 182.3 to 472.1
+     - 98.3 to 371.3
    * - ``start_delay``
      - input
      - 16
@@ -255,45 +419,57 @@ The lane's pins, for a chip that uses the lane on its own:
      - 1
      - west
      - Metal3
-     - 421.7 to 421.7
+     - 413.3 to 413.3
    * - ``VDD``
      - supply
-     - 81 shapes
+     - 87 shapes
      - all
      - TopMetal1
      - straps
    * - ``VSS``
      - supply
-     - 84 shapes
+     - 87 shapes
      - all
      - TopMetal1
      - straps
 
+A supply's shape count is three times its number of straps, because the DEF and the LEF give every
+strap as the whole strap and a 2 um piece at each end.
+
 Supplies and IR drop
 --------------------
 
-The top's supply pins are its TopMetal2 straps, 10 um wide at a 100 um pitch, running across the
-whole die (``VDD`` and ``VSS`` alternating). Below them the top has TopMetal1 straps, Metal5 straps
-over the banks, and the lanes' own TopMetal1 straps, which the TopMetal2 straps join. TopMetal2
-lines keep 5 um apart where one is wider than 5 um over more than 50 um, and the chip's own
-TopMetal2 must keep that spacing to the block's straps.
+The top's supply pins are its TopMetal2 straps, 10 um wide, running east to west across the whole
+die. ``VSS`` straps are centred at y = 47.68 um and every 100 um above it, and ``VDD`` straps at
+y = 97.68 um and every 100 um above it, so the two nets alternate with 40 um of space between
+neighbours. Release 1.1 has 27 ``VSS`` straps (up to y = 2,647.68 um) and 26 ``VDD`` straps (up to
+y = 2,597.68 um). Below them the top has TopMetal1 straps, 4 um wide and running north to south
+(24 of each net), Metal5 straps over the banks, and the lanes' own TopMetal1 straps, which the
+TopMetal2 straps join. TopMetal2 lines keep 5 um apart where one is wider than 5 um over more than
+50 um, and the chip's own TopMetal2 must keep that spacing to the block's straps.
+
+The lane's supply pins are TopMetal1 straps, 2.2 um wide and running north to south over its whole
+height. ``VSS`` straps are centred at x = 35.16 um and every 60 um after it, and ``VDD`` straps at
+x = 65.16 um and every 60 um after it. The release 1.1 lane has 29 of each.
 
 The static IR-drop limit of 2.5% a rail is shared: 1.25% inside the lane and 1.25% in the top, so
 the chip's grid must deliver the supply to the block's TopMetal2 straps within its own budget. The
-sign-off model feeds every TopMetal2 strap along its whole length. The third design review found
-0.159% at the top with that model, 0.294% with the straps fed only at the west and east die edges
-and 0.438% with the west edge alone (design review, R3-10). The chip must therefore connect each
-strap at both ends at least, and preferably along its length.
+sign-off model feeds every TopMetal2 strap along its whole length. On the release 1.0 layout the
+third design review found 0.159% at the top with that model, 0.294% with the straps fed only at the
+west and east die edges and 0.438% with the west edge alone (design review, R3-10). The edge-fed
+cases were not measured again on the release 1.1 layout. The chip must therefore connect each strap
+at both ends at least, and preferably along its length.
 
 Keep-out
 --------
 
-The chip's process and temperature monitor takes the block's north-east corner, from x = 2,886.72
-to 3,608.64 um and y = 2,309.58 to 2,887.92 um (721.92 x 578.34 um, a fifth of the die's width and
-of its height, rounded outward to the row grid). The block has no cells there and no wires below
-TopMetal2. Its TopMetal2 straps cross the corner. The LEF abstract blocks every layer below
-TopMetal2 there, as elsewhere over the block, and ``make check-floorplan-top`` checks the final DEF
-for cells and wires in the corner.
+The chip's process and temperature monitor takes the block's north-east corner, from x = 2,905.44
+to 3,632.16 um and y = 2,150.82 to 2,691.36 um (726.72 x 540.54 um, a fifth of the die's width and
+of its height, rounded outward to the site and row grid). These are the corners of the final DEF's
+routing and placement blockages. The block has no cells there and no wires below TopMetal2. Its
+TopMetal2 straps cross the corner (five of each net in release 1.1). The LEF abstract blocks every
+layer below TopMetal2 there, as elsewhere over the block, and ``make check-floorplan-top`` checks the
+final DEF for cells and wires in the corner. On the release 1.1 top it found none.
 
 Clocks and timing
 -----------------
@@ -314,9 +490,16 @@ Clocks and timing
 The block's own trees are built and balanced inside it. The chip delivers each clock to the block's
 pin with its own skew budget, and its tree is balanced against the insertion delays below, which
 the top's Liberty gives as its clock tree paths. The shortest ``clk`` paths are the banks' early
-branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). The
-lanes' registers are balanced to the top's within 38 ps at the slow corner and 50 ps at the fast
-corner, both early (flat timing of the release build, runs/, make signoff 2).
+branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). In the
+release 1.1 layout the finish stage puts the banks' clock pins 1.09 to 1.12 ns ahead of the mean
+register arrival at the slow corner and 0.53 to 0.54 ns ahead at the fast corner.
+
+The lanes' registers are 9 to 17 ps early against the top's at the slow corner and 94 to 98 ps early
+at the fast corner. These figures come from the route stage of the release 1.1 build, which reports
+each lane's register arrival against the top's on the router's extraction. In release 1.0, flat
+timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early at fast (make signoff 2). Flat
+timing of the release 1.1 layouts belongs to make signoff 3 and was not run for these notes, so the
+two releases' figures come from different measurements.
 
 .. list-table::
    :header-rows: 1
@@ -326,30 +509,29 @@ corner, both early (flat timing of the release build, runs/, make signoff 2).
      - typical (ns)
      - fast (ns)
    * - ``rcmc`` ``clk``
-     - 1.337 to 2.592
-     - 0.918 to 1.708
-     - 0.632 to 1.191
+     - 1.128 to 2.350
+     - 0.767 to 1.606
+     - 0.550 to 1.178
    * - ``rcmc`` ``pkt_clk``
-     - 0.757 to 0.856
-     - 0.480 to 0.560
-     - 0.325 to 0.390
+     - 0.765 to 0.835
+     - 0.493 to 0.529
+     - 0.331 to 0.362
    * - ``rcmc_lane`` ``clk``
-     - 0.230 to 1.300
-     - 0.154 to 0.870
-     - 0.112 to 0.621
+     - 0.221 to 1.245
+     - 0.147 to 0.841
+     - 0.107 to 0.601
 
-The figures are from the hand-off Liberty of the release build (``make handoff``, make signoff 2),
-behind a sharp edge. The lane's shortest path is the SRAMs' early branch.
+The figures are the minimum and maximum clock tree paths (rising edge) of the hand-off Liberty of
+the release 1.1 build, at zero input slew. The lane's shortest path is the SRAMs' early branch.
 
 Every beam and stack link port is registered next to its pin, except ``stack_ready``, which drives
 the load enable of the stack link's output registers. The block's budgets assume that the far side
 of the beam link takes 3.8 ns of the core period and the far side of the stack link 7.2 ns of the
 packetizer period, in both directions, counted from the mean clock arrival at the block's port
-registers. In
-functional mode the scan ports get 2.4 ns outside, and in scan shift every port gets a quarter of
-the 40 ns period. The block's timing assumes a ``sg13g2_buf_4`` driving each input and 20 fF on
-each output. The resets have no budget, since they assert asynchronously and are released through
-the block's synchronizers.
+registers. In functional mode the scan ports get 2.4 ns outside, and in scan shift every port gets a
+quarter of the 40 ns period. The block's timing assumes a ``sg13g2_buf_4`` driving each input and
+20 fF on each output. The resets have no budget, since they assert asynchronously and are released
+through the block's synchronizers.
 
 Resets
 ------
@@ -365,9 +547,11 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop. There are 17 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 15 are in the ``clk`` domain, each running through one lane's chain
-and then a segment of the top's flip-flops. Chain 16 is in the ``pkt_clk`` domain. Every chain ends
-on a flip-flop with a reset, so the scan outputs are known after reset in functional mode.
+``scan_out[k]``. Chains 0 to 15 are in the ``clk`` domain. Each starts with 52 or 53 of the top's
+flip-flops west of the lanes, runs through one lane's chain of 1,053 to 1,055 flip-flops and ends
+with 394 or 395 of the top's flip-flops east of the lanes, so it crosses the lane column once.
+Chain 16 is in the ``pkt_clk`` domain. Every chain ends on a flip-flop with a reset, so the scan
+outputs are known after reset in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +563,11 @@ on a flip-flop with a reset, so the scan outputs are known after reset in functi
    * - 0 to 3
      - ``clk``
      - ``u_lane0``
-     - 1,500 to 1,502 (1,054 in the lane)
+     - 1,500 to 1,503
    * - 4 to 7
      - ``clk``
      - ``u_lane1``
-     - 1,500 to 1,502
+     - 1,500 to 1,503
    * - 8 to 11
      - ``clk``
      - ``u_lane2``
@@ -391,7 +575,7 @@ on a flip-flop with a reset, so the scan outputs are known after reset in functi
    * - 12 to 15
      - ``clk``
      - ``u_lane3``
-     - 1,500 to 1,502
+     - 1,501 to 1,502
    * - 16
      - ``pkt_clk``
      - none
@@ -401,8 +585,9 @@ In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 
 ``scan_en`` is low and ``test_mode`` stays high. ``test_mode`` makes the internal resets follow the
 reset ports, so the reset synchronizers cannot reset the design while it shifts, and it is low in
 functional mode. The clock gates take ``scan_en`` as their test enable. Chain lengths are from the
-stitch report of the release build, and ``make scan-shift-top`` shifts a pattern through
-every chain of the routed netlists.
+stitch report and the scan check of the release 1.1 build, in which ``make scan-shift-top`` shifted
+a pattern through every chain of the routed netlists. Release 1.0 had 1,500 to 1,502 flip-flops a
+chain, with 1,054 in each lane chain.
 
 The SRAMs' BIST ports are tied off inside their wrappers (BIST enable and every BIST input tied low),
 and their ``A_DLY`` and ``B_DLY`` pins are tied high, as the SRAM datasheet asks. The block offers no
@@ -415,8 +600,9 @@ Views handed over
 writes their views to ``build/handoff/rcmc`` and ``build/handoff/rcmc_lane``. None of them is
 committed. ``build/handoff/manifest.txt`` lists every view with its size, its sha256 checksum and
 the commit that built it, and says whether the tree was clean. ``SHA256SUMS`` beside it serves
-``sha256sum -c``. From a clean checkout the whole build took 2 minutes on 8 threads, and a second
-build of the same sources in another checkout gave the same checksums for all 24 views.
+``sha256sum -c``. For release 1.0 the whole build took 2 minutes on 8 threads from a clean checkout,
+and a second build of the same sources in another checkout gave the same checksums for all 24 views.
+That repeat was not made for release 1.1. The sizes below are those of the release 1.1 views.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +613,11 @@ build of the same sources in another checkout gave the same checksums for all 24
      - notes
    * - GDS
      - ``LEVEL.gds``
-     - 88.8 MB, 28.0 MB
+     - 86.4 MB, 27.5 MB
      - the top's lanes are filled from the lane's own GDS
    * - LEF abstract
      - ``LEVEL.lef``
-     - 111 kB, 66 kB
+     - 111 kB, 65 kB
      - pins on their layers and edges, every layer in use blocked over the whole outline, the
        monitor keep-out included; supply pins on TopMetal2 (top) and TopMetal1 (lane)
    * - Liberty
@@ -440,19 +626,19 @@ build of the same sources in another checkout gave the same checksums for all 24
      - timing model of each corner, written in a session of its own
    * - netlist
      - ``LEVEL.v``
-     - 6.1 MB, 3.5 MB
+     - 6.3 MB, 3.5 MB
      - final netlist without fill cells
    * - netlist for LVS
      - ``LEVEL.lvs.v``
-     - 15.4 MB, 6.3 MB
+     - 13.7 MB, 6.2 MB
      - with ``VDD``, ``VSS`` and the fill cells
    * - SPEF
      - ``LEVEL_max.spef``, ``_typ.spef``, ``_min.spef``
-     - 73.9 MB, 30.5 MB each
+     - 75.3 MB, 30.4 MB each
      - the extraction corners that sign-off times
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - 107 kB, 61 kB each
+     - 109 kB, 61 kB each
      - one file for each mode, with every value resolved
 
 Each Liberty corner pairs the cells, the SRAMs and an extraction as sign-off does: slow is
@@ -465,9 +651,9 @@ chip. It gives setup and hold for every beam, stack and scan input and clock-to-
 output, against ``clk``, or against ``pkt_clk`` for the stack link and scan chain 16. The lane's
 Liberty and LEF are the views that the top is built and signed off with. Like the top's, each lane
 Liberty corner is timed on its own extraction corner, with the kit's via resistances, and the
-lane's SPEF of the hand-off is the same extraction. The lane's slow view gives a clock insertion
-delay of 1.300 ns behind a sharp edge, where the views of commit 0d4cf04, timed at nominal
-capacitance with a tenth of the via resistance, gave 1.208 ns (runs/, extraction 1).
+lane's SPEF of the hand-off is the same extraction. The lane's slow view of release 1.1 gives a
+longest clock tree path of 1.245 ns behind a sharp edge and a mean register arrival of 1.179 ns,
+from which the top's balance takes the lanes' insertion delay. Release 1.0 gave 1.300 and 1.205 ns.
 
 Each SDC holds the mode's constraints as the timer read them from ``constraints/LEVEL.sdc`` on the
 final layout, with the slow and fast corners loaded. Port delays count from the register nearest
@@ -520,7 +706,8 @@ only.
 that drives a data net. It reads a netlist (``--top MODULE``), a DEF or a GDS, and takes the SRAMs
 and the lanes as ``--macro``. A GDS has no nets, so there it checks names alone. It enters the
 lanes (``--block rcmc_lane``), and with ``--kit-gds`` every cell and SRAM must also match the
-kit's layout of that name. In make signoff 2 (ef0adb3) every view passed:
+kit's layout of that name. The commands of ``make audit-all``, run on the netlists, DEFs, GDS and
+hand-off netlists of the release 1.1 build, passed every view:
 
 .. list-table::
    :header-rows: 1
@@ -530,25 +717,30 @@ kit's layout of that name. In make signoff 2 (ef0adb3) every view passed:
      - GDS (cell and SRAM instances)
      - result
    * - ``rcmc_lane``
-     - synthesis 20,370, placed 22,843, final 23,709, final with fill 59,097
-     - 59,097
-     - pass, 664 clock-only cells all on clock nets
+     - synthesis 20,370, placed 22,960, final 23,801, final with fill 58,335
+     - 58,335
+     - pass, 698 clock-only cells all on clock nets
    * - ``rcmc``
-     - synthesis 34,705, placed 40,733, final 45,663, final with fill 178,807
-     - 415,191 with the four lanes entered
-     - pass, 1,310 clock-only cells all on clock nets
+     - synthesis 34,705, placed 40,625, final 45,597, final with fill 149,137
+     - 382,473 with the four lanes entered
+     - pass, 1,427 clock-only cells all on clock nets
 
 The hand-off netlists and GDS are copies of, or written from, the final layouts and gave the same
-counts. ``make check-abstracts`` passed at both levels: the top's LEF is 3608.64 x 2887.92 um with
-239 signal pins (153 west, 86 east) and the supply straps on TopMetal2, and it blocks every layer
-over the keep-out.
+counts. ``scripts/check_abstract.py`` (``make check-abstracts``) passed at both levels on the
+release 1.1 views: the top's LEF is 3632.16 x 2691.36 um with 239 signal pins (153 west, 86 east)
+and the supply straps on TopMetal2, and it blocks every layer over the keep-out. The lane's LEF is
+1768.8 x 642.6 um with 129 signal pins (59 west, 70 east).
 
 What is not signed off
 ----------------------
 
-The lane is signed off (SIGNOFF PASS in make signoff 2 and with the release bars). The top is not:
-its outline of 10,421,500 um2 misses the specification's goal of 8,870,000 um2, and its cells fill
-27.1% of the free area against the 52% target. Both stand in ``signoff/pending`` and the release
-notes give their cause. Every other check of the top passes. The kit's extra DRC rules and the
-density rules were not run, and the block has no metal fill, so the chip's fill must cover it and
-its density check must include it.
+In make signoff 2 the lane signed off (SIGNOFF PASS, also with the release bars) and the top did
+not, on its outline goal and utilization target alone. Release 1.1 narrows both misses without
+closing them. The top's outline of 9,775,450 um2 is still over the specification's goal of
+8,870,000 um2, and its cells (822,025 um2) fill 33.1% of the 2.482 mm2 of free area against the 52%
+target, by the top's floorplan check on the release 1.1 final DEF. Both stand in
+``signoff/pending``, and the release notes give their cause. In the release 1.1 build the lane's
+sign-off gives SIGNOFF PASS on its final layout. The top's verdict is recorded in make signoff 3.
+The kit's extra DRC rules and the density rules were not run,
+and the block has no metal fill, so the chip's fill must cover it and its density check must include
+it.
