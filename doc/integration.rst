@@ -16,8 +16,8 @@ edges and layers, the top's pin counts (153 west and 86 east) and the 4.2 um min
 unchanged. A chip that placed release 1.0 needs the new outline, pin positions and keep-out, and
 must balance its clock tree again against the new insertion delays. Both releases have their
 origin at the south-west corner and the same core offsets (20.16 um on the west and east sides,
-22.68 um on the south and north sides), so the east edge moves 23.52 um out and the north edge
-196.56 um in.
+22.68 um on the south and north sides), so the east edge moves 42.72 um out and the north edge
+181.44 um in.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,19 @@ origin at the south-west corner and the same core offsets (20.16 um on the west 
      - release 1.1
    * - ``rcmc`` outline (um)
      - 3,608.64 x 2,887.92 (10.42 mm2)
-     - 3,632.16 x 2,691.36 (9.78 mm2)
+     - 3,651.36 x 2,706.48 (9.88 mm2)
    * - ``rcmc`` core (um)
      - 3,568.32 x 2,842.56
-     - 3,591.84 x 2,646.00
+     - 3,611.04 x 2,661.12
    * - ``rcmc_lane`` outline (um)
      - 1,676.16 x 687.96
-     - 1,768.80 x 642.60
+     - 1,788.00 x 646.38
    * - ``rcmc_lane`` core (um)
      - 1,635.84 x 642.60
-     - 1,728.48 x 597.24
+     - 1,747.68 x 601.02
    * - keep-out, south-west corner and size (um)
      - (2,886.72, 2,309.58), 721.92 x 578.34
-     - (2,905.44, 2,150.82), 726.72 x 540.54
+     - (2,920.80, 2,162.16), 730.56 x 544.32
    * - ``rcmc`` TopMetal2 straps, centre lines (y, um)
      - 28 ``VDD`` from 97.68 to 2,797.68, 29 ``VSS`` from 47.68 to 2,847.68
      - 26 ``VDD`` from 97.68 to 2,597.68, 27 ``VSS`` from 47.68 to 2,647.68
@@ -48,13 +48,13 @@ origin at the south-west corner and the same core offsets (20.16 um on the west 
      - 29 ``VDD`` from 65.16 to 1,745.16, 29 ``VSS`` from 35.16 to 1,715.16
    * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
      - 1.337 to 2.592, 0.918 to 1.708, 0.632 to 1.191
-     - 1.128 to 2.350, 0.767 to 1.606, 0.550 to 1.178
+     - 1.091 to 2.292, 0.726 to 1.521, 0.503 to 1.076
    * - ``rcmc`` ``pkt_clk`` insertion delay (ns)
      - 0.757 to 0.856, 0.480 to 0.560, 0.325 to 0.390
-     - 0.765 to 0.835, 0.493 to 0.529, 0.331 to 0.362
+     - 0.746 to 0.845, 0.483 to 0.533, 0.333 to 0.365
    * - ``rcmc_lane`` ``clk`` insertion delay (ns)
      - 0.230 to 1.300, 0.154 to 0.870, 0.112 to 0.621
-     - 0.221 to 1.245, 0.147 to 0.841, 0.107 to 0.601
+     - 0.226 to 1.192, 0.150 to 0.795, 0.109 to 0.565
 
 The straps keep their width and pitch and their distance from the south edge (top) or west edge
 (lane), so only their number changes with the outline. The insertion delays are read from each
@@ -74,73 +74,74 @@ the final DEF of each release, in um from the south-west corner. A single figure
    * - ``beam_data``
      - west
      - 963.5 to 2269.7
-     - 404.9 to 2269.7
+     - 955.1 to 2265.5
    * - ``beam_error``
      - west
      - 2030.3
-     - 2097.5
+     - 2084.9
    * - ``beam_ready``
      - west
      - 2114.3
-     - 2093.3
+     - 2105.9
    * - ``beam_sop``
      - west
      - 1984.1
-     - 2072.3
+     - 1950.5
    * - ``beam_valid``
      - west
      - 2101.7
-     - 2076.5
+     - 2093.3
    * - ``clk``
      - west
      - 1942.1
-     - 1916.9
+     - 1921.1
    * - ``rst_n``
      - west
      - 2126.9
-     - 2139.5
+     - 2089.1
    * - ``scan_en``
      - west
      - 1223.9
-     - 1173.5
+     - 1152.5
    * - ``scan_in``
      - west
      - 26.9 to 2601.5
-     - 26.9 to 2450.3
+     - 26.9 to 2462.9
    * - ``test_mode``
      - west
      - 1711.1
-     - 1715.3
+     - 1643.9
    * - ``pkt_clk``
      - east
      - 1984.1
-     - 1937.9
+     - 1929.5
    * - ``pkt_rst_n``
      - east
      - 1971.5
-     - 1912.7
+     - 1904.3
    * - ``scan_out``
      - east
      - 207.5 to 2286.5
-     - 123.5 to 2126.9
+     - 169.7 to 2139.5
    * - ``stack_data``
      - east
      - 1782.5 to 2059.7
-     - 1744.7 to 2017.7
+     - 1732.1 to 2009.3
    * - ``stack_ready``
      - east
      - 2063.9
-     - 2021.9
+     - 2013.5
    * - ``stack_sop``
      - east
      - 1778.3
-     - 1740.5
+     - 1727.9
    * - ``stack_valid``
      - east
      - 2068.1
-     - 2026.1
+     - 2017.7
 
-On the lane, only the east outputs and ``test_mode`` moved. Every other lane pin is where it was.
+On the lane, the east outputs moved. The west pins keep their positions, except that 10 bits of
+``sample_data`` and 11 of ``start_delay`` change places within the same spans.
 
 .. list-table::
    :header-rows: 1
@@ -152,23 +153,19 @@ On the lane, only the east outputs and ``test_mode`` moved. Every other lane pin
    * - ``buffer_release``
      - east
      - 207.5
-     - 203.3
+     - 211.7
    * - ``out_data``
      - east
      - 194.9 to 505.7
-     - 110.9 to 404.9
+     - 157.1 to 438.5
    * - ``out_valid``
      - east
      - 371.3
-     - 241.1
+     - 295.7
    * - ``scan_out``
      - east
      - 182.3 to 472.1
-     - 98.3 to 371.3
-   * - ``test_mode``
-     - west
-     - 421.7
-     - 413.3
+     - 144.5 to 442.7
 
 Outline and pins
 ----------------
@@ -182,13 +179,13 @@ Outline and pins
      - signal layers
      - supply pins
    * - ``rcmc``
-     - 3,632.16 x 2,691.36
-     - 3,591.84 x 2,646.00
+     - 3,651.36 x 2,706.48
+     - 3,611.04 x 2,661.12
      - Metal2 to TopMetal1
      - ``VDD``, ``VSS`` straps on TopMetal2
    * - ``rcmc_lane``
-     - 1,768.80 x 642.60
-     - 1,728.48 x 597.24
+     - 1,788.00 x 646.38
+     - 1,747.68 x 601.02
      - Metal2 to Metal5
      - ``VDD``, ``VSS`` straps on TopMetal1
 
@@ -215,103 +212,103 @@ Top level:
      - 128
      - west
      - Metal3
-     - 404.9 to 2269.7
+     - 955.1 to 2265.5
    * - ``beam_error``
      - output
      - 1
      - west
      - Metal3
-     - 2097.5 to 2097.5
+     - 2084.9 to 2084.9
    * - ``beam_ready``
      - output
      - 1
      - west
      - Metal3
-     - 2093.3 to 2093.3
+     - 2105.9 to 2105.9
    * - ``beam_sop``
      - input
      - 1
      - west
      - Metal3
-     - 2072.3 to 2072.3
+     - 1950.5 to 1950.5
    * - ``beam_valid``
      - input
      - 1
      - west
      - Metal3
-     - 2076.5 to 2076.5
+     - 2093.3 to 2093.3
    * - ``clk``
      - input
      - 1
      - west
      - Metal3
-     - 1916.9 to 1916.9
+     - 1921.1 to 1921.1
    * - ``pkt_clk``
      - input
      - 1
      - east
      - Metal3
-     - 1937.9 to 1937.9
+     - 1929.5 to 1929.5
    * - ``pkt_rst_n``
      - input
      - 1
      - east
      - Metal3
-     - 1912.7 to 1912.7
+     - 1904.3 to 1904.3
    * - ``rst_n``
      - input
      - 1
      - west
      - Metal3
-     - 2139.5 to 2139.5
+     - 2089.1 to 2089.1
    * - ``scan_en``
      - input
      - 1
      - west
      - Metal3
-     - 1173.5 to 1173.5
+     - 1152.5 to 1152.5
    * - ``scan_in``
      - input
      - 17
      - west
      - Metal3
-     - 26.9 to 2450.3
+     - 26.9 to 2462.9
    * - ``scan_out``
      - output
      - 17
      - east
      - Metal3
-     - 123.5 to 2126.9
+     - 169.7 to 2139.5
    * - ``stack_data``
      - output
      - 64
      - east
      - Metal3
-     - 1744.7 to 2017.7
+     - 1732.1 to 2009.3
    * - ``stack_ready``
      - input
      - 1
      - east
      - Metal3
-     - 2021.9 to 2021.9
+     - 2013.5 to 2013.5
    * - ``stack_sop``
      - output
      - 1
      - east
      - Metal3
-     - 1740.5 to 1740.5
+     - 1727.9 to 1727.9
    * - ``stack_valid``
      - output
      - 1
      - east
      - Metal3
-     - 2026.1 to 2026.1
+     - 2017.7 to 2017.7
    * - ``test_mode``
      - input
      - 1
      - west
      - Metal3
-     - 1715.3 to 1715.3
+     - 1643.9 to 1643.9
    * - ``VDD``
      - supply
      - 78 shapes
@@ -341,7 +338,7 @@ The lane's pins, for a chip that uses the lane on its own:
      - 1
      - east
      - Metal3
-     - 203.3 to 203.3
+     - 211.7 to 211.7
    * - ``clk``
      - input
      - 1
@@ -359,13 +356,13 @@ The lane's pins, for a chip that uses the lane on its own:
      - 64
      - east
      - Metal3
-     - 110.9 to 404.9
+     - 157.1 to 438.5
    * - ``out_valid``
      - output
      - 1
      - east
      - Metal3
-     - 241.1 to 241.1
+     - 295.7 to 295.7
    * - ``rst_n``
      - input
      - 1
@@ -401,7 +398,7 @@ The lane's pins, for a chip that uses the lane on its own:
      - 4
      - east
      - Metal3
-     - 98.3 to 371.3
+     - 144.5 to 442.7
    * - ``start_delay``
      - input
      - 16
@@ -419,7 +416,7 @@ The lane's pins, for a chip that uses the lane on its own:
      - 1
      - west
      - Metal3
-     - 413.3 to 413.3
+     - 421.7 to 421.7
    * - ``VDD``
      - supply
      - 87 shapes
@@ -463,8 +460,8 @@ at both ends at least, and preferably along its length.
 Keep-out
 --------
 
-The chip's process and temperature monitor takes the block's north-east corner, from x = 2,905.44
-to 3,632.16 um and y = 2,150.82 to 2,691.36 um (726.72 x 540.54 um, a fifth of the die's width and
+The chip's process and temperature monitor takes the block's north-east corner, from x = 2,920.80
+to 3,651.36 um and y = 2,162.16 to 2,706.48 um (730.56 x 544.32 um, a fifth of the die's width and
 of its height, rounded outward to the site and row grid). These are the corners of the final DEF's
 routing and placement blockages. The block has no cells there and no wires below TopMetal2. Its
 TopMetal2 straps cross the corner (five of each net in release 1.1). The LEF abstract blocks every
@@ -489,17 +486,19 @@ Clocks and timing
 
 The block's own trees are built and balanced inside it. The chip delivers each clock to the block's
 pin with its own skew budget, and its tree is balanced against the insertion delays below, which
-the top's Liberty gives as its clock tree paths. The shortest ``clk`` paths are the banks' early
-branches, which run about 0.9 ns ahead of the registers by design (specification, Clocks). In the
-release 1.1 layout the finish stage puts the banks' clock pins 1.09 to 1.12 ns ahead of the mean
-register arrival at the slow corner and 0.53 to 0.54 ns ahead at the fast corner.
+the top's Liberty gives as its clock tree paths. In the release 1.1 views the shortest ``clk``
+paths enter the lanes (the timer's latency report of the slow view names ``u_lane1/clk``), whose
+own shortest path is their SRAMs' early branch. The banks' branches also run early, about 0.9 ns
+ahead of the registers by design (specification, Clocks). In the release 1.1 layout the finish
+stage puts the banks' clock pins 0.965 to 0.984 ns ahead of the mean register arrival at the slow
+corner and 0.416 to 0.442 ns ahead at the fast corner.
 
-The lanes' registers are 9 to 17 ps early against the top's at the slow corner and 94 to 98 ps early
-at the fast corner. These figures come from the route stage of the release 1.1 build, which reports
-each lane's register arrival against the top's on the router's extraction. In release 1.0, flat
-timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early at fast (make signoff 2). Flat
-timing of the release 1.1 layouts belongs to make signoff 3 and was not run for these notes, so the
-two releases' figures come from different measurements.
+The lanes' registers are 32 to 41 ps early against the top's at the slow corner and 52 to 56 ps
+early at the fast corner. These figures come from the route stage of the release 1.1 build, which
+reports each lane's register arrival against the top's on the router's extraction. In release 1.0,
+flat timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early at fast (make signoff 2).
+Flat timing of the release 1.1 layouts belongs to make signoff 3 and was not run for these notes, so
+the two releases' figures come from different measurements.
 
 .. list-table::
    :header-rows: 1
@@ -509,17 +508,17 @@ two releases' figures come from different measurements.
      - typical (ns)
      - fast (ns)
    * - ``rcmc`` ``clk``
-     - 1.128 to 2.350
-     - 0.767 to 1.606
-     - 0.550 to 1.178
+     - 1.091 to 2.292
+     - 0.726 to 1.521
+     - 0.503 to 1.076
    * - ``rcmc`` ``pkt_clk``
-     - 0.765 to 0.835
-     - 0.493 to 0.529
-     - 0.331 to 0.362
+     - 0.746 to 0.845
+     - 0.483 to 0.533
+     - 0.333 to 0.365
    * - ``rcmc_lane`` ``clk``
-     - 0.221 to 1.245
-     - 0.147 to 0.841
-     - 0.107 to 0.601
+     - 0.226 to 1.192
+     - 0.150 to 0.795
+     - 0.109 to 0.565
 
 The figures are the minimum and maximum clock tree paths (rising edge) of the hand-off Liberty of
 the release 1.1 build, at zero input slew. The lane's shortest path is the SRAMs' early branch.
@@ -547,9 +546,9 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop. There are 17 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 15 are in the ``clk`` domain. Each starts with 52 or 53 of the top's
+``scan_out[k]``. Chains 0 to 15 are in the ``clk`` domain. Each starts with 53 or 54 of the top's
 flip-flops west of the lanes, runs through one lane's chain of 1,053 to 1,055 flip-flops and ends
-with 394 or 395 of the top's flip-flops east of the lanes, so it crosses the lane column once.
+with 393 or 394 of the top's flip-flops east of the lanes, so it crosses the lane column once.
 Chain 16 is in the ``pkt_clk`` domain. Every chain ends on a flip-flop with a reset, so the scan
 outputs are known after reset in functional mode.
 
@@ -563,19 +562,19 @@ outputs are known after reset in functional mode.
    * - 0 to 3
      - ``clk``
      - ``u_lane0``
-     - 1,500 to 1,503
+     - 1,501 to 1,502
    * - 4 to 7
      - ``clk``
      - ``u_lane1``
-     - 1,500 to 1,503
+     - 1,501 to 1,502
    * - 8 to 11
      - ``clk``
      - ``u_lane2``
-     - 1,500 to 1,502
+     - 1,500 to 1,503
    * - 12 to 15
      - ``clk``
      - ``u_lane3``
-     - 1,501 to 1,502
+     - 1,500 to 1,503
    * - 16
      - ``pkt_clk``
      - none
@@ -602,7 +601,9 @@ committed. ``build/handoff/manifest.txt`` lists every view with its size, its sh
 the commit that built it, and says whether the tree was clean. ``SHA256SUMS`` beside it serves
 ``sha256sum -c``. For release 1.0 the whole build took 2 minutes on 8 threads from a clean checkout,
 and a second build of the same sources in another checkout gave the same checksums for all 24 views.
-That repeat was not made for release 1.1. The sizes below are those of the release 1.1 views.
+That repeat was not made for release 1.1. The release 1.1 manifest names commit f6b4cd5 with one
+changed file in the tree, and the lane in those views has the outline that the next commit, 91f0d34,
+sets. The sizes below are those of the release 1.1 views.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +614,11 @@ That repeat was not made for release 1.1. The sizes below are those of the relea
      - notes
    * - GDS
      - ``LEVEL.gds``
-     - 86.4 MB, 27.5 MB
+     - 85.7 MB, 27.6 MB
      - the top's lanes are filled from the lane's own GDS
    * - LEF abstract
      - ``LEVEL.lef``
-     - 111 kB, 65 kB
+     - 113 kB, 67 kB
      - pins on their layers and edges, every layer in use blocked over the whole outline, the
        monitor keep-out included; supply pins on TopMetal2 (top) and TopMetal1 (lane)
    * - Liberty
@@ -626,19 +627,19 @@ That repeat was not made for release 1.1. The sizes below are those of the relea
      - timing model of each corner, written in a session of its own
    * - netlist
      - ``LEVEL.v``
-     - 6.3 MB, 3.5 MB
+     - 6.2 MB, 3.5 MB
      - final netlist without fill cells
    * - netlist for LVS
      - ``LEVEL.lvs.v``
-     - 13.7 MB, 6.2 MB
+     - 13.7 MB, 6.3 MB
      - with ``VDD``, ``VSS`` and the fill cells
    * - SPEF
      - ``LEVEL_max.spef``, ``_typ.spef``, ``_min.spef``
-     - 75.3 MB, 30.4 MB each
+     - 74.2 to 74.3 MB, 30.4 MB each
      - the extraction corners that sign-off times
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - 109 kB, 61 kB each
+     - 108 to 109 kB, 56 kB each
      - one file for each mode, with every value resolved
 
 Each Liberty corner pairs the cells, the SRAMs and an extraction as sign-off does: slow is
@@ -652,7 +653,7 @@ output, against ``clk``, or against ``pkt_clk`` for the stack link and scan chai
 Liberty and LEF are the views that the top is built and signed off with. Like the top's, each lane
 Liberty corner is timed on its own extraction corner, with the kit's via resistances, and the
 lane's SPEF of the hand-off is the same extraction. The lane's slow view of release 1.1 gives a
-longest clock tree path of 1.245 ns behind a sharp edge and a mean register arrival of 1.179 ns,
+longest clock tree path of 1.192 ns behind a sharp edge and a mean register arrival of 1.115 ns,
 from which the top's balance takes the lanes' insertion delay. Release 1.0 gave 1.300 and 1.205 ns.
 
 Each SDC holds the mode's constraints as the timer read them from ``constraints/LEVEL.sdc`` on the
@@ -717,30 +718,29 @@ hand-off netlists of the release 1.1 build, passed every view:
      - GDS (cell and SRAM instances)
      - result
    * - ``rcmc_lane``
-     - synthesis 20,370, placed 22,960, final 23,801, final with fill 58,335
-     - 58,335
-     - pass, 698 clock-only cells all on clock nets
+     - synthesis 20,370, placed 22,868, final 23,740, final with fill 59,324
+     - 59,324
+     - pass, 659 clock-only cells all on clock nets
    * - ``rcmc``
-     - synthesis 34,705, placed 40,625, final 45,597, final with fill 149,137
-     - 382,473 with the four lanes entered
-     - pass, 1,427 clock-only cells all on clock nets
+     - synthesis 34,705, placed 40,611, final 44,314, final with fill 149,448
+     - 386,740 with the four lanes entered
+     - pass, 1,272 clock-only cells all on clock nets
 
 The hand-off netlists and GDS are copies of, or written from, the final layouts and gave the same
 counts. ``scripts/check_abstract.py`` (``make check-abstracts``) passed at both levels on the
-release 1.1 views: the top's LEF is 3632.16 x 2691.36 um with 239 signal pins (153 west, 86 east)
+release 1.1 views: the top's LEF is 3651.36 x 2706.48 um with 239 signal pins (153 west, 86 east)
 and the supply straps on TopMetal2, and it blocks every layer over the keep-out. The lane's LEF is
-1768.8 x 642.6 um with 129 signal pins (59 west, 70 east).
+1788.0 x 646.38 um with 129 signal pins (59 west, 70 east).
 
 What is not signed off
 ----------------------
 
 In make signoff 2 the lane signed off (SIGNOFF PASS, also with the release bars) and the top did
 not, on its outline goal and utilization target alone. Release 1.1 narrows both misses without
-closing them. The top's outline of 9,775,450 um2 is still over the specification's goal of
-8,870,000 um2, and its cells (822,025 um2) fill 33.1% of the 2.482 mm2 of free area against the 52%
+closing them. The top's outline of 9,882,333 um2 is still over the specification's goal of
+8,870,000 um2, and its cells (807,041 um2) fill 32.2% of the 2.507 mm2 of free area against the 52%
 target, by the top's floorplan check on the release 1.1 final DEF. Both stand in
-``signoff/pending``, and the release notes give their cause. In the release 1.1 build the lane's
-sign-off gives SIGNOFF PASS on its final layout. The top's verdict is recorded in make signoff 3.
-The kit's extra DRC rules and the density rules were not run,
-and the block has no metal fill, so the chip's fill must cover it and its density check must include
-it.
+``signoff/pending``, and the release notes give their cause. The verdicts of both levels on the
+release 1.1 layouts are recorded in make signoff 3. The kit's extra DRC rules and the density rules
+were not run, and the block has no metal fill, so the chip's fill must cover it and its density
+check must include it.
