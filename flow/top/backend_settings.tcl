@@ -45,6 +45,12 @@ set balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set balance_buffers 4
 set balance_gain 0.005
 set balance_tolerance 0.05
+set balance_aim 0.025
+# The estimate takes the lane's insertion from its view, whose slew growth follows the longest path. Flat timing of
+# both levels on the release 1.1 layout put the lanes' registers 17 to 18 ps earlier than the estimate at slow and 2
+# to 3 ps later at fast, on every lane, so the estimate is corrected by that much.
+set lane_skew_correction {slow -0.017 fast 0.003}
+set branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 # Timing repair at both corners. The tree stage leaves slew and load margins on long nets, since
 # antenna diodes and extraction later load them further.

@@ -19,7 +19,8 @@ proc lane_skews {} {
   foreach corner [dict keys $::corner_libraries] {
     dict for {name values} [lane_register_arrivals $corner] {
       lassign $values arrival slew insertion
-      dict set skews $corner $name [expr {$arrival + $insertion - [dict get $::register_means $corner]}]
+      dict set skews $corner $name [expr {$arrival + $insertion + [dict get $::lane_skew_correction $corner] \
+        - [dict get $::register_means $corner]}]
     }
   }
   return $skews
@@ -44,9 +45,10 @@ proc report_lane_clocks {stage} {
     set registers [dict get $::register_means $corner]
     dict for {name values} [lane_register_arrivals $corner] {
       lassign $values arrival slew insertion
-      lappend lines [format "%s %s %s/clk arrival %.3f slew %.3f insertion %.3f lane registers %.3f registers %.3f skew %+.3f" \
-        $stage $corner $name $arrival $slew $insertion [expr {$arrival + $insertion}] $registers \
-        [expr {$arrival + $insertion - $registers}]]
+      set correction [dict get $::lane_skew_correction $corner]
+      lappend lines [format "%s %s %s/clk arrival %.3f slew %.3f insertion %.3f correction %+.3f lane registers %.3f registers %.3f skew %+.3f" \
+        $stage $corner $name $arrival $slew $insertion $correction [expr {$arrival + $insertion + $correction}] $registers \
+        [expr {$arrival + $insertion + $correction - $registers}]]
     }
   }
   set handle [open $::report_dir/$stage.lane_clock.rpt w]
@@ -81,12 +83,34 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
 }
 
-# A trial's score: the worst skew over both corners where the slow corner is within the tolerance, and otherwise the
-# slow corner's skew far above any of those. The tolerance binds at the slow corner, and the root's sizes step by
-# 0.05 to 0.1 ns, so the smallest skew over both corners alone picked a root that missed it at slow.
+# A trial's score: the worst skew over both corners where the slow corner is within the aim, that plus a step where it
+# is within the tolerance, and otherwise the slow corner's skew far above any of those. The tolerance binds at the slow
+# corner, and the root's sizes step by 0.05 to 0.1 ns, so the smallest skew over both corners alone picked a root that
+# missed it at slow.
 proc balance_score {skews} {
   set slow [worst_skew $skews slow]
-  expr {$slow > $::balance_tolerance ? 1000.0 * $slow : [worst_skew $skews]}
+  if {$slow > $::balance_tolerance} {
+    return [expr {1000.0 * $slow}]
+  }
+  expr {($slow > $::balance_aim ? 10.0 : 0.0) + [worst_skew $skews]}
+}
+
+# The clock buffers that the tree builder put between the lane branch's root and the lanes' clock pins
+proc branch_buffers {} {
+  set found {}
+  set nets [list [[$::block findInst lane_clock_root] findITerm X]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # Every size of one buffer, printed with the skews that it leaves; returns the size with the best score, and leaves
@@ -188,30 +212,39 @@ puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead 
 route_delays [concat $resized $added]
 
 # The trials time the new nets without wire, and their wires added 0.04 ns at slow once routed. On the extracted wires
-# every combination of sizes of the last added buffer and the root is tried, and the best kept where it scores better
-# than the routed sizes. The root's and a buffer's sizes step by 0.03 to 0.15 ns each, so only together do they come
-# within the tolerance: one at a time left the lanes 56 ps early.
-set sized [concat [lrange $added end end] [list $root]]
-$root setDoNotTouch 0
+# every combination of sizes of the last added buffer, the root and the branch's own buffers below it is tried, and
+# the best kept where it scores better than the routed sizes. The root's and a buffer's sizes step by 0.03 to 0.15 ns
+# each, so only together do they come within the aim: the root alone left the lanes 41 ps early by this estimate and
+# 49 to 59 ps by flat timing. The branch buffers keep drive 4 or more, for the clock pins' slew.
+set branch [branch_buffers]
+set sized [concat [lrange $added end end] [list $root] $branch]
+set choices [concat [lmap inst [lrange $added end end] {set balance_cells}] [list $balance_cells] \
+  [lmap inst $branch {set branch_cells}]]
+foreach inst [concat [list $root] $branch] {
+  $inst setDoNotTouch 0
+}
 set originals [lmap inst $sized {[$inst getMaster] getName}]
 set best [list $originals [balance_score [lane_skews]]]
 set combinations {{}}
-foreach inst $sized {
+foreach cells $choices {
   set longer {}
   foreach combination $combinations {
-    foreach cell $balance_cells {
+    foreach cell $cells {
       lappend longer [concat $combination [list $cell]]
     }
   }
   set combinations $longer
 }
+puts "balance: [llength $combinations] combinations of [llength $sized] buffers on the routed wires"
 foreach combination $combinations {
   foreach inst $sized cell $combination {
     $inst swapMaster [[ord::get_db] findMaster $cell]
   }
   set skews [lane_skews]
-  puts [format "balance: routed, %s, worst lane skew %.3f ns at slow and %.3f ns at fast" \
-    $combination [worst_skew $skews slow] [worst_skew $skews fast]]
+  set slow [dict values [dict get $skews slow]]
+  set fast [dict values [dict get $skews fast]]
+  puts [format "balance: routed, %s, lanes %+.3f to %+.3f ns at slow and %+.3f to %+.3f ns at fast" $combination \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
   if {[balance_score $skews] < [lindex $best 1] - $balance_gain} {
     set best [list $combination [balance_score $skews]]
   }
@@ -237,7 +270,9 @@ if {[llength $changed]} {
   }
   route_delays $changed
 }
-$root setDoNotTouch 1
+foreach inst [concat [list $root] $branch] {
+  $inst setDoNotTouch 1
+}
 if {[llength $added]} {
   set_dont_touch [lmap inst $added {get_cells [$inst getName]}]
 }
