@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice from the requirements and the plan alone, before the design work.
 Each finding was worked as a concrete case, and the plan now contains every fix of those two
-reviews. The lanes' move into one column was reviewed a third time, on the built layout. The last
+reviews. The lanes' move into one column was reviewed a third time, on the built layout, and the
+repacking of release 1.1 a fourth time, from the requirements and the specification alone. The last
 column names the test, run, model or script that covers the finding. Bench runs are the
 ``+test=`` runs of the top-level testbench, and the protocol models are described in the protocol
 document.
@@ -244,9 +245,13 @@ outline, and are not made here.
        global placement and legalization moves the flip-flops. Chain 0 zigzags between the bank
        pin channels (50 mm of hops against 8.7 to 13.0 mm).
      - ``flow/top/stitch.tcl``: sort west and east after detailed placement, or at the lanes'
-       east edge, and band the east segment by pin channel. Expected to remove the five crossings
-       and bring chain 0 near the others. Open.
-     - ``scan-shift-top``, flat timing (shift)
+       east edge, and band the east segment by pin channel. Made in release 1.1 for the
+       crossings: the stitch splits the segments on legal positions, and the scan check counts
+       each chain's crossings of the column and fails where a core chain crosses more than once.
+       Before the fix 8 of the 16 core chains crossed three times on the first release 1.1
+       layout, after it every chain crosses once. Banding the east segment by pin channel was not
+       done.
+     - ``scan-shift-top`` (crossings), ``scan-shift-selftest``, flat timing (shift)
    * - R3-7
      - medium
      - Scan enable tree from the west port to the far lane and the packetizer.
@@ -323,3 +328,73 @@ outline, and are not made here.
        the interface puts on the west edge, runs 4.7 mm to the FIFO.
      - None.
      - sign-off clocks and slack
+
+Fourth review: the release 1.1 floorplan
+----------------------------------------
+
+The lane was made flatter and the top repacked around it, with strips sized from measured figures
+(top packing 2 in runs/). The plan was reviewed from the requirements and the specification alone,
+on its text of that day, which gave a lane of 1,768.80 x 642.60 um. Each case was worked with the
+plan's figures and the kit's views. The results were then checked on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R4-1
+     - medium
+     - The lane's utilization after the tree and repair. The plan sized the core for the placed
+       cells at 52%, but its routed cells, 453,600 um2, cover 54.0% of the core less the SRAMs,
+       over the specification's 53%, which the lane's outline goal also counts on routed cells.
+     - Confirmed on the layout (453,605 um2 of routed cells).
+     - Made: 159 rows and a core of 1,747.68 um, so the lane is 1,788.00 x 646.38 um (1,155,727
+       um2) and its routed cells cover 52.7% (runs/lane_route_2.rst). The top grew from 9.78 to
+       9.88 mm2.
+     - lane floorplan check (placed, 50.9%), lane sign-off goals
+   * - R4-2
+     - low
+     - Hold on the lanes' ports with the lanes 94 to 98 ps early at fast: the lane's port budgets
+       bound only the maximum delay, and a lane's scan output into the first top flip-flop has
+       about 0.12 ns of clock to output and wire.
+     - The plan's layout was not timed flat. After R4-1, with the lanes 49 to 53 ps early at
+       fast, flat timing passed with hold +0.155 ns into the lanes and +0.167 ns out of them.
+     - Made anyway with the lane clock balance below: the lanes are now 14 to 18 ps early at
+       fast, and flat hold is +0.119 ns into the lanes and +0.199 ns out of them at fast.
+     - flat timing (both modes and corners)
+   * - R4-3
+     - low
+     - The lane clock balance did not keep the choice with the smallest skew, or its measure was
+       not defined.
+     - The plan's text was loose: the search chose on the estimate of the lane's view, which
+       flat timing found 17 ps early at slow. On the final layout the lanes were 49 to 59 ps
+       early at slow by flat timing, over the 50 ps aim.
+     - Made: the measure is defined in the specification (Clocks), the estimate is corrected by
+       the offset flat timing measured, and the branch's own buffers join the search. Flat
+       timing now puts the lanes -1 to +9 ps from the top's registers at slow and 15 to 19 ps
+       early at fast.
+     - route stage balance, flat timing
+   * - R4-4
+     - low
+     - The lane channels carry more than the mapper's and dispatch's nets: ``buffer_release``,
+       ``drop_valid``, the clock trunk, resets and the scan enable and test mode trees must
+       cross there too, and the channels were the one region without a track budget.
+     - Held: 160 nets cross the column on the final layout, against 342 tracks on Metal3 and
+       Metal5 in the three channels, and the router left no violation.
+     - The specification now lists what crosses and gives the track budget.
+     - sign-off routing, drc
+   * - R4-5
+     - low
+     - Text: chains "of about 1,200 flip-flops" where the lane has 4,216 in four chains;
+       7,312 and 7,309 flip-flops for the top in two places; which side of the column each top
+       scan segment stands on; no TopMetal2 or lane TopMetal1 width and pitch.
+     - The plan was stale or silent.
+     - Made: 1,053 to 1,055 a chain, 34,693 cells with 7,312 flip-flops (the synthesis of the
+       frozen RTL), the segments on both sides of the column, and the straps' widths and pitches.
+     - None.
+
