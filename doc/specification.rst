@@ -264,12 +264,15 @@ The tree stage sets the lane branch on estimated wires, which leaves the lanes e
 are extracted, because the long register tree slows down more than the short branch. The route
 stage therefore balances the branch again on extracted wires at both corners (Extraction). It first
 tries every size of the branch's root buffer, then buffers ahead of the root, and on the routed
-wires every pair of sizes of the root and the last buffer. Among the choices that leave every lane
-within 50 ps of the registers at slow, it keeps the one whose largest skew at either corner is
-smallest, and it stops if there is none. The sizes step by 0.03 to 0.15 ns, and a buffer moves the
-slow corner by about 0.1 ns and the fast one by about half as much, so the two corners cannot both
-be exact. On the release 1.1 layout the lanes are 32 to 41 ps early at slow and 52 to 56 ps early
-at fast. Hold on the lanes' ports is timed flat across both levels at both corners (flat timing).
+wires every combination of sizes of the root, the last buffer ahead of it and the branch's own
+buffers below it. The lanes' arrivals come from their views, corrected by what flat timing of both
+levels measured on the release 1.1 layout (the views put the registers 17 ps late at slow and 3 ps
+early at fast). Among the choices that leave every lane within 50 ps of the registers at slow, it
+prefers those within 25 ps, then the one whose largest skew at either corner is smallest, and it
+stops if none is within 50 ps. The sizes step by 0.03 to 0.15 ns, and a buffer moves the slow
+corner by about 0.1 ns and the fast one by about half as much, so the two corners cannot both be
+exact. On the release 1.1 layout flat timing puts the lanes -1 to +9 ps from the top's registers at
+slow and 15 to 19 ps early at fast. Hold on the lanes' ports is timed flat across both levels at both corners (flat timing).
 
 Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
 period on each side.
