@@ -48,7 +48,7 @@ origin at the south-west corner and the same core offsets (20.16 um on the west 
      - 29 ``VDD`` from 65.16 to 1,745.16, 29 ``VSS`` from 35.16 to 1,715.16
    * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
      - 1.337 to 2.592, 0.918 to 1.708, 0.632 to 1.191
-     - 1.091 to 2.292, 0.726 to 1.521, 0.503 to 1.076
+     - 1.091 to 2.292, 0.726 to 1.521, 0.512 to 1.076
    * - ``rcmc`` ``pkt_clk`` insertion delay (ns)
      - 0.757 to 0.856, 0.480 to 0.560, 0.325 to 0.390
      - 0.746 to 0.845, 0.483 to 0.533, 0.333 to 0.365
@@ -493,12 +493,15 @@ ahead of the registers by design (specification, Clocks). In the release 1.1 lay
 stage puts the banks' clock pins 0.965 to 0.984 ns ahead of the mean register arrival at the slow
 corner and 0.416 to 0.442 ns ahead at the fast corner.
 
-The lanes' registers are 32 to 41 ps early against the top's at the slow corner and 52 to 56 ps
-early at the fast corner. These figures come from the route stage of the release 1.1 build, which
-reports each lane's register arrival against the top's on the router's extraction. In release 1.0,
-flat timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early at fast (make signoff 2).
-Flat timing of the release 1.1 layouts belongs to make signoff 3 and was not run for these notes, so
-the two releases' figures come from different measurements.
+The lanes' registers are between 1 ps early and 9 ps late against the top's at the slow corner and
+14 to 18 ps early at the fast corner. These figures come from the route stage of the release 1.1
+build, which balances the lanes' branch on an estimate of each lane's register arrival. The estimate
+adds the lane view's insertion delay to the arrival at the lane's clock pin on the router's
+extraction, and then corrects it by the gap that flat timing of both levels showed against that
+estimate (registers 17 ps earlier at slow and 3 ps later at fast). Flat timing of the same layouts
+(``make flat-timing``) agrees, with the lanes 1 ps early to 9 ps late at slow and 15 to 19 ps early
+at fast. In release 1.0, flat timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early
+at fast (make signoff 2).
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +513,7 @@ the two releases' figures come from different measurements.
    * - ``rcmc`` ``clk``
      - 1.091 to 2.292
      - 0.726 to 1.521
-     - 0.503 to 1.076
+     - 0.512 to 1.076
    * - ``rcmc`` ``pkt_clk``
      - 0.746 to 0.845
      - 0.483 to 0.533
@@ -601,9 +604,8 @@ committed. ``build/handoff/manifest.txt`` lists every view with its size, its sh
 the commit that built it, and says whether the tree was clean. ``SHA256SUMS`` beside it serves
 ``sha256sum -c``. For release 1.0 the whole build took 2 minutes on 8 threads from a clean checkout,
 and a second build of the same sources in another checkout gave the same checksums for all 24 views.
-That repeat was not made for release 1.1. The release 1.1 manifest names commit f6b4cd5 with one
-changed file in the tree, and the lane in those views has the outline that the next commit, 91f0d34,
-sets. The sizes below are those of the release 1.1 views.
+That repeat was not made for release 1.1. The release 1.1 manifest names commit e3d49c8 and a
+clean tree. The sizes below are those of the release 1.1 views.
 
 .. list-table::
    :header-rows: 1
@@ -722,9 +724,9 @@ hand-off netlists of the release 1.1 build, passed every view:
      - 59,324
      - pass, 659 clock-only cells all on clock nets
    * - ``rcmc``
-     - synthesis 34,705, placed 40,611, final 44,314, final with fill 149,448
-     - 386,740 with the four lanes entered
-     - pass, 1,272 clock-only cells all on clock nets
+     - synthesis 34,705, placed 40,611, final 44,315, final with fill 149,443
+     - 386,735 with the four lanes entered
+     - pass, 1,273 clock-only cells all on clock nets
 
 The hand-off netlists and GDS are copies of, or written from, the final layouts and gave the same
 counts. ``scripts/check_abstract.py`` (``make check-abstracts``) passed at both levels on the
@@ -738,7 +740,7 @@ What is not signed off
 In make signoff 2 the lane signed off (SIGNOFF PASS, also with the release bars) and the top did
 not, on its outline goal and utilization target alone. Release 1.1 narrows both misses without
 closing them. The top's outline of 9,882,333 um2 is still over the specification's goal of
-8,870,000 um2, and its cells (807,041 um2) fill 32.2% of the 2.507 mm2 of free area against the 52%
+8,870,000 um2, and its cells (807,109 um2) fill 32.2% of the 2.507 mm2 of free area against the 52%
 target, by the top's floorplan check on the release 1.1 final DEF. Both stand in
 ``signoff/pending``, and the release notes give their cause. The verdicts of both levels on the
 release 1.1 layouts are recorded in make signoff 3. The kit's extra DRC rules and the density rules
