@@ -1,12 +1,108 @@
-Release notes, Release 1.0
-==========================
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Salzwedel-RCMC is commit b6e9ed4. It takes back area that release 1.0 left unused
+in the top. Its figures come from one ``make signoff`` of that commit, run from a clean checkout
+with an empty build folder at 8 threads (runs/, make signoff 3), and from ``signoff run --release``
+at both levels on the same build (runs/, release 2).
+
+What changed
+~~~~~~~~~~~~
+
+- The lane is flatter, 1,788.00 x 646.38 um against 1,676.16 x 687.96, with the same RTL, SRAMs
+  and pins. Its outputs now take the whole east edge, and its routed cells cover 52.7% of its core
+  less the SRAMs (runs/lane_route_2.rst).
+- The top's strips and channels are sized from what they used in release 1.0's routed layout
+  (runs/area_figures_1.rst), and the top is 3,651.36 x 2,706.48 um at 1.35:1, 9.88 mm2 against
+  10.42 (runs/top_packing_2.rst, runs/top_route_3.rst). Every pin of the top moved along its
+  edge; the integration notes list what moved.
+- The port registers follow their whole tree of buffers to their pins and are held there through
+  detailed placement, the scan segments are split on legal positions so that every chain crosses
+  the lane column once (design review, R3-6), and the scan check counts the crossings.
+- The lane clock is balanced over every size of its branch's buffers, on an estimate corrected by
+  flat timing: the lanes sit -1 to +9 ps from the top's registers at slow and 15 to 19 ps early at
+  fast, against 35 to 38 and 49 to 50 ps early in release 1.0.
+- The RTL, the testbench and its cases, the constraints and the sign-off configuration are those of
+  release 1.0.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - release bars
+     - own checks
+   * - ``rcmc_lane``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+   * - ``rcmc``
+     - SIGNOFF OPEN, open on the outline goal alone
+     - SIGNOFF FAIL on the outline goal alone
+     - all pass but the listed utilization target
+
+The lane is signed off. The top is not signed off, because its outline misses the specification's
+goal. Every other check of the top passes, the sign-off command's and the project's own.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - best figure
+     - what limits it
+   * - top outline (``rcmc:goals:die_area_um2``)
+     - at most 8,870,000 um2
+     - 9,882,333 um2 (release 1.0: 10,421,500)
+     - the die's width is a lane beside the bank block (1,788 + 1,579 um) and the measured strips
+       (242 um), and the aspect ratio's 1.35 sets the height; three packings were laid out and
+       three judged at global route (runs/top_packing_2.rst)
+   * - top utilization (``top_utilization``)
+     - 52% of the free area
+     - 32.2% (807,109 um2 of cells over 2.51 mm2)
+     - the same geometry: 1.23 mm2 of rows above the banks and beside the keep-out hold the top's
+       logic at 36%
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The four surviving mutants of the default draw are proved in full or in parts, and the stacker's
+  queue rules that two of the proofs rest on are not proved (tests/mutants). The second draw's
+  survivors were not examined.
+- The thinnest flat hold, +0.036 ns at the fast corner, is on a path of the top's own.
+- The lane clock balance's correction was measured on this layout, and a new layout needs it
+  measured again.
+- The crossbar strip and the west strip route at 89.5% and 77% of their free Metal4 tracks at
+  their worst cuts, above the 70% they were sized for.
+- The lane's worst setup paths (+0.145 ns) are reset recovery checks through a string of 18
+  buffers along ``rst_n``.
+- The kit's extra DRC rules and the density rules were not run, and no metal fill is drawn.
+- The scan-enable bound catches a broken or unbuffered net, not a slow tree. ``stack_ready`` has no
+  port register.
+- The flow's extraction reads about 7% more capacitance than the sign-off's on the same layout.
+- The change stage after routing found nothing to repair on either level, and neither level has
+  spare cells for a metal-only change.
+
+What is handed over is as in release 1.0, built by ``make handoff``.
+
+Release 1.0
+-----------
 
 Release 1.0 of Salzwedel-RCMC is commit ef0adb3. Its figures come from one ``make signoff`` of
 that commit, run from a clean checkout with an empty build folder at 8 threads (runs/, make signoff
 2), and from ``signoff run --release`` at both levels on the same build (runs/, release 1).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +124,7 @@ The lane is signed off. The top is not signed off, because its outline misses th
 goal. Every other check of the top passes, the sign-off command's and the project's own.
 
 What is handed over
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds these views of each level into ``build/handoff/LEVEL`` with a manifest of
 their checksums and the commit that built them (integration notes, Views handed over):
@@ -46,7 +142,7 @@ The integration notes give the outline, pins, supplies and IR-drop share, keep-o
 delays, port budgets, reset order and scan chains.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +162,7 @@ Open items
      - the same packing; four packings were compared (runs/top_packing.rst)
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Four mutants of the default draw survive, and a second draw reaches 25 of 30. No test kills them
   and no proof that they change nothing at the ports is part of this release.

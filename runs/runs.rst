@@ -329,3 +329,33 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - 452,029 (lane), 819,777 (top)
      - area_figures_1.rst
+   * - lane route 2 (flat lane, 159 rows)
+     - 91f0d34
+     - GDS and views, whole sign-off of the lane
+     - +0.145
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 452,217
+     - lane_route_2.rst
+   * - top packing 2 (three candidates at global route)
+     - b3c4ca3
+     - clock tree and global route of each candidate
+     - +2.376 to +2.525 before repair
+     - 0
+     - not timed
+     - 7,596 to 10,337 (first passes)
+     - not routed
+     - n/a
+     - top_packing_2.rst
+   * - top route 3 (release 1.1 packing)
+     - e3d49c8
+     - GDS and hand-off views, whole sign-off of the top, all own checks
+     - +1.290 (top), flat +0.541
+     - 0
+     - +0.099 (top), flat +0.036
+     - 0
+     - 0
+     - 807,109
+     - top_route_3.rst

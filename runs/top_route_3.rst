@@ -129,7 +129,20 @@ its worst cut to about 77% for about 0.11 mm2 of die, since the height follows t
 Sign-off
 --------
 
-SIGNOFF_TOP
+The whole sign-off of the top on this build (``signoff run signoff/rcmc.toml -j 8 --record``, 18
+minutes, after the lane's own whole run) passed 29 checks and left the outline goal open, as
+``signoff/pending`` lists it::
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 9.8823e+06 (at most 8.87e+06) [open: ...]
+   figures: die_area_um2=9.8823e+06 core_area_um2=9.6094e+06 cell_area_um2=8.0711e+05
+   wire_length_um=3.6048e+06 power_mw=165 period_ns=9.6 setup_slack_ns=1.2897 hold_slack_ns=0.098938
+   SIGNOFF OPEN rcmc (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The run read the pending row of release 1.0 in its open note, since the rows were renewed after it.
+Scan shift setup was +3.299 ns at slow, the static drop 0.112% of a rail, and the mutants 26 of 30
+with 20 of 20 in control, as before. The figures went into ``runs/signoff.csv``, with the lane's of
+the same build, and make signoff 3 compares against them.
 
 The own checks on the final layouts all passed::
 
