@@ -342,7 +342,7 @@ clocks before the clock tree. Records of the runs that decided something are bes
    * - top packing 2 (three candidates at global route)
      - b3c4ca3
      - clock tree and global route of each candidate
-     - +2.376 to +2.525 before repair
+     - +2.376 to +3.231 before repair
      - 0
      - not timed
      - 7,596 to 10,337 (first passes)
