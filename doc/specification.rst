@@ -367,7 +367,8 @@ Three packings were placed and globally routed before this one was chosen (runs/
 2): the release 1.0 lane in one column (10.02 mm2, held at the aspect's lower end of 1.25 by the
 taller lane column), this flat lane (9.88 mm2), and the flat lane with the banks turned in four
 columns of two, with vertical pin channels (10.21 mm2). The banks' LEF allows R90, and the kit's
-datasheet of the macro (Physical Layout) names no restriction on orientation. Turned, their
+datasheet of RM_IHPSG13_1P_1024x64_c2_bm_bist (section Physical Layout) names no restriction on
+orientation; it says only that the macro uses metal up to Metal4 and has its pins on one edge. Turned, their
 Metal4 supply pins run east to west and are joined by TopMetal1 straps, but two pin channels side
 by side make the bank block 59 um wider than two columns of four. Release 1.0 was 10.42 mm2
 (runs/, top route 2).

@@ -98,8 +98,8 @@ on a rebuild of ef0adb3 to its clock tree at 4 threads.
   and the aspect ratio's upper end meet, banks as above.
 - ``turned_banks``: the flat lane, and the banks turned in four columns of two (R90 and R270),
   their pin edges facing in pairs across two vertical pin channels of 141 um. The banks' LEF allows
-  R90 (``SYMMETRY X Y R90``), and the macro's datasheet (Physical Layout) names no restriction on
-  orientation. Turned, the Metal4 supply pins run east to west, so the bank grid is TopMetal1
+  R90 (``SYMMETRY X Y R90``), and the kit's datasheet of RM_IHPSG13_1P_1024x64_c2_bm_bist
+  (section Physical Layout) names no restriction on orientation. Turned, the Metal4 supply pins run east to west, so the bank grid is TopMetal1
   straps at 20.16 um joined to them through Metal5.
 
 .. list-table::
