@@ -359,3 +359,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 807,109
      - top_route_3.rst
+   * - make signoff 3 (clean checkout of release 1.1)
+     - b6e9ed4
+     - GDS and hand-off views of both levels, whole sign-off of each, all own checks
+     - +0.145 (lane), +1.290 (top), flat +0.541
+     - 0
+     - +0.107 (lane), +0.099 (top), flat +0.036
+     - 0
+     - 0
+     - 452,217 (lane), 807,109 (top)
+     - make_signoff_3.rst
