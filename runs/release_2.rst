@@ -8,7 +8,17 @@ at both levels on the build of make signoff 3::
    signoff run signoff/rcmc_lane.toml --release --out build/signoff/rcmc_lane_release -j 8
    signoff run signoff/rcmc.toml --release --out build/signoff/rcmc_release -j 8
 
-RELEASE_LINES
+The lane passed every release bar. The top failed on its outline goal alone, since a release
+allows nothing open, and passed every other check::
+
+   SIGNOFF PASS rcmc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 9.8823e+06 (at most 8.87e+06) [open: 9,882,333 um2 against ...]
+   SIGNOFF FAIL rcmc (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The lane's run took 8 minutes and the top's 19. Their figures equal those of make signoff 3, and
+both passed the record check (16 and 17 items).
 
 Figures
 -------

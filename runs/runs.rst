@@ -369,3 +369,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 452,217 (lane), 807,109 (top)
      - make_signoff_3.rst
+   * - release 2 (``--release`` at both levels)
+     - b6e9ed4
+     - whole sign-off with the release bars, on the build of make signoff 3
+     - +0.145 (lane), +1.290 (top)
+     - 0
+     - +0.107 (lane), +0.099 (top)
+     - 0
+     - 0
+     - 452,217 (lane), 807,109 (top)
+     - release_2.rst
