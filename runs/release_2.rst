@@ -17,8 +17,7 @@ allows nothing open, and passed every other check::
            fail die_area_um2: 9.8823e+06 (at most 8.87e+06) [open: 9,882,333 um2 against ...]
    SIGNOFF FAIL rcmc (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
 
-Their figures equal those of make signoff 3, and
-both passed the record check (16 and 17 items).
+Their figures equal those of make signoff 3, and both passed the record check (16 and 17 items).
 
 Figures
 -------
