@@ -50,6 +50,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane equivalence-lane
 .PHONY: check-floorplan-lane check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest early-lane early-top ci-place-lane ci unit model mutant-proofs handoff signoff picture-lane picture-top
+.PHONY: current-density-lane current-density-top current-density-selftest
 
 all: detail-lane
 
@@ -241,6 +242,50 @@ audit-selftest: $(LIB_FILES)
 	grep -q 'choice: sg13g2_mux4_1 is not an approved cell' $(BUILD)/audit_bad.log
 	grep -q 'data_buffer: sg13g2_buf_8 drives a data net' $(BUILD)/audit_bad.log
 	@echo "audit self-test: the bad case failed as expected"
+
+# Supply current density of each level's whole sign-off, from its IR run's currents
+CURRENT_DENSITY_DIR := $(BUILD)/current_density
+CURRENT_DENSITY_LANE_IR ?= $(BUILD)/signoff/rcmc_lane_full/ir
+CURRENT_DENSITY_TOP_IR ?= $(BUILD)/signoff/rcmc_full/ir
+CURRENT_DENSITY_LEFS := --tech-lef $(TECH_LEF) --lef $(CELL_LEF)
+
+current-density-lane: scripts/current_density.py
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/rcmc_lane.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_LANE_IR) --def $(LANE)/final.def \
+	  $(CURRENT_DENSITY_LEFS) --lef $(call sram_lef,$(LANE_SRAM)) --net VDD --net VSS
+
+current-density-top: scripts/current_density.py
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/rcmc.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_TOP_IR) --def $(BUILD)/rcmc/final.def \
+	  $(CURRENT_DENSITY_LEFS) --lef $(call sram_lef,$(BANK_SRAM)) --lef $(LANE)/views/rcmc_lane.lef \
+	  --block rcmc_lane --net VDD --net VSS
+
+# A rail and a via over the limit must fail, and so must a broken, an empty and a missing file; the clean case
+# must pass
+CURRENT_DENSITY_CASE := tests/cases/current_density
+
+current-density-selftest: scripts/current_density.py
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/case_good.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_CASE)_good --def $(CURRENT_DENSITY_CASE)_grid.def \
+	  --tech-lef $(TECH_LEF) --net VDD --net VSS
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/case_over.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_CASE)_over --def $(CURRENT_DENSITY_CASE)_grid.def \
+	  --tech-lef $(TECH_LEF) --net VDD --net VSS; test $$? -eq 1
+	grep -q 'VDD wire Metal1 *OVER 0.440 um, 0.3000 mA' $(CURRENT_DENSITY_DIR)/case_over.log
+	grep -q 'VDD via  Via1 *OVER 2 cuts' $(CURRENT_DENSITY_DIR)/case_over.log
+	grep -q 'FAIL, 2 layers over the limit at 125 C' $(CURRENT_DENSITY_DIR)/case_over.log
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/case_broken.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_CASE)_broken --def $(CURRENT_DENSITY_CASE)_grid.def \
+	  --tech-lef $(TECH_LEF) --net VDD --net VSS; test $$? -eq 1
+	grep -q 'VDD.current.csv line 3 is not read' $(CURRENT_DENSITY_DIR)/case_broken.log
+	grep -q '1 items on GatPoly, which has no known limit' $(CURRENT_DENSITY_DIR)/case_broken.log
+	grep -q '1 segments end off every shape' $(CURRENT_DENSITY_DIR)/case_broken.log
+	grep -q 'VSS.current.csv holds no segments' $(CURRENT_DENSITY_DIR)/case_broken.log
+	$(RUN_CHECK) "current density" $(CURRENT_DENSITY_DIR)/case_missing.log \
+	  $(PYTHON) scripts/current_density.py --ir $(CURRENT_DENSITY_CASE)_missing --def $(CURRENT_DENSITY_CASE)_grid.def \
+	  --tech-lef $(TECH_LEF) --net VDD --net VSS; test $$? -eq 1
+	grep -q 'no current file .*VDD.current.csv' $(CURRENT_DENSITY_DIR)/case_missing.log
+	@echo "current density self-test: the clean case passed, the high, broken and missing ones failed as expected"
 
 clean:
 	rm -rf $(BUILD)/lib $(BUILD)/rcmc_lane $(BUILD)/rcmc
