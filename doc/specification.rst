@@ -407,6 +407,79 @@ nets stand 40 um apart. TopMetal2 lines keep 5 um apart where one is wider than 
 side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
 
+Supply current density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's IR run writes the current of every segment and via of each supply net, and judges
+none of them. ``scripts/current_density.py`` holds them to the kit's DC limits (``make
+current-density-lane``, ``make current-density-top``, both run by ``make signoff``). It takes each
+segment's width from the shapes under both of its ends in the routed DEF (special wires, via
+enclosures and supply pins) and in the LEF pins of the cells, SRAMs and lane, and holds a segment
+that spans two shapes to the narrower one. Each via row goes to the nearest via of the DEF on its
+cut layer within 10 um, and its cut count and cut size come from that via's definition. Where the
+solver splits a via into pieces, the worst piece is taken to carry its share of the cuts. The check
+fails on any excess, on a layer with no limit, on a missing or empty current file, on a line it
+cannot read and on a segment whose ends lie on no drawn shape.
+
+The kit gives its limits for 0.01% failures in 11 years at 105 C (SG13G2 Process Specification,
+Rev. 1.2, section 2.15 and note A.v), and repeats the same figures as DCCURRENTDENSITY in its
+technology LEF. The LEF format counts a cut layer's figure in mA per um2 of cut (LEF/DEF Language
+Reference, cut layer DCCURRENTDENSITY), while the process specification counts it in mA a cut.
+Read that way the LEF is 28 times stricter on Via1 to Via4, and we hold to the stricter of the two
+on every layer. The block is signed off at 125 C, for which the kit has no figure. We carry the
+105 C limits to 125 C at the same lifetime with Black's equation, taking an activation energy of
+0.9 eV and a current exponent of 2, which multiplies every limit by 0.500. A lower activation
+energy would derate less, so this errs on the safe side.
+
+.. list-table:: DC current limits
+   :header-rows: 1
+
+   * - layer
+     - process specification, 105 C
+     - technology LEF, 105 C
+     - held at 125 C
+   * - Metal1
+     - 1 mA/um, 0.36 mA up to 0.36 um wide
+     - 1 mA/um
+     - 0.50 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um, 0.6 mA up to 0.3 um wide
+     - 2 mA/um
+     - 1.00 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 15 mA/um
+     - 7.50 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 16 mA/um
+     - 8.00 mA/um
+   * - Via1 to Via4 (0.19 um cut)
+     - 0.4 mA a cut
+     - 0.4 mA/um2, 14.4 uA a cut
+     - 7.2 uA a cut
+   * - TopVia1 (0.42 um cut)
+     - 1.4 mA a cut
+     - 1.4 mA/um2, 0.247 mA a cut
+     - 0.123 mA a cut
+   * - TopVia2 (0.9 um cut)
+     - 10 mA a cut
+     - 10 mA/um2, 8.1 mA a cut
+     - 4.05 mA a cut
+
+Sign-off feeds each level at its supply pins over their whole length, so in its solution the
+lane's TopMetal1 straps and the top's TopMetal2 straps carry no current of their own. Everything
+that leaves such a pin passes the vias on it, so the check bounds the pin's current by their sum.
+
+At the top the lanes' current does enter the grid. The top's IR run gives each lane the power of
+the lane's own sign-off run (28.98 mW at 1.2 V in release 1.1), since ``signoff/rcmc.toml`` sets
+no power for it, and the solver draws that current through the lane's TopMetal1 pins. The check
+adds up the vias onto each lane's pins and reports it, 24.15 mA a lane on each net, which is
+28.98 mW at 1.2 V. The solver joins all pins of one lane at a single node, so how the current
+shares out among a lane's straps follows the top's grid rather than the lane's. Inside the lane the
+straps are bounded instead by the lane's own run, where each strap feeds exactly the vias below it.
+The figures of release 1.1 are in runs/, current density 1.
+
 Extraction
 ----------
 
