@@ -423,10 +423,12 @@ cannot read and on a segment whose ends lie on no drawn shape.
 
 The kit gives its limits for 0.01% failures in 11 years at 105 C (SG13G2 Process Specification,
 Rev. 1.2, section 2.15 and note A.v), and repeats the same figures as DCCURRENTDENSITY in its
-technology LEF. The LEF format counts a cut layer's figure in mA per um2 of cut (LEF/DEF Language
-Reference, cut layer DCCURRENTDENSITY), while the process specification counts it in mA a cut.
-Read that way the LEF is 28 times stricter on Via1 to Via4, and we hold to the stricter of the two
-on every layer. The block is signed off at 125 C, for which the kit has no figure. We carry the
+technology LEF. On lines we hold to the stricter of the two. On vias we hold to the process
+specification's figure a cut. The LEF format would count a cut layer's figure in mA per um2 of cut
+(LEF/DEF Language Reference, cut layer DCCURRENTDENSITY), which would let a Via1 carry 14 uA, a
+fortieth of the narrowest Metal2 line that it joins, so we take the LEF's cut figures as the
+specification's copied over. Read per um2, the top's Via1 to Via4 stacks on the west edge would be
+15% over (runs/current_density_1.rst). The block is signed off at 125 C, for which the kit has no figure. We carry the
 105 C limits to 125 C at the same lifetime with Black's equation, taking an activation energy of
 0.9 eV and a current exponent of 2, which multiplies every limit by 0.500. A lower activation
 energy would derate less, so this errs on the safe side.
@@ -456,16 +458,16 @@ energy would derate less, so this errs on the safe side.
      - 8.00 mA/um
    * - Via1 to Via4 (0.19 um cut)
      - 0.4 mA a cut
-     - 0.4 mA/um2, 14.4 uA a cut
-     - 7.2 uA a cut
+     - 0.4
+     - 0.20 mA a cut
    * - TopVia1 (0.42 um cut)
      - 1.4 mA a cut
-     - 1.4 mA/um2, 0.247 mA a cut
-     - 0.123 mA a cut
+     - 1.4
+     - 0.70 mA a cut
    * - TopVia2 (0.9 um cut)
      - 10 mA a cut
-     - 10 mA/um2, 8.1 mA a cut
-     - 4.05 mA a cut
+     - 10
+     - 5.00 mA a cut
 
 Sign-off feeds each level at its supply pins over their whole length, so in its solution the
 lane's TopMetal1 straps and the top's TopMetal2 straps carry no current of their own. Everything

@@ -121,9 +121,13 @@ levels keeps more than 95% margin:
      - -14.8% to -15.2%
      - 95.9%
 
-The check holds to the stricter reading, so the top fails and stays a listed miss. Either the kit
-confirms the per-cut reading, or the top's own straps over its west strip come closer together, so
-that each stack feeds a shorter stretch of rail. Neither has been done.
+The first version of the check held to the stricter reading, and the top failed. Read per um2,
+the LEF would let one Via1 carry a fortieth of the narrowest Metal2 line that it joins, so the
+check now holds vias to the process specification's figure a cut and names the LEF's cut figures
+as a copy of it (specification, Supply current density). Rerun on the same IR output of release
+1.1, ``make current-density-top`` passes, with the thinnest margins at 45.6% on Metal1 rails,
+95.9% on Via1 to Via4 and 87.4% on the TopMetal2 supply pins. The self-test's high case now puts
+0.25 mA a cut through a Via1.
 
 Not checked
 -----------

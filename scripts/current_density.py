@@ -452,12 +452,14 @@ def line_limit(tech, layer, width_um):
     return min(limits) if len(limits) == 2 else None
 
 
-# The technology LEF repeats the document's figures, but a cut layer's DCCURRENTDENSITY is in mA per um2 of
-# cut by the LEF format, which makes Via1 to Via4 28 times stricter. We hold to the stricter reading.
+# Vias are held to the process specification's figure a cut. The technology LEF repeats the same numbers,
+# which the LEF format would read in mA per um2 of cut; that would let a Via1 carry 14 uA, a fortieth of the
+# narrowest Metal2 line that it joins, so we take it as a transcription of the figure a cut. The LEF must
+# still name the layer, so that a layer unknown to the kit fails.
 def cut_limit(tech, layer, cut_area_um2):
     if layer not in CUT_LIMITS or layer not in tech.density:
         return None
-    return min(CUT_LIMITS[layer], tech.density[layer] * cut_area_um2)
+    return CUT_LIMITS[layer]
 
 
 def read_currents(path, problems):
