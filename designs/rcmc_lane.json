@@ -60,6 +60,7 @@
       "+test=limits",
       "+test=errors",
       "+test=backpressure",
+      "+test=start_sweep",
       "+test=core_reset",
       "+test=pkt_reset",
       "+test=both_resets"

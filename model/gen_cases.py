@@ -141,6 +141,19 @@ def reversed_footprint():
     return workload(reverse=1, seed=2)
 
 
+def receding_pairs():
+    stream = Stream(8)
+    stream.grid(origin=0x0010, step=1, reverse=1)
+    stream.coefficients(c0=0x0900, c1=-140, c2=21)
+
+    # two groups a burst, so that the first beam of every burst waits for the drain of the
+    # location that the previous burst's last beam looked at, with the next beam written behind it
+    for burst in range(32):
+        stream.burst(0x0100 + burst, [0, 1, 2, 3, 60, 61, 62, 63])
+    stream.flush()
+    return stream
+
+
 def take_start():
     stream = Stream(3)
 
@@ -290,6 +303,7 @@ def short():
 CASES = {
     "workload": (workload, "advancing footprint, 5 bursts of 64 beams"),
     "reversed": (reversed_footprint, "receding footprint, 5 bursts of 64 beams"),
+    "receding_pairs": (receding_pairs, "receding footprint, 32 bursts of beams 0 to 3 and 60 to 63"),
     "take_start": (take_start, "first bursts of a take with burst 2 missing, reset configuration"),
     "bank_collisions": (bank_collisions, "one bank a group, repeated locations, limit 1 and 3"),
     "limits": (limits, "limits 1, 255 and 3, returning footprint, grid and coefficient changes, "

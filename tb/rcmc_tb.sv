@@ -29,6 +29,9 @@ module rcmc_tb;
   // Case that sets look limit 1 ahead of its first beam, used as new traffic behind a cut stack
   localparam string LOOK_LIMIT_ONE_CASE = "bank_collisions";
 
+  // Idle cycles ahead of the last sample of the first burst's second group in the start sweep
+  localparam int SWEEP_FIRST_GAP = 581;
+
   // Clocks
   real clk_period = 9.6;
   real reset_length = 64.0;
@@ -250,6 +253,11 @@ module rcmc_tb;
     return beam_valid || beam_abort || beam_queue.size() != 0;
   endfunction
 
+  // Fixed idle stretches ahead of chosen words of the queued traffic, by word number
+  int word_gap [int];
+  int words_offered = 0;
+  int gap_left = 0;
+
   always @(posedge clk) begin : beam_driver
     clk_cycles++;
     if (beam_valid && beam_ready === 1'b1) begin
@@ -264,10 +272,20 @@ module rcmc_tb;
       beam_next.delete();
       beam_abort = 1'b0;
       beam_valid <= 1'b0;
+      words_offered = 0;
+      gap_left = 0;
     end else if (!beam_valid || beam_ready === 1'b1) begin
-      if (beam_queue.size() != 0 && !chance(beam_random, beam_gap_percent)) begin
+      if (word_gap.exists(words_offered)) begin
+        gap_left = word_gap[words_offered];
+        word_gap.delete(words_offered);
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+        beam_valid <= 1'b0;
+      end else if (beam_queue.size() != 0 && !chance(beam_random, beam_gap_percent)) begin
         {beam_sop, beam_data} <= beam_queue.pop_front();
         beam_valid <= 1'b1;
+        words_offered++;
       end else begin
         beam_valid <= 1'b0;
       end
@@ -276,6 +294,29 @@ module rcmc_tb;
 
   function automatic void queue_case();
     for (int i = 0; i < stimulus_words; i++) push_beam_word(stimulus[i][128:0]);
+  endfunction
+
+  // Holds back the last sample of every burst's second group, one cycle less in each burst
+  function automatic int hold_second_groups(int first_gap);
+    logic [15:0] burst;
+    logic [15:0] last_burst;
+    int group_in_burst;
+    int held;
+    held = 0;
+    group_in_burst = -1;
+    last_burst = 16'd0;
+    for (int i = 0; i < stimulus_words; i++) begin
+      if (stimulus[i][128] && stimulus[i][127:124] == 4'd1) begin
+        burst = stimulus[i][27:12];
+        group_in_burst = (group_in_burst >= 0 && burst == last_burst) ? group_in_burst + 1 : 0;
+        last_burst = burst;
+        if (group_in_burst == 1) begin
+          word_gap[i + 128] = first_gap - held;
+          held++;
+        end
+      end
+    end
+    return held;
   endfunction
 
   // Own traffic for the reset runs: look limit 1, then groups of noise, so every beam is a stack.
@@ -875,6 +916,27 @@ module rcmc_tb;
     if (figure != "") report_figure(figure, limit);
   endtask
 
+  // The first beam of each burst waits about 570 cycles for a drain while the lane's next beam
+  // is written behind it. Holding that beam's last sample back by one cycle less in each burst
+  // moves it from after the waiting start, through it, to before it.
+  task automatic test_start_sweep();
+    int bursts;
+    load_case("receding_pairs");
+    beam_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    bursts = hold_second_groups(SWEEP_FIRST_GAP);
+    sweep_ends: assert (bursts >= 24)
+      else fail($sformatf("case receding_pairs: only %0d bursts to sweep", bursts));
+    note($sformatf("last sample of %0d second groups held back by %0d down to %0d cycles",
+                   bursts, SWEEP_FIRST_GAP, SWEEP_FIRST_GAP - bursts + 1));
+    staging = 1'b1;
+    queue_case();
+    staging = 1'b0;
+    initial_reset();
+    begin_exact();
+    finish_exact_case(case_budget(1.0));
+  endtask
+
   task automatic test_errors();
     beam_error_allowed = 1'b1;
     run_case("errors", 10, READY_HIGH, "", 0.0, 1.0);
@@ -1075,6 +1137,8 @@ module rcmc_tb;
       run_case("bank_collisions", 0, READY_STALLS, "", 0.0, 4.0);
       note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",
                      stalls_short, stalls_medium, stalls_long));
+    end else if (test_name == "start_sweep") begin
+      test_start_sweep();
     end else if (test_name == "core_reset") begin
       test_core_reset();
     end else if (test_name == "pkt_reset") begin
