@@ -108,7 +108,7 @@ $(eval $(call stamped,$(LANE)/pdn.odb,$(LANE)/scan.odb flow/rcmc_lane/pdn.tcl $(
 $(LANE)/pdn.odb:
 	$(call layout_stage,rcmc_lane,flow/rcmc_lane/pdn.tcl)
 
-$(eval $(call stamped,$(LANE)/place.odb,$(LANE)/pdn.odb flow/global_place.tcl $(LANE_FLOW)))
+$(eval $(call stamped,$(LANE)/place.odb,$(LANE)/pdn.odb flow/global_place.tcl flow/control_trees.tcl $(LANE_FLOW)))
 $(LANE)/place.odb:
 	$(call layout_stage,rcmc_lane,flow/global_place.tcl)
 
@@ -116,7 +116,7 @@ $(eval $(call stamped,$(LANE)/stitch.odb,$(LANE)/place.odb flow/scan_stitch.tcl 
 $(LANE)/stitch.odb:
 	$(call layout_stage,rcmc_lane,flow/scan_stitch.tcl)
 
-$(eval $(call stamped,$(LANE)/detail.odb,$(LANE)/stitch.odb flow/detail_place.tcl $(LANE_FLOW)))
+$(eval $(call stamped,$(LANE)/detail.odb,$(LANE)/stitch.odb flow/detail_place.tcl flow/spares.tcl $(LANE_FLOW)))
 $(LANE)/detail.odb:
 	$(call layout_stage,rcmc_lane,flow/detail_place.tcl)
 
@@ -191,6 +191,35 @@ early-lane: $(LANE)/detail.def
 
 early-top: $(BUILD)/rcmc/synth.v
 	signoff run signoff/rcmc.toml --early $<
+
+# Spare cell maps of the routed levels, for the hand-off: every cluster holds the mix of the settings, every
+# input is on its cluster's tie cells and every output is open
+SPARE_MAP_LANE := $(BUILD)/handoff/rcmc_lane/rcmc_lane_spares.csv
+SPARE_MAP_TOP := $(BUILD)/handoff/rcmc/rcmc_spares.csv
+
+.PHONY: spare-maps spare-map-selftest
+
+spare-maps: $(SPARE_MAP_LANE) $(SPARE_MAP_TOP)
+
+$(eval $(call stamped,$(SPARE_MAP_LANE),$(LANE)/final.def flow/rcmc_lane/settings.tcl scripts/spare_map.py))
+$(SPARE_MAP_LANE):
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $(LANE)/final.def --settings flow/rcmc_lane/settings.tcl --out $@
+
+$(eval $(call stamped,$(SPARE_MAP_TOP),$(BUILD)/rcmc/final.def flow/top/settings.tcl scripts/spare_map.py))
+$(SPARE_MAP_TOP):
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $(BUILD)/rcmc/final.def --settings flow/top/settings.tcl --out $@
+
+# The map must fail a cluster short of a cell, a spare that drives a net and a tie net that reaches logic
+spare-map-selftest:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/spare_map.py tests/cases/spare_map_bad.def --settings tests/cases/spare_map_settings.tcl \
+	  --out $(BUILD)/spare_map_bad.csv > $(BUILD)/spare_map_bad.log; test $$? -eq 1
+	grep -q 'cluster 1 holds' $(BUILD)/spare_map_bad.log
+	grep -q 'spare_0_nand2_1_0 drives stray' $(BUILD)/spare_map_bad.log
+	grep -q 'also reaches .*logic_flop/D' $(BUILD)/spare_map_bad.log
+	@echo "spare map self-test: the bad layout failed as expected"
 
 # Continuous integration: the lane through placement and stitching, whose DEF the early check reads
 ci-place-lane: $(LANE)/ci_placed.def

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage stitch
 
+source $flow_dir/spares.tcl
+place_spares $spare_pitch $spare_mix $spare_tie $spare_tie_fanout
+
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $report_dir/detail.placement.rpt

@@ -42,6 +42,10 @@ read_corner_parasitics final
 
 report_sram_clocks final
 report_corners final
+if {[info exists control_trees]} {
+  source $flow_dir/control_trees.tcl
+  report_control_trees $control_trees final
+}
 with_output_to_variable text {
   report_clock_latency -digits 3
   foreach corner [dict keys $corner_libraries] {

@@ -10,6 +10,9 @@ check_constrained place
 buffer_ports
 global_placement -timing_driven -density $place_density
 
+source $flow_dir/control_trees.tcl
+build_control_trees $control_trees
+
 estimate_parasitics -placement
 repair_design
 

@@ -8,6 +8,7 @@ from collections import defaultdict
 
 UTILIZATION_TARGET = 0.53
 UTILIZATION_ROOM = 0.10
+SPARE = re.compile(r"(^|[./])spare_\d+_")
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -259,9 +260,10 @@ def trace_chains(layout, settings, check):
     if lengths:
         spread = max(lengths) - min(lengths)
         check.require(spread <= max(2, 0.02 * max(lengths)), f"chain lengths {lengths} differ by {spread}")
+    # Spare flip-flops stay off the chains, and are found by name
     plain = [name for name, component in layout.components.items()
              if re.match(r"sg13g2_(dfrbp|dfrbpq|dlh|dll|sdfbbp|sdfrbp)_", component["master"])
-             and not component["master"].startswith(scan_cell + "_")]
+             and not component["master"].startswith(scan_cell + "_") and not SPARE.search(name)]
     check.require(not plain, f"{len(plain)} flip-flops or latches are not scan cells, such as {plain[:3]}")
 
     # The scan enable reaches every scan flip-flop through a tree of buffers and pairs of inverters

@@ -48,6 +48,7 @@ step floorplan_top_selftest make check-floorplan-top-selftest
 step checks_selftest make checks-selftest
 step scan_enable_selftest make THREADS="$THREADS" scan-enable-selftest
 step current_density_selftest make current-density-selftest
+step spare_map_selftest make spare-map-selftest
 step xprop_lane make xprop-lane
 
 # Library, synthesis, audit

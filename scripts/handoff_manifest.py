@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 KINDS = [(".lvs.v", "netlist, supplies and physical cells"), (".v", "netlist"), (".gds", "GDS"),
-         (".lef", "LEF abstract"), (".lib", "Liberty"), (".spef", "SPEF"), (".sdc", "SDC")]
+         (".lef", "LEF abstract"), (".lib", "Liberty"), (".spef", "SPEF"), (".sdc", "SDC"),
+         ("_spares.csv", "spare cell map")]
 OWN_FILES = {"manifest.txt", "SHA256SUMS"}
 
 

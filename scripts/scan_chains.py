@@ -15,6 +15,7 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 FLIP_FLOP = re.compile(r"sg13g2_(s?df\w*|dl[hl]\w*)_\d+$")
+SPARE = re.compile(r"(^|[./])spare_\d+_")
 
 
 def flatten(netlists, top, work):
@@ -391,7 +392,8 @@ def main():
                           + ", ".join(describe_hop(hop) for hop in hops))
 
     # Every flip-flop must be a scan cell on a chain
-    flip_flops = [name for name, cell in netlist.cells.items() if FLIP_FLOP.match(cell["type"])]
+    # Spare flip-flops stay off the chains, and are found by name
+    flip_flops = [name for name, cell in netlist.cells.items() if FLIP_FLOP.match(cell["type"]) and not SPARE.search(name)]
     plain = [name for name in flip_flops if "SCD" not in netlist.cells[name]["connections"]]
     if plain:
         errors.append(f"{len(plain)} flip-flops are not scan cells, such as {plain[0]}")

@@ -44,3 +44,27 @@ set scan_port_buffer sg13g2_buf_2
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+
+# Control trees: name, net (a port, or a reset synchronizer's second stage), buffers, root buffer, leaf
+# fanout and slew (ns). Each tree replaces what synthesis and repair put on the net.
+set control_trees {
+  reset       rst_n   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  scan_enable scan_en {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+}
+
+# Spare cells: one cluster about every pitch, each with this mix, inputs tied low
+set spare_pitch 300.0
+set spare_mix {
+  sg13g2_dfrbp_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_inv_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_2 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8

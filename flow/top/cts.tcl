@@ -164,6 +164,9 @@ foreach inst [$block getInsts] {
         }
       }
     }
+    # A planned control tree's net is held, and takes its diode all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach target $targets {
       set diode [odb::dbInst_create $block $diode_master lane_antenna_$diodes]
       [$diode findITerm A] connect $net
@@ -172,6 +175,7 @@ foreach inst [$block getInsts] {
       $diode setPlacementStatus PLACED
       incr diodes
     }
+    $net setDoNotTouch $held
   }
 }
 puts "cts: $diodes antenna diodes at the lanes' pins"

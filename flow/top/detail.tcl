@@ -7,6 +7,9 @@ load_stage stitch
 plan_macro_clocks
 hold_scan_enable
 
+source $flow_dir/spares.tcl
+place_spares $spare_pitch $spare_mix $spare_tie $spare_tie_fanout
+
 # Port registers stay beside their pins: placement improvement pulled stack_valid's register 60 um
 # inwards, towards its other loads, and left it 104 um from the pin. They are held while the rest moves,
 # as they stand after repair.

@@ -47,70 +47,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port registers moved beside their pins"
 
-# Scan enable tree. The flow holds scan_en constant, so placement and repair buffer it for fanout and slew
-# alone, which gave a chain 47 deep and 17 ns to its farthest flip-flop. Those buffers go, and the clock tree
-# builder gives the net a tree of equal depth from data buffers. Its nets are marked as signals again and its
-# buffers kept from later repairs.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set old_cells {}
-set old_nets {}
-set enables {}
-set nets [list [list $scan_enable 0]]
-while {[llength $nets]} {
-  set nets [lassign $nets entry]
-  lassign $entry net inverted
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
-      lappend old_cells $inst
-      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      lappend old_nets $output
-      lappend nets [list $output [expr {$kind eq "inv" ? !$inverted : $inverted}]]
-    } elseif {$inverted} {
-      error "place: [$inst getName] takes scan_en inverted"
-    } else {
-      lappend enables $iterm
-    }
-  }
-}
-foreach iterm $enables {
-  $iterm disconnect
-}
-foreach inst $old_cells {
-  odb::dbInst_destroy $inst
-}
-foreach net $old_nets {
-  odb::dbNet_destroy $net
-}
-foreach iterm $enables {
-  $iterm connect $scan_enable
-}
-
-clock_tree_synthesis -clk_nets scan_en -buf_list $scan_enable_cells -root_buf $scan_enable_root \
-  -sink_clustering_size $scan_enable_fanout -max_slew $scan_enable_slew -apply_ndr none -no_timing
-set tree_cells {}
-set nets [list $scan_enable]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  $net setSigType SIGNAL
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $scan_enable_cells} {
-      lappend tree_cells $inst
-      lappend nets [[$inst findITerm X] getNet]
-    }
-  }
-}
-foreach inst $tree_cells {
-  $inst setDoNotTouch 1
-}
-puts "place: scan_en tree of [llength $tree_cells] buffers for [llength $enables] enables, [llength $old_cells] buffers and inverters removed"
-
-# The tree builder makes every clock propagated, and the register trees come only after placement
-unset_propagated_clock [all_clocks]
+# Reset and test control trees. The flow holds scan_en constant, so placement and repair would buffer it
+# for fanout and slew alone, which gave a chain 47 deep and 17 ns to its farthest flip-flop, and repair
+# strung buffers along the resets.
+source $flow_dir/control_trees.tcl
+build_control_trees $control_trees
 
 estimate_parasitics -placement
 repair_design

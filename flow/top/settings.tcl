@@ -59,15 +59,37 @@ set scan_cell sg13g2_sdfrbpq
 set scan_never_last {*stage1*}
 set scan_column 30.0
 set lane_chains 4
-set scan_enable_cells {sg13g2_buf_4}
-set scan_enable_root sg13g2_buf_4
-set scan_enable_fanout 8
-set scan_enable_slew 0.4
 
 # Placement
 set signal_layers Metal2-TopMetal1
 set place_density 0.6
 set bank_clock_advance 0.9
+
+# Control trees: name, net (a port, or a reset synchronizer's second stage), buffers, root buffer, leaf
+# fanout and slew (ns). Each tree replaces what synthesis and repair put on the net.
+set control_trees {
+  scan_enable  scan_en                {sg13g2_buf_4}              sg13g2_buf_4 8 0.4
+  test_mode    test_mode              {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  reset        u_core_reset.stage2    {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  packet_reset u_packet_reset.stage2  {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+}
+
+# Spare cells: one cluster about every pitch over the rows, each with this mix, inputs tied low
+set spare_pitch 300.0
+set spare_mix {
+  sg13g2_dfrbp_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_inv_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_2 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
 
 # A packing candidate of the study overrides the floorplan's figures above
 if {[info exists ::env(TOP_CANDIDATE)]} {
