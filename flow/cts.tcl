@@ -130,15 +130,20 @@ dict for {sram pins} $sram_pins {
   incr index
 }
 set branch_arrival [tcl::mathfunc::max {*}[lmap {sram entry} $branch_counts { tcl::mathfunc::min {*}[dict values [lindex $entry 1]] }]]
-set branch_cells {}
-dict for {sram entry} $branch_counts {
-  lassign $entry index arrivals
-  set count [lindex [lsort -real -index 1 [lmap {count arrival} $arrivals { list $count [expr {abs($arrival - $branch_arrival)}] }]] 0 0]
-  lassign [build_branch $index $sram [dict get $sram_pins $sram] $count] cells
-  lappend branch_cells {*}$cells
-  puts "cts: [$sram getName] clocked through $count buffers, [format %.3f [dict get $arrivals $count]] ns"
+proc pick_branches {target} {
+  set cells {}
+  dict for {sram entry} $::branch_counts {
+    lassign $entry index arrivals
+    set count [lindex [lsort -real -index 1 [lmap {count arrival} $arrivals { list $count [expr {abs($arrival - $target)}] }]] 0 0]
+    lassign [build_branch $index $sram [dict get $::sram_pins $sram] $count] branch
+    dict set ::branch_cells $sram $branch
+    lappend cells {*}$branch
+    puts "cts: [$sram getName] clocked through $count buffers, [format %.3f [dict get $arrivals $count]] ns"
+  }
+  set_dont_touch $cells
 }
-set_dont_touch $branch_cells
+set branch_cells {}
+pick_branches $branch_arrival
 
 # The register tree is then made later at its root until it runs the target advance behind the branches. Each
 # buffer goes between the port and the tree, beside the tree's first cell.
@@ -158,6 +163,17 @@ while {$register_arrival - $branch_arrival < $sram_clock_advance - $sram_clock_s
 set_dont_touch $delay_cells
 puts "cts: [llength $delay_cells] buffers ahead of the register tree, registers at [format %.3f $register_arrival] ns"
 
+# Where the register tree alone already runs later than the advance, the branches take the buffer count
+# that brings each SRAM nearest the advance instead of the soonest
+if {![llength $delay_cells] && $register_arrival - $branch_arrival > $sram_clock_advance + $sram_clock_step / 2} {
+  dict for {sram cells} $branch_cells {
+    unset_dont_touch $cells
+    remove_branch $cells [dict get $sram_pins $sram]
+  }
+  pick_branches [expr {$register_arrival - $sram_clock_advance}]
+  estimate_parasitics -placement
+}
+
 # Port budgets follow the tree from here on. The constraints bring the platform's wire values along, so the
 # extraction rules are named again to keep estimates in step with extraction.
 read_constraints
@@ -168,6 +184,11 @@ report_corners cts_tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists area_recovery]} {
+  set area_before [rsz::design_area]
+  repair_timing -recover_power $area_recovery -setup_margin $setup_margin
+  puts [format "cts: area recovery %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts.placement.rpt

@@ -65,8 +65,10 @@ proc read_corners {stage} {
   return $misses
 }
 
-# Worst slew, capacitance and fanout of each corner and the count of pins over their limits; returns the misses
-proc read_limits {stage} {
+# Worst slew, capacitance and fanout of each corner and the count of pins over their limits; returns the misses.
+# With margins, a worst slew or load within the level's margin of its limit counts as a miss too, since
+# sign-off's extraction reads long nets a little heavier.
+proc read_limits {stage {margined 0}} {
   set file $::report_dir/$stage.limits.rpt
   set misses {}
   set corner {}
@@ -97,6 +99,11 @@ proc read_limits {stage} {
       puts "eco: $corner max $kind worst $value against $limit at $pin, $count pins over"
       if {$count > 0 || $slack < 0} {
         lappend misses "$corner max $kind at $count pins"
+      } elseif {$margined && [info exists ::slew_margin] && $kind ne "fanout"} {
+        set margin [expr {$kind eq "slew" ? $::slew_margin : $::cap_margin}]
+        if {$value > $limit * (1.0 - $margin / 100.0)} {
+          lappend misses "$corner max $kind within $margin% of its limit"
+        }
       }
     }
   }
@@ -172,7 +179,7 @@ proc buffer_beside {name buffer_name} {
 set start_violations [read_violations $report_dir/route.check.rpt]
 puts "eco: $start_violations routing violations in $report_dir/route.check.rpt"
 extract_and_report eco_start
-set misses [concat [read_corners eco_start] [read_limits eco_start]]
+set misses [concat [read_corners eco_start] [read_limits eco_start 1]]
 if {$start_violations > 0} {
   lappend misses "$start_violations routing violations"
 }
@@ -207,7 +214,11 @@ if {[file exists $patch]} {
 # Repair on extracted wires. Repair cannot buffer a routed net along a stretch where no cell fits, such as a bank
 # address that runs over two banks, so a load pin that it leaves over its slew limit gets a buffer of its own beside it.
 if {$eco_repair} {
-  repair_design
+  if {[info exists slew_margin]} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  } else {
+    repair_design
+  }
   set index 0
   foreach pin [slew_violators] {
     buffer_beside $pin eco_pin[incr index]

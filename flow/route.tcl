@@ -93,8 +93,22 @@ report_corners route_global
 
 # Repair on global routes, rerouting only the nets that it touches
 global_route -start_incremental
-repair_design
+if {[info exists slew_margin]} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
+
+# Area recovery: cells that repair sized or buffered beyond what their paths need give back their slack,
+# down to the setup margin, to make room for the spare cells
+if {[info exists area_recovery]} {
+  set area_before [rsz::design_area]
+  repair_timing -recover_power $area_recovery -setup_margin $setup_margin
+  puts [format "route: area recovery %.0f um2, from %.0f to %.0f um2 of cells" \
+    [expr {($area_before - [rsz::design_area]) * 1e12}] [expr {$area_before * 1e12}] [expr {[rsz::design_area] * 1e12}]]
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

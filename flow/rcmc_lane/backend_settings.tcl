@@ -33,3 +33,6 @@ set eco_pin_buffer sg13g2_buf_2
 
 # Fill, with plain fill cells only, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Area recovery on global routes, in percent of the paths with slack to spare
+set area_recovery 100

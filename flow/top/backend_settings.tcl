@@ -52,7 +52,7 @@ set balance_aim 0.025
 set lane_skew_correction {slow -0.017 fast 0.003}
 set branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
-# Timing repair at both corners. The tree stage leaves slew and load margins on long nets, since
+# Timing repair at both corners. The tree, routing and change stages leave slew and load margins on long nets, since
 # antenna diodes and extraction later load them further.
 set setup_margin 0.05
 set hold_margin 0.1
