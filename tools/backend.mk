@@ -1,6 +1,6 @@
 # Lane stages after detailed placement: clock tree, routing, fill and views (laypnr), GDS and picture (KLayout)
 
-LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/extraction.tcl scripts/spef_scale.py flow/rcmc_lane/backend_settings.tcl
+LANE_BACKEND := $(LANE_FLOW) flow/corners.tcl flow/control_trees.tcl flow/extraction.tcl scripts/spef_scale.py flow/rcmc_lane/backend_settings.tcl
 
 .PHONY: cts-lane route-lane eco-lane finish-lane
 

@@ -13,7 +13,7 @@ TOP_FINAL := $(BUILD)/rcmc
 # Views of one level: $(1) folder, $(2) design
 handoff_views = $(1)/$(2).gds $(1)/$(2).lef $(foreach corner,slow typ fast,$(1)/$(2)_$(corner).lib) \
   $(1)/$(2).v $(1)/$(2).lvs.v $(foreach rc,max typ min,$(1)/$(2)_$(rc).spef) \
-  $(foreach mode,func shift,$(1)/$(2)_$(mode).sdc)
+  $(foreach mode,func shift,$(1)/$(2)_$(mode).sdc) $(1)/$(2)_spares.csv
 
 HANDOFF_VIEWS := $(call handoff_views,$(HANDOFF_LANE),rcmc_lane) $(call handoff_views,$(HANDOFF_TOP),rcmc)
 

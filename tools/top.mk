@@ -40,7 +40,7 @@ $(eval $(call stamped,$(TOP)/pdn.odb,$(TOP)/scan.odb flow/top/pdn.tcl $(TOP_FLOW
 $(TOP)/pdn.odb:
 	$(call top_stage,flow/top/pdn.tcl,pdn)
 
-$(eval $(call stamped,$(TOP)/place.odb,$(TOP)/pdn.odb flow/top/place.tcl $(TOP_FLOW)))
+$(eval $(call stamped,$(TOP)/place.odb,$(TOP)/pdn.odb flow/top/place.tcl flow/control_trees.tcl $(TOP_FLOW)))
 $(TOP)/place.odb:
 	$(call top_stage,flow/top/place.tcl,place)
 
@@ -48,7 +48,7 @@ $(eval $(call stamped,$(TOP)/stitch.odb,$(TOP)/place.odb flow/top/stitch.tcl $(T
 $(TOP)/stitch.odb:
 	$(call top_stage,flow/top/stitch.tcl,stitch)
 
-$(eval $(call stamped,$(TOP)/detail.odb,$(TOP)/stitch.odb flow/top/detail.tcl $(TOP_FLOW)))
+$(eval $(call stamped,$(TOP)/detail.odb,$(TOP)/stitch.odb flow/top/detail.tcl flow/spares.tcl $(TOP_FLOW)))
 $(TOP)/detail.odb:
 	$(call top_stage,flow/top/detail.tcl,detail)
 

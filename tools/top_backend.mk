@@ -3,7 +3,7 @@
 # routed lane clock balance of flow/top/balance.tcl), GDS (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
-TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/extraction.tcl scripts/spef_scale.py flow/top/backend_settings.tcl flow/top/balance.tcl \
+TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/control_trees.tcl flow/extraction.tcl scripts/spef_scale.py flow/top/backend_settings.tcl flow/top/balance.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib $(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).clock.rpt)
 
 .PHONY: cts-top route-top eco-top finish-top handoff-top gds-top layout-picture-top signoff-top signoff-timing-top
