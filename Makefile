@@ -50,7 +50,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane equivalence-lane
 .PHONY: check-floorplan-lane check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest early-lane early-top ci-place-lane ci unit model mutant-proofs handoff signoff picture-lane picture-top
-.PHONY: current-density-lane current-density-top current-density-selftest
+.PHONY: current-density-lane current-density-top current-density-selftest lane-mutant-kill
 
 all: detail-lane
 
@@ -255,6 +255,8 @@ mutant-proofs:
 	python3 tests/mutants/lane_contract.py -j $(THREADS)
 	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase
 	python3 tests/mutants/top_contract.py --control top_contract_queues
+	python3 tests/mutants/lane_mutants.py -j $(THREADS) lane_m10_oldest_half lane_m10_oldest_half_control \
+	  lane_m27_valid_pipe lane_m27_valid_pipe_control lane_m5_cover lane_m5_cover_control
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
