@@ -134,3 +134,8 @@ hold-area-selftest:
 	@echo "hold area self-test: the bad case failed as expected"
 
 checks-selftest: xprop-selftest scan-shift-selftest hold-area-selftest
+
+# The lane's mutant 98 must fail the bench run start_sweep, which the unchanged RTL passes
+lane-mutant-kill:
+	python3 tests/mutants/lane_mutants.py lane_m98_beams_waiting \
+	  --simulator "$(CHECK_SIM) -f sim/kit_models.f --top rcmc_tb"
