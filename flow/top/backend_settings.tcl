@@ -48,8 +48,9 @@ set balance_tolerance 0.05
 set balance_aim 0.025
 # The estimate takes the lane's insertion from its view, whose slew growth follows the longest path. Flat timing of
 # both levels on the release 1.1 layout put the lanes' registers 17 to 18 ps earlier than the estimate at slow and 2
-# to 3 ps later at fast, on every lane, so the estimate is corrected by that much.
-set lane_skew_correction {slow -0.017 fast 0.003}
+# to 3 ps later at fast, on every lane. On the release 1.2 layout, with that correction, flat timing put them a
+# further 13 to 17 ps earlier at slow and 7 ps earlier at fast, so the estimate is corrected by the sum.
+set lane_skew_correction {slow -0.032 fast -0.005}
 set branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 # Timing repair at both corners. The tree, routing and change stages leave slew and load margins on long nets, since
