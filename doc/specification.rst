@@ -294,14 +294,7 @@ then trades one of them for a flip-flop with a reset from another band.
 Clock gates are instantiated in the RTL (``rcmc_clock_gate``, whose test enable is ``scan_en``) on
 the FFT's delay lines, the buffer's write side, each bank pipe, the drain and the packetizer.
 
-At the top, ``scan_en`` reaches 7,312 flip-flops, 10 clock gates and the four lanes' ``scan_en``
-pins. The flow holds it at 0, so placement and repair would buffer it for fanout and slew alone,
-which once gave a chain 47 deep. Right after global placement its buffers are therefore removed and
-the clock tree builder gives the net a tree of equal depth from ``sg13g2_buf_4`` (drives 8 and 16
-are for clock nets only), with 8 loads a buffer at most. Later repairs keep these buffers. In the
-lane, ``scan_en`` is left free in the flow's own mode, so placement and repair buffered and timed it
-there. The lane's tree of 794 buffers and inverters, 10 deep, reaches its 4,229 enables 0.5 to 1.8
-ns after the lane's pin at the slow corner (the lane alone, with max RC).
+``scan_en`` is built as a planned tree at both levels (Reset and test control trees).
 
 Neither sign-off mode times the switch of ``scan_en``, since both hold it constant, so
 ``make scan-enable-top`` bounds it. In scan shift the tester drives ``scan_en`` as it drives every
@@ -315,6 +308,165 @@ fails on a negative slack and on an enable that ``scan_en`` does not reach. On t
 runs/top_ports_1.rst the delay is 3.2 to 4.9 ns to the top's enables and 4.3 to 5.8 ns to the
 lanes', with 23.5 ns of slack. The chain before took up to 17.2 ns, which the bound also passes, so
 the bound guards against a broken or unbuffered enable net rather than measuring the tree.
+
+Reset and test control trees
+----------------------------
+
+The reset and test control nets reach most flip-flops of a level, and repair gives such a net only
+what its fanout and slew ask for. In release 1.1 it strung 18 buffers along the lane's ``rst_n``,
+and the lane's worst paths were the recovery checks behind them (+0.145 ns). Each of these nets is
+therefore built from a plan right after global placement. The buffers and inverters that synthesis
+and placement left on the net are removed, and the clock tree builder gives it a tree of equal
+depth from data buffers, with at most 8 loads a buffer (the library's fanout limit) and a slew aim
+of 0.4 ns. The tree's nets and buffers are then held, so that no later repair resizes, moves out of
+the tree or strings buffers along them. The lane's reset and enable trees may take drives 1 to 4,
+and the top's resets drives 2 and 4, since the lane must keep its area (Spare cells).
+
+.. list-table:: Control trees (release 1.2 layout, slow corner, flow extraction with max RC)
+   :header-rows: 1
+
+   * - level
+     - net
+     - sinks
+     - buffers
+     - levels
+     - insertion delay
+     - clock at the registers
+   * - lane
+     - ``rst_n``
+     - 168
+     - 29
+     - 3
+     - 0.95 to 1.18 ns after the pin
+     - 1.48 ns
+   * - lane
+     - ``scan_en``
+     - 4,229
+     - 626
+     - 5
+     - 1.66 to 2.15 ns after the pin
+     - 1.48 ns
+   * - top
+     - ``rst_n`` after its synchronizer
+     - 2,519
+     - 390
+     - 5
+     - 1.51 to 2.68 ns after the synchronizer's gate
+     - 2.40 ns
+   * - top
+     - ``pkt_rst_n`` after its synchronizer
+     - 112
+     - 21
+     - 3
+     - 0.85 to 1.03 ns after the synchronizer's gate
+     - 2.40 ns (``clk``)
+   * - top
+     - ``scan_en``
+     - 7,326
+     - 1,118
+     - 6
+     - held constant in both modes
+     - 2.40 ns
+   * - top
+     - ``test_mode``
+     - 6
+     - 6
+     - 2
+     - held constant in both modes
+     - 2.40 ns
+
+The insertion delays are the aims of the plan, and ``make finish-lane`` and ``make finish-top``
+write them again for each layout (``reports/final.trees.rpt``). Each reset tree starts after its
+source, so its delay adds to the clock's. The lane's reset arrives at the pin within the top's 60%
+of the period, counted from the registers' mean clock arrival, and its tree then spends 0.95 to
+1.18 ns of the 3.84 ns that remain, which leaves the recovery checks about 1.9 ns. The top's core
+reset leaves its synchronizer's second stage one clock-to-output after the registers' clock (2.40
+ns) and spends 1.5 to 2.7 ns in the tree, so it reaches every flip-flop and lane pin 4.3 to 5.5 ns
+after the edge and has the rest of the period for recovery. The
+top still bounds both reset ports by one core period (Clocks), which also covers the test-mode path
+from each port through its synchronizer's gate and the whole tree. ``scan_en`` and ``test_mode``
+are held constant in both sign-off modes, so their trees have no timed aim. The bound of ``make
+scan-enable-top`` covers the enable tree (Scan).
+
+Spare cells
+-----------
+
+The next release is meant to be a change in metal alone, so both levels carry spare cells in their
+base layers. A cluster holds what a small logic fix needs: a state bit, a gate or two of decode,
+an inversion, a select and a buffer for a long new wire.
+
+.. list-table:: One spare cluster (63.4 um of row, 239 um2)
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - a new state bit or a retimed signal, with reset, ``Q`` and ``Q_N``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - an extra term or qualifier
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - a small and-or term in one cell
+   * - ``sg13g2_inv_1``
+     - 1
+     - a polarity change
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a bypass
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity or compare bit
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a rerouted net
+   * - ``sg13g2_tielo``
+     - 4
+     - ties every input low, 8 inputs a tie cell at most
+
+Every input of a cluster is tied low through the cluster's own tie cells and every output is left
+open, so the spares carry no timing path and draw only leakage. A flip-flop's clock and reset are
+tied low as well, which holds it cleared. A fix cuts the tie in metal and wires the inputs to the
+clock tree, the reset tree and the logic nearby. Each spare is named
+``spare_CLUSTER_CELL_INDEX`` (``spare_3_nand2_1_0``) and each tie cell ``spare_CLUSTER_tie_INDEX``,
+so a script finds every spare by type and place. The spares are placed after the scan chains are
+stitched and stay off them, and their gates and tie nets are held from repair and removal. The
+spare flip-flops alone are not held, since a held flip-flop stops the clock tree builder.
+
+The clusters stand on a grid of about 300 um over the core. Each grid point moves to the nearest
+row stretch that holds a whole cluster outside the placement blockages, so at the top they also
+fill the west and crossbar strips and the rows above the banks, and a point that lands within half
+a pitch of an earlier cluster is dropped. ``make spare-maps`` writes each level's map (instance,
+cell, cluster and place) for the hand-off, and fails on a cluster whose mix differs from the plan,
+on a spare output that drives a net and on a tie net that reaches other logic.
+
+.. list-table:: Spares of release 1.2
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells and tie cells
+     - area
+     - farthest flip-flop from a cluster
+   * - lane
+     - 16
+     - 208 and 64
+     - 3,832 um2
+     - 194 um
+   * - top
+     - 48
+     - 624 and 192
+     - 11,496 um2
+     - 258 um
+
+The spares count in the lane's utilization, which must stay under 53% of its core less the SRAMs
+with the same outline. The room comes from three recoveries: the planned trees replace the
+buffers that repair laid on ``rst_n`` and ``scan_en`` (108 and 767 buffers and inverters, for 29
+and 626), the tree and routing stages give back area on paths with slack to spare after setup
+repair (``repair_timing -recover_power``), and the cluster pitch was set so that the lane's routed
+cells stay under the target (runs/, base layers 1).
 
 Floorplan
 ---------
