@@ -26,6 +26,13 @@ module rcmc_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
 
+  // A beam that meets a limit record is dropped without a transform and takes no lane time, so
+  // a stream of such beams is held only by the link's 129 cycles a group, not by the lanes' 256.
+  // The bound lies halfway between the two.
+  localparam int DROPPED_GROUPS = 40;
+  localparam logic [15:0] DROPPED_BURST = 16'h0100;
+  localparam real DROPPED_GROUP_LIMIT = (129.0 + 256.0) / 2.0;
+
   // Case that sets look limit 1 ahead of its first beam, used as new traffic behind a cut stack
   localparam string LOOK_LIMIT_ONE_CASE = "bank_collisions";
 
@@ -298,6 +305,17 @@ module rcmc_tb;
         for (int lane = 0; lane < 4; lane++) word[32 * lane +: 32] = next_random(data_random);
         push_beam_word({1'b0, word});
       end
+    end
+  endfunction
+
+  // One group of noise with the given beam indices, lane 0 in the low bits
+  function automatic void queue_group(logic [15:0] burst, logic [23:0] beams);
+    logic [127:0] word;
+    for (int lane = 0; lane < 4; lane++) word[32 * lane +: 32] = {4'd1, burst, 6'd0, beams[6 * lane +: 6]};
+    push_beam_word({1'b1, word});
+    for (int n = 0; n < 128; n++) begin
+      for (int lane = 0; lane < 4; lane++) word[32 * lane +: 32] = next_random(data_random);
+      push_beam_word({1'b0, word});
     end
   endfunction
 
@@ -599,8 +617,10 @@ module rcmc_tb;
     repeat_allowed = 1'b1;
   end
 
-  // Port rules
+  // Port rules. In test_mode the core reset bypasses its two-edge synchronizer, so beam_ready
+  // may rise on the first edge.
   int edges_after_release = 3;
+  int ready_edge = 0;
   bit beam_error_allowed = 1'b0;
   bit beam_error_reported = 1'b0;
   bit stall_seen = 1'b0;
@@ -612,14 +632,16 @@ module rcmc_tb;
         ready_low_in_reset: assert (beam_ready === 1'b0)
           else fail("beam_ready is not low while rst_n is low");
         edges_after_release = 0;
+        ready_edge = 0;
       end else begin
         beam_known: assert (!$isunknown({beam_ready, beam_error}))
           else fail("beam_ready or beam_error unknown");
-        if (edges_after_release < 3) begin
+        if (edges_after_release < (test_mode ? 1 : 3)) begin
           ready_after_release: assert (beam_ready === 1'b0)
             else fail($sformatf("beam_ready high at clk edge %0d after rst_n rose", edges_after_release + 1));
-          edges_after_release++;
         end
+        if (edges_after_release < 64) edges_after_release++;
+        if (ready_edge == 0 && beam_ready === 1'b1) ready_edge = edges_after_release;
         if (!beam_error_allowed && beam_error === 1'b1 && !beam_error_reported) begin
           beam_error_reported = 1'b1;
           no_beam_error: assert (0)
@@ -875,6 +897,36 @@ module rcmc_tb;
     if (figure != "") report_figure(figure, limit);
   endtask
 
+  // Look limit 1 and one group leave limit records for beams 0 to 3 of one burst, and every
+  // later group repeats those beams
+  task automatic test_dropped_stream();
+    int groups;
+    real value;
+    beam_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    staging = 1'b1;
+    push_beam_word({1'b1, 4'd4, 116'd0, 8'd1});
+    queue_group(DROPPED_BURST, {6'd3, 6'd2, 6'd1, 6'd0});
+    staging = 1'b0;
+    note($sformatf("core reset, then %0d groups whose beams meet limit records", DROPPED_GROUPS));
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    wait_beam_words(130);
+    wait_link_quiet(2000.0, 40000.0);
+
+    group_cycles.delete();
+    record_groups = 1'b1;
+    for (int g = 0; g < DROPPED_GROUPS; g++) queue_group(DROPPED_BURST, {6'd3, 6'd2, 6'd1, 6'd0});
+    while (beam_busy() && group_cycles.size() < DROPPED_GROUPS) @(posedge clk);
+    record_groups = 1'b0;
+
+    // From the third group header to the last, as for the rate figures
+    groups = group_cycles.size();
+    value = real'(group_cycles[groups - 1] - group_cycles[2]) / real'(groups - 3);
+    note($sformatf("dropped stream taken at %0.2f cycles a group", value));
+    dropped_rate: assert (value <= DROPPED_GROUP_LIMIT)
+      else fail($sformatf("dropped stream taken at %0.2f cycles a group, above %0.1f", value, DROPPED_GROUP_LIMIT));
+  endtask
+
   task automatic test_errors();
     beam_error_allowed = 1'b1;
     run_case("errors", 10, READY_HIGH, "", 0.0, 1.0);
@@ -938,6 +990,28 @@ module rcmc_tb;
     pulse_resets(1'b1, 1'b0, 0.0, 0.0);
     begin_exact();
     finish_exact_case(case_budget(1.0));
+
+    // Test mode, the internal core reset following rst_n: beam_ready comes two edges earlier
+    test_core_reset_bypass();
+  endtask
+
+  task automatic test_core_reset_bypass();
+    int functional_edge;
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    repeat (8) @(posedge clk);
+    functional_edge = ready_edge;
+    test_mode = 1'b1;
+    @(posedge clk);
+    note("core reset in test mode");
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    repeat (8) @(posedge clk);
+    test_mode = 1'b0;
+    note($sformatf("beam_ready seen high at clk edge %0d after rst_n rose, %0d in test mode", functional_edge, ready_edge));
+    functional_ready: assert (functional_edge >= 4)
+      else fail($sformatf("beam_ready seen high at clk edge %0d after rst_n rose, before the fourth", functional_edge));
+    bypass_ready: assert (ready_edge == functional_edge - 2)
+      else fail($sformatf("in test mode beam_ready seen high at clk edge %0d after rst_n rose, expected %0d",
+                          ready_edge, functional_edge - 2));
   endtask
 
   task automatic test_pkt_reset();
@@ -1069,6 +1143,7 @@ module rcmc_tb;
       run_case("bank_collisions", 5, READY_RANDOM, "", 0.0, 1.5);
     end else if (test_name == "limits") begin
       run_case("limits", 5, READY_RANDOM, "", 0.0, 1.5);
+      test_dropped_stream();
     end else if (test_name == "errors") begin
       test_errors();
     end else if (test_name == "backpressure") begin
