@@ -15,7 +15,7 @@ HERE = ROOT / "tests" / "mutants"
 
 # Mutants of the second draw that the bench must catch, with the runs that catch them
 KILLS = {
-    "seed2_dispatch_spacing": ["+test=reversed"],
+    "seed2_dispatch_spacing": ["+test=limits"],
     "seed2_core_reset_bypass": ["+test=core_reset"],
 }
 
