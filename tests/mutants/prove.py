@@ -60,10 +60,12 @@ def read_design(proof, side, control):
 
     # Every register but the mutated ones is compared too, which makes the miter inductive. A
     # control compares the ports alone, so that its difference is one that the ports show.
+    # An empty list compares every register.
     if "unequal" in proof and not control:
-        unequal = " ".join(f"w:{name}" for name in proof["unequal"])
+        unequal = "".join(f" w:{name}" for name in proof["unequal"])
         unions = " %u" * (len(proof["unequal"]) - 1)
-        lines.append(f"expose -dff w:* {unequal}{unions} %d")
+        difference = " %d" if proof["unequal"] else ""
+        lines.append(f"expose -dff w:*{unequal}{unions}{difference}")
     lines += [f"rename {proof['top']} {side}", f"design -stash {side}"]
     return "\n".join(lines)
 
