@@ -132,3 +132,44 @@ module fft_rules (
 
 endmodule
 
+
+// The core reset as the interface asks for it, seen after its synchronizer: low over at least 4
+// rising edges of pkt_clk. The scheduler has no closed slot to drain in the first clk edges after
+// a reset, so no drain request comes before the sixth.
+module seed2_reset_rules (
+  input clk,
+  input pkt_clk,
+  input core_rst_n,
+  input drain_valid
+);
+
+  reg       last_clk = 1'b0;
+  reg       last_pkt_clk = 1'b0;
+  reg       last_core_rst_n = 1'b1;
+  reg [2:0] pkt_edges = 3'd0;
+  reg [2:0] clk_edges = 3'd7;
+
+  always @($global_clock) begin
+    last_clk <= clk;
+    last_pkt_clk <= pkt_clk;
+    last_core_rst_n <= core_rst_n;
+
+    // pkt_clk edges within a reset, clk edges since its end
+    if (!core_rst_n) begin
+      if (last_core_rst_n) begin
+        pkt_edges <= 3'd0;
+      end else if (pkt_clk && !last_pkt_clk && pkt_edges != 3'd7) begin
+        pkt_edges <= pkt_edges + 3'd1;
+      end
+      clk_edges <= 3'd0;
+    end else if (clk && !last_clk && clk_edges != 3'd7) begin
+      clk_edges <= clk_edges + 3'd1;
+    end
+  end
+
+  always @* begin
+    if (core_rst_n && !last_core_rst_n) assume (pkt_edges >= 3'd4);
+    if (clk_edges < 3'd6) assume (!drain_valid);
+  end
+
+endmodule
