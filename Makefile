@@ -257,6 +257,9 @@ mutant-proofs:
 	python3 tests/mutants/top_contract.py --control top_contract_queues
 	python3 tests/mutants/lane_mutants.py -j $(THREADS) lane_m10_oldest_half lane_m10_oldest_half_control \
 	  lane_m27_valid_pipe lane_m27_valid_pipe_control lane_m5_cover lane_m5_cover_control
+	python3 tests/mutants/seed2_fft_control.py
+	python3 tests/mutants/seed2_bench.py
+	python3 tests/mutants/seed2_bench.py --clean
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
