@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal2 straps are 10 um wide, so a neighbour of the other net must stay 5 um away over any run
-# longer than 50 um: with two nets at a 100 um pitch they stand 40 um apart.
+# longer than 50 um: with two nets at a 95.76 um pitch they stand 37.88 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \

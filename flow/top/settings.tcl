@@ -52,7 +52,9 @@ set strap_width 4.0
 set strap_pitch 75.6
 set top_layer TopMetal2
 set top_width 10.0
-set top_pitch 100.0
+# A seventh of the lane pitch (670.32 um), so that every lane sees the straps at the same offsets and can
+# hold its own TopMetal2 fill between them
+set top_pitch 95.76
 
 # Scan
 set scan_cell sg13g2_sdfrbpq
