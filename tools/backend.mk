@@ -57,7 +57,7 @@ $(LANE)/views/rcmc_lane_%.lib:
 $(LANE)/views/rcmc_lane.lef: $(LANE)/views/rcmc_lane_slow.lib ;
 $(LANE)/views/rcmc_lane_%.clock.rpt: $(LANE)/views/rcmc_lane_%.lib ;
 
-# GDS with the kit's cell and SRAM layouts, and a picture of it
+# GDS with the kit's cell and SRAM layouts (merged.gds), then with fill (final.gds), and a picture of it
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -66,15 +66,44 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 gds-lane: $(LANE)/final.gds
 layout-picture-lane: $(LANE)/final.png
 
-$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/final.def scripts/gds_merge.py $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds))
-$(LANE)/final.gds:
+$(eval $(call stamped,$(LANE)/merged.gds,$(LANE)/final.def scripts/gds_merge.py $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds))
+$(LANE)/merged.gds:
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(LANE)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(call sram_lef,$(LANE_SRAM)) \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
 
+# Fill reads the kit's rule values where the kit keeps them, the tech file's over the defaults as its decks do.
+# TopMetal2 above the lane belongs to the top, whose supply straps cross every lane, so the lane leaves it unfilled.
+# The reset's buffer string sets the lane's thinnest recovery slack, so fill keeps 1 um from it as from the clocks.
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+LANE_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(LANE_SRAM))
+
+$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py $(KIT_RULES) $(LANE_FILL_LEFS)))
+$(LANE)/final.gds:
+	mkdir -p $(LANE)/logs
+	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block 'RM_IHPSG13_.*' --quiet-port rst_n \
+	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --out $@ > $(LANE)/logs/fill.log 2>&1 \
+	  || { tail -20 $(LANE)/logs/fill.log; exit 1; }
+	grep '^fill: ' $(LANE)/logs/fill.log
+
 $(eval $(call stamped,$(LANE)/final.png,$(LANE)/final.gds scripts/layout_picture.py))
 $(LANE)/final.png:
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(LANE)/final.gds --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+
+# Timing of the filled lane: its own metal fill joins the final database as a grounded net, and both corners are
+# timed on a new extraction (flow/fill_timing.tcl), in reports/filled.corners.rpt and filled.timing.rpt
+.PHONY: fill-timing-lane
+
+fill-timing-lane: $(LANE)/reports/filled.corners.rpt
+
+$(eval $(call stamped,$(LANE)/reports/filled.corners.rpt,$(LANE)/final.gds $(LANE)/final.odb scripts/fill_boxes.py flow/fill_timing.tcl $(LANE_BACKEND)))
+$(LANE)/reports/filled.corners.rpt: export FILL_BOXES := $(LANE)/fill_boxes.txt
+$(LANE)/reports/filled.corners.rpt:
+	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(LANE)/final.gds --out $(LANE)/fill_boxes.txt
+	$(call layout_stage,rcmc_lane,flow/fill_timing.tcl)
+	cat $@
 
 # Sign-off of the lane: the whole run, and the timing and electrical checks alone between layouts
 .PHONY: signoff-lane signoff-timing-lane

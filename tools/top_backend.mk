@@ -47,22 +47,46 @@ $(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view)
 $(TOP_VIEWS): $(TOP_HANDOFF)/final.%:
 	cp $(TOP)/final.$* $@
 
-# GDS with the kit's cells and banks and the lanes' own GDS
+# GDS with the kit's cells and banks and the lanes' own filled GDS (merged.gds), then with the top's fill (final.gds)
 gds-top: $(TOP_HANDOFF)/final.gds
 layout-picture-top: $(TOP_HANDOFF)/final.png
 
-$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/final.def $(LANE)/final.gds $(LANE)/views/rcmc_lane.lef scripts/gds_merge_top.py \
+$(eval $(call stamped,$(TOP_HANDOFF)/merged.gds,$(TOP_HANDOFF)/final.def $(LANE)/final.gds $(LANE)/views/rcmc_lane.lef scripts/gds_merge_top.py \
   $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds))
-$(TOP_HANDOFF)/final.gds:
+$(TOP_HANDOFF)/merged.gds:
 	$(KLAYOUT_PYTHON) scripts/gds_merge_top.py $(TOP_HANDOFF)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(call sram_lef,$(BANK_SRAM)) --lef $(LANE)/views/rcmc_lane.lef \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
 	  --block $(LANE)/final.gds
 
+# The top fills every layer, TopMetal2 included, but never inside a lane or a bank, whose own layouts carry
+# their fill or are the kit's
+TOP_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef
+
+$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def scripts/fill.py $(KIT_RULES) $(TOP_FILL_LEFS)))
+$(TOP_HANDOFF)/final.gds:
+	mkdir -p $(TOP)/logs
+	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block 'RM_IHPSG13_.*|rcmc_lane' --out $@ > $(TOP)/logs/fill.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
+	grep '^fill: ' $(TOP)/logs/fill.log
+
 $(eval $(call stamped,$(TOP_HANDOFF)/final.png,$(TOP_HANDOFF)/final.gds scripts/layout_picture.py))
 $(TOP_HANDOFF)/final.png:
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_HANDOFF)/final.gds --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+
+# Timing of the filled top, as the lane's (fill-timing-lane). The lanes are timed through their views, which
+# leave their own fill out.
+.PHONY: fill-timing-top
+
+fill-timing-top: $(TOP)/reports/filled.corners.rpt
+
+$(eval $(call stamped,$(TOP)/reports/filled.corners.rpt,$(TOP_HANDOFF)/final.gds $(TOP)/final.odb scripts/fill_boxes.py flow/fill_timing.tcl $(TOP_BACKEND)))
+$(TOP)/reports/filled.corners.rpt:
+	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(TOP_HANDOFF)/final.gds --out $(TOP)/fill_boxes.txt
+	$(call top_stage,flow/fill_timing.tcl,fill_timing,FILL_BOXES=$(TOP)/fill_boxes.txt)
+	cat $@
 
 # Sign-off of the top: the whole run, and the timing and electrical checks alone between layouts
 signoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
