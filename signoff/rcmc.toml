@@ -36,8 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and each lane's scan inputs then come from a segment of the top's flip-flops, which the lane reads only while scan_en is high"
 
-# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out. The density rules
+# run on the filled GDS.
 [decks]
+density = true
 extra_rules = false
 
 # Crossings between clk and pkt_clk (specification, Clocks)

@@ -57,6 +57,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset comes synchronized from the top and its clock gates take scan_en as test enable, so nothing inside reads test_mode"
 
-# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out. The density rules
+# run on the filled GDS.
 [decks]
+density = true
 extra_rules = false
