@@ -167,6 +167,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the DEF's masters")
     parser.add_argument("--rules", action="append", default=[], help="the kit's DRC rule values (JSON), default first")
     parser.add_argument("--block", default="", help="masters whose outlines no fill may enter (regular expression)")
+    parser.add_argument("--block-drawn", default="",
+                        help="masters whose outlines no fill may enter on the layers that their own layout draws")
     parser.add_argument("--quiet-port", action="append", default=[],
                         help="an input whose buffer tree, like every clock net, keeps fill at --quiet-space")
     parser.add_argument("--quiet-space", type=float, default=1.0, help="space from fill to those nets' wires (um)")
@@ -198,12 +200,21 @@ def main():
     die, outlines = def_outlines(args.def_file, lef_sizes(args.lef))
     if die != top.bbox():
         sys.exit(f"fill: the DEF's die {die} is not the GDS's extent {top.bbox()}")
+    # Each metal's keep-out: the blocks' outlines, and those of the drawn blocks that hold that metal
     blocks = re.compile(args.block) if args.block else None
-    block_boxes = db.Region([outline for _, master, outline in outlines if blocks and blocks.fullmatch(master)])
+    drawn_blocks = re.compile(args.block_drawn) if args.block_drawn else None
+    block_masters = {master for _, master, _ in outlines if blocks and blocks.fullmatch(master)}
+    drawn_masters = {master for _, master, _ in outlines if drawn_blocks and drawn_blocks.fullmatch(master)}
+    kept_out = {}
+    for metal, number in METALS.items():
+        masters = block_masters | {master for master in drawn_masters if layout.has_cell(master) and any(
+            layout.find_layer(number, datatype) is not None
+            and not layout.cell(master).bbox(layout.find_layer(number, datatype)).empty() for datatype in (DRAWING, PIN))}
+        kept_out[metal] = db.Region([outline for _, master, outline in outlines if master in masters])
     cell_boxes = db.Region([outline for _, _, outline in outlines])
-    skipped = [layout.cell(master).cell_index() for master in {master for _, master, _ in outlines
-                                                               if blocks and blocks.fullmatch(master) and layout.has_cell(master)}]
-    print(f"fill: {top.name}, {len(outlines)} components, {block_boxes.count()} kept free of fill")
+    skipped = [layout.cell(master).cell_index() for master in block_masters | drawn_masters if layout.has_cell(master)]
+    print(f"fill: {top.name}, {len(outlines)} components, of which "
+          + ", ".join(f"{kept_out[metal].count()} keep {metal}" for metal in METALS) + " free of fill")
     clock_nets, tree_nets, quiet = quiet_wires(args.def_file, outlines, args.quiet_port)
     print(f"fill: {clock_nets} clock nets and {tree_nets} nets of {', '.join(args.quiet_port) or 'no port'} kept "
           f"{args.quiet_space} um from fill")
@@ -242,7 +253,7 @@ def main():
         prefix = metal.replace("TopMetal", "TM") + "Fil_" if top_metal else "MFil_"
         clear = um(rules[prefix + "c"])
         free = db.Region(die).sized(-clear)
-        free -= block_boxes.sized(clear)
+        free -= kept_out[metal].sized(clear)
         free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
         free -= shapes_of(layout, top, [(number, NO_FILL), (number, SLIT), NO_METAL_FILL], skipped)
         # The wires grow by a further half width, which covers the clock tree's wider rule
