@@ -60,15 +60,15 @@ $(TOP_HANDOFF)/merged.gds:
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
 	  --block $(LANE)/final.gds
 
-# The top fills every layer, TopMetal2 included, but never inside a lane or a bank, whose own layouts carry
-# their fill or are the kit's
+# The top fills every layer, TopMetal2 included, but never inside a lane, which carries its own fill, and over a
+# bank only above Metal4, the kit's layout's top metal, where the top's own straps run too
 TOP_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef
 
 $(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def scripts/fill.py $(KIT_RULES) $(TOP_FILL_LEFS)))
 $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
-	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block 'RM_IHPSG13_.*|rcmc_lane' --out $@ > $(TOP)/logs/fill.log 2>&1 \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' --out $@ > $(TOP)/logs/fill.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(TOP)/logs/fill.log
 
