@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -151,6 +152,19 @@ def flatten(layout, top, cells):
     layout.delete_cells(indexes)
 
 
+def drop_crowded(top, layer, space):
+    """Deletes every fill box that stands closer than space to another one, and returns how many went."""
+    markers = db.Region(top.shapes(layer)).space_check(space).polygons(1)
+    boxes = db.Region(top.shapes(layer))
+    boxes.merged_semantics = False
+    crowded = {(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in boxes.interacting(markers).each())}
+    doomed = [shape for shape in top.shapes(layer).each()
+              if (shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top) in crowded]
+    for shape in doomed:
+        top.shapes(layer).erase(shape)
+    return len(doomed)
+
+
 def half_width(metal):
     """Half the widest wire that the level draws on a layer, in database units."""
     return 820 if metal.startswith("TopMetal") else 100
@@ -173,6 +187,8 @@ def main():
                         help="an input whose buffer tree, like every clock net, keeps fill at --quiet-space")
     parser.add_argument("--quiet-space", type=float, default=1.0, help="space from fill to those nets' wires (um)")
     parser.add_argument("--layers", default=",".join(["Activ"] + list(METALS)), help="layers to fill, comma-separated")
+    parser.add_argument("--keep-bands", action="append", default=[], metavar="LAYER:CENTER:PITCH:WIDTH",
+                        help="east-west bands that no fill of LAYER may enter, repeated across the die (um)")
     parser.add_argument("--out", required=True, help="GDS to write")
     args = parser.parse_args()
 
@@ -219,7 +235,24 @@ def main():
     print(f"fill: {clock_nets} clock nets and {tree_nets} nets of {', '.join(args.quiet_port) or 'no port'} kept "
           f"{args.quiet_space} um from fill")
 
-    report, cells = [], []
+    # Bands that the parent's straps take over this level
+    bands = {}
+    for entry in args.keep_bands:
+        try:
+            layer, center, pitch, width = entry.split(":")
+            center, pitch, width = float(center), float(pitch), float(width)
+        except ValueError:
+            sys.exit(f"fill: --keep-bands {entry} is not LAYER:CENTER:PITCH:WIDTH")
+        if layer not in METALS or pitch <= width:
+            sys.exit(f"fill: --keep-bands {entry} names no metal or leaves no room")
+        region = bands.setdefault(layer, db.Region())
+        y = center - pitch * math.floor((center - die.bottom / 1000) / pitch)
+        while y - width / 2 < die.top / 1000:
+            region.insert(db.Box(die.left, um(y - width / 2), die.right, um(y + width / 2)))
+            y += pitch
+        print(f"fill: {layer} kept out of {region.count()} bands {width} um wide, every {pitch} um from {center} um")
+
+    report, cells, spacings = [], [], []
 
     # Front end: Activ squares, each crossed by a GatPoly bar, only outside every cell's outline. Keeping
     # clear of the outlines by the widest of the kit's front-end distances keeps them clear of the cells'
@@ -256,6 +289,8 @@ def main():
         free -= kept_out[metal].sized(clear)
         free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
         free -= shapes_of(layout, top, [(number, NO_FILL), (number, SLIT), NO_METAL_FILL], skipped)
+        if metal in bands:
+            free -= bands[metal]
         # The wires grow by a further half width, which covers the clock tree's wider rule
         if metal in quiet:
             free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
@@ -269,6 +304,7 @@ def main():
         else:
             space = um(rules["MFil_b"])
             passes = [(db.Box(0, 0, width, height), space), (db.Box(0, 0, 2000, 2000), space), (db.Box(0, 0, 1000, 1000), space)]
+        spacings.append(((number, FILL), space))
         placed, area = 0, 0
         for step, (box, space) in enumerate(passes):
             cell = fill_cell(layout, f"{top.name}_fill_{metal}_{step}", [((number, FILL), box)])
@@ -279,6 +315,12 @@ def main():
         report.append((metal, placed, area, time.time() - started))
 
     flatten(layout, top, cells)
+
+    # Each free polygon gets its own grid, so boxes of two neighbouring polygons can stand closer than the
+    # fill spacing (MnFil.b). Boxes that a space check flags are dropped.
+    for layer, space in spacings:
+        dropped = drop_crowded(top, layout.layer(*layer), space)
+        print(f"fill: {dropped} boxes on {layer[0]}/{layer[1]} dropped as closer than {space} nm to another")
 
     # Without time stamps a rebuild of the same layout gives the same file and checksum
     options = db.SaveLayoutOptions()
