@@ -73,18 +73,21 @@ $(LANE)/merged.gds:
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
 
 # Fill reads the kit's rule values where the kit keeps them, the tech file's over the defaults as its decks do.
-# TopMetal2 above the lane belongs to the top, whose supply straps cross every lane, so the lane leaves it unfilled.
+# TopMetal2 above the lane carries the top's supply straps, 10 um wide every 47.88 um (half the top's pitch, a
+# fourteenth of the lane pitch), whose centres fall 22.26 um above every lane's origin. The lane fills TopMetal2
+# outside those straps and the kit's 3 um fill spacing (TM2Fil_c) around them.
 # The reset's buffer string sets the lane's thinnest recovery slack, so fill keeps 1 um from it as from the clocks.
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 LANE_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(LANE_SRAM))
 
-$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py $(KIT_RULES) $(LANE_FILL_LEFS)))
+$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py tools/backend.mk $(KIT_RULES) $(LANE_FILL_LEFS)))
 $(LANE)/final.gds:
 	mkdir -p $(LANE)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
-	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block 'RM_IHPSG13_.*' --quiet-port rst_n \
-	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --out $@ > $(LANE)/logs/fill.log 2>&1 \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block-drawn 'RM_IHPSG13_.*' --quiet-port rst_n \
+	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --keep-bands TopMetal2:22.26:47.88:16 \
+	  --out $@ > $(LANE)/logs/fill.log 2>&1 \
 	  || { tail -20 $(LANE)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(LANE)/logs/fill.log
 

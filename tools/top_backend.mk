@@ -64,7 +64,7 @@ $(TOP_HANDOFF)/merged.gds:
 # bank only above Metal4, the kit's layout's top metal, where the top's own straps run too
 TOP_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef
 
-$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def scripts/fill.py $(KIT_RULES) $(TOP_FILL_LEFS)))
+$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def scripts/fill.py tools/top_backend.mk $(KIT_RULES) $(TOP_FILL_LEFS)))
 $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
