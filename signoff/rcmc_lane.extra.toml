@@ -1,0 +1,14 @@
+# The lane's layout under the kit's extra DRC rules, which the release configuration leaves out
+include = "signoff/rcmc_lane.limits.toml"
+design = "designs/rcmc_lane.json"
+
+[files]
+synth = "build/rcmc_lane/synth.v"
+def = "build/rcmc_lane/final.def"
+gds = "build/rcmc_lane/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+extra_rules = true
