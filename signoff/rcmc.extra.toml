@@ -1,4 +1,4 @@
-# The top's layout under the kit's extra DRC rules, which the release configuration leaves out
+# The kit's extra DRC rules on the top's layout, which the release configuration leaves out (run with --only drc)
 include = "signoff/rcmc.limits.toml"
 design = "design.json"
 patience = 4

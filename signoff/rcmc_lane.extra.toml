@@ -1,4 +1,4 @@
-# The lane's layout under the kit's extra DRC rules, which the release configuration leaves out
+# The kit's extra DRC rules on the lane's layout, which the release configuration leaves out (run with --only drc)
 include = "signoff/rcmc_lane.limits.toml"
 design = "designs/rcmc_lane.json"
 
