@@ -187,6 +187,9 @@ def main():
                         help="an input whose buffer tree, like every clock net, keeps fill at --quiet-space")
     parser.add_argument("--quiet-space", type=float, default=1.0, help="space from fill to those nets' wires (um)")
     parser.add_argument("--layers", default=",".join(["Activ"] + list(METALS)), help="layers to fill, comma-separated")
+    parser.add_argument("--wire-space", type=float, default=0.0,
+                        help="space from fill to every shape of the level's own on --wire-layers (um), above the kit's")
+    parser.add_argument("--wire-layers", default="", help="metals that keep --wire-space, comma-separated")
     parser.add_argument("--keep-bands", action="append", default=[], metavar="LAYER:CENTER:PITCH:WIDTH",
                         help="east-west bands that no fill of LAYER may enter, repeated across the die (um)")
     parser.add_argument("--out", required=True, help="GDS to write")
@@ -285,6 +288,8 @@ def main():
         top_metal = metal.startswith("TopMetal")
         prefix = metal.replace("TopMetal", "TM") + "Fil_" if top_metal else "MFil_"
         clear = um(rules[prefix + "c"])
+        if metal in args.wire_layers.split(","):
+            clear = max(clear, um(args.wire_space))
         free = db.Region(die).sized(-clear)
         free -= kept_out[metal].sized(clear)
         free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
