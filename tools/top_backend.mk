@@ -68,7 +68,8 @@ $(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_H
 $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
-	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' --out $@ > $(TOP)/logs/fill.log 2>&1 \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
+	  --wire-space 2 --wire-layers Metal2,Metal3,Metal4,Metal5,TopMetal1 --out $@ > $(TOP)/logs/fill.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(TOP)/logs/fill.log
 
