@@ -8,6 +8,22 @@ source $flow_dir/$level/backend_settings.tcl
 set ::clock_tree_built 1
 load_corners final
 
+# The functional mode, as sign-off times it: the flow's own mode leaves scan_en free, which times scan
+# enables that sign-off holds constant
+set ::env(MODE) func
+read_sdc $flow_dir/../constraints/$design.sdc
+source $platform/setRC.tcl
+
+# The same layout without fill, extracted the same way, for the comparison
+read_corner_parasitics unfilled
+report_corners unfilled
+with_output_to_variable unfilled_text {
+  foreach corner [dict keys $corner_libraries] {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3
+  }
+}
+
 # Floating fill couples less than grounded fill, so this bounds its effect from above
 set block [ord::get_db_block]
 set net [odb::dbNet_create $block fill_ground]
@@ -38,4 +54,7 @@ with_output_to_variable text {
 }
 set handle [open $report_dir/filled.timing.rpt w]
 puts $handle $text
+close $handle
+set handle [open $report_dir/unfilled.timing.rpt w]
+puts $handle $unfilled_text
 close $handle
