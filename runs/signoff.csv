@@ -16,15 +16,15 @@ rcmc,timed_endpoints,36376
 rcmc,wire_length_um,3.60477e+06
 rcmc_lane,bench_cycles_per_beam,63.63
 rcmc_lane,bench_reversed_cycles_per_beam,71.24
-rcmc_lane,cell_area_um2,452217
+rcmc_lane,cell_area_um2,454335
 rcmc_lane,core_area_um2,1.05039e+06
 rcmc_lane,die_area_um2,1.15573e+06
 rcmc_lane,excepted_endpoints,0
 rcmc_lane,exceptions,4
-rcmc_lane,hold_slack_ns,0.107366
+rcmc_lane,hold_slack_ns,0.109695
 rcmc_lane,period_ns,9.6
-rcmc_lane,power_mw,28.9759
-rcmc_lane,setup_slack_ns,0.145364
+rcmc_lane,power_mw,29.0602
+rcmc_lane,setup_slack_ns,1.04111
 rcmc_lane,synth_cells,20368
 rcmc_lane,timed_endpoints,17514
-rcmc_lane,wire_length_um,767559
+rcmc_lane,wire_length_um,767597
