@@ -162,8 +162,12 @@ module top_contract
   end
 
   queue_invariants u_queue_invariants (
+    .clk           (clk),
     .core_rst_n    (u_rcmc.core_rst_n),
     .phase         (u_rcmc.u_scheduler.phase),
+    .grant_valid   (u_rcmc.grant_valid),
+    .grant_lane    (u_rcmc.grant_lane),
+    .grant_slot    (u_rcmc.grant_slot),
     .start         (u_rcmc.lane_start_valid),
     .delay_active  (delay_active),
     .delay_count   (delay_count),
@@ -178,25 +182,13 @@ module top_contract
     .lane_heads    (lane_heads),
     .lane_tails    (lane_tails),
     .lane_slots    (lane_slots),
+    .head_bank     (u_rcmc.u_stacker.head_bank),
     .bank_wait     (u_rcmc.u_scheduler.bank_wait),
     .bank_heads    (bank_heads),
     .bank_tails    (bank_tails),
     .order_lane    (order_lane),
-    .bank_lane     (bank_lane)
-  );
-
-  // The stacker's own invariants, as the proof of mutant 27 carries them
-  stacker_invariants u_stacker_invariants (
-    .phase        (u_rcmc.u_scheduler.phase),
-    .lane_heads   (lane_heads),
-    .lane_tails   (lane_tails),
-    .lane_slots   (lane_slots),
-    .head_bank    (u_rcmc.u_stacker.head_bank),
-    .head_base    (u_rcmc.u_stacker.head_base),
-    .bank_heads   (bank_heads),
-    .bank_tails   (bank_tails),
-    .lane_ended   (u_rcmc.u_stacker.lane_ended),
-    .window_ended (window_ended)
+    .bank_lane     (bank_lane),
+    .window_ended  (window_ended)
   );
 `endif
 
