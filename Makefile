@@ -223,7 +223,7 @@ mutant-proofs:
 	python3 tests/mutants/window.py --jobs $(THREADS)
 	python3 tests/mutants/window.py --control --gaps 10 --jobs $(THREADS)
 	python3 tests/mutants/lane_contract.py -j $(THREADS)
-	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase
+	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase top_contract_queue_lanes
 	python3 tests/mutants/top_contract.py --control top_contract_queues
 
 # Cell audit
