@@ -468,6 +468,31 @@ TopMetal2 straps cross the corner (five of each net in release 1.1). The LEF abs
 layer below TopMetal2 there, as elsewhere over the block, and ``make check-floorplan-top`` checks the
 final DEF for cells and wires in the corner. On the release 1.1 top it found none.
 
+Fill
+----
+
+Both hand-off GDS files carry fill for the kit's density rules, drawn by ``scripts/fill.py`` as
+plain rectangles on the filler datatype 22 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2, in the level's own top cell (specification, Fill). The fill is not in the DEF, the
+netlists or the SPEF. Each lane carries its own fill inside its outline. The top's fill stays out
+of the four lane outlines on every layer, and out of the eight bank outlines on the front end and
+Metal1 to Metal4, and keeps the kit's fill distances from the top's own shapes and from those
+outlines. Over the banks the top fills Metal5, TopMetal1 and TopMetal2, as it routes its Metal5
+straps there. No fill reaches closer to the die edge than the same
+distances (0.42 um on Metal1 to Metal5, 1.5 um for Activ and GatPoly, 3 um on the top metals), so
+the chip's own shapes beside the block need only the kit's normal spacing to the edge.
+
+The lane has no TopMetal2 fill, because the top's TopMetal2 straps cross it. A chip that places the
+lane on its own must fill TopMetal2 over it, and the lane alone does not meet the TopMetal2 density
+rule (0% against 25%).
+
+The monitor keep-out is filled on every layer, because the density windows at that corner cannot
+reach their minimum with it empty. The chip must remove the block's fill in the rectangle of the
+keep-out (x = 2,920.80 to 3,651.36 um, y = 2,162.16 to 2,706.48 um) on every layer below
+TopMetal2 before it places the monitor there, and the monitor's own layout and fill must then
+bring that corner's density. The fill there is only datatype 22 shapes in the top cell, so a
+boolean NOT of the rectangle on those layers takes it out.
+
 Clocks and timing
 -----------------
 
@@ -616,8 +641,9 @@ clean tree. The sizes below are those of the release 1.1 views.
      - notes
    * - GDS
      - ``LEVEL.gds``
-     - 85.7 MB, 27.6 MB
-     - the top's lanes are filled from the lane's own GDS
+     - 189.1 MB, 48.9 MB with fill (85.7 MB, 27.6 MB in release 1.1)
+     - the top's lanes are filled from the lane's own GDS, and both levels carry their own fill
+       (Fill)
    * - LEF abstract
      - ``LEVEL.lef``
      - 113 kB, 67 kB
@@ -743,6 +769,7 @@ closing them. The top's outline of 9,882,333 um2 is still over the specification
 8,870,000 um2, and its cells (807,109 um2) fill 32.2% of the 2.507 mm2 of free area against the 52%
 target, by the top's floorplan check on the release 1.1 final DEF. Both stand in
 ``signoff/pending``, and the release notes give their cause. The verdicts of both levels on the
-release 1.1 layouts are recorded in make signoff 3. The kit's extra DRC rules and the density rules
-were not run, and the block has no metal fill, so the chip's fill must cover it and its density
-check must include it.
+release 1.1 layouts are recorded in make signoff 3. The kit's extra DRC rules were not run. Both
+levels now carry fill and run the kit's density rules (runs/, fill 1). The lane alone misses the
+TopMetal2 density rule, and the top's LVS therefore cannot take the lane as checked, though every
+connection of the top passes with the fill in. Both stand in ``signoff/pending``.

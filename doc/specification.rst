@@ -496,6 +496,127 @@ one and adds a ``[frozen]`` table whose start is the frozen final DEF. It keeps 
 outline, and for a metal-only change also the base layers, with the cells that ``eco.changes.rpt``
 lists as removed under ``except``.
 
+Fill
+----
+
+The kit's density rules ask for 35% to 60% of Activ and of Metal1 to Metal5 over the whole die,
+25% to 70% of TopMetal1 and TopMetal2, at least 15% of GatPoly, and 25% to 65% (Activ) or 25% to
+75% (metals) in every window of 800 x 800 um. A routed lane has only 9.5% to 13% of Metal2 to
+Metal5 and no TopMetal2, so both levels draw fill into their GDS after the merge.
+``scripts/fill.py`` takes the merged GDS (``merged.gds``) and the final DEF, and writes
+``final.gds`` with the fill as plain rectangles in the level's own top cell, on each layer's filler
+datatype (22). The fill is in neither the database, the netlist nor the SPEF. The script reads the
+kit's rule values from the kit's own JSON files at run time, the technology's over the defaults,
+as the kit's decks do, and takes every keep-out from the DEF, so it follows a changed layout
+without hand work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - shapes
+     - kept from the level's own shapes
+   * - Activ with GatPoly
+     - 3.4 um Activ squares on a 4.64 x 5.0 um grid, each crossed by a 1.4 um GatPoly bar that
+       overhangs it by 0.18 um
+     - 1.5 um from every cell and macro outline, the widest of AFil.c, AFil.d, AFil.i, GFil.d and
+       GFil.e, so clear of every well, implant and transistor
+   * - Metal1 to Metal5
+     - 5 x 2 um rectangles along the layer's routing direction, then 2 um and 1 um squares in what
+       is left, all 0.6 um apart (MFil.b)
+     - 0.42 um (MFil.c), and 1 um from the clock nets and from the buffer tree of the lane's
+       ``rst_n``
+   * - TopMetal1, TopMetal2
+     - 5 x 10 um rectangles along the routing direction, then 5 um squares, 3 um apart
+     - 3 um (TM1Fil.c, TM2Fil.c)
+
+Every layer also keeps its distance from the die edge and from the outlines of the blocks below
+the level. The two SRAMs in the lane and the four lanes at the top keep fill out on every layer,
+since each lane carries its own fill. The eight banks keep it out on the front end and on Metal1
+to Metal4, the layers of the kit's layout, and take the top's fill above, where the top's own
+Metal5 straps already run. With the banks empty on every layer, the 800 um windows over the bank
+block held only 21.8% to 24.8% of Metal5. The kit's filler script was tried first and
+could not serve (runs/, fill 1). It fills only inside a seal ring, which a block does not have,
+and with a seal ring drawn into a copy it left Metal1 to Metal5 of the lane at 21% to 31%. The
+router's density fill left Metal1 to Metal4 at 18% to 32% and draws no Activ. Our script gets
+more metal in because its 1 um and 2 um squares fit between the wires, where the larger shapes of
+both do not.
+
+The lane leaves TopMetal2 unfilled. The top's supply straps on TopMetal2 cross every lane, 10 um
+wide every 50 um, and the lanes stand 670.32 um apart, so each lane sees them at another offset.
+Within 3 um of a strap of any of the four lanes, only bands of 4.32 um remain free in every 50 um,
+and TopMetal2 fill must be 5 um wide. The lane's own check of TM2.c therefore fails (0% against
+25%) and stands in ``signoff/pending``. The top's TopMetal2 passes with its straps and its fill
+outside the lanes. A strap pitch that divides the lane pitch, such as 51.56 um for 13
+straps a lane, would give every lane the same bands and room for its own fill.
+
+The monitor keep-out at the top is filled on every layer. The keep-out holds no cells and no wires
+below TopMetal2 (Floorplan), and fill is neither. The density windows at the north-east corner
+(2,851.36 to 3,651.36 um by 1,906.48 to 2,706.48 um) lie 62% over the keep-out, so with the corner
+empty the rest of such a window would need 66% of every layer to reach 25%, more than the Activ
+grid gives (50%). The integration notes say how the chip takes the corner's fill out.
+
+The fill adds coupling to every net beside it. The wires whose delay sets the lane's thinnest
+slack, the string of buffers along ``rst_n`` that ends in recovery checks, and every clock net
+keep 1 um from it. Drawn into the final database as a grounded net and extracted, the fill raises
+the lane's wire capacitance from 111.4 to 131.2 pF and the top's from 574.5 to 651.2 pF.
+Grounded fill couples more than floating fill, so these are upper bounds. The timing they give is
+in runs/, fill 1, and ``make fill-timing-lane`` and ``make fill-timing-top`` repeat it.
+
+.. list-table:: Density of the filled layouts (sign-off density deck, runs/, fill 1)
+   :header-rows: 1
+
+   * - layer
+     - rule
+     - lane before fill
+     - lane
+     - top
+   * - Activ
+     - 35 to 55%
+     - 32.55%
+     - 37.07%
+     - 36.00%
+   * - GatPoly
+     - at least 15%
+     - 20.47%
+     - 22.53%
+     - 22.58%
+   * - Metal1
+     - 35 to 60%
+     - 26.35%
+     - 46.12%
+     - 45.87%
+   * - Metal2
+     - 35 to 60%
+     - 11.75%
+     - 36.68%
+     - 40.35%
+   * - Metal3
+     - 35 to 60%
+     - 13.17%
+     - 40.84%
+     - 42.69%
+   * - Metal4
+     - 35 to 60%
+     - 9.66%
+     - 51.86%
+     - 50.77%
+   * - Metal5
+     - 35 to 60%
+     - 9.51%
+     - 45.51%
+     - 49.58%
+   * - TopMetal1
+     - 25 to 70%
+     - 7.14%
+     - 38.06%
+     - 37.06%
+   * - TopMetal2
+     - 25 to 70%
+     - 0.00%
+     - 0.00% (not filled, above)
+     - 35.79%
+
 Sizes
 -----
 

@@ -379,3 +379,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 452,217 (lane), 807,109 (top)
      - release_2.rst
+   * - fill 1 (fill of the release 1.1 layouts, DRC with density and LVS)
+     - 8fc3797
+     - filled GDS of both levels; flow timing with the fill extracted as grounded metal
+     - -0.094 (lane), +0.346 (top), flow's extraction with fill
+     - -0.670 (lane), 0 (top)
+     - +0.049 (lane), +0.016 (top), fast corner
+     - 0
+     - 0 main rules; lane TM2.c density only
+     - 452,217 (lane), 807,109 (top)
+     - fill_1.rst
