@@ -260,9 +260,6 @@ mutant-proofs:
 	python3 tests/mutants/seed2_fft_control.py
 	python3 tests/mutants/seed2_bench.py
 	python3 tests/mutants/seed2_bench.py --clean
-	python3 tests/mutants/seed2_fft_control.py
-	python3 tests/mutants/seed2_bench.py
-	python3 tests/mutants/seed2_bench.py --clean
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
