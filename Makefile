@@ -221,6 +221,16 @@ spare-map-selftest:
 	grep -q 'also reaches .*logic_flop/D' $(BUILD)/spare_map_bad.log
 	@echo "spare map self-test: the bad layout failed as expected"
 
+# The kit's extra DRC rules on each filled level, which the release configurations leave out. The top's run
+# reads the lane's whole sign-off, so that one comes first.
+.PHONY: drc-extra-lane drc-extra-top
+
+drc-extra-lane: $(LANE)/final.def $(LANE)/final.gds
+	signoff run signoff/rcmc_lane.extra.toml --only drc --out $(BUILD)/signoff/rcmc_lane_extra -j $(THREADS)
+
+drc-extra-top: $(BUILD)/rcmc/final.def $(BUILD)/rcmc/final.gds
+	signoff run signoff/rcmc.extra.toml --only drc --out $(BUILD)/signoff/rcmc_extra -j $(THREADS)
+
 # Continuous integration: the lane through placement and stitching, whose DEF the early check reads
 ci-place-lane: $(LANE)/ci_placed.def
 

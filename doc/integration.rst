@@ -437,10 +437,10 @@ Supplies and IR drop
 --------------------
 
 The top's supply pins are its TopMetal2 straps, 10 um wide, running east to west across the whole
-die. ``VSS`` straps are centred at y = 47.68 um and every 100 um above it, and ``VDD`` straps at
-y = 97.68 um and every 100 um above it, so the two nets alternate with 40 um of space between
-neighbours. Release 1.1 has 27 ``VSS`` straps (up to y = 2,647.68 um) and 26 ``VDD`` straps (up to
-y = 2,597.68 um). Below them the top has TopMetal1 straps, 4 um wide and running north to south
+die. ``VSS`` straps are centred at y = 46.62 um and every 95.76 um above it, and ``VDD`` straps at
+y = 94.50 um and every 95.76 um above it, so the two nets alternate with 37.88 um of space between
+neighbours. Release 1.2 has 28 ``VSS`` straps (up to y = 2,632.14 um) and 28 ``VDD`` straps (up to
+y = 2,680.02 um). Below them the top has TopMetal1 straps, 4 um wide and running north to south
 (24 of each net), Metal5 straps over the banks, and the lanes' own TopMetal1 straps, which the
 TopMetal2 straps join. TopMetal2 lines keep 5 um apart where one is wider than 5 um over more than
 50 um, and the chip's own TopMetal2 must keep that spacing to the block's straps.
@@ -478,13 +478,14 @@ netlists or the SPEF. Each lane carries its own fill inside its outline. The top
 of the four lane outlines on every layer, and out of the eight bank outlines on the front end and
 Metal1 to Metal4, and keeps the kit's fill distances from the top's own shapes and from those
 outlines. Over the banks the top fills Metal5, TopMetal1 and TopMetal2, as it routes its Metal5
-straps there. No fill reaches closer to the die edge than the same
+straps there. The top's fill keeps 2 um from the top's own wires on Metal2 to TopMetal1. No fill reaches closer to the die edge than the same
 distances (0.42 um on Metal1 to Metal5, 1.5 um for Activ and GatPoly, 3 um on the top metals), so
 the chip's own shapes beside the block need only the kit's normal spacing to the edge.
 
-The lane has no TopMetal2 fill, because the top's TopMetal2 straps cross it. A chip that places the
-lane on its own must fill TopMetal2 over it, and the lane alone does not meet the TopMetal2 density
-rule (0% against 25%).
+The lane fills TopMetal2 outside the bands where the top's straps cross it (10 um straps centred
+22.26 um above the lane's origin and every 47.88 um, with 3 um around them), and over its SRAMs on
+the layers that their layout does not draw. A chip that places the lane on its own must keep its
+TopMetal2 inside those bands.
 
 The monitor keep-out is filled on every layer, because the density windows at that corner cannot
 reach their minimum with it empty. The chip must remove the block's fill in the rectangle of the

@@ -554,8 +554,9 @@ The lane has Metal1 rails, Metal5 straps running east to west, which also cross 
 supply pins, and TopMetal1 straps running north to south, which are its supply pins. The top adds
 TopMetal2 straps for power only, joined to the lanes' TopMetal1 pins, Metal5 straps over the banks,
 and its own rails and straps for its cells. The lane's TopMetal1 straps are 2.2 um wide at a 60 um
-pitch, and the top's TopMetal2 straps 10 um wide at a 100 um pitch, so that neighbours of the two
-nets stand 40 um apart. TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run
+pitch, and the top's TopMetal2 straps 10 um wide at a 95.76 um pitch, a seventh of the lane
+pitch, so that neighbours of the two nets stand 37.88 um apart and every lane sees the straps at
+the same place (Fill). TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run
 side by side for more than 50 um. The static IR-drop limit of 2.5% a rail is
 split as 1.25% in the lane and 1.25% at the top, since the drops add.
 
@@ -769,13 +770,14 @@ router's density fill left Metal1 to Metal4 at 18% to 32% and draws no Activ. Ou
 more metal in because its 1 um and 2 um squares fit between the wires, where the larger shapes of
 both do not.
 
-The lane leaves TopMetal2 unfilled. The top's supply straps on TopMetal2 cross every lane, 10 um
-wide every 50 um, and the lanes stand 670.32 um apart, so each lane sees them at another offset.
-Within 3 um of a strap of any of the four lanes, only bands of 4.32 um remain free in every 50 um,
-and TopMetal2 fill must be 5 um wide. The lane's own check of TM2.c therefore fails (0% against
-25%) and stands in ``signoff/pending``. The top's TopMetal2 passes with its straps and its fill
-outside the lanes. A strap pitch that divides the lane pitch, such as 51.56 um for 13
-straps a lane, would give every lane the same bands and room for its own fill.
+The top's supply straps on TopMetal2 cross every lane, 10 um wide, with ``VDD`` and ``VSS``
+alternating every 47.88 um. Each net's pitch, 95.76 um, is a seventh of the lane pitch (670.32 um),
+so every lane sees the straps at the same place, centred 22.26
+um above its origin and then every 47.88 um, and the lane fills TopMetal2 only outside those
+straps and the 3 um around them (TM2Fil.c). With a 50 um strap pitch each lane saw the straps at
+another offset, only bands of 4.32 um were left free across all four lanes, narrower than the fill's
+5 um, and the lane alone missed TM2.c (0% against 25%). The lane's fill also covers its two SRAMs
+on the layers that their layout does not draw.
 
 The monitor keep-out at the top is filled on every layer. The keep-out holds no cells and no wires
 below TopMetal2 (Floorplan), and fill is neither. The density windows at the north-east corner
@@ -783,9 +785,9 @@ below TopMetal2 (Floorplan), and fill is neither. The density windows at the nor
 empty the rest of such a window would need 66% of every layer to reach 25%, more than the Activ
 grid gives (50%). The integration notes say how the chip takes the corner's fill out.
 
-The fill adds coupling to every net beside it. The wires whose delay sets the lane's thinnest
-slack, the string of buffers along ``rst_n`` that ends in recovery checks, and every clock net
-keep 1 um from it. Drawn into the final database as a grounded net and extracted, the fill raises
+The fill adds coupling to every net beside it. Every clock net and the lane's ``rst_n`` tree keep
+1 um from it, and at the top every wire on Metal2 to TopMetal1 keeps 2 um, which the top's free
+area can spare. Drawn into the final database as a grounded net and extracted, the fill raises
 the lane's wire capacitance from 111.4 to 131.2 pF and the top's from 574.5 to 651.2 pF.
 Grounded fill couples more than floating fill, so these are upper bounds. The timing they give is
 in runs/, fill 1, and ``make fill-timing-lane`` and ``make fill-timing-top`` repeat it.

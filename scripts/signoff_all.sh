@@ -51,6 +51,8 @@ step xprop_netlists make $LANE_FINAL $TOP_FINAL xprop-lane-netlist xprop-top-net
 step layout_checks make THREADS="$THREADS" layout-checks
 step scan_enable make THREADS="$THREADS" scan-enable-top
 step current_density make -k current-density-lane current-density-top
+step spare_maps make spare-maps
+step fill_timing make THREADS="$THREADS" fill-timing-lane fill-timing-top
 
 echo
 if [ "$failed" -gt 0 ]; then
