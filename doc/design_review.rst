@@ -398,3 +398,74 @@ plan's figures and the kit's views. The results were then checked on the layout.
        frozen RTL), the segments on both sides of the column, and the straps' widths and pitches.
      - None.
 
+
+Findings of release 1.2
+-----------------------
+
+Release 1.2 changes the base layers (spare cells, planned control trees, fill and the top's
+TopMetal2 pitch) and closes tests that release 1.1 left open. The plan of these changes was not
+put to a separate review. The cases below were found by the mutant draws, the kit's extra rules,
+the density deck and the timing of the filled layouts, and each was worked through on the layout
+or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R5-1
+     - low
+     - A start or drop of a waiting beam in the cycle that the next beam's last sample is written:
+       the buffer must keep counting the new beam.
+     - No bench run made the two meet (the sample came at least 11 cycles after the start), so
+       the lane's mutant 98 survived release 1.1.
+     - Made: bench run ``start_sweep`` sweeps that last sample across the start of a beam waiting
+       for a drain. The lane's mutants 10, 27 and 5 are proved (tests/mutants, Range lane).
+     - lane mutants check, ``lane_mutants.py``, runs/mutants_3.rst
+   * - R5-2
+     - medium
+     - The second mutant draw reached 25 of 30. A dispatch that held lane 3's starts to a
+       256-cycle grid, and a core reset synchronizer without its test-mode bypass, both passed
+       every run.
+     - No run looked at the rate of dropped beams or at the reset in test mode.
+     - Made: the limits runs check a stream of dropped beams at 192.5 cycles a group at most, and
+       the core reset run checks that ``beam_ready`` rises two edges earlier in test mode.
+       Mutants 10, 17 and 21 of that draw are proved equal, 21 under a scheduler rule that is
+       not proved.
+     - limits and core_reset runs, second-draw proofs, runs/mutants_4.rst
+   * - R5-3
+     - low
+     - The proofs of mutants 7 and 27 assume the stacker's queue rules.
+     - The lane queue rules are now proved on the top (``top_contract_queue_lanes``). The bank
+       order rules still are not: their induction gave no answer in 1,000 s.
+     - Made for the lane queues. The bank order rules stay assumed, and the RTL asserts them in
+       every bench run.
+     - ``make mutant-proofs``, runs/mutants_5.rst
+   * - R5-4
+     - medium
+     - The lane must meet the kit's TopMetal2 density on its own, under the top's TopMetal2 straps.
+     - At a 50 um strap pitch each of the four lanes saw the straps at another offset, only 4.32 um
+       bands were free across all four, and the lane alone had 0% TopMetal2 against 25%.
+     - Made: the top's strap pitch is 95.76 um, a seventh of the lane pitch, so every lane sees
+       the same bands and fills TopMetal2 between them.
+     - sign-off drc with ``density = true`` at both levels
+   * - R5-5
+     - medium
+     - Fill boxes of two neighbouring free areas of one layer, each laid on its own grid.
+     - They stood as close as 0.285 um against MnFil.b's 0.42 um, 110 times in the lane, and only
+       the kit's extra rules hold the fill-shape rules.
+     - Made: boxes that stand closer than the fill spacing to another are dropped after fill.
+     - sign-off drc with ``extra_rules = true`` at both levels, runs/extra_rules_1.rst
+   * - R5-6
+     - medium
+     - Fill beside the top's long nets from the west strip across the lane column.
+     - Extracted as a grounded net, the fill took the top's slow setup in the functional mode
+       from +0.752 to -0.219 ns, on mapper paths that drive 1.8 mm wires.
+     - Made: the top's fill keeps 2 um from its own wires on Metal2 to TopMetal1, and the bound is
+       +0.027 ns. A floating fill couples less, which was not extracted.
+     - ``make fill-timing-top``, runs/fill_1.rst
