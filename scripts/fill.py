@@ -187,9 +187,8 @@ def main():
                         help="an input whose buffer tree, like every clock net, keeps fill at --quiet-space")
     parser.add_argument("--quiet-space", type=float, default=1.0, help="space from fill to those nets' wires (um)")
     parser.add_argument("--layers", default=",".join(["Activ"] + list(METALS)), help="layers to fill, comma-separated")
-    parser.add_argument("--wire-space", type=float, default=0.0,
-                        help="space from fill to every shape of the level's own on --wire-layers (um), above the kit's")
-    parser.add_argument("--wire-layers", default="", help="metals that keep --wire-space, comma-separated")
+    parser.add_argument("--wire-space", action="append", default=[], metavar="LAYER:SPACE",
+                        help="space from fill to every shape of the level's own on LAYER (um), where above the kit's")
     parser.add_argument("--keep-bands", action="append", default=[], metavar="LAYER:CENTER:PITCH:WIDTH",
                         help="east-west bands that no fill of LAYER may enter, repeated across the die (um)")
     parser.add_argument("--out", required=True, help="GDS to write")
@@ -237,6 +236,16 @@ def main():
     clock_nets, tree_nets, quiet = quiet_wires(args.def_file, outlines, args.quiet_port)
     print(f"fill: {clock_nets} clock nets and {tree_nets} nets of {', '.join(args.quiet_port) or 'no port'} kept "
           f"{args.quiet_space} um from fill")
+
+    wire_spaces = {}
+    for entry in args.wire_space:
+        layer, _, space = entry.partition(":")
+        try:
+            wire_spaces[layer] = float(space)
+        except ValueError:
+            sys.exit(f"fill: --wire-space {entry} is not LAYER:SPACE")
+        if layer not in METALS:
+            sys.exit(f"fill: --wire-space {entry} names no metal")
 
     # Bands that the parent's straps take over this level
     bands = {}
@@ -288,8 +297,8 @@ def main():
         top_metal = metal.startswith("TopMetal")
         prefix = metal.replace("TopMetal", "TM") + "Fil_" if top_metal else "MFil_"
         clear = um(rules[prefix + "c"])
-        if metal in args.wire_layers.split(","):
-            clear = max(clear, um(args.wire_space))
+        if metal in wire_spaces:
+            clear = max(clear, um(wire_spaces[metal]))
         free = db.Region(die).sized(-clear)
         free -= kept_out[metal].sized(clear)
         free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
