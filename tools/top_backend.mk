@@ -69,7 +69,8 @@ $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
 	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
-	  --wire-space 2 --wire-layers Metal2,Metal3,Metal4,Metal5,TopMetal1 --out $@ > $(TOP)/logs/fill.log 2>&1 \
+	  --wire-space Metal2:1 --wire-space Metal3:1 --wire-space Metal4:2 --wire-space Metal5:2 --wire-space TopMetal1:2 \
+	  --out $@ > $(TOP)/logs/fill.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(TOP)/logs/fill.log
 
