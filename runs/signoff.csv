@@ -1,19 +1,19 @@
 name,figure,value
 rcmc,bench_cycles_per_beam,63.63
 rcmc,bench_reversed_cycles_per_beam,71.24
-rcmc,cell_area_um2,807109
+rcmc,cell_area_um2,823511
 rcmc,core_area_um2,9.60941e+06
 rcmc,die_area_um2,9.88233e+06
 rcmc,excepted_endpoints,5774
 rcmc,exceptions,10
-rcmc,hold_slack_ns,0.098938
+rcmc,hold_slack_ns,0.104618
 rcmc,max_delays_ns,9.6
 rcmc,period_ns,9.6
-rcmc,power_mw,164.999
-rcmc,setup_slack_ns,1.28975
+rcmc,power_mw,165.23
+rcmc,setup_slack_ns,0.966729
 rcmc,synth_cells,34693
 rcmc,timed_endpoints,36376
-rcmc,wire_length_um,3.60477e+06
+rcmc,wire_length_um,3.70692e+06
 rcmc_lane,bench_cycles_per_beam,63.63
 rcmc_lane,bench_reversed_cycles_per_beam,71.24
 rcmc_lane,cell_area_um2,454335
