@@ -4,9 +4,85 @@ Integration notes
 These notes are for the chip's integration team. The block is ``rcmc``, a rectangle of about
 3.6 x 2.7 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
 formats and reset behaviour are in the interface document, and the numbers below are what the chip
-around the block must respect. They describe release 1.1. Unless a section names another source,
-the figures come from the final DEFs and the hand-off views of the release 1.1 build, whose
-sign-off is recorded as make signoff 3 (runs/make_signoff_3.rst).
+around the block must respect. They describe release 1.2. Unless a section names another source,
+the figures come from the final DEFs and the hand-off views of the release 1.2 build, whose
+sign-off is recorded as make signoff 4 (runs/make_signoff_4.rst).
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 keeps both outlines, the lane's pins, straps and keep-outs, and the top's pin edges,
+layers and spacing. A chip that placed release 1.1 needs the top's new pin positions and
+TopMetal2 straps, and must balance its clock tree again against the insertion delays under Clocks
+and timing.
+
+- Both levels carry spare cells, whose maps are handed over (Spare cells).
+- Both GDS files carry fill, and the monitor keep-out is filled too (Fill).
+- The top's TopMetal2 straps have a pitch of 95.76 um in place of 100 um, 28 of each net
+  (Supplies and IR drop).
+- Every pin of the lane stays where it was. Of the top's ports, the ones below moved along their
+  edges, since each pin follows its register after placement. The spans come from
+  ``scripts/pin_table.py`` on the final DEF of each release, in um from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - release 1.1
+     - release 1.2
+   * - ``beam_data``
+     - west
+     - 955.1 to 2265.5
+     - 946.7 to 2273.9
+   * - ``beam_error``
+     - west
+     - 2084.9
+     - 2105.9
+   * - ``beam_ready``
+     - west
+     - 2105.9
+     - 2110.1
+   * - ``beam_sop``
+     - west
+     - 1950.5
+     - 2068.1
+   * - ``clk``
+     - west
+     - 1921.1
+     - 1916.9
+   * - ``pkt_clk``
+     - east
+     - 1929.5
+     - 1946.3
+   * - ``pkt_rst_n``
+     - east
+     - 1904.3
+     - 1908.5
+   * - ``rst_n``
+     - west
+     - 2089.1
+     - 2168.9
+   * - ``stack_data``
+     - east
+     - 1732.1 to 2009.3
+     - 1740.5 to 2017.7
+   * - ``stack_ready``
+     - east
+     - 2013.5
+     - 2021.9
+   * - ``stack_sop``
+     - east
+     - 1727.9
+     - 1736.3
+   * - ``stack_valid``
+     - east
+     - 2017.7
+     - 2026.1
+   * - ``test_mode``
+     - west
+     - 1643.9
+     - 1639.7
 
 Changes since release 1.0
 -------------------------
@@ -493,6 +569,21 @@ keep-out (x = 2,920.80 to 3,651.36 um, y = 2,162.16 to 2,706.48 um) on every lay
 TopMetal2 before it places the monitor there, and the monitor's own layout and fill must then
 bring that corner's density. The fill there is only datatype 22 shapes in the top cell, so a
 boolean NOT of the rectangle on those layers takes it out.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a fix in metal alone: 16 in each lane and 48 at the
+top, in the top's west and crossbar strips, its rows above the banks and its other free rows
+(specification, Spare cells). Each cluster holds two ``sg13g2_dfrbp_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_a22oi_1``, an
+``sg13g2_inv_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1`` and an ``sg13g2_buf_2``, with every
+input tied low through four ``sg13g2_tielo`` of its own and every output open. A flip-flop's clock
+and reset are tied low too. The hand-off holds each level's map, ``rcmc_lane_spares.csv`` and
+``rcmc_spares.csv`` (instance, cell, cluster and place in um from the level's origin), which
+``make spare-maps`` writes from the final DEF. A spare is named ``spare_CLUSTER_CELL_INDEX`` and its
+tie cells ``spare_CLUSTER_tie_INDEX``. No flip-flop stands farther than 194 um from a cluster in the
+lane and 258 um at the top. The spares are in no scan chain and on no timing path.
 
 Clocks and timing
 -----------------

@@ -99,10 +99,11 @@ Changes found on the way
 Results
 -------
 
-Whole sign-off of each level on the working build, before fill (``signoff run
-signoff/rcmc_lane.toml`` and ``signoff/rcmc.toml``): every check passed except ``record``, whose
-figures had moved (the lane's setup slack, the top's cell area and wire length), the top's
-``levels``, which reads the lane's verdict, and the top's outline goal, which stays open.
+The figures below come from the recording sign-off of each level on the working build
+(``signoff run ... --record``), after the top's TopMetal2 pitch became 95.76 um and with both
+GDS files filled (runs/fill_1.rst). The lane gave SIGNOFF PASS. The top passed every check but
+its open outline goal and two density windows of Metal2 and Metal3 over the crossbar strip, which
+the next fill closed (runs/fill_1.rst). The clean-checkout run of the release is make signoff 4.
 
 .. list-table::
    :header-rows: 1
@@ -116,42 +117,40 @@ figures had moved (the lane's setup slack, the top's cell area and wire length),
      - +0.145
      - +1.041
      - +1.290
-     - +1.145
+     - +0.967
    * - reset recovery slack, slow (ns)
      - +0.145
      - +1.863
      -
-     - +4.408
+     - +3.835
    * - hold slack, fast (ns)
      - +0.107
      - +0.110
      - +0.099
-     - +0.076
+     - +0.105
    * - cell area (um2)
      - 452,217
      - 454,330
      - 807,109
-     - 823,900
+     - 823,511
    * - power (mW)
      - 29.0
      - 29.06
      - 165.0
-     - 166.3
+     - 165.2
    * - static IR drop
      - 0.062%
      - 0.055%
      - 0.112%
-     - 0.136%
+     - 0.144%
    * - mutants, all and control
      - 27 of 30, 18 of 20
      - 27 of 30, 19 of 20
      - 26 of 30, 20 of 20
      - 26 of 30, 20 of 20
 
-The own checks on the same layouts passed: cell audit of every netlist, layout and hand-off view,
-abstract readback, both floorplans (lane 0.511 placed, top 32.9% of its free area), hold buffer
-area, scan shift and the reset check of the top's netlist, the scan enable bound, the TopMetal2
-spacing and flat timing (setup +0.548 ns at slow, hold +0.026 ns at fast, after the balance's new
-correction). The current density check passed at both levels, with the thinnest margin 44.8% on a
-top Metal1 rail. The IR-drop sum was not run on this build, since it reads the whole sign-off
-reports that ``make signoff`` writes.
+The own checks passed on the layouts before the TopMetal2 pitch changed: cell audit of every
+netlist, layout and hand-off view, abstract readback, both floorplans (lane 0.511 placed, top 32.9%
+of its free area), hold buffer area, scan shift and the reset check of the top's netlist, the scan
+enable bound, the TopMetal2 spacing, flat timing and the current density (thinnest margin 44.8% on a
+top Metal1 rail). make signoff 4 runs them all again on the release's layouts.

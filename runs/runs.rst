@@ -389,3 +389,63 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 main rules; lane TM2.c density only
      - 452,217 (lane), 807,109 (top)
      - fill_1.rst
+   * - current density 1 (supply nets of both levels, on release 1.1's IR runs)
+     - 77b080f
+     - own check over the sign-off's IR currents
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - current_density_1.rst
+   * - mutants 3 (the lane's survivors)
+     - b262375
+     - RTL, lane mutants check, bench, coverage, buffer and FFT proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_3.rst
+   * - mutants 4 (the top's second draw)
+     - d8b0c63
+     - RTL, mutants check ``--seed 2``, bench and coverage, proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_4.rst
+   * - mutants 5 (the stacker's queue rules)
+     - 72a5408
+     - proofs on the top's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_5.rst
+   * - extra rules 1 (the kit's extra DRC rules)
+     - 871f3f8
+     - DRC with the extra rules, release 1.1 layouts and trial fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 at both levels with crowded fill boxes dropped
+     - n/a
+     - extra_rules_1.rst
+   * - base layers 1 (spares and control trees, recording sign-off of both levels)
+     - 783e6cf
+     - GDS and views, filled, whole sign-off of each level with ``--record``
+     - +1.041 (lane), +0.967 (top)
+     - 0
+     - +0.110 (lane), +0.105 (top)
+     - 0
+     - 0, but two density windows at the top, since filled
+     - 454,330 (lane), 823,511 (top)
+     - base_layers_1.rst
