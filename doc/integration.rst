@@ -554,7 +554,8 @@ netlists or the SPEF. Each lane carries its own fill inside its outline. The top
 of the four lane outlines on every layer, and out of the eight bank outlines on the front end and
 Metal1 to Metal4, and keeps the kit's fill distances from the top's own shapes and from those
 outlines. Over the banks the top fills Metal5, TopMetal1 and TopMetal2, as it routes its Metal5
-straps there. The top's fill keeps 2 um from the top's own wires on Metal2 to TopMetal1. No fill reaches closer to the die edge than the same
+straps there. The top's fill keeps 1 um from the top's own wires on Metal2 and Metal3 and 2 um on Metal4 to
+TopMetal1. No fill reaches closer to the die edge than the same
 distances (0.42 um on Metal1 to Metal5, 1.5 um for Activ and GatPoly, 3 um on the top metals), so
 the chip's own shapes beside the block need only the kit's normal spacing to the edge.
 

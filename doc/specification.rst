@@ -786,65 +786,72 @@ empty the rest of such a window would need 66% of every layer to reach 25%, more
 grid gives (50%). The integration notes say how the chip takes the corner's fill out.
 
 The fill adds coupling to every net beside it. Every clock net and the lane's ``rst_n`` tree keep
-1 um from it, and at the top every wire on Metal2 to TopMetal1 keeps 2 um, which the top's free
-area can spare. Drawn into the final database as a grounded net and extracted, the fill raises
-the lane's wire capacitance from 111.4 to 131.2 pF and the top's from 574.5 to 651.2 pF.
-Grounded fill couples more than floating fill, so these are upper bounds. The timing they give is
-in runs/, fill 1, and ``make fill-timing-lane`` and ``make fill-timing-top`` repeat it.
+1 um from it, and at the top every wire keeps 1 um on Metal2 and Metal3 and 2 um on Metal4 to
+TopMetal1, which the top's free area can spare. Drawn into the final database as a grounded net and extracted with the flow's rules, the fill
+takes the functional mode's slow setup from +0.544 to +0.216 ns in the lane and from +0.752 to
+-0.021 ns at the top (one end, a mapper path that drives a 1.8 mm wire), and the fast hold from
++0.070 to +0.063 and +0.057 ns. Grounded fill couples more than floating fill, so these are upper
+bounds, and sign-off reads +1.041 and +0.967 ns on the same layouts without fill. ``make
+fill-timing-lane`` and ``make fill-timing-top`` repeat them in ``reports/unfilled.corners.rpt`` and
+``reports/filled.corners.rpt`` of each level (runs/, fill 1).
 
-.. list-table:: Density of the filled layouts (sign-off density deck, runs/, fill 1)
+.. list-table:: Density of the filled release 1.2 layouts (the kit's density deck, runs/, fill 1)
    :header-rows: 1
 
    * - layer
      - rule
-     - lane before fill
+     - lane before fill (release 1.1)
      - lane
      - top
    * - Activ
      - 35 to 55%
      - 32.55%
-     - 37.07%
-     - 36.00%
+     - 37.09%
+     - 36.03%
    * - GatPoly
      - at least 15%
      - 20.47%
-     - 22.53%
-     - 22.58%
+     - 22.48%
+     - 22.52%
    * - Metal1
      - 35 to 60%
      - 26.35%
-     - 46.12%
+     - 46.09%
      - 45.87%
    * - Metal2
      - 35 to 60%
      - 11.75%
-     - 36.68%
-     - 40.35%
+     - 36.70%
+     - 38.43%
    * - Metal3
      - 35 to 60%
      - 13.17%
-     - 40.84%
-     - 42.69%
+     - 40.98%
+     - 41.08%
    * - Metal4
      - 35 to 60%
      - 9.66%
-     - 51.86%
-     - 50.77%
+     - 51.57%
+     - 46.36%
    * - Metal5
      - 35 to 60%
      - 9.51%
-     - 45.51%
-     - 49.58%
+     - 55.15%
+     - 46.54%
    * - TopMetal1
      - 25 to 70%
      - 7.14%
-     - 38.06%
-     - 37.06%
+     - 44.87%
+     - 40.24%
    * - TopMetal2
      - 25 to 70%
      - 0.00%
-     - 0.00% (not filled, above)
-     - 35.79%
+     - 31.41%
+     - 52.38%
+
+Every 800 x 800 um window meets its own minimum at both levels too. The top's Metal2 and Metal3
+windows over the crossbar strip are the tightest: with 2 um from every wire they fell under 25%,
+so the top keeps 1 um from its wires on those two layers.
 
 Sizes
 -----

@@ -246,3 +246,94 @@ were not checked. The top's density before fill was not measured. The lanes' own
 their timing views, so the top's figures leave it out, and the lane's figures above stand for it.
 No floating-fill extraction was made, and the slack at sign-off's extraction with fill is not
 known.
+
+Release 1.2 layouts
+-------------------
+
+The runs above were on release 1.1's layouts. On release 1.2's, three things changed.
+
+- The top's TopMetal2 straps now repeat every 95.76 um for each net, a seventh of the lane pitch,
+  so every lane sees them centred 22.26 um above its origin and every 47.88 um. The lane fills
+  TopMetal2 outside those straps and 3 um around them (``--keep-bands``), and over its SRAMs on the
+  layers that their layout does not draw. Its TopMetal2 density is 31.41%, and TM2.c passes.
+- Fill boxes that stand closer than the fill spacing to a box of a neighbouring free area are
+  dropped (runs/extra_rules_1.rst).
+- With the fill kept 0.42 um from the top's wires, the top's slow setup with grounded fill was
+  -0.219 ns on mapper paths that drive 1.8 mm wires from the west strip. Keeping 2 um from every
+  wire on Metal2 to TopMetal1 gave +0.027 ns, but two windows of 800 x 800 um over the crossbar
+  strip, (2,000, 1,600) to (2,800, 2,400), held under 25% of Metal2 and Metal3 in the top's
+  recording sign-off. The top now keeps 1 um on Metal2 and Metal3 and 2 um on Metal4 to TopMetal1.
+
+``make fill-timing-lane`` and ``make fill-timing-top`` now time the functional mode, as sign-off
+does, against an extraction of the same layout without fill. The flow's own mode had timed
+``scan_en`` into the clock gates, which sign-off holds constant.
+
+.. list-table:: Worst slack (ns), functional mode, flow's extraction, release 1.2 layouts
+   :header-rows: 1
+
+   * - level, corner
+     - setup without fill
+     - setup with grounded fill
+     - hold without fill
+     - hold with grounded fill
+   * - lane, slow
+     - +0.544
+     - +0.216
+     - +0.198
+     - +0.269
+   * - lane, fast
+     - +2.641
+     - +2.607
+     - +0.070
+     - +0.063
+   * - top, slow
+     - +0.752
+     - -0.021 (one end)
+     - +0.290
+     - +0.227
+   * - top, fast
+     - +4.950
+     - +4.949
+     - +0.070
+     - +0.057
+
+The density of the lane comes from its recording sign-off (density deck, no marker) and that of
+the top from the kit's density deck run on its final GDS at 8 threads (606 s, no marker). The
+whole sign-off of make signoff 4 runs both again.
+
+.. list-table:: Density (%) of release 1.2
+   :header-rows: 1
+
+   * - level
+     - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - lane
+     - 37.09
+     - 22.48
+     - 46.09
+     - 36.70
+     - 40.98
+     - 51.57
+     - 55.15
+     - 44.87
+     - 31.41
+   * - top
+     - 36.03
+     - 22.52
+     - 45.87
+     - 38.43
+     - 41.08
+     - 46.36
+     - 46.54
+     - 40.24
+     - 52.38
+
+No floating-fill extraction was made, and the top's one grounded-fill end at -0.021 ns is listed
+in the README.
