@@ -584,7 +584,7 @@ and reset are tied low too. The hand-off holds each level's map, ``rcmc_lane_spa
 ``rcmc_spares.csv`` (instance, cell, cluster and place in um from the level's origin), which
 ``make spare-maps`` writes from the final DEF. A spare is named ``spare_CLUSTER_CELL_INDEX`` and its
 tie cells ``spare_CLUSTER_tie_INDEX``. No flip-flop stands farther than 194 um from a cluster in the
-lane and 258 um at the top. The spares are in no scan chain and on no timing path.
+lane and 248 um at the top. The spares are in no scan chain and on no timing path.
 
 Clocks and timing
 -----------------
@@ -604,22 +604,20 @@ Clocks and timing
 
 The block's own trees are built and balanced inside it. The chip delivers each clock to the block's
 pin with its own skew budget, and its tree is balanced against the insertion delays below, which
-the top's Liberty gives as its clock tree paths. In the release 1.1 views the shortest ``clk``
-paths enter the lanes (the timer's latency report of the slow view names ``u_lane1/clk``), whose
-own shortest path is their SRAMs' early branch. The banks' branches also run early, about 0.9 ns
-ahead of the registers by design (specification, Clocks). In the release 1.1 layout the finish
-stage puts the banks' clock pins 0.965 to 0.984 ns ahead of the mean register arrival at the slow
-corner and 0.416 to 0.442 ns ahead at the fast corner.
+the top's Liberty gives as its clock tree paths. In the release 1.2 views the shortest ``clk``
+paths enter the lanes, whose own shortest path is their SRAMs' early branch. The banks' branches
+also run early, about 0.9 ns ahead of the registers by design (specification, Clocks). In the
+release 1.2 layout the finish stage puts the banks' clock pins 0.991 to 1.018 ns ahead of the mean
+register arrival at the slow corner and 0.401 to 0.431 ns ahead at the fast corner.
 
-The lanes' registers are between 1 ps early and 9 ps late against the top's at the slow corner and
-14 to 18 ps early at the fast corner. These figures come from the route stage of the release 1.1
-build, which balances the lanes' branch on an estimate of each lane's register arrival. The estimate
-adds the lane view's insertion delay to the arrival at the lane's clock pin on the router's
-extraction, and then corrects it by the gap that flat timing of both levels showed against that
-estimate (registers 17 ps earlier at slow and 3 ps later at fast). Flat timing of the same layouts
-(``make flat-timing``) agrees, with the lanes 1 ps early to 9 ps late at slow and 15 to 19 ps early
-at fast. In release 1.0, flat timing put the lanes 35 to 38 ps early at slow and 49 to 50 ps early
-at fast (make signoff 2).
+The lanes' registers are between 3 ps early and 2 ps late against the top's at the slow corner and
+25 to 28 ps early at the fast corner, from flat timing of both levels on the release 1.2 layouts
+(``make flat-timing`` in make signoff 4). The route stage balances the lanes' branch on an estimate
+of each lane's register arrival, which adds the lane view's insertion delay to the arrival at the
+lane's clock pin on the router's extraction and then corrects it by the gap that flat timing showed
+against that estimate (32 ps earlier at slow and 5 ps earlier at fast). On this layout the estimate
+put the lanes 12 to 15 ps early at slow and 32 to 35 ps early at fast. Release 1.1 had the lanes
+1 ps early to 9 ps late at slow and 15 to 19 ps early at fast (make signoff 3).
 
 .. list-table::
    :header-rows: 1
@@ -629,20 +627,20 @@ at fast (make signoff 2).
      - typical (ns)
      - fast (ns)
    * - ``rcmc`` ``clk``
-     - 1.091 to 2.292
-     - 0.726 to 1.521
-     - 0.512 to 1.076
+     - 1.108 to 2.324
+     - 0.753 to 1.526
+     - 0.504 to 1.073
    * - ``rcmc`` ``pkt_clk``
-     - 0.746 to 0.845
-     - 0.483 to 0.533
-     - 0.333 to 0.365
+     - 0.761 to 0.842
+     - 0.489 to 0.535
+     - 0.336 to 0.365
    * - ``rcmc_lane`` ``clk``
-     - 0.226 to 1.192
-     - 0.150 to 0.795
-     - 0.109 to 0.565
+     - 0.223 to 1.251
+     - 0.150 to 0.848
+     - 0.109 to 0.609
 
 The figures are the minimum and maximum clock tree paths (rising edge) of the hand-off Liberty of
-the release 1.1 build, at zero input slew. The lane's shortest path is the SRAMs' early branch.
+the release 1.2 build, at the table's first input slew. The lane's shortest path is the SRAMs' early branch.
 
 Every beam and stack link port is registered next to its pin, except ``stack_ready``, which drives
 the load enable of the stack link's output registers. The block's budgets assume that the far side
@@ -687,15 +685,15 @@ outputs are known after reset in functional mode.
    * - 4 to 7
      - ``clk``
      - ``u_lane1``
-     - 1,501 to 1,502
+     - 1,500 to 1,502
    * - 8 to 11
      - ``clk``
      - ``u_lane2``
-     - 1,500 to 1,503
+     - 1,500 to 1,502
    * - 12 to 15
      - ``clk``
      - ``u_lane3``
-     - 1,500 to 1,503
+     - 1,501 to 1,502
    * - 16
      - ``pkt_clk``
      - none
@@ -705,8 +703,8 @@ In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 
 ``scan_en`` is low and ``test_mode`` stays high. ``test_mode`` makes the internal resets follow the
 reset ports, so the reset synchronizers cannot reset the design while it shifts, and it is low in
 functional mode. The clock gates take ``scan_en`` as their test enable. Chain lengths are from the
-stitch report and the scan check of the release 1.1 build, in which ``make scan-shift-top`` shifted
-a pattern through every chain of the routed netlists. Release 1.0 had 1,500 to 1,502 flip-flops a
+stitch report and the scan check of the release 1.2 build, in which ``make scan-shift-top`` shifted
+a pattern through every chain of the routed netlists. The spare flip-flops are on no chain. Release 1.0 had 1,500 to 1,502 flip-flops a
 chain, with 1,054 in each lane chain.
 
 The SRAMs' BIST ports are tied off inside their wrappers (BIST enable and every BIST input tied low),
@@ -722,8 +720,8 @@ committed. ``build/handoff/manifest.txt`` lists every view with its size, its sh
 the commit that built it, and says whether the tree was clean. ``SHA256SUMS`` beside it serves
 ``sha256sum -c``. For release 1.0 the whole build took 2 minutes on 8 threads from a clean checkout,
 and a second build of the same sources in another checkout gave the same checksums for all 24 views.
-That repeat was not made for release 1.1. The release 1.1 manifest names commit e3d49c8 and a
-clean tree. The sizes below are those of the release 1.1 views.
+That repeat was not made for releases 1.1 and 1.2. The release 1.2 manifest names commit 783e6cf
+and a clean tree. The sizes below are those of the release 1.2 views.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +732,7 @@ clean tree. The sizes below are those of the release 1.1 views.
      - notes
    * - GDS
      - ``LEVEL.gds``
-     - 189.1 MB, 48.9 MB with fill (85.7 MB, 27.6 MB in release 1.1)
+     - 174.0 MB, 50.6 MB with fill (85.7 MB, 27.6 MB in release 1.1)
      - the top's lanes are filled from the lane's own GDS, and both levels carry their own fill
        (Fill)
    * - LEF abstract
@@ -758,6 +756,10 @@ clean tree. The sizes below are those of the release 1.1 views.
      - ``LEVEL_max.spef``, ``_typ.spef``, ``_min.spef``
      - 74.2 to 74.3 MB, 30.4 MB each
      - the extraction corners that sign-off times
+   * - spare map
+     - ``LEVEL_spares.csv``
+     - 32 kB, 10 kB
+     - every spare cell with its cluster and place (Spare cells)
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - 108 to 109 kB, 56 kB each

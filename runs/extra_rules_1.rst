@@ -127,9 +127,43 @@ lane sign-off, and the top's fill stays out of the lane outlines. The dropped bo
 the top. Density was not measured on these trials, and Metal2 of the lane is the layer closest to
 its minimum.
 
+Release 1.2 layouts
+-------------------
+
+Once ``scripts/fill.py`` dropped its crowded boxes (commit ee5a727), the extra rules ran once at
+each level on the filled layouts of release 1.2, from the working build of commit 783e6cf. The top's
+run found the lane's recording sign-off (SIGNOFF PASS on the same lane GDS) and took the lane as
+checked inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - GDS (sha256)
+     - result
+   * - lane
+     - ``make drc-extra-lane`` (``signoff run signoff/rcmc_lane.extra.toml --only drc -j 3``)
+     - ``49ca6a6f...``
+     - PASS, 0 markers, 1,024 s
+   * - top
+     - ``make drc-extra-top`` (``signoff run signoff/rcmc.extra.toml --only drc -j 4``)
+     - ``45e6a2f7...``
+     - PASS, 0 markers, 1,957 s
+
+::
+
+   PASS  drc          3 of 3 items passed, 1957 s
+           note: black boxes, not checked inside: rcmc_lane (passed in .../rcmc_lane_full/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The extra configurations leave the density rules out, which the release configurations run. The
+GDS files of make signoff 4, built from a clean checkout of the same commit, are compared with
+these checksums in runs/make_signoff_4.rst.
+
 Not run
 -------
 
-- The final, filled release 1.2 layouts: these runs were on release 1.1 and on trial fill.
 - The kit's density rules, which the release configurations check once fill is drawn.
 - The lanes' inside at the top, and the SRAMs in their place (see above).
