@@ -131,7 +131,8 @@ Release 1.2 layouts
 -------------------
 
 Once ``scripts/fill.py`` dropped its crowded boxes (commit ee5a727), the extra rules ran once at
-each level on the filled layouts of release 1.2, from the working build of commit 783e6cf. The top's
+each level on the filled layouts of release 1.2 in the working build, whose GDS files make signoff 4
+built again, checksum for checksum, from a clean checkout of commit 783e6cf. The top's
 run found the lane's recording sign-off (SIGNOFF PASS on the same lane GDS) and took the lane as
 checked inside.
 
@@ -158,9 +159,7 @@ checked inside.
            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
            note: density was not checked
 
-The extra configurations leave the density rules out, which the release configurations run. The
-GDS files of make signoff 4, built from a clean checkout of the same commit, are compared with
-these checksums in runs/make_signoff_4.rst.
+The extra configurations leave the density rules out, which the release configurations run.
 
 Not run
 -------
