@@ -858,13 +858,11 @@ and the supply straps on TopMetal2, and it blocks every layer over the keep-out.
 What is not signed off
 ----------------------
 
-In make signoff 2 the lane signed off (SIGNOFF PASS, also with the release bars) and the top did
-not, on its outline goal and utilization target alone. Release 1.1 narrows both misses without
-closing them. The top's outline of 9,882,333 um2 is still over the specification's goal of
-8,870,000 um2, and its cells (807,109 um2) fill 32.2% of the 2.507 mm2 of free area against the 52%
-target, by the top's floorplan check on the release 1.1 final DEF. Both stand in
-``signoff/pending``, and the release notes give their cause. The verdicts of both levels on the
-release 1.1 layouts are recorded in make signoff 3. The kit's extra DRC rules were not run. Both
-levels now carry fill and run the kit's density rules (runs/, fill 1). The lane alone misses the
-TopMetal2 density rule, and the top's LVS therefore cannot take the lane as checked, though every
-connection of the top passes with the fill in. Both stand in ``signoff/pending``.
+In make signoff 4 the lane signed off (SIGNOFF PASS, with the density rules on its filled GDS) and
+the top did not, on its outline goal and utilization target alone, as in releases 1.0 and 1.1. The
+top's outline of 9,882,333 um2 is over the specification's goal of 8,870,000 um2, and its cells
+(823,511 um2 with the spares) fill 32.9% of the 2.507 mm2 of free area against the 52% target, by
+the top's floorplan check on the release 1.2 final DEF. Both stand in ``signoff/pending``, and the
+release notes give their cause. Every other check of the top passes, the density rules included,
+and the kit's extra DRC rules passed once at each level on the same filled layouts
+(runs/extra_rules_1.rst).
