@@ -322,7 +322,7 @@ of 0.4 ns. The tree's nets and buffers are then held, so that no later repair re
 the tree or strings buffers along them. The lane's reset and enable trees may take drives 1 to 4,
 and the top's resets drives 2 and 4, since the lane must keep its area (Spare cells).
 
-.. list-table:: Control trees (release 1.2 layout, slow corner, flow extraction with max RC)
+.. list-table:: Control trees (release 1.2 layout of make signoff 4, slow corner, flow extraction with max RC)
    :header-rows: 1
 
    * - level
@@ -351,38 +351,39 @@ and the top's resets drives 2 and 4, since the lane must keep its area (Spare ce
      - 2,519
      - 390
      - 5
-     - 1.51 to 2.68 ns after the synchronizer's gate
-     - 2.40 ns
+     - 1.60 to 3.11 ns after the synchronizer's gate
+     - 2.27 ns
    * - top
      - ``pkt_rst_n`` after its synchronizer
      - 112
      - 21
      - 3
-     - 0.85 to 1.03 ns after the synchronizer's gate
-     - 2.40 ns (``clk``)
+     - 0.75 to 0.93 ns after the synchronizer's gate
+     - 2.27 ns (``clk``)
    * - top
      - ``scan_en``
      - 7,326
      - 1,118
      - 6
      - held constant in both modes
-     - 2.40 ns
+     - 2.27 ns
    * - top
      - ``test_mode``
      - 6
      - 6
      - 2
      - held constant in both modes
-     - 2.40 ns
+     - 2.27 ns
 
-The insertion delays are the aims of the plan, and ``make finish-lane`` and ``make finish-top``
+The lane reads no ``test_mode`` and has no ``pkt_rst_n``, so it has no tree for either. The
+insertion delays are the aims of the plan, and ``make finish-lane`` and ``make finish-top``
 write them again for each layout (``reports/final.trees.rpt``). Each reset tree starts after its
 source, so its delay adds to the clock's. The lane's reset arrives at the pin within the top's 60%
 of the period, counted from the registers' mean clock arrival, and its tree then spends 0.95 to
 1.18 ns of the 3.84 ns that remain, which leaves the recovery checks about 1.9 ns. The top's core
-reset leaves its synchronizer's second stage one clock-to-output after the registers' clock (2.40
-ns) and spends 1.5 to 2.7 ns in the tree, so it reaches every flip-flop and lane pin 4.3 to 5.5 ns
-after the edge and has the rest of the period for recovery. The
+reset leaves its synchronizer's second stage one clock-to-output after the registers' clock (2.27
+ns) and spends 1.6 to 3.1 ns in the tree, so it reaches every flip-flop and lane pin about 4.3 to
+5.8 ns after the edge, and its worst recovery check keeps 3.835 ns (make signoff 4). The
 top still bounds both reset ports by one core period (Clocks), which also covers the test-mode path
 from each port through its synchronizer's gate and the whole tree. ``scan_en`` and ``test_mode``
 are held constant in both sign-off modes, so their trees have no timed aim. The bound of ``make
