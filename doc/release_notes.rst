@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Salzwedel-RCMC is commit 783e6cf. It readies the base layers of both levels for a
+later change in metal alone, with the same outlines, RTL and pin edges as release 1.1. Its figures
+come from one ``make signoff`` of that commit, run from a clean checkout with an empty build folder
+at 8 threads (runs/, make signoff 4), and from ``signoff run --release`` at both levels on the same
+build (runs/, release 3).
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells: 16 clusters in the lane and 48 at the top, each with two flip-flops with reset and
+  eleven gates, every input tied low through the cluster's own tie cells and every output open
+  (specification, Spare cells). ``make spare-maps`` writes a map of each level for the hand-off.
+  The lane made room for them under its 53% by recovering area on paths with slack, and its routed
+  cells stand at 52.96% of its core less the SRAMs (runs/base_layers_1.rst).
+- Planned trees for ``rst_n``, ``scan_en``, and at the top ``test_mode`` and both synchronized
+  resets, held from later repair (specification, Reset and test control trees). The lane's worst
+  reset recovery check went from +0.145 ns behind 18 buffers to +1.863 ns behind 3.
+- Metal and front-end fill in both GDS files, and the kit's density rules in both sign-off
+  configurations (``density = true``). The top's TopMetal2 strap pitch is now 95.76 um, a seventh
+  of the lane pitch, so that the lane can fill TopMetal2 between them (specification, Fill).
+- The kit's extra DRC rules passed once at each level on the filled layouts (runs/extra_rules_1.rst).
+- A supply current density check in ``make signoff`` (specification, Supply current density).
+- Tests and proofs for the lane's surviving mutants and the top's second draw, and the stacker's
+  lane queue rules proved (tests/mutants; runs/mutants_3.rst, mutants_4.rst, mutants_5.rst). The
+  testbench gained the run ``start_sweep`` and checks in the limits and core_reset runs.
+- The top's change stage now repairs a slew or load within 10% of its limit, and the lane clock
+  balance's correction was measured again on this layout.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - release bars
+     - own checks
+   * - ``rcmc_lane``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS
+     - all pass
+   * - ``rcmc``
+     - SIGNOFF OPEN, 29 checks passed, open on the outline goal alone
+     - SIGNOFF FAIL on the outline goal alone
+     - all pass but the listed utilization target
+
+The lane is signed off. The top is not signed off, because its outline misses the specification's
+goal. Every other check of the top passes, the sign-off command's and the project's own.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - best figure
+     - what limits it
+   * - top outline (``rcmc:goals:die_area_um2``)
+     - at most 8,870,000 um2
+     - 9,882,333 um2, as in release 1.1 (release 1.0: 10,421,500)
+     - the die's width is a lane beside the bank block (1,788 + 1,579 um) and the measured strips
+       (242 um), and the aspect ratio's 1.35 sets the height; three packings were laid out and
+       three judged at global route (runs/top_packing_2.rst); this release lays out no new packing
+   * - top utilization (``top_utilization``)
+     - 52% of the free area
+     - 32.9% (823,511 um2 of cells over 2.51 mm2)
+     - the same geometry: the rows above the banks and beside the keep-out hold the top's logic at
+       about a third
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The stacker's bank order rules, on which the proofs of mutants 7 and 27 rest, are not proved
+  (their induction gave no answer in 1,000 s), and the second draw's mutant 21 is proved under a
+  scheduler rule that is not proved either (tests/mutants).
+- Sign-off times the layouts without fill. With the fill extracted as grounded metal, which bounds
+  its effect from above, the top's slow setup in the flow's extraction comes out -0.021 ns
+  (runs/fill_1.rst). No floating-fill extraction was made.
+- The monitor keep-out is filled, and the chip must take that fill out before it places the monitor.
+- The fill is drawn by our own script, since the kit's filler fills only inside a seal ring and the
+  router's density fill left Metal1 to Metal4 short and draws no Activ.
+- Current density is checked on the supply nets alone, with the kit's 105 C limits carried to 125 C
+  by an activation energy of our choice, and vias held per cut as the process specification gives
+  them.
+- The lane's routed cells stand at 52.96% of its core less the SRAMs, about 330 um2 under 53%.
+- The crossbar strip and the west strip route above the 70% of free Metal4 tracks that they were
+  sized for, as in release 1.1.
+- The scan-enable bound catches a broken or unbuffered net, not a slow tree. ``stack_ready`` has no
+  port register.
+- The flow's extraction reads about 7% more capacitance than the sign-off's on the same layout.
+
+What is handed over is as in release 1.1, with the fill in both GDS files and a spare map of each
+level (integration notes, Spare cells).
+
 Release 1.1
 -----------
 

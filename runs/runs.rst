@@ -449,3 +449,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0, but two density windows at the top, since filled
      - 454,330 (lane), 823,511 (top)
      - base_layers_1.rst
+   * - make signoff 4 (clean checkout of release 1.2)
+     - 783e6cf
+     - filled GDS and hand-off views of both levels, whole sign-off of each, all own checks
+     - +1.041 (lane), +0.967 (top), flat +0.548
+     - 0
+     - +0.110 (lane), +0.105 (top), flat +0.050
+     - 0
+     - 0, density rules pass at both levels
+     - 454,330 (lane), 823,511 (top)
+     - make_signoff_4.rst
+   * - release 3 (``--release`` at both levels)
+     - 783e6cf
+     - whole sign-off with the release bars, on the build of make signoff 4
+     - +1.041 (lane), +0.967 (top)
+     - 0
+     - +0.110 (lane), +0.105 (top)
+     - 0
+     - 0
+     - 454,330 (lane), 823,511 (top)
+     - release_3.rst
