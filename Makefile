@@ -82,6 +82,21 @@ $(eval $(call stamped,$(BUILD)/rcmc/synth.v,$(TOP_RTL) constraints/rcmc.sdc tool
 $(BUILD)/rcmc/synth.v:
 	$(call synthesize,rcmc,$(TOP_RTL),$(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)),$(CELL_LEF) $(call sram_lef,$(BANK_SRAM)),rcmc_lane)
 
+# Release 1.3 sources: a copy of the frozen RTL, model and testbench with the change's patches applied
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := $(BUILD)/eco/src
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/design.json
+
+$(eval $(call stamped,$(ECO_SRC)/design.json,$(ECO_PATCHES) scripts/eco_sources.py design.json \
+  $(shell find rtl model tb tests/cases -type f -not -name '*.pyc' | sort)))
+$(ECO_SRC)/design.json:
+	$(PYTHON) scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+$(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
+
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
