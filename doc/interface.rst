@@ -119,7 +119,7 @@ The first word holds four 32-bit beam headers. Beam header ``i``, for lane ``i``
    * - 27:12
      - burst number ``k``, unsigned
    * - 11:6
-     - zero (ignored)
+     - reserved, zero (release 1.2 ignores them, release 1.3 checks them, see Errors)
    * - 5:0
      - beam index ``j``, 0 to 63
 
@@ -201,6 +201,25 @@ Errors
      - handles the group normally
    * - a look limit of 0
      - keeps the old limit
+   * - from release 1.3: a one in the reserved bits 11:6 of any of the group's four beam headers,
+       header 3 included (bits 11:6, 43:38, 75:70 and 107:102 of the header word)
+     - handles the group normally
+
+Release 1.2 ignores the reserved bits. In release 1.3 a group with a reserved bit set is handled
+exactly as one with a wrong header type: its four beams are mapped, transformed and stacked as if
+the bits were zero, so the stacks that leave the block are the same in both releases, and only
+``beam_error`` differs. Configuration packets are not affected, since their bits 11:6 are fields
+or ignored bits of the packet.
+
+``beam_error`` rises at the clock edge at which the parser takes the packet's first word. When the
+parser is waiting for a packet and, for a beam group, the mapper and dispatch have room for four
+beams, that is the first edge after the one at which the word is taken at the pins (``beam_valid``
+and ``beam_ready`` high). A word taken at edge ``n`` is thus taken by the parser at edge ``n+1``, and
+``beam_error`` is high after that edge. A group header that
+has to wait behind earlier words, or for room in the mapper, is taken later, but the block holds at
+most three words ahead of the parser, so ``beam_error`` is already high at the edge at which the
+group's sample 2 (its fourth word) is taken at the pins. ``beam_error`` never rises before the edge
+that takes the offending word at the pins.
 
 Stack link (east, ``pkt_clk``)
 ------------------------------
