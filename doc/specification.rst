@@ -725,6 +725,88 @@ one and adds a ``[frozen]`` table whose start is the frozen final DEF. It keeps 
 outline, and for a metal-only change also the base layers, with the cells that ``eco.changes.rpt``
 lists as removed under ``except``.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds one rule at the beam link (interface, Errors): a group whose four beam headers
+carry a one in any of their reserved bits 11:6 sets ``beam_error``, as a wrong header type does.
+The base layers of release 1.2 are kept, so the rule is wired into the top's spare cells in metal
+alone. Release 1.2's own change stage repaired its routed top, so the release 1.3 change cannot go
+into that stage. It runs in a stage of its own, ``flow/change.tcl``, on release 1.2's final
+database (``final.odb``), and writes ``change.odb`` with its DEF, netlist and SPEF. The release 1.2
+change stage is run with no patch, as before, so make still rebuilds release 1.2's final database
+exactly.
+
+In the link receiver's RTL the rule is one more term of the beam branch's error:
+``error_found = header_type_error | header_reserved_error``, where ``header_reserved_error`` is the
+OR of the 24 reserved bits of ``head_data``. The beam branch is taken exactly when the parser pops
+a group header, so in the netlist the flip-flop ``u_link_rx.beam_error`` gets
+
+``D = D_1.2 | (accept & reserved)``
+
+where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``accept`` is the group pop (net
+``_05517_``, which also sets ``in_group``) and ``reserved`` is the OR of the 24 ``head_data`` nets.
+The netlist has each ``head_data`` bit as one net, the output of the FIFO's read multiplexer, and
+``eco/rcmc.tcl`` checks each by its fan-in (``pin_data[i]``, ``fifo_data[i]`` and
+``fifo_data[128+i]``) before it uses it. Equivalence then proves the whole.
+
+The spare clusters along the west strip stand about 300 um apart, and the 24 ``head_data`` nets lie
+between y = 922 and 2,287 um, so four clusters each take the bits near them. Each reduces its bits
+to one OR with NOR and NAND levels (a21oi and a22oi serve as NOR2 with both inputs of an AND joined,
+o21ai as NAND2 with A2 left on its tie, mux2 as OR2 with S and A1 joined), and its buf_2 drives the
+result along the strip. The east strip's cluster 30 drives ``accept`` across the lane channel with
+its buf_2, since the pop is decoded next to ``in_group`` at the crossbar strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster (x, y in um)
+     - cells taken
+     - job
+   * - 11 (91, 1062)
+     - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
+     - OR of bits 38 to 43 (header 1) and bits 8 and 11 (header 0)
+   * - 18 (59, 1361)
+     - nor2 x2, nand2, buf_2
+     - OR of bits 6, 7, 9 and 10 (header 0)
+   * - 36 (86, 2245)
+     - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
+     - OR of bits 71 and 72 (header 2) and 102 to 107 (header 3)
+   * - 29 (87, 1943)
+     - nor2 x2, nand2 x2, a21oi, a22oi, o21ai, inv, mux2
+     - OR of bits 70, 73, 74 and 75 (header 2), the OR of the four clusters, the AND with
+       ``accept``, and the OR
+       with ``D_1.2`` into ``beam_error``
+   * - 30 (1976, 1939)
+     - buf_2
+     - drives ``accept`` to cluster 29
+
+The last gates in cluster 29 are ``x = o21ai(accept, 0, reserved)``, its inverse, and
+``mux2(S = x, A1 = D_1.2, A0 = !x)``, which gives ``D_1.2`` while ``x`` is high and 1 otherwise.
+The ``beam_error`` flip-flop sits at (20, 2102) um, next to its release 1.2 driver. No cell is
+added, removed, moved or resized, no spare flip-flop is used and the clock tree is untouched.
+Spare inputs that the change does not use stay on their tie cells, and a tie cell whose every load
+was taken keeps its place with its output open.
+
+The slowest release 1.2 arrival among the ``head_data`` nets is 7.29 ns at the slow corner (bits
+38 to 43, from the FIFO's count through the read multiplexer), and ``accept`` arrives at 8.04 ns.
+``beam_error`` needs its data by 11.27 ns. Along the longest new path, from bit 38 through cluster
+11's three levels, 880 um of wire and cluster 29's five levels, we expect about 3 ns of gates and
+wire, so about 1 ns of slack. ``accept`` crosses 1.9 mm of wire behind one buf_2, like the
+release 1.2 net that brings the pop's inputs from the west strip, and then three gates, for about
+1.3 ns of slack. The new loads on the ``head_data`` nets and on ``accept`` cost their present
+paths, whose slack is 2.3 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at risk, since every new
+path has five or more gates. The west strip routes at 77% of its free Metal4 tracks at its worst
+cut and the crossbar strip at 89.5%, so the long new nets are held to Metal5 and TopMetal1 along
+the strips and to the lane channel's horizontal layers across the lanes, which carry 5 to 34 of
+57 tracks.
+
+In scan shift the ``beam_error`` flip-flop takes its scan input, and the new gates only change its
+functional data input, so shifting is unchanged. Test mode acts only on resets and clock gates, so
+the change has no test-mode behaviour of its own. A core reset clears ``beam_error`` as before.
+``accept`` is low from a core reset until the parser pops the first group header after it, because
+the parser's state is reset, so unknown ``head_data`` bits after reset cannot set the flag.
+
 Fill
 ----
 
