@@ -3,6 +3,7 @@
 # routed lane clock balance of flow/top/balance.tcl), GDS (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
+TOP_CHANGE := $(BUILD)/top_change
 TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/control_trees.tcl flow/extraction.tcl scripts/spef_scale.py flow/top/backend_settings.tcl flow/top/balance.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib $(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).clock.rpt)
 
@@ -21,13 +22,13 @@ $(eval $(call stamped,$(TOP)/route.odb,$(TOP)/cts.odb flow/route.tcl $(TOP_BACKE
 $(TOP)/route.odb:
 	$(call top_stage,flow/route.tcl,route)
 
-# Engineering changes: flow/eco.tcl sources $(ECO_DIR)/rcmc.tcl where there is one. The stamp names
-# the patch file, so adding or removing one redoes the stage.
-ECO_DIR ?= eco
+# Release 1.2's change stage, with no patch as in release 1.2. Release 1.3's metal-only change has a stage of its
+# own on the final database (tools/top_change.mk), since flow/eco.tcl would take eco/rcmc.tcl from eco/.
+BASE_ECO_DIR := $(TOP)/no_patch
 
-$(eval $(call stamped,$(TOP)/eco.odb,$(TOP)/route.odb flow/eco.tcl $(wildcard $(ECO_DIR)/rcmc.tcl) $(TOP_BACKEND)))
+$(eval $(call stamped,$(TOP)/eco.odb,$(TOP)/route.odb flow/eco.tcl $(TOP_BACKEND)))
 $(TOP)/eco.odb:
-	$(call top_stage,flow/eco.tcl,eco)
+	$(call top_stage,flow/eco.tcl,eco,ECO_DIR=$(BASE_ECO_DIR))
 
 $(eval $(call stamped,$(TOP)/final.odb,$(TOP)/eco.odb flow/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final.odb:
@@ -37,15 +38,15 @@ $(TOP)/final.odb:
 # it a rebuild in the same call copied the previous layout's DEF to the hand-off.
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb ;
 
-# Hand-off views beside the synthesized netlist, where sign-off reads them
+# Hand-off views beside the synthesized netlist, where sign-off reads them: release 1.3's changed layout
 TOP_VIEWS := $(foreach view,def v sdc spef,$(TOP_HANDOFF)/final.$(view))
 
 handoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
 
-$(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view),$(TOP)/final.$(view))))
+$(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view),$(TOP_CHANGE)/final.$(view))))
 
 $(TOP_VIEWS): $(TOP_HANDOFF)/final.%:
-	cp $(TOP)/final.$* $@
+	cp $(TOP_CHANGE)/final.$* $@
 
 # GDS with the kit's cells and banks and the lanes' own filled GDS (merged.gds), then with the top's fill (final.gds)
 gds-top: $(TOP_HANDOFF)/final.gds
