@@ -97,6 +97,10 @@ $(ECO_SRC)/design.json:
 
 $(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
 
+# Release 1.3's top is the changed database, which flat timing and the area figures read
+FLAT_TOP_DB := $(BUILD)/top_change/final.odb
+AREA_TOP_DB := $(BUILD)/top_change/final.odb
+
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -221,12 +225,16 @@ $(SPARE_MAP_LANE):
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_map.py $(LANE)/final.def --settings flow/rcmc_lane/settings.tcl --out $@
 
-$(eval $(call stamped,$(SPARE_MAP_TOP),$(BUILD)/rcmc/final.def flow/top/settings.tcl scripts/spare_map.py))
+# The top's map marks the spares that the release 1.3 change took, from its list of rewired pins
+TOP_CHANGES := $(BUILD)/top_change/reports/change.changes.rpt
+
+$(eval $(call stamped,$(SPARE_MAP_TOP),$(BUILD)/rcmc/final.def $(TOP_CHANGES) flow/top/settings.tcl scripts/spare_map.py))
 $(SPARE_MAP_TOP):
 	mkdir -p $(@D)
-	$(PYTHON) scripts/spare_map.py $(BUILD)/rcmc/final.def --settings flow/top/settings.tcl --out $@
+	$(PYTHON) scripts/spare_map.py $(BUILD)/rcmc/final.def --settings flow/top/settings.tcl --changes $(TOP_CHANGES) --out $@
 
-# The map must fail a cluster short of a cell, a spare that drives a net and a tie net that reaches logic
+# The map must fail a cluster short of a cell, a spare that drives a net and a tie net that reaches logic, and with a
+# change's report, a taken spare that drives nothing
 spare-map-selftest:
 	mkdir -p $(BUILD)
 	$(PYTHON) scripts/spare_map.py tests/cases/spare_map_bad.def --settings tests/cases/spare_map_settings.tcl \
@@ -234,6 +242,11 @@ spare-map-selftest:
 	grep -q 'cluster 1 holds' $(BUILD)/spare_map_bad.log
 	grep -q 'spare_0_nand2_1_0 drives stray' $(BUILD)/spare_map_bad.log
 	grep -q 'also reaches .*logic_flop/D' $(BUILD)/spare_map_bad.log
+	$(PYTHON) scripts/spare_map.py tests/cases/spare_map_bad.def --settings tests/cases/spare_map_settings.tcl \
+	  --changes tests/cases/spare_map_changes_bad.rpt --out $(BUILD)/spare_map_changes_bad.csv \
+	  > $(BUILD)/spare_map_changes_bad.log; test $$? -eq 1
+	grep -q 'spare_1_nand2_1_0 is taken by the change but drives nothing' $(BUILD)/spare_map_changes_bad.log
+	grep -q 'spare_0_nand2_1_0 drives stray' $(BUILD)/spare_map_changes_bad.log
 	@echo "spare map self-test: the bad layout failed as expected"
 
 # The kit's extra DRC rules on each filled level, which the release configurations leave out. The top's run

@@ -742,20 +742,22 @@ In the link receiver's RTL the rule is one more term of the beam branch's error:
 OR of the 24 reserved bits of ``head_data``. The beam branch is taken exactly when the parser pops
 a group header, so in the netlist the flip-flop ``u_link_rx.beam_error`` gets
 
-``D = D_1.2 | (accept & reserved)``
+``D = D_1.2 | (pop & reserved)``
 
-where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``accept`` is the group pop (net
-``_05517_``, which also sets ``in_group``) and ``reserved`` is the OR of the 24 ``head_data`` nets.
-The netlist has each ``head_data`` bit as one net, the output of the FIFO's read multiplexer, and
-``eco/rcmc.tcl`` checks each by its fan-in (``pin_data[i]``, ``fifo_data[i]`` and
-``fifo_data[128+i]``) before it uses it. Equivalence then proves the whole.
+where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``pop`` is the group pop, which
+also sets ``in_group``, and ``reserved`` is the OR of the 24 ``head_data`` nets. The netlist has
+each ``head_data`` bit as one net, the output of the FIFO's read multiplexer, and ``eco/rcmc.tcl``
+finds each by its fan-in (``pin_data[i]``, ``fifo_data[i]`` and ``fifo_data[128+i]``). The pop is
+an and2 in the crossbar strip (net ``_05517_``) of a late term that is decoded in the west strip
+and buffered across the lanes (net ``net8858``, 6.74 ns at the slow corner) and an early term that
+is inverted beside the and2 (net ``_05516_`` before its inverter, 5.41 ns). The change takes the
+late term where it starts, brings the early one west through one buf_2, and makes the AND in the
+west strip, so the late term meets only local gates. Equivalence then proves the whole.
 
 The spare clusters along the west strip stand about 300 um apart, and the 24 ``head_data`` nets lie
 between y = 922 and 2,287 um, so four clusters each take the bits near them. Each reduces its bits
 to one OR with NOR and NAND levels (a21oi and a22oi serve as NOR2 with both inputs of an AND joined,
-o21ai as NAND2 with A2 left on its tie, mux2 as OR2 with S and A1 joined), and its buf_2 drives the
-result along the strip. The east strip's cluster 30 drives ``accept`` across the lane channel with
-its buf_2, since the pop is decoded next to ``in_group`` at the crossbar strip.
+and mux2 as OR2 with S and A1 joined), and a buf_2 drives the result along the strip.
 
 .. list-table::
    :header-rows: 1
@@ -767,44 +769,46 @@ its buf_2, since the pop is decoded next to ``in_group`` at the crossbar strip.
      - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
      - OR of bits 38 to 43 (header 1) and bits 8 and 11 (header 0)
    * - 18 (59, 1361)
-     - nor2 x2, nand2, buf_2
-     - OR of bits 6, 7, 9 and 10 (header 0)
+     - nor2 x2, nand2, a21oi, buf_2
+     - OR of bits 6, 7, 9 and 10 (header 0), and the NOR of that with cluster 11's OR
+       (``none_south``)
    * - 36 (86, 2245)
      - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
      - OR of bits 71 and 72 (header 2) and 102 to 107 (header 3)
    * - 29 (87, 1943)
-     - nor2 x2, nand2 x2, a21oi, a22oi, o21ai, inv, mux2
-     - OR of bits 70, 73, 74 and 75 (header 2), the OR of the four clusters, the AND with
-       ``accept``, and the OR
-       with ``D_1.2`` into ``beam_error``
+     - nor2 x2, nand2, a22oi, a21oi, o21ai, inv, mux2
+     - OR of bits 70, 73, 74 and 75 (header 2), its NOR with cluster 36's OR (``none_north``),
+       and the gates into ``beam_error`` below
    * - 30 (1976, 1939)
      - buf_2
-     - drives ``accept`` to cluster 29
+     - drives the pop's early term (inverted) to cluster 29
 
-The last gates in cluster 29 are ``x = o21ai(accept, 0, reserved)``, its inverse, and
-``mux2(S = x, A1 = D_1.2, A0 = !x)``, which gives ``D_1.2`` while ``x`` is high and 1 otherwise.
-The ``beam_error`` flip-flop sits at (20, 2102) um, next to its release 1.2 driver. No cell is
-added, removed, moved or resized, no spare flip-flop is used and the clock tree is untouched.
-Spare inputs that the change does not use stay on their tie cells, and a tie cell whose every load
-was taken keeps its place with its output open.
+Cluster 29 forms ``reserved_early = a21oi(none_south, none_north, !early)``, which is
+``reserved & early``, then ``no_error = o21ai(late, A2 on its tie, reserved_early)``, the NAND of
+the two, its inverse ``error``, and ``mux2(S = no_error, A1 = D_1.2, A0 = error)``, which gives
+``D_1.2`` while ``no_error`` is high and 1 otherwise. The ``beam_error`` flip-flop sits at
+(20, 2102) um, next to its release 1.2 driver. The change takes 30 of the top's 624 spare cells in
+five clusters. No cell is added, removed, moved or resized, no spare flip-flop is used and the
+clock tree is untouched. Spare inputs that the change does not use stay on their tie cells, and a
+tie cell whose every load was taken keeps its place with its output open.
 
 The slowest release 1.2 arrival among the ``head_data`` nets is 7.29 ns at the slow corner (bits
-38 to 43, from the FIFO's count through the read multiplexer), and ``accept`` arrives at 8.04 ns.
-``beam_error`` needs its data by 11.27 ns. Along the longest new path, from bit 38 through cluster
-11's three levels, 880 um of wire and cluster 29's five levels, we expect about 3 ns of gates and
-wire, so about 1 ns of slack. ``accept`` crosses 1.9 mm of wire behind one buf_2, like the
-release 1.2 net that brings the pop's inputs from the west strip, and then three gates, for about
-1.3 ns of slack. The new loads on the ``head_data`` nets and on ``accept`` cost their present
-paths, whose slack is 2.3 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at risk, since every new
-path has five or more gates. The west strip routes at 77% of its free Metal4 tracks at its worst
-cut and the crossbar strip at 89.5%, so the long new nets are held to Metal5 and TopMetal1 along
-the strips and to the lane channel's horizontal layers across the lanes, which carry 5 to 34 of
-57 tracks.
+38 to 43, from the FIFO's count through the read multiplexer), and ``beam_error`` needs its data
+by about 11.24 ns. The OR of the bits reaches ``beam_error`` through seven gates, two buf_2 and
+about 1.2 mm of wire, and the late pop term through three gates, so both keep about 1 ns. The
+release 1.2 data input ``D_1.2``, which had 1.33 ns, now passes the mux2 and about 450 um of wire
+to cluster 29 and back, and keeps about 0.55 ns in the flow's own extraction, the thinnest slack of
+the top. The new loads on the ``head_data`` nets and on the pop's terms cost their present paths,
+whose slack is 2.3 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at risk, since every new path has
+three or more gates. The west strip routes at 77% of its free Metal4 tracks at its worst cut and the
+crossbar strip at 89.5% (runs/, top route 3), so the long new nets are held to Metal5 and TopMetal1
+along the west strip and to Metal3 and up across the lanes, where the lane channels' horizontal
+layers carry 5 to 34 of 57 tracks.
 
 In scan shift the ``beam_error`` flip-flop takes its scan input, and the new gates only change its
 functional data input, so shifting is unchanged. Test mode acts only on resets and clock gates, so
 the change has no test-mode behaviour of its own. A core reset clears ``beam_error`` as before.
-``accept`` is low from a core reset until the parser pops the first group header after it, because
+The pop is low from a core reset until the parser pops the first group header after it, because
 the parser's state is reset, so unknown ``head_data`` bits after reset cannot set the flag.
 
 Fill
