@@ -80,3 +80,25 @@ scheme = "qualified"
 from = ["u_fifo.entries"]
 to = ["u_packetizer.generation", "u_packetizer.location", "u_packetizer.looks", "u_packetizer.sequence_number", "u_packetizer.stack_data", "u_packetizer.stack_sop"]
 reason = "the FIFO's words are read only while the synchronized write pointer shows them written, so they are held steady when the packetizer takes them"
+
+# A metal-only change adds, removes, resizes and moves no cell. It routes again the 74 nets whose pins it changed,
+# and the router may move a few neighbouring wires on the way.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
