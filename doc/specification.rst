@@ -711,8 +711,7 @@ is a list of plain database edits, run in the stage's session after the start re
 
 A metal-only patch reconnects spare cells and sets ``eco_repair`` to 0, so that repair adds and
 resizes nothing. Fill is placed after the stage, so fill cells stay where they were wherever no
-cell changed. Neither level places spare cells yet, so a metal-only change first needs spares
-added at placement, which changes the frozen layout.
+cell changed.
 
 An ECO asked for after sign-off keeps the frozen RTL, constraints and scripts as they are, so make
 rebuilds the frozen design to ``route.odb`` exactly as before (at 8 threads). The database edits go
@@ -744,15 +743,19 @@ a group header, so in the netlist the flip-flop ``u_link_rx.beam_error`` gets
 
 ``D = D_1.2 | (pop & reserved)``
 
-where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``pop`` is the group pop, which
-also sets ``in_group``, and ``reserved`` is the OR of the 24 ``head_data`` nets. The netlist has
-each ``head_data`` bit as one net, the output of the FIFO's read multiplexer, and ``eco/rcmc.tcl``
-finds each by its fan-in (``pin_data[i]``, ``fifo_data[i]`` and ``fifo_data[128+i]``). The pop is
-an and2 in the crossbar strip (net ``_05517_``) of a late term that is decoded in the west strip
-and buffered across the lanes (net ``net8858``, 6.74 ns at the slow corner) and an early term that
-is inverted beside the and2 (net ``_05516_`` before its inverter, 5.41 ns). The change takes the
-late term where it starts, brings the early one west through one buf_2, and makes the AND in the
-west strip, so the late term meets only local gates. Equivalence then proves the whole.
+where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``pop`` is the parser's beam
+branch and ``reserved`` is the OR of the 24 ``head_data`` nets. The netlist has each ``head_data``
+bit as the output of the FIFO's read multiplexer, with buffered copies for some bits, and
+``eco/rcmc.tcl`` takes for each bit the first net after ``pin_data[i]`` whose register fan-in is
+exactly ``pin_data[i]``, ``fifo_data[i]`` and ``fifo_data[128+i]``, which is the multiplexer's
+output. The netlist decodes ``in_group``'s set term as an and2 in the crossbar strip of a west-strip
+term (net ``net8858``, which is ``config_pending`` OR the beam branch's conditions) and the pending
+packet's kind. That set term is the RTL's ``command_valid && command_kind == EVENT_BEAM`` and
+differs from the beam branch in a state that reset never reaches (``config_pending`` high with a
+pending kind of ``EVENT_BEAM``), so the change does not use it. It takes ``net8858`` ahead of its
+buffer and gates it with ``config_pending`` low, from the inverter beside that flip-flop (net
+``_01473_``), since the flip-flop's own Q is at its fanout limit of 8. That is exactly the beam
+branch, all of it in the west strip. Equivalence then proves the whole.
 
 The spare clusters along the west strip stand about 300 um apart, and the 24 ``head_data`` nets lie
 between y = 922 and 2,287 um, so four clusters each take the bits near them. Each reduces its bits
@@ -776,34 +779,32 @@ and mux2 as OR2 with S and A1 joined), and a buf_2 drives the result along the s
      - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
      - OR of bits 71 and 72 (header 2) and 102 to 107 (header 3)
    * - 29 (87, 1943)
-     - nor2 x2, nand2, a22oi, a21oi, o21ai, inv, mux2
+     - nor2 x2, nand2 x2, a22oi, a21oi, inv, mux2
      - OR of bits 70, 73, 74 and 75 (header 2), its NOR with cluster 36's OR (``none_north``),
        and the gates into ``beam_error`` below
-   * - 30 (1976, 1939)
-     - buf_2
-     - drives the pop's early term (inverted) to cluster 29
 
-Cluster 29 forms ``reserved_early = a21oi(none_south, none_north, !early)``, which is
-``reserved & early``, then ``no_error = o21ai(late, A2 on its tie, reserved_early)``, the NAND of
-the two, its inverse ``error``, and ``mux2(S = no_error, A1 = D_1.2, A0 = error)``, which gives
-``D_1.2`` while ``no_error`` is high and 1 otherwise. The ``beam_error`` flip-flop sits at
-(20, 2102) um, next to its release 1.2 driver. The change takes 30 of the top's 624 spare cells in
-five clusters. No cell is added, removed, moved or resized, no spare flip-flop is used and the
-clock tree is untouched. Spare inputs that the change does not use stay on their tie cells, and a
-tie cell whose every load was taken keeps its place with its output open.
+Bits 9 and 10 lie 45 um from cluster 11 but go to cluster 18, about 300 um north, since cluster 11
+takes eight of the ten bits near it. Their nets have 3.5 ns of slack or more. Cluster 29 forms
+``no_pop = nand2(net8858, !config_pending)``, then ``error = a21oi(none_south, none_north, no_pop)``,
+which is ``reserved & pop``, its inverse ``no_error``, and ``mux2(S = no_error, A1 = D_1.2,
+A0 = error)``, which gives ``D_1.2`` while ``no_error`` is high and 1 otherwise. The ``beam_error``
+flip-flop sits at (20, 2102) um, next to its release 1.2 driver. The change takes 29 of the top's
+624 spare cells in four clusters. No cell is added, removed, moved or resized, no spare flip-flop
+is used and the clock tree is untouched. Spare inputs that the change does not use stay on their
+tie cells, and a tie cell whose every load was taken keeps its place with its output open.
 
 The slowest release 1.2 arrival among the ``head_data`` nets is 7.29 ns at the slow corner (bits
 38 to 43, from the FIFO's count through the read multiplexer), and ``beam_error`` needs its data
 by about 11.24 ns. The OR of the bits reaches ``beam_error`` through seven gates, two buf_2 and
-about 1.2 mm of wire, and the late pop term through three gates, so both keep about 1 ns. The
-release 1.2 data input ``D_1.2``, which had 1.33 ns, now passes the mux2 and about 450 um of wire
-to cluster 29 and back, and keeps about 0.55 ns in the flow's own extraction, the thinnest slack of
-the top. The new loads on the ``head_data`` nets and on the pop's terms cost their present paths,
-whose slack is 2.3 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at risk, since every new path has
-three or more gates. The west strip routes at 77% of its free Metal4 tracks at its worst cut and the
-crossbar strip at 89.5% (runs/, top route 3), so the long new nets are held to Metal5 and TopMetal1
-along the west strip and to Metal3 and up across the lanes, where the lane channels' horizontal
-layers carry 5 to 34 of 57 tracks.
+about 1.2 mm of wire, for about 1.5 ns of slack. ``net8858`` arrives at 6.74 ns and passes four
+gates, all within 250 um. The release 1.2 data input ``D_1.2``, which had 1.33 ns, now passes the
+mux2 and about 450 um of wire to cluster 29 and back. The change stage's own extraction gives it
+0.55 ns, the thinnest setup slack of the top (runs/, change 1). The new loads on the ``head_data``
+nets cost their present paths, whose slack is 2.8 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at
+risk: every new path but ``D_1.2``'s has four or more gates, and ``D_1.2``'s hold only grows. The
+west strip routes at 77% of its free Metal4 tracks at its worst cut (runs/, top route 3), and Metal5
+runs east to west, so the three north-south runs of 300 to 880 um are held to TopMetal1, which the
+top's own straps leave free in the west strip.
 
 In scan shift the ``beam_error`` flip-flop takes its scan input, and the new gates only change its
 functional data input, so shifting is unchanged. Test mode acts only on resets and clock gates, so

@@ -88,10 +88,11 @@ proc head_data_net {bit} {
   error "change: no head_data net for bit $bit"
 }
 
-# Group pop: the term that the in_group flip-flop's data input ORs in. It is an and2 in the crossbar strip of two
-# terms, the late one buffered from the west strip and the early one inverted beside the and2, so the change takes
-# the late term where it starts (west) and the early one ahead of its inverter (east), and makes the AND itself.
-proc pop_terms {} {
+# Group pop: in_group's data input ORs in an and2 of a term decoded in the west strip, config_pending OR the beam
+# branch's conditions, and the pending packet's kind. The beam branch alone, the RTL's condition for the header
+# checks, is that west term with config_pending low, so the change takes the term ahead of its buffer and gates it
+# with config_pending itself.
+proc pop_term {} {
   set flop [$::block findInst {u_link_rx.in_group$_DFFE_PP0P_}]
   set gate [driver_of [[$flop findITerm D] getNet]]
   if {[[$gate getMaster] getName] ne "sg13g2_a21o_1"} {
@@ -106,24 +107,24 @@ proc pop_terms {} {
   if {![string match "sg13g2_and2_*" [[$and getMaster] getName]]} {
     error "change: the group pop is not an and2"
   }
-  set late {}
-  set early_inverted {}
   foreach pin {A B} {
-    set term [[$and findITerm $pin] getNet]
-    set driver [driver_of $term]
-    switch -glob [[$driver getMaster] getName] {
-      sg13g2_buf_* {
-        set late [[$driver findITerm A] getNet]
-      }
-      sg13g2_inv_* {
-        set early_inverted [[$driver findITerm A] getNet]
-      }
+    set driver [driver_of [[$and findITerm $pin] getNet]]
+    if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      return [[$driver findITerm A] getNet]
     }
   }
-  if {$late eq "" || $early_inverted eq ""} {
-    error "change: the group pop's and2 has not one buffered and one inverted input"
+  error "change: the group pop's and2 has no buffered input"
+}
+
+# Output of the inverter on a flip-flop's Q
+proc inverted_q_net {name} {
+  foreach iterm [[flop_q_net $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sg13g2_inv_*" [[$inst getMaster] getName]]} {
+      return [output_net $inst]
+    }
   }
-  list $late $early_inverted
+  error "change: no inverter on $name"
 }
 
 proc spare {cluster cell} {
@@ -257,33 +258,30 @@ join_pin $inst B1 $reserved_36
 join_pin $inst B2 $reserved_36
 join_pin $inst Y $none_north
 
-# The pop's early term comes from the crossbar strip through cluster 30's buf_2
-lassign [pop_terms] pop_late pop_early_inverted
-set pop_early_inverted [drive 30 $pop_early_inverted eco_pop_early_inverted]
+# The pop with config_pending low is the beam branch. config_pending's own Q is at its fanout limit, so the change
+# takes the inverter beside it.
+set no_pop [new_net eco_reserved_no_pop]
+set inst [spare 29 nand2_1_1]
+join_pin $inst A [pop_term]
+join_pin $inst B [inverted_q_net {u_link_rx.config_pending$_DFF_PP0_}]
+join_pin $inst Y $no_pop
 
-# Any reserved bit and the early term: !(none_south & none_north) & early
-set reserved_early [new_net eco_reserved_early]
+# Any reserved bit at the pop: !(none_south & none_north) & !no_pop
+set error [new_net eco_reserved_error]
 set inst [spare 29 a21oi_1_0]
 join_pin $inst A1 $none_south
 join_pin $inst A2 $none_north
-join_pin $inst B1 $pop_early_inverted
-join_pin $inst Y $reserved_early
-
-# beam_error's data: its release 1.2 input while no reserved bit is seen at a pop, else 1. The o21ai's A2 stays
-# on its tie, so it is a NAND2.
-set flop [$block findInst {u_link_rx.beam_error$_DFFE_PP0P_}]
-set old_data [[$flop findITerm D] getNet]
-set no_error [new_net eco_reserved_no_error]
-set inst [spare 29 o21ai_1_0]
-join_pin $inst A1 $pop_late
-join_pin $inst B1 $reserved_early
-join_pin $inst Y $no_error
-
-set error [new_net eco_reserved_error]
-set inst [spare 29 inv_1_0]
-join_pin $inst A $no_error
+join_pin $inst B1 $no_pop
 join_pin $inst Y $error
 
+set no_error [new_net eco_reserved_no_error]
+set inst [spare 29 inv_1_0]
+join_pin $inst A $error
+join_pin $inst Y $no_error
+
+# beam_error's data: its release 1.2 input while no_error is high, else 1
+set flop [$block findInst {u_link_rx.beam_error$_DFFE_PP0P_}]
+set old_data [[$flop findITerm D] getNet]
 set new_data [new_net eco_beam_error_data]
 set inst [spare 29 mux2_1_0]
 join_pin $inst S $no_error
@@ -292,7 +290,6 @@ join_pin $inst A0 $error
 join_pin $inst X $new_data
 join_pin $flop D $new_data
 
-# Long nets stay off the strips' crowded Metal4: Metal5 and TopMetal1 along the west strip, the lane channel's
-# horizontal layers across the lanes
-route_net_layers [list $reserved_11 $none_south $reserved_36] Metal5-TopMetal1
-route_net_layers [list $pop_early_inverted] Metal3-TopMetal1
+# The north-south runs stay off the west strip's crowded Metal4 on TopMetal1, which the top's own straps leave free
+# there
+route_net_layers [list $reserved_11 $none_south $reserved_36] TopMetal1

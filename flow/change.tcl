@@ -149,14 +149,18 @@ foreach line [report_lines $report_dir/change.corners.rpt] {
     lappend misses "$corner $side $worst ns"
   }
 }
+set handle [open $report_dir/change.limits.rpt w]
 foreach corner [dict keys $corner_libraries] {
   with_output_to_variable text {
     report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -digits 3
   }
+  puts $handle "== $corner"
+  puts $handle $text
   if {[regexp {VIOLATED} $text]} {
-    lappend misses "$corner slew, capacitance or fanout"
+    lappend misses "$corner slew, capacitance or fanout (change.limits.rpt)"
   }
 }
+close $handle
 with_output_to_variable text {
   foreach corner [dict keys $corner_libraries] {
     foreach net [lsort [dict keys $touched]] {
