@@ -364,3 +364,43 @@ clean:
 
 # Simulation checks and other rules kept beside the tool layer
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+# Release 1.2's GDS of both levels, drawn again from release 1.2's final DEFs with release 1.2's fill, against which
+# the release 1.3 GDS is compared on the layers that the frozen check does not see
+RELEASE_12 := $(BUILD)/release_1.2
+RELEASE_12_LANE_FILL := --block-drawn 'RM_IHPSG13_.*' --quiet-port rst_n \
+  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --keep-bands TopMetal2:22.26:47.88:16
+RELEASE_12_TOP_FILL := --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
+  --wire-space Metal2:1 --wire-space Metal3:1 --wire-space Metal4:2 --wire-space Metal5:2 --wire-space TopMetal1:2
+
+.PHONY: release-1.2-gds
+
+release-1.2-gds: $(RELEASE_12)/rcmc_lane.gds $(RELEASE_12)/rcmc.gds
+
+$(eval $(call stamped,$(RELEASE_12)/rcmc_lane.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py $(KIT_RULES) $(LANE_FILL_LEFS)))
+$(RELEASE_12)/rcmc_lane.gds:
+	mkdir -p $(RELEASE_12)
+	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) $(RELEASE_12_LANE_FILL) --out $@ > $(RELEASE_12)/fill_lane.log 2>&1 \
+	  || { tail -20 $(RELEASE_12)/fill_lane.log; exit 1; }
+
+$(eval $(call stamped,$(RELEASE_12)/merged.gds,$(TOP)/final.def $(RELEASE_12)/rcmc_lane.gds $(LANE)/views/rcmc_lane.lef \
+  scripts/gds_merge_top.py $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds))
+$(RELEASE_12)/merged.gds:
+	$(KLAYOUT_PYTHON) scripts/gds_merge_top.py $(TOP)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(call sram_lef,$(BANK_SRAM)) --lef $(LANE)/views/rcmc_lane.lef \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
+	  --block $(RELEASE_12)/rcmc_lane.gds
+
+$(eval $(call stamped,$(RELEASE_12)/rcmc.gds,$(RELEASE_12)/merged.gds $(TOP)/final.def scripts/fill.py $(KIT_RULES) $(TOP_FILL_LEFS)))
+$(RELEASE_12)/rcmc.gds:
+	$(KLAYOUT_PYTHON) scripts/fill.py $(RELEASE_12)/merged.gds --def $(TOP)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
+	  $(foreach rules,$(KIT_RULES),--rules $(rules)) $(RELEASE_12_TOP_FILL) --out $@ > $(RELEASE_12)/fill_top.log 2>&1 \
+	  || { tail -20 $(RELEASE_12)/fill_top.log; exit 1; }
+
+# Sign-off of the release 1.3 top, with its own configuration
+.PHONY: signoff-change
+
+signoff-change: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds $(ECO_SRC)/design.json $(BUILD)/eco/rcmc/synth.v
+	signoff run signoff/rcmc_change.toml --out $(BUILD)/signoff/rcmc_change -j $(THREADS)
