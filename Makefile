@@ -50,7 +50,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane equivalence-lane
 .PHONY: check-floorplan-lane check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest early-lane early-top ci-place-lane ci unit model mutant-proofs handoff signoff picture-lane picture-top
-.PHONY: current-density-lane current-density-top current-density-selftest lane-mutant-kill
+.PHONY: current-density-lane current-density-top current-density-selftest lane-mutant-kill audit-eco
 
 all: detail-lane
 
@@ -97,9 +97,11 @@ $(ECO_SRC)/design.json:
 
 $(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
 
-# Release 1.3's top is the changed database, which flat timing and the area figures read
+# Release 1.3's top is the changed database, which flat timing and the area figures read, and its sign-off run
+# gives the top's drop
 FLAT_TOP_DB := $(BUILD)/top_change/final.odb
 AREA_TOP_DB := $(BUILD)/top_change/final.odb
+IR_TOP_REPORT := $(BUILD)/signoff/rcmc_change/report.json
 
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
@@ -307,6 +309,9 @@ audit-lane: $(LANE)/synth.v $(LANE)/detail.def
 audit-top: $(BUILD)/rcmc/synth.v
 	$(PYTHON) scripts/cell_audit.py --top rcmc --macro $(BANK_SRAM) --macro rcmc_lane $<
 
+audit-eco: $(BUILD)/eco/rcmc/synth.v
+	$(PYTHON) scripts/cell_audit.py --top rcmc --macro $(BANK_SRAM) --macro rcmc_lane $<
+
 # The audit must pass the clean case and fail the bad one
 audit-selftest: $(LIB_FILES)
 	$(PYTHON) scripts/cell_audit.py --top audit_case tests/cases/audit_good.v
@@ -318,7 +323,7 @@ audit-selftest: $(LIB_FILES)
 # Supply current density of each level's whole sign-off, from its IR run's currents
 CURRENT_DENSITY_DIR := $(BUILD)/current_density
 CURRENT_DENSITY_LANE_IR ?= $(BUILD)/signoff/rcmc_lane_full/ir
-CURRENT_DENSITY_TOP_IR ?= $(BUILD)/signoff/rcmc_full/ir
+CURRENT_DENSITY_TOP_IR ?= $(BUILD)/signoff/rcmc_change/ir
 CURRENT_DENSITY_LEFS := --tech-lef $(TECH_LEF) --lef $(CELL_LEF)
 
 current-density-lane: scripts/current_density.py

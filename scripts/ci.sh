@@ -37,8 +37,9 @@ signoff_step() {
 step model python3 model/test_model.py
 step unit make unit
 
-# Function at both levels
-signoff_step signoff_rcmc signoff/rcmc.toml --only lock,design,bench,mutants,coverage
+# Function at both levels; the top's is release 1.3's, from the patched copy of the sources
+step eco_sources make eco-sources
+signoff_step signoff_rcmc_change signoff/rcmc_change.toml --only lock,design,bench,mutants,coverage
 signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
 
 # Own checks on bad inputs, and the reset check on the lane's RTL
@@ -54,6 +55,7 @@ step xprop_lane make xprop-lane
 # Library, synthesis, audit
 step synth_lane make THREADS="$THREADS" synth-lane audit-lane
 step synth_top make THREADS="$THREADS" synth-top audit-top
+step synth_eco make THREADS="$THREADS" synth-eco audit-eco
 
 # Lane layout through global placement, its checks and equivalence
 step place_lane make THREADS="$THREADS" ci-place-lane
@@ -63,7 +65,7 @@ step scan_shift_lane make scan-shift-lane
 
 # Constraints at both levels
 signoff_step early_lane signoff/rcmc_lane.toml --early build/rcmc_lane/ci_placed.def
-signoff_step early_rcmc signoff/rcmc.toml --early build/rcmc/synth.v
+signoff_step early_rcmc_change signoff/rcmc_change.toml --early build/eco/rcmc/synth.v
 
 echo
 if [ "$failed" -gt 0 ]; then

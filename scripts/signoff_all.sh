@@ -38,7 +38,7 @@ step handoff make THREADS="$THREADS" handoff
 
 # The sign-off command, one whole run at a time
 step signoff_lane make THREADS="$THREADS" signoff-lane
-step signoff_top make THREADS="$THREADS" signoff-top
+step signoff_top make THREADS="$THREADS" signoff-change
 
 # Own checks on the final layouts
 step audit make audit-all
