@@ -470,3 +470,87 @@ or the RTL.
        Metal4 to TopMetal1 (2 um on every layer broke two density windows), and the bound is
        -0.021 ns on one end. A floating fill couples less, which was not extracted.
      - ``make fill-timing-top``, runs/fill_1.rst
+
+
+Findings of release 1.3
+-----------------------
+
+Release 1.3 wires the reserved-bit rule into spare cells in metal alone (specification, Release 1.3
+change). The change plan, with the rule, the gates, the clusters, the new paths and their slack and
+the behaviour in scan shift, test mode and across a core reset, was given to one reviewer with no
+part in it, working from the requirements, the interface and the plan. The reviewer traced the
+release 1.2 netlist and DEF by script and ran one timing session of its own at the slow corner. The
+plan was then changed as below before the database patch was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R6-1
+     - medium
+     - The plan's ``accept`` (net ``_05517_``) with ``config_pending`` high, a pending kind of
+       ``EVENT_BEAM`` and a look-limit word with bit 6 set at the head.
+     - ``_05517_`` is ``in_group``'s set term, ``command_valid && command_kind == EVENT_BEAM``,
+       not the beam branch. The netlist would set ``beam_error`` where the patched RTL does not.
+       Reset never reaches the state, but a register-by-register proof from any start can fail.
+     - Made: the change takes the west-strip term ``net8858`` and gates it with
+       ``config_pending`` low through the inverter beside that flip-flop, which is exactly the beam
+       branch. The RTL patch stays as the rule is written.
+     - sign-off equiv and rtl on the release 1.3 configuration
+   * - R6-2
+     - medium
+     - ``make spare-maps`` on the changed top.
+     - The map fails every spare whose output drives a net, so it would fail the 29 taken spares.
+     - Made: the map reads the change stage's list of rewired pins, marks those spares as taken,
+       checks that each drives a net and takes no other cluster's tie, and counts what each
+       cluster has left.
+     - ``make spare-maps``, ``make spare-map-selftest``
+   * - R6-3
+     - low
+     - The path through ``beam_error``'s release 1.2 data input ``D_1.2``.
+     - The plan left it out. It had 1.33 ns and gains the mux2 and about 450 um of wire, so it
+       becomes the thinnest of the new paths. "Five or more gates on every new path" was false.
+     - Made: the plan gives its slack, and the change stage reports every path into
+       ``beam_error``. Hold on it only grows.
+     - ``change.timing.rpt``, sign-off slack, runs/change_1.rst
+   * - R6-4
+     - low
+     - Where the group pop is decoded.
+     - Its main term is decoded in the west strip, 60 um from cluster 29, so the plan's
+       ``accept`` crossed the lane column twice (1.85 mm east, 2.05 mm back).
+     - Made with R6-1: the pop is taken in the west strip and the east cluster is not used.
+     - runs/change_1.rst
+   * - R6-5
+     - low
+     - The north-south runs of 300 to 880 um held to Metal5 and TopMetal1.
+     - Metal5 runs east to west in the technology LEF, so only TopMetal1 serves them.
+     - Made: those three nets are held to TopMetal1.
+     - ``change.changes.rpt``, sign-off routing
+   * - R6-6
+     - low
+     - Finding a ``head_data`` net by its fan-in.
+     - Bits 6, 7, 8, 10 and 11 also have buffered copies with the same fan-in, and the fan-in
+       says nothing of polarity. The reviewer evaluated the 24 multiplexer outputs and found each
+       in true polarity.
+     - Made in part: the patch takes the first such net after ``pin_data[i]``, which is the
+       multiplexer's output. Polarity and function rest on equivalence, not on the patch.
+     - sign-off equiv and rtl
+   * - R6-7
+     - low
+     - The specification's Changes after routing.
+     - It still said that neither level places spare cells.
+     - Made: the sentence is gone.
+     - None.
+   * - R6-8
+     - low
+     - Bits 9 and 10 lie 45 um from cluster 11.
+     - They go to cluster 18, about 300 um away, since cluster 11 takes eight of the ten bits
+       near it. Their nets keep 3.5 ns or more.
+     - Made: the plan says so.
+     - change stage timing
