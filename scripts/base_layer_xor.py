@@ -7,6 +7,7 @@ import os
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+import zlib
 
 import klayout.db as db
 
@@ -89,15 +90,46 @@ def flat_counts(layout, top):
     return counts
 
 
-def flat_texts(layout, top, layer):
-    found = collections.Counter()
-    iterator = top.begin_shapes_rec(layer)
-    iterator.shape_flags = db.Shapes.STexts
-    while not iterator.at_end():
-        text = iterator.shape().text.transformed(iterator.trans())
-        found[(text.string, text.x, text.y)] += 1
-        iterator.next()
-    return found
+# Polygon XOR ignores texts, so each text becomes a square on a scratch layer, centred on its origin, whose
+# size follows a hash of its string. A moved, added, removed or renamed text then leaves an XOR marker.
+def text_markers(layout, layer):
+    markers = layout.insert_layer(db.LayerInfo())
+    for cell in layout.each_cell():
+        for shape in cell.shapes(layer).each(db.Shapes.STexts):
+            half = 1 + zlib.crc32(shape.text_string.encode()) % 997
+            origin = shape.text_trans.disp
+            cell.shapes(markers).insert(db.Box(origin.x - half, origin.y - half, origin.x + half, origin.y + half))
+    return markers
+
+
+# Hierarchical XOR: the new file's cells are mapped onto the old file's by their places
+def xor_deep(pairs, threads):
+    store = db.DeepShapeStore()
+    store.threads = threads
+    results = {}
+    for key, (old_layout, old_top, old_layer, new_layout, new_top, new_layer) in pairs.items():
+        old_region = db.Region(old_top.begin_shapes_rec(old_layer), store)
+        new_region = db.Region(new_top.begin_shapes_rec(new_layer), store)
+        difference = (old_region ^ new_region).merged()
+        results[key] = (difference.area(), difference.count())
+    return results
+
+
+# Flat XOR tile by tile, kept to cross-check the hierarchical one
+def xor_tiles(pairs, threads, tile, dbu):
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(tile, tile)
+    results = {}
+    for number, (key, (old_layout, old_top, old_layer, new_layout, new_top, new_layer)) in enumerate(pairs.items()):
+        results[key] = db.Region()
+        processor.input(f"old{number}", old_layout, old_top.cell_index(), old_layer)
+        processor.input(f"new{number}", new_layout, new_top.cell_index(), new_layer)
+        processor.output(f"xor{number}", results[key])
+        processor.queue(f"_output(xor{number}, old{number} ^ new{number})")
+    processor.execute("base layer XOR")
+    return {key: (region.merged().area(), region.merged().count()) for key, region in results.items()}
 
 
 def compare(args):
@@ -132,21 +164,20 @@ def compare(args):
     if not compared:
         raise Failure("no layer outside the metals and vias holds a shape")
 
-    # XOR of the layers present in both files, tile by tile
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = args.threads
-    processor.tile_size(args.tile, args.tile)
-    results = {}
-    for number, key in enumerate(compared):
-        if key not in old_counts or key not in new_counts:
-            continue
-        results[key] = db.Region()
-        processor.input(f"old{number}", old_layout, old_top.cell_index(), old_counts[key][0])
-        processor.input(f"new{number}", new_layout, new_top.cell_index(), new_counts[key][0])
-        processor.output(f"xor{number}", results[key])
-        processor.queue(f"_output(xor{number}, old{number} ^ new{number})")
-    processor.execute("base layer XOR")
+    # Layer pairs to XOR, texts on their own scratch layers
+    pairs = {}
+    for key in compared:
+        if key in old_counts and key in new_counts:
+            old_layer = old_counts[key][0]
+            new_layer = new_counts[key][0]
+            pairs[key] = (old_layout, old_top, old_layer, new_layout, new_top, new_layer)
+            if old_counts[key][2] or new_counts[key][2]:
+                pairs[key + ("texts",)] = (old_layout, old_top, text_markers(old_layout, old_layer),
+                                           new_layout, new_top, text_markers(new_layout, new_layer))
+    if args.tiles:
+        results = xor_tiles(pairs, args.threads, args.tile, dbu)
+    else:
+        results = xor_deep(pairs, args.threads)
     xor_time = time.time() - start - read_time
 
     lines.append(f"{'layer':<8} {'name':<18} {'old shapes':>12} {'new shapes':>12} {'XOR um2':>14} "
@@ -156,22 +187,17 @@ def compare(args):
         name = names.get(key, "")
         old_shapes = old_counts[key][1] if key in old_counts else 0
         new_shapes = new_counts[key][1] if key in new_counts else 0
-        if key not in results:
+        if key not in pairs:
             only = "old" if key in old_counts else "new"
             lines.append(f"{label:<8} {name:<18} {old_shapes:>12} {new_shapes:>12} {'':>14} {'':>8}  "
                          f"ONLY IN {only.upper()}")
             problems.append(f"{label} is only in the {only} file")
             continue
 
-        markers = results[key].merged()
-        area = markers.area() * dbu * dbu
-        count = markers.count()
-
-        # Polygon XOR ignores texts, so they are matched by string and place
-        if old_counts[key][2] or new_counts[key][2]:
-            old_texts = flat_texts(old_layout, old_top, old_counts[key][0])
-            new_texts = flat_texts(new_layout, new_top, new_counts[key][0])
-            count += sum(((old_texts - new_texts) + (new_texts - old_texts)).values())
+        area = results[key][0] * dbu * dbu
+        count = results[key][1]
+        if key + ("texts",) in results:
+            count += results[key + ("texts",)][1]
 
         if count:
             verdict = "DIFFERENT"
@@ -185,10 +211,11 @@ def compare(args):
                      f"{verdict}")
 
     lines.append("left out as metal or via: " + " ".join(f"{layer}/{datatype}" for layer, datatype in left_out))
+    mode = f"flat in tiles of {args.tile:g} um" if args.tiles else "hierarchical"
     lines.append(f"read {read_time:.1f} s, XOR {xor_time:.1f} s, {time.time() - start:.1f} s in all, "
-                 f"{args.threads} threads, tiles of {args.tile:g} um")
+                 f"{mode}, {args.threads} threads")
     if problems:
-        lines.append(f"base layer XOR: FAIL, {len(problems)} problems: {'; '.join(problems)}")
+        lines.append("base layer XOR: FAIL, " + "; ".join(problems))
     else:
         lines.append(f"base layer XOR: PASS, {len(compared)} layers identical")
     return lines, not problems
@@ -201,6 +228,7 @@ def main():
     parser.add_argument("--cell", required=True, help="top cell of the old file, and of the new one by default")
     parser.add_argument("--new-cell", help="top cell of the new file where it is named otherwise")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--tiles", action="store_true", help="XOR flat in tiles instead of hierarchically")
     parser.add_argument("--tile", type=float, default=200.0, help="tile edge in um")
     parser.add_argument("--report", help="also write the lines to this file")
     args = parser.parse_args()
