@@ -236,6 +236,52 @@ spare-map-selftest:
 	grep -q 'also reaches .*logic_flop/D' $(BUILD)/spare_map_bad.log
 	@echo "spare map self-test: the bad layout failed as expected"
 
+# XOR of every layer but the metals and vias between two GDS files of one level, such as the final GDS of a
+# metal-only release against that of its base release, for example
+#   make base-layer-xor OLD_GDS=base/rcmc_lane/final.gds NEW_GDS=build/rcmc_lane/final.gds CELL=rcmc_lane
+XOR_REPORT ?= $(BUILD)/base_layer_xor/$(CELL).rpt
+
+.PHONY: base-layer-xor base-layer-xor-selftest
+
+base-layer-xor:
+	@test -n "$(OLD_GDS)" && test -n "$(NEW_GDS)" && test -n "$(CELL)" || \
+	  { echo "base layer XOR: FAIL, OLD_GDS, NEW_GDS and CELL must be given"; exit 1; }
+	timeout 900 $(KLAYOUT_PYTHON) scripts/base_layer_xor.py $(OLD_GDS) $(NEW_GDS) --cell $(CELL) \
+	  --threads $(THREADS) --report $(XOR_REPORT)
+
+# The XOR must pass a copy and a change of the metals alone, and fail a cell moved by one site, at the top and
+# inside a placed block, a fill square taken out, a renamed text, an added layer, a wider outline, a missing
+# cell and a missing file
+XOR_CASE := $(BUILD)/base_layer_xor/case
+xor_case = $(KLAYOUT_PYTHON) scripts/base_layer_xor.py $(XOR_CASE)/base.gds $(XOR_CASE)/$(1).gds --cell xor_case \
+  --threads $(THREADS) $(2) > $(XOR_CASE)/$(1)$(3).log
+
+base-layer-xor-selftest:
+	mkdir -p $(XOR_CASE)
+	$(KLAYOUT_PYTHON) tests/cases/base_layer_xor_case.py $(XOR_CASE)
+	$(call xor_case,same)
+	$(call xor_case,metal)
+	$(call xor_case,moved); test $$? -eq 1
+	grep -q '^1/0 .* DIFFERENT$$' $(XOR_CASE)/moved.log
+	grep -q '^bounding box .* same$$' $(XOR_CASE)/moved.log
+	$(call xor_case,moved,--tiles,_tiles); test $$? -eq 1
+	grep -q '^1/0 .* DIFFERENT$$' $(XOR_CASE)/moved_tiles.log
+	$(call xor_case,moved_in_block); test $$? -eq 1
+	grep -q '^6/0 .* DIFFERENT$$' $(XOR_CASE)/moved_in_block.log
+	$(call xor_case,fill); test $$? -eq 1
+	grep -q 'FAIL, 1/22 differs$$' $(XOR_CASE)/fill.log
+	$(call xor_case,text); test $$? -eq 1
+	grep -q 'FAIL, 63/0 differs$$' $(XOR_CASE)/text.log
+	$(call xor_case,layer); test $$? -eq 1
+	grep -q 'FAIL, 44/0 is only in the new file$$' $(XOR_CASE)/layer.log
+	$(call xor_case,outline); test $$? -eq 1
+	grep -q 'FAIL, the bounding boxes differ$$' $(XOR_CASE)/outline.log
+	$(call xor_case,same,--new-cell other,_cell); test $$? -eq 1
+	grep -q 'has no cell other$$' $(XOR_CASE)/same_cell.log
+	$(call xor_case,absent); test $$? -eq 1
+	grep -q 'FAIL, no file .*absent.gds$$' $(XOR_CASE)/absent.log
+	@echo "base layer XOR self-test: the copy and the metal change passed, every changed base layer failed as expected"
+
 # The kit's extra DRC rules on each filled level, which the release configurations leave out. The top's run
 # reads the lane's whole sign-off, so that one comes first.
 .PHONY: drc-extra-lane drc-extra-top
