@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Flat XOR of every layer but the metals and vias between two GDS files of one level
+# XOR of every layer but the metals and vias between two GDS files of one level
 
 import argparse
 import collections
