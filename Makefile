@@ -455,3 +455,10 @@ $(RELEASE_12)/rcmc.gds:
 
 signoff-change: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds $(ECO_SRC)/design.json $(BUILD)/eco/rcmc/synth.v
 	signoff run signoff/rcmc_change.toml --out $(BUILD)/signoff/rcmc_change -j $(THREADS)
+
+# Release 1.3's base layers against release 1.2's, at both levels
+.PHONY: base-layers
+
+base-layers: $(RELEASE_12)/rcmc_lane.gds $(RELEASE_12)/rcmc.gds $(LANE)/final.gds $(TOP_HANDOFF)/final.gds
+	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc_lane.gds NEW_GDS=$(LANE)/final.gds CELL=rcmc_lane
+	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc.gds NEW_GDS=$(TOP_HANDOFF)/final.gds CELL=rcmc
