@@ -173,3 +173,49 @@ module seed2_reset_rules (
   end
 
 endmodule
+
+// A lane queue of the stacker holds at most its four entries, which the contract's rule against
+// overflow keeps and the proofs of the second draw's mutant 103 assert
+module queue_depth (
+  input [2:0] head,
+  input [2:0] tail
+);
+
+  wire [2:0] count = tail - head;
+
+  always @* begin
+    assert (count <= 3'd4);
+  end
+
+endmodule
+
+// A packetizer reset, seen after its synchronizer, holds packet_rst_n low over at least one rising
+// edge of pkt_clk, as the interface's minimum length does. open is high from its fall until the
+// first such edge has been taken.
+module packet_reset_rules (
+  input  pkt_clk,
+  input  packet_rst_n,
+  output open
+);
+
+  reg last_pkt_clk = 1'b1;
+  reg last_rst_n = 1'b1;
+  reg cleared = 1'b1;
+
+  always @($global_clock) begin
+    last_pkt_clk <= pkt_clk;
+    last_rst_n <= packet_rst_n;
+    if (packet_rst_n) begin
+      cleared <= 1'b0;
+    end else if (pkt_clk && !last_pkt_clk && !last_rst_n) begin
+      cleared <= 1'b1;
+    end
+  end
+
+  assign open = !packet_rst_n && !cleared;
+
+  always @* begin
+    if (!last_rst_n && packet_rst_n) assume (cleared);
+  end
+
+endmodule
