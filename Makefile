@@ -270,8 +270,9 @@ signoff:
 model:
 	bash protocol/run.sh
 
-# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys, and Yosys's
-# simulator for the FFT's windows)
+# Proofs of the surviving mutants and their controls, outside CI (SymbiYosys, Yosys's simulator
+# for the FFT's windows, and the lane's unit tests, which build with 4 threads each, on its second
+# draw's mutants)
 mutant-proofs:
 	python3 tests/mutants/prove.py --all
 	python3 tests/mutants/fft_control.py
@@ -285,6 +286,7 @@ mutant-proofs:
 	python3 tests/mutants/seed2_fft_control.py
 	python3 tests/mutants/seed2_bench.py
 	python3 tests/mutants/seed2_bench.py --clean
+	python3 tests/mutants/lane_seed2.py -j 1
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
