@@ -429,6 +429,16 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - mutants_5.rst
+   * - mutants 6 (the lane's second draw, the top's control survivors 103 and 109)
+     - 98b6e38 (draws), 4d0a607 (kills and proofs)
+     - RTL, mutants check ``--seed 2`` at both levels, lane unit tests on mutants, proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_6.rst
    * - extra rules 1 (the kit's extra DRC rules)
      - 871f3f8
      - DRC with the extra rules, release 1.1 layouts and trial fill
