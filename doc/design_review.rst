@@ -425,8 +425,12 @@ or the RTL.
      - No bench run made the two meet (the sample came at least 11 cycles after the start), so
        the lane's mutant 98 survived release 1.1.
      - Made: bench run ``start_sweep`` sweeps that last sample across the start of a beam waiting
-       for a drain. The lane's mutants 10, 27 and 5 are proved (tests/mutants, Range lane).
-     - lane mutants check, ``lane_mutants.py``, runs/mutants_3.rst
+       for a drain. The lane's mutants 10, 27 and 5 are proved (tests/mutants, Range lane). The
+       lane's second draw reaches 27 of 30 and 17 of 20. Of its survivors, 4, 102 and 103 change
+       the ports only in cases that the top never makes and are caught by the lane's unit tests,
+       not by the top's testbench, and 0, 14 and 104 are proved, 104 in parts.
+     - lane mutants check, ``lane_mutants.py``, ``lane_seed2.py``, runs/mutants_3.rst,
+       runs/mutants_6.rst
    * - R5-2
      - medium
      - The second mutant draw reached 25 of 30. A dispatch that held lane 3's starts to a
@@ -436,8 +440,10 @@ or the RTL.
      - Made: the limits runs check a stream of dropped beams at 192.5 cycles a group at most, and
        the core reset run checks that ``beam_ready`` rises two edges earlier in test mode.
        Mutants 10, 17 and 21 of that draw are proved equal, 21 under a scheduler rule that is
-       not proved.
-     - limits and core_reset runs, second-draw proofs, runs/mutants_4.rst
+       not proved. Its control survivors are proved equal too: 103 under the stacker's contract,
+       whose bank order rules are not proved, and 109 for packetizer resets over one ``pkt_clk``
+       edge.
+     - limits and core_reset runs, second-draw proofs, runs/mutants_4.rst, runs/mutants_6.rst
    * - R5-3
      - low
      - The proofs of mutants 7 and 27 assume the stacker's queue rules.
