@@ -1,5 +1,5 @@
 Mutants 6: the lane's second draw, and the top's control survivors 103 and 109
-=============================================================================
+==============================================================================
 
 The lane's sign-off had only been run on its default draw, and the top's second draw
 (``--seed 2``) had left two control survivors, 103 and 109, that had not been examined
