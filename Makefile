@@ -97,6 +97,19 @@ $(ECO_SRC)/design.json:
 
 $(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
 
+# Release 1.3 testbench: every run of the patched bench on the patched RTL, and the errors run, which
+# carries the reserved-bit sequence, against each deliberate fault of the new check
+ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+
+.PHONY: eco-bench eco-bench-faults
+eco-bench: eco-sources
+	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
+	  --out $(BUILD)/eco/bench
+
+eco-bench-faults: eco-sources
+	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
+	  --out $(BUILD)/eco/faults --run +test=errors --faults $(ECO_FAULTS)
+
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
