@@ -5,6 +5,9 @@ CHECK_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 export CHECK_TIMEOUT ?= 900
 
 CHECK_SIM = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
+
+# Release 1.3 testbench, one run a process
+ECO_BENCH_SIM = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 -f sim/kit_models.f --top rcmc_tb
 RUN_CHECK := bash scripts/run_check.sh
 
 # Netlists and layouts; the top's netlist is simulated with the lane's beside it
