@@ -102,9 +102,10 @@ $(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
 ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
 
 .PHONY: eco-bench eco-bench-faults
+# ECO_BENCH_ARGS may pick runs or another RTL folder (--run +test=errors --rtl rtl: the frozen release 1.2 RTL)
 eco-bench: eco-sources
 	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
-	  --out $(BUILD)/eco/bench
+	  --out $(BUILD)/eco/bench $(ECO_BENCH_ARGS)
 
 eco-bench-faults: eco-sources
 	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \

@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs entry of design.json to run, by its first words; all if none")
     parser.add_argument("--faults", nargs="*", default=[], help="fault patches; each must make every run fail")
+    parser.add_argument("--rtl", help="RTL folder to run instead of the copy's, such as the frozen rtl")
     args = parser.parse_args()
 
     src = pathlib.Path(args.src)
@@ -91,7 +92,10 @@ def main():
         sys.exit(f"eco bench: no run of {src}/design.json matches {args.run}")
 
     # Clean copy first: a fault counts only against runs that pass without it
-    plan = [(design["files"] + bench["files"], entry, period, out / f"{run_name(entry)}.log") for entry in runs]
+    rtl = design["files"]
+    if args.rtl:
+        rtl = [str(pathlib.Path(args.rtl) / pathlib.Path(path).relative_to(src / "rtl")) for path in rtl]
+    plan = [(rtl + bench["files"], entry, period, out / f"{run_name(entry)}.log") for entry in runs]
     results = run_all(args.simulator, args.jobs, plan)
     passed = 0
     failed = 0
