@@ -469,3 +469,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 454,330 (lane), 823,511 (top)
      - release_3.rst
+   * - beam reserved bits 1 (release 1.3 testbench, faults and mutants of the change)
+     - 776c7b4
+     - RTL of the patched copy, bench, coverage and mutants checks, faults of the new check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - beam_reserved_1.rst
