@@ -126,10 +126,11 @@ Faults
 each patch of ``eco/faults`` applied, and passes only when the clean run passes and each fault
 makes the bench fail with its own verdict (a crash or a time-out is no catch)::
 
-   PASS test=errors,cases=cases: BENCH PASS, 4 s
+   PASS test=errors,cases=cases: BENCH PASS, 5 s
    PASS bit_unchecked test=errors,cases=cases: caught (BENCH FAIL (1 errors)), 3 s
-   PASS header3_unchecked test=errors,cases=cases: caught (BENCH FAIL (7 errors)), 4 s
-   3 passed, 0 failed
+   PASS error_early test=errors,cases=cases: caught (BENCH FAIL (12 errors)), 6 s
+   PASS header3_unchecked test=errors,cases=cases: caught (BENCH FAIL (7 errors)), 5 s
+   4 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,16 @@ makes the bench fail with its own verdict (a crash or a time-out is no catch)::
    * - ``bit_unchecked``
      - bit 40 (header 1, bit 8) left out
      - that bit's stretch alone, by the bound, at ``n+3``
+   * - ``error_early``
+     - ``beam_error`` also set from a bad header on the pins, one edge early
+     - the 12 exact checks, each as ``beam_error high after clk edge n+0 ... low required through
+       edge n+1``
+
+The other checks of the run were seen to fail on scratch inputs that are not kept: a wrong header
+type in the clean group ahead of a bad one (``beam_error high with no reserved bit since rst_n``),
+a stretch whose bad header had its reserved bits cleared (``beam_error was checked high after 26
+of 27 core resets``), and the new case played straight through by the workload run (``stimulus.hex
+line 1 is a bench action, which this test does not take``).
 
 Mutants
 -------
@@ -192,6 +203,9 @@ Not run or not checked
 ----------------------
 
 - Gate-level simulation of the patched netlist was not run, nor anything of the layout.
+- The check that ``beam_error`` is low while ``rst_n`` is low was not seen to fail. A copy of the
+  RTL without the reset of ``beam_error`` failed the run earlier, on the existing check that no
+  output is unknown.
 - The exact edge is checked only where the bench knows the block to be empty. The interface gives
   the exact edge wherever the mapper and dispatch have room for four beams, which the ports do
   not show, so the other 15 stretches are held to the bound.
