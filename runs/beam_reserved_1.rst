@@ -196,7 +196,7 @@ survivors 103 and 109, which were listed there and not examined, and are not exa
 falls in the new lines (the reserved-bit compare and its term in ``error_found``). Eight fall
 elsewhere in the link receiver, two in the default draw and six in the second, one of them in the
 logic of ``error_found`` (second draw, mutant 27, a constant of the parser's state compare), and
-all eight are caught. The new lines are therefore tested by the two faults above, and by the
+all eight are caught. The new lines are therefore tested by the three faults above, and by the
 release 1.2 RTL, on which the run fails.
 
 Not run or not checked
