@@ -217,9 +217,11 @@ beams, that is the first edge after the one at which the word is taken at the pi
 and ``beam_ready`` high). A word taken at edge ``n`` is thus taken by the parser at edge ``n+1``, and
 ``beam_error`` is high after that edge. A group header that
 has to wait behind earlier words, or for room in the mapper, is taken later, but the block holds at
-most three words ahead of the parser, so ``beam_error`` is already high at the edge at which the
-group's sample 2 (its fourth word) is taken at the pins. ``beam_error`` never rises before the edge
-that takes the offending word at the pins.
+most three words ahead of the parser, so ``beam_error`` is high, at the latest, after the edge at
+which the group's sample 2 (its fourth word) is taken at the pins. ``beam_error`` is still low
+after the edge that takes the offending word at the pins, since the parser takes a word one edge
+later at the earliest. The parser is waiting, and the mapper and dispatch have room for four beams,
+on the first word after a core reset and once every stack of the traffic ahead has been sent.
 
 Stack link (east, ``pkt_clk``)
 ------------------------------
