@@ -40,6 +40,7 @@ step unit make unit
 # Function at both levels; the top's is release 1.3's, from the patched copy of the sources
 step eco_sources make eco-sources
 signoff_step signoff_rcmc_change signoff/rcmc_change.toml --only lock,design,bench,mutants,coverage
+step eco_bench_faults make THREADS="$THREADS" eco-bench-faults
 signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
 
 # Own checks on bad inputs, and the reset check on the lane's RTL
