@@ -62,9 +62,10 @@ def def_outlines(path, sizes):
     return db.Box(*map(int, die.groups())), outlines
 
 
-def quiet_wires(path, outlines, ports):
+def quiet_wires(path, outlines, ports, kept_names=()):
     """Routed segments of the clock nets and of the buffer trees that the named ports drive, by layer, as centre
-    lines in database units. Fill keeps further from these, since their delay is set by their wires."""
+    lines in database units. Fill keeps further from these, since their delay is set by their wires. The segments
+    of the kept nets come back apart, by layer too."""
     text = open(path).read()
     section = text[text.index("\nNETS "):text.index("\nEND NETS")]
     masters = {name.replace("\\", ""): master for name, master, _ in outlines}
@@ -99,13 +100,25 @@ def quiet_wires(path, outlines, ports):
             output = "X" if re.fullmatch(r"sg13g2_buf_\d+", master) else "Y" if re.fullmatch(r"sg13g2_inv_\d+", master) else None
             if output and pin == "A" and (inst, output) in driven:
                 frontier.append(driven[(inst, output)])
+    lines = net_lines(nets, quiet)
+
+    # Kept nets by their names in the timer, which drops the DEF's escapes
+    plain = {name.replace("\\", ""): name for name in nets}
+    missing = sorted(name for name in kept_names if name not in plain)
+    if missing:
+        sys.exit(f"fill: {len(missing)} kept nets are not in {path}, the first {missing[0]}")
+    kept = net_lines(nets, {plain[name] for name in kept_names})
+    return len(clocks), len(quiet) - len(clocks), lines, kept
+
+
+def net_lines(nets, names):
+    """The nets' segments by layer, each widened to the layer's widest wire."""
     lines = {}
-    for net in quiet:
-        # A net's segments, widened to the layer's widest wire
+    for net in names:
         for layer, (x1, y1), (x2, y2) in nets[net][1]:
             box = db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
             lines.setdefault(layer, db.Region()).insert(box.enlarged(half_width(layer), half_width(layer)))
-    return len(clocks), len(quiet) - len(clocks), lines
+    return lines
 
 
 def shapes_of(layout, top, layers, skipped):
@@ -186,6 +199,9 @@ def main():
     parser.add_argument("--quiet-port", action="append", default=[],
                         help="an input whose buffer tree, like every clock net, keeps fill at --quiet-space")
     parser.add_argument("--quiet-space", type=float, default=1.0, help="space from fill to those nets' wires (um)")
+    parser.add_argument("--keep-nets", help="file of nets, one a line, whose wires keep --keep-space from fill on their "
+                        "own metal and on the metals above and below it")
+    parser.add_argument("--keep-space", type=float, default=2.0, help="space from fill to the kept nets' wires (um)")
     parser.add_argument("--layers", default=",".join(["Activ"] + list(METALS)), help="layers to fill, comma-separated")
     parser.add_argument("--wire-space", action="append", default=[], metavar="LAYER:SPACE",
                         help="space from fill to every shape of the level's own on LAYER (um), where above the kit's")
@@ -233,9 +249,17 @@ def main():
     skipped = [layout.cell(master).cell_index() for master in block_masters | drawn_masters if layout.has_cell(master)]
     print(f"fill: {top.name}, {len(outlines)} components, of which "
           + ", ".join(f"{kept_out[metal].count()} keep {metal}" for metal in METALS) + " free of fill")
-    clock_nets, tree_nets, quiet = quiet_wires(args.def_file, outlines, args.quiet_port)
+    kept_names = set()
+    if args.keep_nets:
+        if not os.path.isfile(args.keep_nets):
+            sys.exit(f"fill: {args.keep_nets} is missing")
+        kept_names = {line.strip() for line in open(args.keep_nets) if line.strip() and not line.startswith("#")}
+    clock_nets, tree_nets, quiet, kept = quiet_wires(args.def_file, outlines, args.quiet_port, kept_names)
     print(f"fill: {clock_nets} clock nets and {tree_nets} nets of {', '.join(args.quiet_port) or 'no port'} kept "
           f"{args.quiet_space} um from fill")
+    if args.keep_nets:
+        print(f"fill: {len(kept_names)} nets of {args.keep_nets} kept {args.keep_space} um from fill on their metals "
+              f"and the metals next to them")
 
     wire_spaces = {}
     for entry in args.wire_space:
@@ -308,6 +332,11 @@ def main():
         # The wires grow by a further half width, which covers the clock tree's wider rule
         if metal in quiet:
             free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
+        # Fill beside, above or below a kept wire would load it
+        order = list(METALS)
+        for neighbour in order[max(order.index(metal) - 1, 0):order.index(metal) + 2]:
+            if neighbour in kept:
+                free -= kept[neighbour].sized(um(args.keep_space) + half_width(neighbour))
         free -= shapes_of(layout, top, [(TRANS, 0)], skipped).sized(um(rules[prefix + "d"]))
         width, height = um(rules[prefix + "size_x"]), um(rules[prefix + "size_y"])
         if (width > height) == VERTICAL[metal]:

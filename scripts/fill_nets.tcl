@@ -1,0 +1,66 @@
+# Nets of the final layout's paths with little slack in one sign-off mode (FILL_MODE), which the metal fill keeps clear of
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/$level/backend_settings.tcl
+
+set mode $::env(FILL_MODE)
+if {$mode ni {func shift}} {
+  error "fill nets: unknown mode $mode"
+}
+set setup_limit $::env(FILL_SETUP_SLACK)
+set hold_limit $::env(FILL_HOLD_SLACK)
+
+set ::clock_tree_built 1
+load_corners final
+
+# The mode's own constraints in place of the flow's, which the first set_mode clears
+set_mode $mode
+set ::env(MODE) $mode
+read_sdc $flow_dir/../constraints/$design.sdc
+
+# The finish stage's extraction, without fill
+foreach corner [dict keys $corner_libraries] {
+  set spef $build_dir/final_[dict get $corner_rc $corner].spef
+  if {![file exists $spef]} {
+    error "fill nets: $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Every net on a path under the limit, up to ten paths an endpoint
+set nets [dict create]
+set lines {}
+foreach corner [dict keys $corner_libraries] {
+  foreach {side label limit} [list max setup $setup_limit min hold $hold_limit] {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+      -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $limit]
+    foreach end $ends {
+      set path_nets {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          set name [get_full_name $net]
+          if {$name ni $path_nets} {
+            lappend path_nets $name
+          }
+          dict set nets $name 1
+        }
+      }
+      lappend lines [format "%s %s %s slack %.3f from %s to %s nets %d" $mode $corner $label [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] [llength $path_nets]]
+    }
+    puts [format "fill nets: %s %s %s, %d paths under %s ns" $mode $corner $label [llength $ends] $limit]
+  }
+}
+
+set handle [open $report_dir/fill_nets.$mode.rpt w]
+puts $handle [join $lines "\n"]
+close $handle
+set handle [open $build_dir/fill_nets.$mode.txt w]
+foreach name [lsort [dict keys $nets]] {
+  puts $handle $name
+}
+close $handle
+puts "fill nets: $mode, [dict size $nets] nets on [llength $lines] paths"
