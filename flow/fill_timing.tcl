@@ -1,22 +1,28 @@
-# Timing of the filled layout: the level's own metal fill joins the final database as a grounded net, so that the
-# extraction counts its coupling in full, and both corners are timed on that extraction
+# Timing of the filled layout in one sign-off mode (FILL_MODE): the level's own metal fill joins the final database
+# as a grounded net, so that the extraction counts its coupling in full, and both corners are timed on that extraction
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/$level/backend_settings.tcl
 
+set mode $::env(FILL_MODE)
+if {$mode ni {func shift}} {
+  error "fill timing: unknown mode $mode"
+}
+
 set ::clock_tree_built 1
 load_corners final
 
-# The functional mode, as sign-off times it: the flow's own mode leaves scan_en free, which times scan
-# enables that sign-off holds constant
-set ::env(MODE) func
+# The mode's own constraints, as sign-off times it. The flow's mode leaves scan_en free, which times scan enables
+# that sign-off holds constant, so the first set_mode clears it.
+set_mode $mode
+set ::env(MODE) $mode
 read_sdc $flow_dir/../constraints/$design.sdc
 source $platform/setRC.tcl
 
 # The same layout without fill, extracted the same way, for the comparison
-read_corner_parasitics unfilled
-report_corners unfilled
+read_corner_parasitics unfilled.$mode
+report_corners unfilled.$mode
 with_output_to_variable unfilled_text {
   foreach corner [dict keys $corner_libraries] {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3
@@ -44,17 +50,17 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "fill timing: $count fill rectangles on [dict keys $layers]"
 
-read_corner_parasitics filled
-report_corners filled
+read_corner_parasitics filled.$mode
+report_corners filled.$mode
 with_output_to_variable text {
   foreach corner [dict keys $corner_libraries] {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3
     report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3
   }
 }
-set handle [open $report_dir/filled.timing.rpt w]
+set handle [open $report_dir/filled.$mode.timing.rpt w]
 puts $handle $text
 close $handle
-set handle [open $report_dir/unfilled.timing.rpt w]
+set handle [open $report_dir/unfilled.$mode.timing.rpt w]
 puts $handle $unfilled_text
 close $handle
