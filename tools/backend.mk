@@ -81,12 +81,40 @@ KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 LANE_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(LANE_SRAM))
 
-$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py tools/backend.mk $(KIT_RULES) $(LANE_FILL_LEFS)))
+# Nets of every path whose slack in the final layout, without fill, is under FILL_SETUP_SLACK or FILL_HOLD_SLACK at
+# either corner in either sign-off mode (scripts/fill_nets.tcl). Fill keeps FILL_KEEP_SPACE from their wires, on
+# their own metal and the metals above and below, so those paths keep the timing that they were closed with.
+FILL_SETUP_SLACK := 1.0
+FILL_HOLD_SLACK := 0.1
+FILL_KEEP_SPACE := 2
+FILL_MODES := func shift
+
+# One session of a fill script on the lane's final database: $(1) script, $(2) mode
+define lane_fill_session
+	mkdir -p $(LANE)/logs $(LANE)/reports
+	LEVEL=rcmc_lane BUILD_DIR=$(LANE) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) FILL_MODE=$(2) \
+	FILL_SETUP_SLACK=$(FILL_SETUP_SLACK) FILL_HOLD_SLACK=$(FILL_HOLD_SLACK) FILL_BOXES=$(LANE)/fill_boxes.txt \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(LANE)/logs/$(notdir $(basename $(1)))_$(2).log $(1) \
+	  > /dev/null 2>&1 || { tail -40 $(LANE)/logs/$(notdir $(basename $(1)))_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(LANE)/fill_nets.$(mode).txt,$(LANE)/final.odb scripts/fill_nets.tcl \
+  tools/backend.mk $(LANE_BACKEND))))
+$(LANE)/fill_nets.%.txt:
+	$(call lane_fill_session,scripts/fill_nets.tcl,$*)
+	grep '^fill nets: ' $(LANE)/logs/fill_nets_$*.log
+
+$(LANE)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(LANE)/fill_nets.$(mode).txt)
+	sort -u $^ > $@
+
+$(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def $(LANE)/fill_nets.txt scripts/fill.py tools/backend.mk \
+  $(KIT_RULES) $(LANE_FILL_LEFS)))
 $(LANE)/final.gds:
 	mkdir -p $(LANE)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
 	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block-drawn 'RM_IHPSG13_.*' --quiet-port rst_n \
 	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --keep-bands TopMetal2:22.26:47.88:16 \
+	  --keep-nets $(LANE)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
 	  --out $@ > $(LANE)/logs/fill.log 2>&1 \
 	  || { tail -20 $(LANE)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(LANE)/logs/fill.log
@@ -95,18 +123,46 @@ $(eval $(call stamped,$(LANE)/final.png,$(LANE)/final.gds scripts/layout_picture
 $(LANE)/final.png:
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(LANE)/final.gds --out $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
 
-# Timing of the filled lane: its own metal fill joins the final database as a grounded net, and both corners are
-# timed on a new extraction (flow/fill_timing.tcl), in reports/filled.corners.rpt and filled.timing.rpt
-.PHONY: fill-timing-lane
+# Timing of the filled lane: its own metal fill joins the final database as a grounded net, and both corners of each
+# sign-off mode are timed on a new extraction (flow/fill_timing.tcl), in reports/filled.MODE.corners.rpt and
+# filled.MODE.timing.rpt. The check fails on any negative slack and on a missing figure.
+.PHONY: fill-timing-lane fill-timing-selftest
 
-fill-timing-lane: $(LANE)/reports/filled.corners.rpt
+fill-timing-lane: $(foreach mode,$(FILL_MODES),$(LANE)/reports/filled.$(mode).corners.rpt) scripts/check_fill_timing.py
+	$(RUN_CHECK) "fill timing" $(LANE)/logs/fill_timing_check.log \
+	  $(PYTHON) scripts/check_fill_timing.py $(filter %.rpt,$^) $(foreach mode,$(FILL_MODES),--mode $(mode))
 
-$(eval $(call stamped,$(LANE)/reports/filled.corners.rpt,$(LANE)/final.gds $(LANE)/final.odb scripts/fill_boxes.py flow/fill_timing.tcl $(LANE_BACKEND)))
-$(LANE)/reports/filled.corners.rpt: export FILL_BOXES := $(LANE)/fill_boxes.txt
-$(LANE)/reports/filled.corners.rpt:
-	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(LANE)/final.gds --out $(LANE)/fill_boxes.txt
-	$(call layout_stage,rcmc_lane,flow/fill_timing.tcl)
+$(eval $(call stamped,$(LANE)/fill_boxes.txt,$(LANE)/final.gds scripts/fill_boxes.py))
+$(LANE)/fill_boxes.txt:
+	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(LANE)/final.gds --out $@
+
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(LANE)/reports/filled.$(mode).corners.rpt,$(LANE)/fill_boxes.txt $(LANE)/final.odb \
+  flow/fill_timing.tcl $(LANE_BACKEND))))
+$(LANE)/reports/filled.%.corners.rpt:
+	$(call lane_fill_session,flow/fill_timing.tcl,$*)
 	cat $@
+
+# The check must pass a clean pair of reports and fail a negative figure, a missing corner and an unread line
+FILL_TIMING_CASE := tests/cases/fill_timing
+FILL_TIMING_DIR := $(BUILD)/fill_timing_selftest
+
+fill-timing-selftest: scripts/check_fill_timing.py
+	$(RUN_CHECK) "fill timing" $(FILL_TIMING_DIR)/good.log $(PYTHON) scripts/check_fill_timing.py \
+	  $(FILL_TIMING_CASE)/good.func.rpt $(FILL_TIMING_CASE)/good.shift.rpt --mode func --mode shift
+	$(RUN_CHECK) "fill timing" $(FILL_TIMING_DIR)/negative.log $(PYTHON) scripts/check_fill_timing.py \
+	  $(FILL_TIMING_CASE)/negative.func.rpt $(FILL_TIMING_CASE)/good.shift.rpt --mode func --mode shift; test $$? -eq 1
+	grep -q 'fill timing: func slow setup WNS -0.021 TNS -0.020 ends 1' $(FILL_TIMING_DIR)/negative.log
+	$(RUN_CHECK) "fill timing" $(FILL_TIMING_DIR)/hold.log $(PYTHON) scripts/check_fill_timing.py \
+	  $(FILL_TIMING_CASE)/good.func.rpt $(FILL_TIMING_CASE)/hold.shift.rpt --mode func --mode shift; test $$? -eq 1
+	grep -q 'fill timing: shift fast hold WNS -0.004 TNS -0.007 ends 2' $(FILL_TIMING_DIR)/hold.log
+	$(RUN_CHECK) "fill timing" $(FILL_TIMING_DIR)/missing.log $(PYTHON) scripts/check_fill_timing.py \
+	  $(FILL_TIMING_CASE)/good.func.rpt --mode func --mode shift; test $$? -eq 1
+	grep -q 'fill timing: no shift fast hold figure' $(FILL_TIMING_DIR)/missing.log
+	$(RUN_CHECK) "fill timing" $(FILL_TIMING_DIR)/broken.log $(PYTHON) scripts/check_fill_timing.py \
+	  $(FILL_TIMING_CASE)/broken.func.rpt $(FILL_TIMING_CASE)/good.shift.rpt --mode func --mode shift; test $$? -eq 1
+	grep -q 'broken.func.rpt line 2 is not read' $(FILL_TIMING_DIR)/broken.log
+	grep -q 'broken.func.rpt line 4 has no figure' $(FILL_TIMING_DIR)/broken.log
+	@echo "fill timing self-test: the clean case passed, the negative, missing and broken ones failed as expected"
 
 # Sign-off of the lane: the whole run, and the timing and electrical checks alone between layouts
 .PHONY: signoff-lane signoff-timing-lane
