@@ -49,6 +49,7 @@ step checks_selftest make checks-selftest
 step scan_enable_selftest make THREADS="$THREADS" scan-enable-selftest
 step current_density_selftest make current-density-selftest
 step spare_map_selftest make spare-map-selftest
+step fill_timing_selftest make fill-timing-selftest
 step xprop_lane make xprop-lane
 
 # Library, synthesis, audit
