@@ -30,6 +30,7 @@ foreach corner [dict keys $corner_libraries] {
 
 # Every net on a path under the limit, up to ten paths an endpoint
 set nets [dict create]
+set by_check [dict create setup {} hold {}]
 set lines {}
 foreach corner [dict keys $corner_libraries] {
   foreach {side label limit} [list max setup $setup_limit min hold $hold_limit] {
@@ -46,6 +47,7 @@ foreach corner [dict keys $corner_libraries] {
             lappend path_nets $name
           }
           dict set nets $name 1
+          dict set by_check $label $name 1
         }
       }
       lappend lines [format "%s %s %s slack %.3f from %s to %s nets %d" $mode $corner $label [get_property $end slack] \
@@ -63,4 +65,5 @@ foreach name [lsort [dict keys $nets]] {
   puts $handle $name
 }
 close $handle
-puts "fill nets: $mode, [dict size $nets] nets on [llength $lines] paths"
+puts [format "fill nets: %s, %d nets on %d paths, %d of them on setup paths and %d on hold paths" $mode [dict size $nets] \
+  [llength $lines] [dict size [dict get $by_check setup]] [dict size [dict get $by_check hold]]]
