@@ -178,6 +178,46 @@ def drop_crowded(top, layer, space):
     return len(doomed)
 
 
+def density_windows(die, size, step):
+    """The kit's density windows over the die: a grid from the lower left corner, and a row and a column flush
+    with the upper and right edges where the grid falls short of them, each clipped to the die."""
+    def starts(low, high):
+        count = max(1 + (high - low - size) // step, 1)
+        points = [low + index * step for index in range(count)]
+        if high - low > size + (count - 1) * step:
+            points.append(high - size)
+        return points
+    return [db.Box(x, y, x + size, y + size) & die for x in starts(die.left, die.right) for y in starts(die.bottom, die.top)]
+
+
+def short_windows(top, drawing, fill_layer, windows, zone, minimum):
+    """The windows that the zone touches in which the layer, as drawn and filled so far, covers less than minimum."""
+    short = db.Region()
+    for window in windows:
+        area = db.Region(window)
+        if (zone & area).is_empty():
+            continue
+        # The top cell's own shapes and the fill give a lower bound, which settles most windows without
+        # flattening the cells below
+        covered = db.Region(top.begin_shapes_rec_touching(fill_layer, window))
+        own = top.begin_shapes_rec_touching(drawing, window)
+        own.max_depth = 0
+        covered.insert(own)
+        if (covered & area).area() >= minimum * window.area():
+            continue
+        covered.insert(top.begin_shapes_rec_touching(drawing, window))
+        if (covered & area).area() < minimum * window.area():
+            short.insert(window)
+    return short
+
+
+def unplace(layout, top, cells):
+    indexes = {cell.cell_index() for cell in cells}
+    for instance in [instance for instance in top.each_inst() if instance.cell_index in indexes]:
+        instance.delete()
+    layout.delete_cells(list(indexes))
+
+
 def half_width(metal):
     """Half the widest wire that the level draws on a layer, in database units."""
     return 820 if metal.startswith("TopMetal") else 100
@@ -334,10 +374,14 @@ def main():
             free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
         # Fill beside, above or below a kept wire would load it
         order = list(METALS)
+        zone = db.Region()
         for neighbour in order[max(order.index(metal) - 1, 0):order.index(metal) + 2]:
             if neighbour in kept:
-                free -= kept[neighbour].sized(um(args.keep_space) + half_width(neighbour))
+                zone += kept[neighbour].sized(um(args.keep_space) + half_width(neighbour))
         free -= shapes_of(layout, top, [(TRANS, 0)], skipped).sized(um(rules[prefix + "d"]))
+        unkept = free
+        if not zone.is_empty():
+            free = unkept - zone
         width, height = um(rules[prefix + "size_x"]), um(rules[prefix + "size_y"])
         if (width > height) == VERTICAL[metal]:
             width, height = height, width
@@ -348,13 +392,32 @@ def main():
             space = um(rules["MFil_b"])
             passes = [(db.Box(0, 0, width, height), space), (db.Box(0, 0, 2000, 2000), space), (db.Box(0, 0, 1000, 1000), space)]
         spacings.append(((number, FILL), space))
-        placed, area = 0, 0
-        for step, (box, space) in enumerate(passes):
-            cell = fill_cell(layout, f"{top.name}_fill_{metal}_{step}", [((number, FILL), box)])
-            cells.append(cell)
-            free = fill(top, free, cell, box, space)
-            count = placements(cell)
-            placed, area = placed + count, area + count * box.area() * 1e-6
+
+        def place(free):
+            made, placed, area = [], 0, 0
+            for step, (box, space) in enumerate(passes):
+                cell = fill_cell(layout, f"{top.name}_fill_{metal}_{step}", [((number, FILL), box)])
+                made.append(cell)
+                free = fill(top, free, cell, box, space)
+                count = placements(cell)
+                placed, area = placed + count, area + count * box.area() * 1e-6
+            return made, placed, area
+
+        made, placed, area = place(free)
+
+        # A kept zone goes back to fill in every density window that it would leave within half a percent of
+        # MFil.h, since boxes dropped as crowded later take a little more. Metal1 is left to the density deck:
+        # flattening the cells' Metal1 in every window took ten minutes at the top.
+        if not zone.is_empty() and metal in ("Metal2", "Metal3", "Metal4", "Metal5"):
+            windows = density_windows(die, um(rules["MFil_h_w"]), um(rules["MFil_h_w"]) // 2)
+            short = short_windows(top, layout.layer(number, DRAWING), layout.layer(number, FILL), windows, zone,
+                                  rules["MFil_h"] + 0.005)
+            if not short.is_empty():
+                unplace(layout, top, made)
+                made, placed, area = place(unkept - (zone - short))
+                print(f"fill: {metal} fills the kept zones of {short.count()} density windows "
+                      f"({', '.join(f'{box.left // 1000},{box.bottom // 1000}' for box in (polygon.bbox() for polygon in short.each()))})")
+        cells += made
         report.append((metal, placed, area, time.time() - started))
 
     flatten(layout, top, cells)

@@ -28,7 +28,42 @@ foreach corner [dict keys $corner_libraries] {
   read_spef -corner $corner $spef
 }
 
-# Every net on a path under the limit, up to ten paths an endpoint
+# A setup path's data nets. Fill on a hold path's data nets only adds to its hold slack, so a hold path gives the
+# nets of the clock branches that its launch and capture registers do not share, whose delays set its skew, and
+# from a port only the capture register's own clock net.
+proc path_pins {end label} {
+  set data {}
+  foreach point [get_property $end points] {
+    lappend data [get_full_name [get_property $point pin]] [get_property $point pin]
+  }
+  if {$label eq "setup"} {
+    return [dict values $data]
+  }
+  set launch {}
+  foreach pin [[$end path] pins] {
+    if {![dict exists $data [get_full_name $pin]]} {
+      dict set launch [get_full_name $pin] $pin
+    }
+  }
+  set capture {}
+  foreach pin [[$end target_clk_path] pins] {
+    dict set capture [get_full_name $pin] $pin
+  }
+  if {![dict size $launch]} {
+    return [list [lindex [dict values $capture] 0]]
+  }
+  set branches {}
+  foreach {one other} [list $launch $capture $capture $launch] {
+    dict for {name pin} $one {
+      if {![dict exists $other $name] && [get_property $pin direction] eq "output"} {
+        lappend branches $pin
+      }
+    }
+  }
+  return $branches
+}
+
+# Every net that such a path under the limit gives, up to ten paths an endpoint
 set nets [dict create]
 set by_check [dict create setup {} hold {}]
 set lines {}
@@ -38,8 +73,7 @@ foreach corner [dict keys $corner_libraries] {
       -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $limit]
     foreach end $ends {
       set path_nets {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
+      foreach pin [path_pins $end $label] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} {
           set name [get_full_name $net]
