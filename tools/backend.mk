@@ -82,8 +82,9 @@ KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2
 LANE_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(LANE_SRAM))
 
 # Nets of every path whose slack in the final layout, without fill, is under FILL_SETUP_SLACK or FILL_HOLD_SLACK at
-# either corner in either sign-off mode (scripts/fill_nets.tcl). Fill keeps FILL_KEEP_SPACE from their wires, on
-# their own metal and the metals above and below, so those paths keep the timing that they were closed with.
+# either corner in either sign-off mode (scripts/fill_nets.tcl): a setup path's data nets, and the clock branches
+# that a hold path's registers do not share. Fill keeps FILL_KEEP_SPACE from their wires, on their own metal and
+# the metals above and below, so those paths keep about the timing that they were closed with (runs/fill_2.rst).
 FILL_SETUP_SLACK := 1.0
 FILL_HOLD_SLACK := 0.1
 FILL_KEEP_SPACE := 2
