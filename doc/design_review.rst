@@ -466,7 +466,10 @@ or the RTL.
      - Fill beside the top's long nets from the west strip across the lane column.
      - Extracted as a grounded net, the fill took the top's slow setup in the functional mode
        from +0.752 to -0.219 ns, on mapper paths that drive 1.8 mm wires.
-     - Made in part: the top's fill keeps 1 um from its own wires on Metal2 and Metal3 and 2 um on
-       Metal4 to TopMetal1 (2 um on every layer broke two density windows), and the bound is
-       -0.021 ns on one end. A floating fill couples less, which was not extracted.
-     - ``make fill-timing-top``, runs/fill_1.rst
+     - Made: the top's fill keeps 1 um from its own wires on Metal2 and Metal3 and 2 um on
+       Metal4 to TopMetal1 (2 um on every layer broke two density windows), and 2 um from the nets
+       of every path under 1.0 ns of setup or 0.1 ns of hold slack on their metals and the metals
+       above and below. The bound is +0.650 ns. A floating fill couples less, which was not
+       extracted.
+     - ``make fill-timing-top``, which fails on any negative slack, runs/fill_1.rst and
+       runs/fill_2.rst

@@ -788,15 +788,24 @@ grid gives (50%). The integration notes say how the chip takes the corner's fill
 
 The fill adds coupling to every net beside it. Every clock net and the lane's ``rst_n`` tree keep
 1 um from it, and at the top every wire keeps 1 um on Metal2 and Metal3 and 2 um on Metal4 to
-TopMetal1, which the top's free area can spare. Drawn into the final database as a grounded net and extracted with the flow's rules, the fill
-takes the functional mode's slow setup from +0.544 to +0.216 ns in the lane and from +0.752 to
--0.021 ns at the top (one end, a mapper path that drives a 1.8 mm wire), and the fast hold from
-+0.070 to +0.063 and +0.057 ns. Grounded fill couples more than floating fill, so these are upper
-bounds, and sign-off reads +1.041 and +0.967 ns on the same layouts without fill. ``make
-fill-timing-lane`` and ``make fill-timing-top`` repeat them in ``reports/unfilled.corners.rpt`` and
-``reports/filled.corners.rpt`` of each level (runs/, fill 1).
+TopMetal1, which the top's free area can spare. Every path with less than 1.0 ns of setup slack
+or 0.1 ns of hold slack in the final layout without fill, at either corner and in either mode,
+keeps fill 2 um from some of its nets, on their own metal and on the metals above and below: a
+setup path its data nets, a hold path the clock branches that its launch and capture registers do
+not share. No path lost more than 0.81 ns of setup or 0.08 ns of hold to the fill without that
+rule, so a path above those limits keeps positive slack. Make lists the nets from the final
+database of each build (963 in the lane and 272 at the top on the release 1.2 layouts). Where
+these zones would leave an 800 um window of Metal2 to Metal5 under 25.5%, that window is filled
+as before. Drawn into the final database as a grounded net and extracted with the flow's rules,
+the fill takes the functional mode's slow setup from +0.544 to +0.533 ns in the lane and from
++0.752 to +0.650 ns at the top. The fast hold stays at +0.070 ns in the lane and goes from +0.070
+to +0.064 ns at the top. Grounded fill couples more than floating fill, so these are upper bounds,
+and sign-off reads +1.041 and +0.967 ns on the same layouts without fill. ``make
+fill-timing-lane`` and ``make fill-timing-top`` time both modes, write
+``reports/unfilled.MODE.corners.rpt`` and ``reports/filled.MODE.corners.rpt`` of each level, and
+fail on any negative filled slack (runs/, fill 2).
 
-.. list-table:: Density of the filled release 1.2 layouts (the kit's density deck, runs/, fill 1)
+.. list-table:: Density of the filled release 1.2 layouts (the kit's density deck, runs/, fill 2)
    :header-rows: 1
 
    * - layer
@@ -817,42 +826,43 @@ fill-timing-lane`` and ``make fill-timing-top`` repeat them in ``reports/unfille
    * - Metal1
      - 35 to 60%
      - 26.35%
-     - 46.09%
-     - 45.87%
+     - 45.53%
+     - 45.58%
    * - Metal2
      - 35 to 60%
      - 11.75%
-     - 36.70%
-     - 38.43%
+     - 35.67%
+     - 37.84%
    * - Metal3
      - 35 to 60%
      - 13.17%
-     - 40.98%
-     - 41.08%
+     - 38.95%
+     - 39.74%
    * - Metal4
      - 35 to 60%
      - 9.66%
-     - 51.57%
-     - 46.36%
+     - 46.85%
+     - 43.68%
    * - Metal5
      - 35 to 60%
      - 9.51%
-     - 55.15%
-     - 46.54%
+     - 53.36%
+     - 45.11%
    * - TopMetal1
      - 25 to 70%
      - 7.14%
-     - 44.87%
-     - 40.24%
+     - 41.32%
+     - 38.32%
    * - TopMetal2
      - 25 to 70%
      - 0.00%
      - 31.41%
-     - 52.38%
+     - 51.76%
 
-Every 800 x 800 um window meets its own minimum at both levels too. The top's Metal2 and Metal3
-windows over the crossbar strip are the tightest: with 2 um from every wire they fell under 25%,
-so the top keeps 1 um from its wires on those two layers.
+Every 800 x 800 um window meets its own minimum at both levels too. The windows over the crossbar
+strip are the tightest. With 2 um from every wire the top's Metal2 and Metal3 fell under 25% there,
+so the top keeps 1 um from its wires on those two layers, and its Metal4 window at (2,000, 1,600)
+um holds 25.05%, since the kept zones there are filled as before.
 
 Sizes
 -----

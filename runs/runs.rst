@@ -469,3 +469,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 454,330 (lane), 823,511 (top)
      - release_3.rst
+   * - fill 2 (fill kept clear of the nets of paths under 1.0 ns setup or 0.1 ns hold slack)
+     - 201fb7d
+     - filled GDS of both levels on the release 1.2 layouts; flow timing with the fill extracted as
+       grounded metal, functional and shift modes
+     - +0.533 (lane), +0.650 (top), flow's extraction with fill
+     - 0
+     - +0.070 (lane), +0.064 (top), flow's extraction with fill
+     - n/a
+     - 0: density deck clean at both levels, lane DRC of sign-off passes
+     - 454,330 (lane), 823,511 (top)
+     - fill_2.rst
