@@ -108,8 +108,7 @@ Timing
 ``make fill-timing-lane`` and ``make fill-timing-top`` now run ``flow/fill_timing.tcl`` once a
 mode (``FILL_MODE``), each with the flow's constraints cleared by ``set_mode`` and the mode's own
 read in their place, and ``scripts/check_fill_timing.py`` fails the target on any negative WNS or
-TNS, and on a missing corner, check or mode. The before column is the release 1.2 fill timed by
-the same script, and matches runs/fill_1.rst in the functional mode.
+TNS, and on a missing corner, check or mode.
 
 .. list-table:: Worst slack (ns), flow's extraction, grounded fill, TNS 0 wherever not given
    :header-rows: 1
