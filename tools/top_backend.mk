@@ -66,25 +66,26 @@ $(TOP_HANDOFF)/merged.gds:
 TOP_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef
 
 # Nets of the top's paths with little slack, kept clear as the lane's (FILL_SETUP_SLACK, tools/backend.mk)
-top_fill_environment = FILL_MODE=$(1) FILL_SETUP_SLACK=$(FILL_SETUP_SLACK) FILL_HOLD_SLACK=$(FILL_HOLD_SLACK) FILL_BOXES=$(TOP)/fill_boxes.txt
+# They are read from release 1.3's changed database (tools/top_change.mk).
+top_fill_environment = FILL_MODE=$(1) FILL_SETUP_SLACK=$(FILL_SETUP_SLACK) FILL_HOLD_SLACK=$(FILL_HOLD_SLACK) FILL_BOXES=$(TOP_CHANGE)/fill_boxes.txt
 
-$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP)/fill_nets.$(mode).txt,$(TOP)/final.odb scripts/fill_nets.tcl \
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP_CHANGE)/fill_nets.$(mode).txt,$(TOP_CHANGE)/final.odb scripts/fill_nets.tcl \
   tools/backend.mk $(TOP_BACKEND))))
-$(TOP)/fill_nets.%.txt:
-	$(call top_stage,scripts/fill_nets.tcl,fill_nets_$*,$(call top_fill_environment,$*))
-	grep '^fill nets: ' $(TOP)/logs/fill_nets_$*.log
+$(TOP_CHANGE)/fill_nets.%.txt:
+	$(call change_stage,scripts/fill_nets.tcl,fill_nets_$*,$(call top_fill_environment,$*))
+	grep '^fill nets: ' $(TOP_CHANGE)/logs/fill_nets_$*.log
 
-$(TOP)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(TOP)/fill_nets.$(mode).txt)
+$(TOP_CHANGE)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(TOP_CHANGE)/fill_nets.$(mode).txt)
 	sort -u $^ > $@
 
-$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def $(TOP)/fill_nets.txt scripts/fill.py \
+$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def $(TOP_CHANGE)/fill_nets.txt scripts/fill.py \
   tools/backend.mk tools/top_backend.mk $(KIT_RULES) $(TOP_FILL_LEFS)))
 $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
 	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
 	  --wire-space Metal2:1 --wire-space Metal3:1 --wire-space Metal4:2 --wire-space Metal5:2 --wire-space TopMetal1:2 \
-	  --keep-nets $(TOP)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
+	  --keep-nets $(TOP_CHANGE)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
 	  --out $@ > $(TOP)/logs/fill.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(TOP)/logs/fill.log
@@ -97,18 +98,18 @@ $(TOP_HANDOFF)/final.png:
 # leave their own fill out.
 .PHONY: fill-timing-top
 
-fill-timing-top: $(foreach mode,$(FILL_MODES),$(TOP)/reports/filled.$(mode).corners.rpt) scripts/check_fill_timing.py
-	$(RUN_CHECK) "fill timing" $(TOP)/logs/fill_timing_check.log \
+fill-timing-top: $(foreach mode,$(FILL_MODES),$(TOP_CHANGE)/reports/filled.$(mode).corners.rpt) scripts/check_fill_timing.py
+	$(RUN_CHECK) "fill timing" $(TOP_CHANGE)/logs/fill_timing_check.log \
 	  $(PYTHON) scripts/check_fill_timing.py $(filter %.rpt,$^) $(foreach mode,$(FILL_MODES),--mode $(mode))
 
-$(eval $(call stamped,$(TOP)/fill_boxes.txt,$(TOP_HANDOFF)/final.gds scripts/fill_boxes.py))
-$(TOP)/fill_boxes.txt:
+$(eval $(call stamped,$(TOP_CHANGE)/fill_boxes.txt,$(TOP_HANDOFF)/final.gds scripts/fill_boxes.py))
+$(TOP_CHANGE)/fill_boxes.txt:
 	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(TOP_HANDOFF)/final.gds --out $@
 
-$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP)/reports/filled.$(mode).corners.rpt,$(TOP)/fill_boxes.txt $(TOP)/final.odb \
-  flow/fill_timing.tcl $(TOP_BACKEND))))
-$(TOP)/reports/filled.%.corners.rpt:
-	$(call top_stage,flow/fill_timing.tcl,fill_timing_$*,$(call top_fill_environment,$*))
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP_CHANGE)/reports/filled.$(mode).corners.rpt,$(TOP_CHANGE)/fill_boxes.txt \
+  $(TOP_CHANGE)/final.odb flow/fill_timing.tcl $(TOP_BACKEND))))
+$(TOP_CHANGE)/reports/filled.%.corners.rpt:
+	$(call change_stage,flow/fill_timing.tcl,fill_timing_$*,$(call top_fill_environment,$*))
 	cat $@
 
 # Sign-off of the top: the whole run, and the timing and electrical checks alone between layouts

@@ -33,3 +33,11 @@ $(TOP_CHANGE)/final.odb:
 	grep '^change: ' $(TOP_CHANGE)/logs/change.log
 
 $(TOP_CHANGE)/final.def $(TOP_CHANGE)/final.v $(TOP_CHANGE)/final.sdc $(TOP_CHANGE)/final.spef: $(TOP_CHANGE)/final.odb ;
+
+# A stage on the changed database, as top_stage runs one on release 1.2's
+define change_stage
+	mkdir -p $(TOP_CHANGE)/logs $(TOP_CHANGE)/reports
+	LEVEL=top BUILD_DIR=$(TOP_CHANGE) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) TOP_NETLIST=$(TOP_NETLIST) $(3) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(TOP_CHANGE)/logs/$(2).log $(1) \
+	  > /dev/null 2>&1 || { tail -40 $(TOP_CHANGE)/logs/$(2).log; exit 1; }
+endef
