@@ -275,8 +275,8 @@ XOR_REPORT ?= $(BUILD)/base_layer_xor/$(CELL).rpt
 base-layer-xor:
 	@test -n "$(OLD_GDS)" && test -n "$(NEW_GDS)" && test -n "$(CELL)" || \
 	  { echo "base layer XOR: FAIL, OLD_GDS, NEW_GDS and CELL must be given"; exit 1; }
-	timeout 900 $(KLAYOUT_PYTHON) scripts/base_layer_xor.py $(OLD_GDS) $(NEW_GDS) --cell $(CELL) \
-	  --threads $(THREADS) --report $(XOR_REPORT)
+	timeout 1800 $(KLAYOUT_PYTHON) scripts/base_layer_xor.py $(OLD_GDS) $(NEW_GDS) --cell $(CELL) \
+	  --threads $(THREADS) --report $(XOR_REPORT) $(XOR_OPTIONS)
 
 # The XOR must pass a copy and a change of the metals alone, and fail a cell moved by one site, at the top and
 # inside a placed block, a fill square taken out, a renamed text, an added layer, a wider outline, a missing
@@ -476,5 +476,7 @@ signoff-change: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds $(ECO_SRC)/design.json $(B
 .PHONY: base-layers
 
 base-layers: $(RELEASE_12)/rcmc_lane.gds $(RELEASE_12)/rcmc.gds $(LANE)/final.gds $(TOP_HANDOFF)/final.gds
-	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc_lane.gds NEW_GDS=$(LANE)/final.gds CELL=rcmc_lane
-	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc.gds NEW_GDS=$(TOP_HANDOFF)/final.gds CELL=rcmc
+	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc_lane.gds NEW_GDS=$(LANE)/final.gds CELL=rcmc_lane \
+	  XOR_OPTIONS=--list-metals
+	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc.gds NEW_GDS=$(TOP_HANDOFF)/final.gds CELL=rcmc \
+	  XOR_OPTIONS=--list-metals

@@ -500,3 +500,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0: density deck clean at both levels, lane DRC of sign-off passes
      - 454,330 (lane), 823,511 (top)
      - fill_2.rst
+   * - change 1 (reserved-bit rule in 29 spare cells, metal alone; release 1.2 fill)
+     - f4e777f
+     - change stage on release 1.2's final top, GDS, whole sign-off of the release 1.3 configuration
+     - +0.873 (sign-off), +0.552 (change stage's extraction)
+     - 0
+     - +0.105
+     - n/a
+     - 0
+     - 823,511 (top), no cell added, removed, moved or resized
+     - change_1.rst

@@ -211,6 +211,20 @@ def compare(args):
                      f"{verdict}")
 
     lines.append("left out as metal or via: " + " ".join(f"{layer}/{datatype}" for layer, datatype in left_out))
+
+    # Metals and vias, listed for the notes on the masks that a change makes new
+    if args.list_metals:
+        metal_pairs = {key: (old_layout, old_top, old_counts[key][0], new_layout, new_top, new_counts[key][0])
+                       for key in left_out if key in old_counts and key in new_counts}
+        metal_results = xor_deep(metal_pairs, args.threads)
+        for key in left_out:
+            label = f"{key[0]}/{key[1]}"
+            if key not in metal_pairs:
+                state = "only in the old file" if key in old_counts else "only in the new file"
+            else:
+                area = metal_results[key][0] * dbu * dbu
+                state = f"changed, XOR {area:.3f} um2" if metal_results[key][1] else "same"
+            lines.append(f"metal or via {label:<8} {names.get(key, ''):<18} {state}")
     mode = f"flat in tiles of {args.tile:g} um" if args.tiles else "hierarchical"
     lines.append(f"read {read_time:.1f} s, XOR {xor_time:.1f} s, {time.time() - start:.1f} s in all, "
                  f"{mode}, {args.threads} threads")
@@ -231,6 +245,8 @@ def main():
     parser.add_argument("--tiles", action="store_true", help="XOR flat in tiles instead of hierarchically")
     parser.add_argument("--tile", type=float, default=200.0, help="tile edge in um")
     parser.add_argument("--report", help="also write the lines to this file")
+    parser.add_argument("--list-metals", action="store_true",
+                        help="also XOR the metals and vias and list which differ, without judging them")
     args = parser.parse_args()
 
     try:
