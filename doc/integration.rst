@@ -4,9 +4,72 @@ Integration notes
 These notes are for the chip's integration team. The block is ``rcmc``, a rectangle of about
 3.6 x 2.7 mm on IHP SG13G2 with four copies of the hardened lane ``rcmc_lane`` inside. Ports,
 formats and reset behaviour are in the interface document, and the numbers below are what the chip
-around the block must respect. They describe release 1.2. Unless a section names another source,
-the figures come from the final DEFs and the hand-off views of the release 1.2 build, whose
-sign-off is recorded as make signoff 4 (runs/make_signoff_4.rst).
+around the block must respect. They describe release 1.3. Unless a section names another source,
+the figures come from the final DEFs and the hand-off views of the release 1.3 build, whose
+sign-off is recorded as make signoff 5 (runs/make_signoff_5.rst). Release 1.3 is release 1.2 with
+one functional change made in metal alone, so the sections below that describe release 1.2 hold for
+release 1.3 unless the next section says otherwise.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 keeps every base layer of release 1.2 at both levels: the same cells in the same places,
+the same front-end fill, the same outlines, pins, pin order and clock trees. A chip that placed
+release 1.2 keeps its placement and its front-end masks, and takes new metal and via masks.
+
+At the ports the block now checks the reserved bits 11:6 of every beam header, header 3 included.
+A group with a one there sets ``beam_error`` and is otherwise handled as before, so the stacks on
+the stack link are the same as release 1.2's for the same input (interface, Errors). A source that
+sets those bits on purpose must clear them for release 1.3.
+
+The change is wired into 29 spare cells of the top's west strip, clusters 11, 18, 29 and 36
+(specification, Release 1.3 change). The top's spare map in the hand-off marks them ``taken`` in its
+``state`` column, and the lane's spares are all free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - taken
+     - left
+   * - 11
+     - 8
+     - 5
+   * - 18
+     - 5
+     - 8
+   * - 29
+     - 8
+     - 5
+   * - 36
+     - 8
+     - 5
+   * - the other 44 clusters
+     - 0
+     - 13 each
+
+``make base-layers`` compares the release 1.3 GDS of each level with release 1.2's GDS, drawn again
+from release 1.2's final DEFs, and fails on any difference on the layers outside the metals and
+vias: Activ and its fill, GatPoly and its fill, Cont, pSD, NWell, DigiBnd, SRAM, TEXT, Recog.diode
+and prBoundary. Both levels pass. The same run lists the metal and via layers that differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers that differ from release 1.2
+     - layers that are the same
+   * - ``rcmc_lane``
+     - the fill of Metal1 to TopMetal1, redrawn to keep clear of nets with little slack
+       (specification, Fill)
+     - every drawn metal and via, TopMetal2's fill
+   * - ``rcmc``
+     - the wiring of Metal2 to TopMetal1 and of Via1 to TopVia1, where the change's nets run, and
+       the fill of Metal1 to TopMetal2
+     - Metal1's and TopMetal2's drawn shapes, TopVia2, and every pin and text
+
+The timing views change a little. The top's slow setup slack is 0.87 ns in sign-off, against
+0.97 ns in release 1.2, and hold and the port budgets are unchanged (Clocks and timing).
 
 Changes since release 1.1
 -------------------------
