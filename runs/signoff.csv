@@ -14,6 +14,21 @@ rcmc,setup_slack_ns,0.966729
 rcmc,synth_cells,34693
 rcmc,timed_endpoints,36376
 rcmc,wire_length_um,3.70692e+06
+rcmc_change,bench_cycles_per_beam,63.63
+rcmc_change,bench_reversed_cycles_per_beam,71.24
+rcmc_change,cell_area_um2,823511
+rcmc_change,core_area_um2,9.60941e+06
+rcmc_change,die_area_um2,9.88233e+06
+rcmc_change,excepted_endpoints,5774
+rcmc_change,exceptions,10
+rcmc_change,hold_slack_ns,0.104643
+rcmc_change,max_delays_ns,9.6
+rcmc_change,period_ns,9.6
+rcmc_change,power_mw,165.24
+rcmc_change,setup_slack_ns,0.872748
+rcmc_change,synth_cells,34658
+rcmc_change,timed_endpoints,36376
+rcmc_change,wire_length_um,3.71117e+06
 rcmc_lane,bench_cycles_per_beam,63.63
 rcmc_lane,bench_reversed_cycles_per_beam,71.24
 rcmc_lane,cell_area_um2,454335
