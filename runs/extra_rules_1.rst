@@ -166,3 +166,21 @@ Not run
 
 - The kit's density rules, which the release configurations check once fill is drawn.
 - The lanes' inside at the top, and the SRAMs in their place (see above).
+
+Release 1.3 fill
+----------------
+
+Release 1.3 draws the lane's metal fill again, kept clear of the nets of paths with little slack
+(runs/fill_2.rst). ``make drc-extra-lane`` ran once more on the lane's release 1.3 GDS (``5c6e0a4d...``,
+commit a421095's build), at 2 threads beside the top's recording sign-off:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2188 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The top's extra rules were not run on its release 1.3 GDS, whose metal fill was drawn again too.
+The run takes over half an hour and about as much memory as the whole sign-off of the top beside
+which it would have had to run, so the top's release 1.3 fill is checked by the sign-off's own
+deck with the density rules, and not by the extra rules.
