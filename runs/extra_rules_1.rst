@@ -181,6 +181,6 @@ commit a421095's build), at 2 threads beside the top's recording sign-off:
            note: density was not checked
 
 The top's extra rules were not run on its release 1.3 GDS, whose metal fill was drawn again too.
-The run takes over half an hour and about as much memory as the whole sign-off of the top beside
-which it would have had to run, so the top's release 1.3 fill is checked by the sign-off's own
-deck with the density rules, and not by the extra rules.
+Their run takes over half an hour, and it would have overlapped the whole sign-off of the top from
+a clean checkout on the same machine, so the top's release 1.3 fill is checked by the sign-off's
+own deck with the density rules, and not by the extra rules.
