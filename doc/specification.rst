@@ -700,29 +700,25 @@ each changed cell and rerouted net. Any routing or antenna violation, or any set
 miss after a second extraction, stops the flow, and ``eco.odb`` is written only when all of them
 pass.
 
-The patch is ``eco/rcmc_lane.tcl`` for the lane and ``eco/rcmc.tcl`` for the top, or the same
-names in the folder that ``ECO_DIR`` gives. The eco/ folder is absent in the frozen design. A patch
-is a list of plain database edits, run in the stage's session after the start reports, with
-``$block`` as the database block, for example in the lane::
+A patch for this stage is a list of plain database edits, ``eco/rcmc_lane.tcl`` for the lane, or
+the same name in the folder that ``ECO_DIR`` gives, run in the stage's session after the start
+reports with ``$block`` as the database block, for example::
 
     replace_cell load_slew3712 sg13g2_buf_4
-    insert_buffer -net {u_buffer.write_data[13]} -buffer_cell sg13g2_buf_2 \
-      -buffer_name eco_din13 -net_name eco_din13
+    insert_buffer -net {u_buffer.write_data[13]} -buffer_name eco_din13 -net_name eco_din13 \
+      -buffer_cell sg13g2_buf_2
 
-A metal-only patch reconnects spare cells and sets ``eco_repair`` to 0, so that repair adds and
-resizes nothing. Fill is placed after the stage, so fill cells stay where they were wherever no
-cell changed.
+The top's stage runs with no patch, as in release 1.2, because ``eco/rcmc.tcl`` now holds the
+release 1.3 change, which needs release 1.2's final database and a stage of its own (below).
 
 An ECO asked for after sign-off keeps the frozen RTL, constraints and scripts as they are, so make
-rebuilds the frozen design to ``route.odb`` exactly as before (at 8 threads). The database edits go
-into the patch above. No tool computes a functional patch here, so for an RTL change the patch
-copies the changed logic into the database by hand. The RTL and testbench changes themselves are
-kept as a patch in eco/ that make applies to a copy of the sources in the build folder, and
-synthesis of that copy gives the netlist against which the final netlist must prove equal. The
+rebuilds the frozen design to its final database exactly as before (at 8 threads). No tool computes
+a functional patch here, so for an RTL change the database patch copies the changed logic into the
+database by hand. The RTL and testbench changes themselves are kept as patches in eco/ that
+``make eco-sources`` applies to a copy of the sources in ``build/eco/src``, and synthesis of that
+copy (``make synth-eco``) gives the netlist against which the final netlist must prove equal. The
 ECO's own sign-off configuration includes the same limits, names that netlist as the synthesized
-one and adds a ``[frozen]`` table whose start is the frozen final DEF. It keeps placement, pins and
-outline, and for a metal-only change also the base layers, with the cells that ``eco.changes.rpt``
-lists as removed under ``except``.
+one and adds a ``[frozen]`` table whose start is the frozen final DEF.
 
 Release 1.3 change
 ~~~~~~~~~~~~~~~~~~
@@ -731,10 +727,18 @@ Release 1.3 adds one rule at the beam link (interface, Errors): a group whose fo
 carry a one in any of their reserved bits 11:6 sets ``beam_error``, as a wrong header type does.
 The base layers of release 1.2 are kept, so the rule is wired into the top's spare cells in metal
 alone. Release 1.2's own change stage repaired its routed top, so the release 1.3 change cannot go
-into that stage. It runs in a stage of its own, ``flow/change.tcl``, on release 1.2's final
-database (``final.odb``), and writes ``change.odb`` with its DEF, netlist and SPEF. The release 1.2
-change stage is run with no patch, as before, so make still rebuilds release 1.2's final database
-exactly.
+into that stage. It runs in a stage of its own, ``flow/change.tcl`` (``make change-top``), which
+copies release 1.2's final database into ``build/top_change`` and writes the changed database there
+as ``final.odb``, with its DEF, netlist, constraints and extraction, so that the hand-off, flat
+timing and the fill read it as they read release 1.2's. The release 1.2 change stage is run with
+no patch, as before, so make still rebuilds release 1.2's final database exactly.
+
+The stage opens an incremental global route, sources ``eco/rcmc.tcl`` and compares every cell's
+master, place and connections with a snapshot taken before. A cell added, removed, resized or moved
+stops the stage. Only the nets whose pins changed lose their wires and are routed again, and the
+stage lists each rewired pin and rerouted net in ``change.changes.rpt``. Any routing or antenna
+violation after detailed routing, and any negative slack or pin over a limit at either corner on
+a new extraction, stops it too.
 
 In the link receiver's RTL the rule is one more term of the beam branch's error:
 ``error_found = header_type_error | header_reserved_error``, where ``header_reserved_error`` is the
