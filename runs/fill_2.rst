@@ -290,3 +290,27 @@ every filled figure above is an upper bound on the fill's effect in the flow's e
 sign-off figure. The limits of 1.0 and 0.1 ns rest on the losses that the release 1.2 fill caused
 on the release 1.2 layouts. A new layout is checked by the filled timing itself, which now fails
 on any negative figure, not by a new derivation of the limits.
+
+On the release 1.3 top
+----------------------
+
+The runs above used release 1.2's layouts. On the release 1.3 top (the changed database of
+runs/change_1.rst, commit a421095's build) make listed the nets again from that database: 299 nets
+of 184 paths in the functional mode, 95 on setup paths (the change's new paths into
+``beam_error`` among them, with the mapper's) and 204 on hold paths' clock branches, and 204 in the
+shift mode. The fill kept 2 um from them, and filled the kept zones back in one Metal4 window at
+(2,000, 1,600) um as above. ``make fill-timing-top`` on that layout::
+
+   fill timing func slow setup: WNS 0.493 TNS 0.000 ends 0
+   fill timing func slow hold: WNS 0.219 TNS 0.000 ends 0
+   fill timing func fast setup: WNS 4.961 TNS 0.000 ends 0
+   fill timing func fast hold: WNS 0.066 TNS 0.000 ends 0
+   fill timing shift slow setup: WNS 4.281 TNS 0.000 ends 0
+   fill timing shift slow hold: WNS 0.219 TNS 0.000 ends 0
+   fill timing shift fast setup: WNS 7.353 TNS 0.000 ends 0
+   fill timing shift fast hold: WNS 0.066 TNS 0.000 ends 0
+   fill timing: PASS, 8 figures of func, shift at or above zero slack
+
+Without fill the same layout reads +0.552 ns of slow setup in the flow's extraction, on
+``beam_error``'s release 1.2 data input. The top's whole sign-off with the density rules passed on
+this GDS (runs/change_1.rst, make signoff 5).
