@@ -510,3 +510,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 823,511 (top), no cell added, removed, moved or resized
      - change_1.rst
+   * - make signoff 5 (release 1.3, clean checkout)
+     - a421095
+     - both levels to GDS with the release 1.3 change, sign-off of the lane and of the release 1.3
+       top, own checks, base-layer XOR
+     - +1.041 (lane), +0.873 (top), +0.548 (flat)
+     - 0
+     - +0.110 (lane), +0.105 (top), +0.045 (flat)
+     - n/a
+     - 0
+     - 454,330 (lane), 823,511 (top)
+     - make_signoff_5.rst
