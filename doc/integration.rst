@@ -921,11 +921,11 @@ and the supply straps on TopMetal2, and it blocks every layer over the keep-out.
 What is not signed off
 ----------------------
 
-In make signoff 4 the lane signed off (SIGNOFF PASS, with the density rules on its filled GDS) and
-the top did not, on its outline goal and utilization target alone, as in releases 1.0 and 1.1. The
-top's outline of 9,882,333 um2 is over the specification's goal of 8,870,000 um2, and its cells
-(823,511 um2 with the spares) fill 32.9% of the 2.507 mm2 of free area against the 52% target, by
-the top's floorplan check on the release 1.2 final DEF. Both stand in ``signoff/pending``, and the
-release notes give their cause. Every other check of the top passes, the density rules included,
-and the kit's extra DRC rules passed once at each level on the same filled layouts
-(runs/extra_rules_1.rst).
+In make signoff 5 the lane signed off (SIGNOFF PASS, with the density rules on its filled GDS) and
+the release 1.3 top did not, on its outline goal and utilization target alone, as in releases 1.0
+to 1.2. The top's outline of 9,882,333 um2 is over the specification's goal of 8,870,000 um2, and
+its cells (823,511 um2 with the spares) fill 32.9% of the 2.507 mm2 of free area against the 52%
+target, by the top's floorplan check on the release 1.3 final DEF. Both stand in
+``signoff/pending``, and the release notes give their cause. Every other check of the top passes,
+the density rules, the frozen check and the change's own goals included. The kit's extra DRC rules
+passed on the lane's release 1.3 fill and were not run on the top's (runs/extra_rules_1.rst).
