@@ -188,6 +188,30 @@ its control patch as the mutant.
 The sign-off's counts do not move, since it counts a survivor as caught only by the top's
 testbench and as equivalent only by its own proof.
 
+Default draw, mutant 93
+-----------------------
+
+Control mutant 93 of the lane's default draw (``u_fft.g_stage[3].u_quarter.out_position`` never
+reset) had been taken as equivalent by the sign-off's own proof, but in a later run on a loaded
+machine that proof did not decide within its time limit and the mutant stood as a survivor. It now
+has a proof of our own, ``lane_m93_out_position``, on the FFT and power detector with free inputs
+(tests/mutants, README, Range lane). Both ran on the files of 6d81620:
+
+.. code-block:: text
+
+   $ python3 tests/mutants/prove.py lane_m93_out_position
+   PASS lane_m93_out_position: proved equal                   (k-induction, z3, depth 3, 30 s)
+   $ python3 tests/mutants/prove.py lane_m93_out_position --control
+   PASS lane_m93_out_position_control: difference found       (step 6, 67 s)
+
+The first two tries had fewer cuts. With nothing cut, and with only the multipliers' operands cut,
+z3 had not closed the induction after about 4 and 5 minutes, and both were stopped. The control's
+first difference is in a cut register of the power detector. On a copy of the control run with
+the cuts taken out, the lane's ``out_valid`` differed at step 8. The proof run with the control
+patch as its mutant failed in its base case. Neither copy was kept. The lane's default draw was not
+run again, and the proof starts from registers at zero, so a power-up without a reset is outside
+it.
+
 Not done or not checked
 -----------------------
 
