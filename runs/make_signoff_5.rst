@@ -97,5 +97,6 @@ The lane's mutant draw reached 27 of 30 and 18 of 20 in control logic, where mak
 of 20. Control mutant 93 (``u_fft.g_stage[3].u_quarter.out_position`` never reset) stood as a
 survivor here, while in make signoff 4 the sign-off command's own proof had replaced it as equal.
 That proof has a time limit of about a minute, and this run shared the machine with a CI run; the
-draw still passes its bars. The kit's extra DRC rules are left out of these runs, as at a release
+draw still passes its bars. Mutant 93 is now proved equal by a proof of our own, with a control
+(runs/mutants_6.rst, Default draw, mutant 93). The kit's extra DRC rules are left out of these runs, as at a release
 of over 10,000 cells.
