@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Salzwedel-RCMC is commit a421095. It is release 1.2 with one functional change made
+in metal alone: a beam group whose headers carry a one in the reserved bits 11:6 sets
+``beam_error`` (interface, Errors). Its figures come from one ``make signoff`` of that commit, run
+from a clean checkout with an empty build folder at 8 threads (runs/, make signoff 5), and from
+``signoff run --release`` at both levels on the same build (runs/, release 4).
+
+What changed
+~~~~~~~~~~~~
+
+- The rule, in a patch of the link receiver that make applies to a copy of the frozen sources
+  (``eco/beam_reserved_rtl.patch``), with the reference model, the testbench and a new case in a
+  second patch (``eco/beam_reserved_bench.patch``). The errors run now also plays the case
+  ``reserved_bits``, which sets each of the 24 reserved bits alone after a core reset and several
+  together, checks the edge at which ``beam_error`` rises and compares every stack with the model's
+  (runs/beam_reserved_1.rst). It fails on the release 1.2 RTL and on three deliberate faults of the
+  new check (``make eco-bench-faults``, in CI).
+- The change stage (``flow/change.tcl`` with ``eco/rcmc.tcl``) wires 29 spare cells of clusters 11,
+  18, 29 and 36 into the logic on release 1.2's final top, and cuts their ties. It fails on any cell
+  added, removed, moved or resized. The plan was reviewed before the patch was written, and the
+  review's eight findings are in the design review (Findings of release 1.3).
+- The top's release 1.3 sign-off configuration, ``signoff/rcmc_change.toml``, with a ``[frozen]``
+  table and goals that hold the change to metal alone.
+- ``make base-layers``: an XOR of every layer outside the metals and vias between the release 1.2
+  and 1.3 GDS of each level, since the frozen check does not see the Activ and GatPoly fill that
+  only the GDS carries.
+- The metal fill of both levels keeps 2 um from the nets of every path under 1.0 ns of setup or
+  0.1 ns of hold slack, and the filled timing is checked in both modes and fails on any negative
+  slack (runs/fill_2.rst). The Activ and GatPoly fill is unchanged.
+- The top's spare map marks the taken spares, and every survivor of the lane's second mutant draw,
+  the top's second-draw control survivors 103 and 109, and the lane's control mutant 93, which the
+  sign-off command's own proof left undecided in make signoff 5, have a test or a proof
+  (runs/mutants_6.rst).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - release bars
+     - own checks
+   * - ``rcmc_lane``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+   * - ``rcmc`` (``rcmc_change``)
+     - SIGNOFF OPEN, open on the outline goal alone
+     - SIGNOFF FAIL on the outline goal alone
+     - all pass but the listed utilization target
+
+The lane is signed off. The top is not signed off, because its outline misses the specification's
+goal, as in release 1.2. Every other check of the top passes, the sign-off command's and the
+project's own.
+
+Open items
+~~~~~~~~~~
+
+The top's outline goal (``rcmc_change:goals:die_area_um2``, 9,882,333 um2 against 8,870,000) and
+utilization target (32.9% against 52%) stay open with release 1.2's figures and causes, since a
+metal-only change keeps the outline and the placement.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``beam_error``'s release 1.2 data input now passes the change's mux2 and about 450 um of wire,
+  which makes it the top's thinnest setup path (runs/change_1.rst).
+- The stacker's bank order rules, on which the proofs of the top's mutants 7 and 27 and of the
+  second draw's control survivor 103 rest, are not proved, and the second draw's mutant 21 is proved
+  under a scheduler rule that is not proved either (tests/mutants).
+- The lane's second-draw survivors 4, 102 and 103 are caught by the lane's unit tests alone.
+- Sign-off times the layouts without fill, and the filled timing is a grounded-fill bound from the
+  flow's extraction. No floating-fill extraction was made.
+- The kit's extra DRC rules passed on the lane's redrawn fill and were not run on the top's
+  (runs/extra_rules_1.rst).
+- The base-layer XOR compares texts by string and place only, and counts shapes, so a layer split
+  into other shapes of the same area fails it.
+- The monitor keep-out is filled, the fill is drawn by our own script, current density is checked
+  on the supplies alone with an assumed activation energy, and the lane's routed cells stand about
+  330 um2 under 53%, all as in release 1.2.
+
+What is handed over is as in release 1.2, with the release 1.3 views of the top made from the
+changed database and its spare map marking the taken spares (integration notes, Changes since
+release 1.2).
+
 Release 1.2
 -----------
 

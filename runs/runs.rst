@@ -521,3 +521,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 454,330 (lane), 823,511 (top)
      - make_signoff_5.rst
+   * - release 4 (``--release`` at both levels)
+     - a421095
+     - whole sign-off with the release bars, on the build of make signoff 5
+     - +1.041 (lane), +0.873 (top)
+     - 0
+     - +0.110 (lane), +0.105 (top)
+     - n/a
+     - 0
+     - 454,330 (lane), 823,511 (top)
+     - release_4.rst
