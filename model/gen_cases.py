@@ -55,6 +55,15 @@ class Stream:
     def raw(self, sop, data):
         self.words.append((sop, data))
 
+    # Bench actions between link words; write_case fills in the stacks closed ahead of each
+
+    def core_reset(self):
+        self.words.append((model.MARK_RESET, 0))
+        self.config = model.Config()
+
+    def wait_for_stacks(self):
+        self.words.append((model.MARK_WAIT, 0))
+
     # Beam groups
 
     def echo(self, burst, index):
@@ -93,12 +102,14 @@ class Stream:
             samples.append((i, q))
         return samples
 
-    def group(self, beams, header_types=(1, 1, 1), starts=(), echoes=None):
-        """Adds four (burst, index) beams in lane order, with sop on the samples in starts."""
+    def group(self, beams, header_types=(1, 1, 1), starts=(), echoes=None, reserved=(0, 0, 0, 0)):
+        """Adds four (burst, index) beams in lane order, with sop on the samples in starts and
+        reserved[lane] in bits 11:6 of each beam header."""
         header = 0
         for lane, (burst, index) in enumerate(beams):
             kind = header_types[lane] if lane < 3 else model.PACKET_BEAMS
-            header |= ((kind << 28) | ((burst & 0xFFFF) << 12) | index) << (32 * lane)
+            header |= (((kind << 28) | ((burst & 0xFFFF) << 12) | (reserved[lane] << model.RESERVED_SHIFT)
+                        | index) << (32 * lane))
         self.words.append((1, header))
 
         if echoes is None:
@@ -290,6 +301,74 @@ def errors():
     return stream
 
 
+def reserved_bits():
+    stream = Stream(9)
+
+    # One reserved bit a group, headers in turn, each after a core reset. The first group comes
+    # right after the reset. In every header, every second bit comes after a wait for the stacks
+    # ahead of it, when the block is empty, and the others right behind a clean group.
+    for number in range(4 * 6):
+        lane = number % 4
+        bit = number // 4
+        reserved = [0, 0, 0, 0]
+        reserved[lane] = 1 << bit
+        burst = 0x0200 + 5 * number
+        beams = [(burst, (7 * number) % 61 + m) for m in range(4)]
+        stream.core_reset()
+        if number == 0:
+            stream.group(beams, reserved=reserved)
+            stream.group(beams)
+        elif (lane + bit) % 2 == 0:
+            stream.group(beams)
+            stream.flush()
+            stream.wait_for_stacks()
+            stream.group(beams, reserved=reserved)
+            stream.group(beams)
+        else:
+            stream.group(beams)
+            stream.group(beams, reserved=reserved)
+            stream.group(beams)
+        stream.flush()
+
+    # Configuration packets with ones among bits 11:6, then every reserved bit, then one bit of
+    # the first and of the last header
+    stream.core_reset()
+    stream.grid(origin=0x0FC5, step=3)
+    stream.coefficients(c0=0x0FC0, c1=-77, c2=9)
+    stream.raw(1, (model.PACKET_LOOK_LIMIT << 124) | 0x0F05)
+    stream.raw(1, (model.PACKET_FLUSH << 124) | 0x0FC0)
+    beams = [(0x0300, 20 + m) for m in range(4)]
+    stream.group(beams)
+    stream.group(beams, reserved=(0x3F, 0x3F, 0x3F, 0x3F))
+    stream.group(beams)
+    stream.group(beams, reserved=(0x01, 0, 0, 0x20))
+    stream.group(beams)
+    stream.flush()
+
+    # Header 3 alone with all six bits, then reserved bits beside a wrong header type
+    stream.core_reset()
+    beams = [(0x0310, 40 + m) for m in range(4)]
+    stream.group(beams)
+    stream.group(beams, reserved=(0, 0, 0, 0x3F))
+    stream.group(beams)
+    stream.group(beams, reserved=(0x2A, 0x15, 0, 0), header_types=(1, 0, 1))
+    stream.group(beams)
+    stream.flush()
+
+    # Random patterns of two to four bits, each group the second and last look of its locations
+    stream.core_reset()
+    stream.look_limit(2)
+    for number in range(4):
+        beams = [(0x0320 + number, 8 * number + m) for m in range(4)]
+        reserved = [0, 0, 0, 0]
+        for _ in range(stream.rng.randint(2, 4)):
+            reserved[stream.rng.randrange(4)] |= 1 << stream.rng.randrange(6)
+        stream.group(beams)
+        stream.group(beams, reserved=reserved)
+    stream.flush()
+    return stream
+
+
 def short():
     stream = Stream(7)
     stream.coefficients(c0=0x0180, c1=120, c2=-6)
@@ -310,10 +389,27 @@ CASES = {
                        "some inside a burst, gate sums past 2^24"),
     "errors": (errors, "every framing and configuration error among valid traffic"),
     "short": (short, "six groups at look limit 2 and a flush"),
+    "reserved_bits": (reserved_bits, "release 1.3: each reserved beam header bit alone after a core reset, "
+                                     "then several at once, among clean groups"),
 }
 
 
+def fill_marks(words):
+    """Writes into each bench action the number of stacks that the model has closed ahead of it."""
+    result = model.Model()
+    filled = []
+    for sop, data in words:
+        if sop in (model.MARK_RESET, model.MARK_WAIT):
+            if result.remaining:
+                raise ValueError("a bench action inside a packet")
+            data = len(result.stacks)
+        result.run([(sop, data)])
+        filled.append((sop, data))
+    return filled
+
+
 def write_case(folder, stream):
+    stream.words = fill_marks(stream.words)
     result = model.Model().run(stream.words).finish()
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stimulus.hex").write_text("\n".join(model.stimulus_lines(stream.words)) + "\n")
@@ -340,7 +436,9 @@ def write_readme(folder, rows):
         "Each folder holds ``stimulus.hex`` (sop digit and 32 digits of ``beam_data`` a line),",
         "``expected.hex`` (sop digit and 16 digits of ``stack_data`` a line, 130 lines a stack, in",
         "the order the model closed the stacks) and ``counts.hex`` (stimulus words, stacks and",
-        "final ``beam_error``, 8 hex digits each).",
+        "final ``beam_error``, 8 hex digits each). In ``stimulus.hex`` a first digit of 2 marks a",
+        "core reset and 3 a wait until the stacks closed so far have been received, and the line's",
+        "other digits give the number of stacks that the model has closed ahead of it.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

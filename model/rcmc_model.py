@@ -40,6 +40,14 @@ PACKET_FLUSH = 5
 SAMPLES = 128
 LANES = 4
 
+# Beam header bits 11:6, reserved; release 1.3 sets beam_error on a one there
+RESERVED_SHIFT = 6
+RESERVED_MASK = 0x3F
+
+# Case file lines that are not link words: a core reset, and a wait for the stacks closed so far
+MARK_RESET = 2
+MARK_WAIT = 3
+
 # Stacks
 POINTS = 256
 SLOTS = 64
@@ -239,16 +247,20 @@ class Model:
 
     def __init__(self, lane=transform):
         self.lane = lane
+        self.banks = [[None] * BANK_WORDS for _ in range(BANKS)]
+        self.stacks = []
+        self.log = []
+        self.counters = Counters()
+        self.reset()
+
+    def reset(self):
+        """Core reset: stacks already closed and the bank contents stay."""
         self.config = Config()
         self.generation = 0
         self.sequence = 0
         self.beam_error = 0
         self.previous_burst = None
         self.slots = [Slot() for _ in range(SLOTS)]
-        self.banks = [[None] * BANK_WORDS for _ in range(BANKS)]
-        self.stacks = []
-        self.log = []
-        self.counters = Counters()
         self.remaining = 0
         self.header = 0
         self.samples = []
@@ -257,7 +269,11 @@ class Model:
 
     def run(self, words):
         for sop, data in words:
-            self.word(sop, data)
+            if sop == MARK_RESET:
+                self.reset()
+                self.log.append(("reset",))
+            elif sop != MARK_WAIT:
+                self.word(sop, data)
         return self
 
     def word(self, sop, data):
@@ -282,6 +298,9 @@ class Model:
             for lane in range(LANES - 1):
                 if (data >> (32 * lane + 28)) & 0xF != 1:
                     self.error(f"beam header {lane} type")
+            for lane in range(LANES):
+                if (data >> (32 * lane + RESERVED_SHIFT)) & RESERVED_MASK:
+                    self.error(f"beam header {lane} reserved bits")
         elif kind == PACKET_GRID:
             self.close_all(CLOSE_CONFIG)
             self.config.origin = data & 0xFFFF

@@ -18,7 +18,8 @@ import rcmc_model as model  # noqa: E402
 # Worst error seen over 200 random full-scale inputs was 3.0 LSB, so 4 leaves a little room.
 FFT_TOLERANCE = 4.0
 TWIDDLE_GAIN = (2047 / 2048) ** 3
-CASE_NAMES = ("workload", "reversed", "take_start", "bank_collisions", "limits", "errors", "short")
+CASE_NAMES = ("workload", "reversed", "take_start", "bank_collisions", "limits", "errors", "short",
+              "reserved_bits")
 
 
 # Stream helpers
@@ -421,6 +422,35 @@ def test_beam_header_type_error():
         result = run(group_words([(0, 0)] * 4, header_types=types) + [flush_word()])
         assert result.beam_error == 1
         assert summary(result) == [(0, 4, "flush", 4)]
+
+
+def test_reserved_bits_error():
+    clean = run(group_words([(2, 5)] * 4) + [flush_word()])
+    for lane in range(4):
+        for bit in range(6):
+            words = group_words([(2, 5)] * 4)
+            sop, header = words[0]
+            words[0] = (sop, header | (1 << (32 * lane + 6 + bit)))
+            result = run(words + [flush_word()])
+            assert result.beam_error == 1, f"header {lane} bit {bit}"
+            assert summary(result) == summary(clean)
+
+
+def test_configuration_bits_11_6_ignored():
+    words = [config_word(model.PACKET_LOOK_LIMIT, 0xF04), config_word(model.PACKET_FLUSH, 0xFC0),
+             grid_word(0xFC0, 1)] + group_words([(0, 1)] * 4)
+    result = run(words)
+    assert result.beam_error == 0
+    assert summary(result) == [(0xFC1, 4, "limit", 4)]
+
+
+def test_core_reset_mark():
+    words = group_words([(0, 0)] * 4, header_types=(0, 1, 1)) + [(model.MARK_RESET, 0)]
+    words += [look_limit_word(2)] + group_words([(0, 1)] * 4) + [(model.MARK_WAIT, 1)]
+    result = run(words)
+    assert result.beam_error == 0
+    assert summary(result) == [(1, 2, "limit", 2)]
+    assert result.stacks[0].sequence == 0
 
 
 def test_stream_must_end_on_a_packet():

@@ -39,6 +39,13 @@ module rcmc_tb;
   // Idle cycles ahead of the last sample of the first burst's second group in the start sweep
   localparam int SWEEP_FIRST_GAP = 581;
 
+  // Reserved bits 11:6 of the four beam headers, which set beam_error from release 1.3 on
+  localparam logic [127:0] RESERVED_BITS = {4{32'h0000_0FC0}};
+
+  // Case lines that are bench actions instead of link words
+  localparam logic [3:0] MARK_RESET = 4'd2;
+  localparam logic [3:0] MARK_WAIT = 4'd3;
+
   // Clocks
   real clk_period = 9.6;
   real reset_length = 64.0;
@@ -167,6 +174,7 @@ module rcmc_tb;
   logic [67:0] expected [EXPECTED_DEPTH];
   logic [31:0] counts [3];
   string case_name = "";
+  string cases_folder = "tests/cases";
   int stimulus_words = 0;
   int expected_stacks = 0;
   logic expected_error = 1'b0;
@@ -180,7 +188,7 @@ module rcmc_tb;
     string folder;
     logic [67:0] line;
     string problem;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_folder, "/", name, "/"};
     case_name = name;
 
     // Sentinels: a line that the files do not fill stays recognisable
@@ -209,7 +217,7 @@ module rcmc_tb;
 
     // Stimulus lines
     for (int i = 0; i < stimulus_words && problem == ""; i++) begin
-      if ($isunknown(stimulus[i]) || stimulus[i][131:129] != 3'd0) problem = $sformatf("stimulus.hex line %0d is missing or malformed", i + 1);
+      if ($isunknown(stimulus[i]) || stimulus[i][131:130] != 2'd0) problem = $sformatf("stimulus.hex line %0d is missing or malformed", i + 1);
     end
     if (problem == "" && stimulus[stimulus_words][131:128] != 4'hF) problem = "stimulus.hex has more lines than counts.hex says";
 
@@ -300,7 +308,13 @@ module rcmc_tb;
   end
 
   function automatic void queue_case();
-    for (int i = 0; i < stimulus_words; i++) push_beam_word(stimulus[i][128:0]);
+    for (int i = 0; i < stimulus_words; i++) begin
+      if (stimulus[i][129]) begin
+        case_error($sformatf("stimulus.hex line %0d is a bench action, which this test does not take", i + 1));
+        return;
+      end
+      push_beam_word(stimulus[i][128:0]);
+    end
   endfunction
 
   // Holds back the last sample of every burst's second group, one cycle less in each burst
@@ -717,6 +731,95 @@ module rcmc_tb;
 
   always @(negedge pkt_rst_n) stall_seen = 1'b0;
 
+  // Reserved header bits. The block takes a word at pin edge n. A beam group whose header has a
+  // reserved bit set must leave beam_error low through edge n. If the block was known to be
+  // empty, the parser takes the header at edge n+1 and beam_error rises there exactly; else it
+  // must be high after the edge that takes the group's sample 2. It then stays high until rst_n.
+  bit reserved_checks = 1'b0;
+  bit block_empty = 1'b1;
+  int packet_left = 0;
+  bit reserved_taken = 1'b0;
+  bit reserved_reported = 1'b0;
+  logic [127:0] reserved_header = '0;
+  longint unsigned header_edge = 0;
+  longint unsigned error_low_until = 0;
+  longint unsigned error_high_from = 0;
+  int samples_to_bound = 0;
+  int reserved_rises = 0;
+  int reserved_exact = 0;
+  bit reset_edge_seen = 1'b0;
+  longint unsigned edge_number = 0;
+
+  always @(posedge clk) begin : reserved_check
+    logic [3:0] kind;
+    edge_number++;
+    if (reserved_checks && !rst_n) begin
+      if (reset_edge_seen) begin
+        error_cleared_in_reset: assert (beam_error === 1'b0)
+          else fail("beam_error is not low while rst_n is low");
+      end
+      reset_edge_seen = 1'b1;
+      block_empty = 1'b1;
+      packet_left = 0;
+      reserved_taken = 1'b0;
+      reserved_reported = 1'b0;
+      error_high_from = 0;
+      samples_to_bound = 0;
+    end else if (reserved_checks) begin
+      reset_edge_seen = 1'b0;
+
+      // beam_error as the previous edge left it
+      if (error_high_from != 0 && edge_number >= error_high_from) begin
+        if (edge_number == error_high_from) begin
+          reserved_rises++;
+          if (header_edge + 2 == error_high_from) reserved_exact++;
+        end
+        if (beam_error !== 1'b1 && !reserved_reported) begin
+          reserved_reported = 1'b1;
+          error_high: assert (0)
+            else fail($sformatf("beam_error low after clk edge n+%0d, with n the edge that took header %h, high required after edge n+%0d",
+                                edge_number - 1 - header_edge, reserved_header, error_high_from - 1 - header_edge));
+        end
+      end else if (!reserved_taken || edge_number <= error_low_until) begin
+        if (beam_error !== 1'b0 && !reserved_reported) begin
+          reserved_reported = 1'b1;
+          error_low: assert (0)
+            else fail(reserved_taken ? $sformatf("beam_error high after clk edge n+%0d, with n the edge that took header %h, low required through edge n+%0d",
+                                                 edge_number - 1 - header_edge, reserved_header, error_low_until - header_edge)
+                                     : "beam_error high with no reserved bit since rst_n");
+        end
+      end
+
+      // The word taken at this edge, framed as the interface frames packets
+      if (beam_valid && beam_ready === 1'b1) begin
+        kind = beam_data[127:124];
+        if (packet_left != 0) begin
+          packet_left--;
+          if (samples_to_bound != 0) begin
+            samples_to_bound--;
+            if (samples_to_bound == 0) error_high_from = edge_number + 1;
+          end
+        end else if (beam_sop) begin
+          packet_left = (kind == 4'd1) ? 128 : 0;
+          if (kind == 4'd1 && (beam_data & RESERVED_BITS) != '0 && !reserved_taken) begin
+            reserved_taken = 1'b1;
+            reserved_reported = 1'b0;
+            reserved_header = beam_data;
+            header_edge = edge_number;
+            error_low_until = edge_number;
+            if (block_empty) begin
+              error_low_until = edge_number + 1;
+              error_high_from = edge_number + 2;
+            end else begin
+              samples_to_bound = 3;
+            end
+          end
+        end
+        block_empty = 1'b0;
+      end
+    end
+  end
+
   // Watchdog: a total limit, and no run may sit without a transfer on either link
   real watchdog_ns = 5.0e6;
 
@@ -1008,6 +1111,71 @@ module rcmc_tb;
       else fail("beam_error still set after rst_n");
   endtask
 
+  // All stacks of the case up to a bench action received, and nothing left on either link
+  task automatic wait_case_stacks(int stacks, string action);
+    real deadline;
+    deadline = $realtime + 400000.0;
+    while ((beam_busy() || matched_count < stacks || stack_count != 0) && $realtime < deadline && !finished) begin
+      @(posedge pkt_clk);
+    end
+    if (matched_count < stacks || beam_busy()) begin
+      fail($sformatf("case %s: %0d of %0d stacks received ahead of %s", case_name, matched_count, stacks, action));
+      report_missing();
+      finish_test();
+    end
+  endtask
+
+  // The case's own core resets and waits; each reset stages the words up to the next action, so
+  // that its first word is on offer from the first cycle after the reset
+  task automatic test_reserved_bits(bit power_on);
+    logic [3:0] action;
+    int line;
+    int resets;
+
+    // The announcement of the previous test's core reset must have left the stack link
+    if (!power_on) begin
+      while (cut_owed && !finished) @(posedge pkt_clk);
+      wait_link_quiet(2000.0, 40000.0);
+    end
+    load_case("reserved_bits");
+    first_action: assert (stimulus[0][131:128] == MARK_RESET)
+      else case_error("the case does not begin with a core reset");
+    beam_error_allowed = 1'b1;
+    beam_gap_percent = 5;
+    ready_mode = READY_RANDOM;
+    reserved_checks = 1'b1;
+    begin_exact();
+    resets = 0;
+    line = 0;
+    while (line < stimulus_words && !finished) begin
+      action = stimulus[line][131:128];
+      if (resets != 0) wait_case_stacks(int'(stimulus[line][31:0]), action == MARK_RESET ? "a core reset" : "a wait");
+      line++;
+      if (action == MARK_WAIT) block_empty = 1'b1;
+      staging = (action == MARK_RESET);
+      while (line < stimulus_words && !stimulus[line][129]) begin
+        push_beam_word(stimulus[line][128:0]);
+        line++;
+      end
+      staging = 1'b0;
+      if (action == MARK_RESET) begin
+        if (power_on && resets == 0) begin
+          initial_reset();
+        end else begin
+          pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+        end
+        exact_epoch = core_epoch;
+        resets++;
+      end
+    end
+    finish_exact_case(case_budget(1.5));
+    note($sformatf("reserved bits: beam_error checked high from its edge after %0d of %0d core resets, %0d times at the exact edge",
+                   reserved_rises, resets, reserved_exact));
+    every_rise: assert (reserved_rises == resets)
+      else fail($sformatf("case %s: beam_error was checked high after %0d of %0d core resets", case_name, reserved_rises, resets));
+    reserved_checks = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     ready_mode = READY_HIGH;
     staging = 1'b1;
@@ -1192,6 +1360,7 @@ module rcmc_tb;
     #1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", cases_folder)) cases_folder = "tests/cases";
     verbose = $test$plusargs("verbose");
     beam_random = 32'h9E37_79B9 ^ seed;
     ready_random = 32'h85EB_CA6B ^ (seed << 8);
@@ -1212,6 +1381,9 @@ module rcmc_tb;
       test_dropped_stream();
     end else if (test_name == "errors") begin
       test_errors();
+      test_reserved_bits(1'b0);
+    end else if (test_name == "reserved_bits") begin
+      test_reserved_bits(1'b1);
     end else if (test_name == "backpressure") begin
       run_case("bank_collisions", 0, READY_STALLS, "", 0.0, 4.0);
       note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",

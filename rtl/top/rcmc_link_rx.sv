@@ -122,6 +122,7 @@ module rcmc_link_rx
   logic [127:0] head_data;
   logic [3:0]   head_type;
   logic         header_type_error;
+  logic         header_reserved_error;
   logic         look_limit_zero;
 
   assign head_sop = fifo_empty ? pin_sop : fifo_sop[read_pointer];
@@ -133,6 +134,12 @@ module rcmc_link_rx
   assign header_type_error = (head_data[31:28] != PACKET_BEAMS)
                            | (head_data[63:60] != PACKET_BEAMS)
                            | (head_data[95:92] != PACKET_BEAMS);
+
+  // Reserved bits 11:6 of every header, header 3 included, must be zero
+  assign header_reserved_error = (head_data[11:6] != 6'd0)
+                               | (head_data[43:38] != 6'd0)
+                               | (head_data[75:70] != 6'd0)
+                               | (head_data[107:102] != 6'd0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_header
     assign command_burst[lane] = head_data[32*lane+27 : 32*lane+12];
@@ -181,7 +188,7 @@ module rcmc_link_rx
             if (command_ready && group_space) begin
               head_pop = 1'b1;
               command_valid = 1'b1;
-              error_found = header_type_error;
+              error_found = header_type_error | header_reserved_error;
             end
           end
           PACKET_GRID,
