@@ -169,7 +169,7 @@ fill-timing-selftest: scripts/check_fill_timing.py
 .PHONY: signoff-lane signoff-timing-lane
 
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/rcmc_lane.toml --out $(BUILD)/signoff/rcmc_lane_full -j $(THREADS)
+	signoff run signoff/rcmc_lane_125.toml --out $(BUILD)/signoff/rcmc_lane_125 -j $(THREADS)
 
 signoff-timing-lane: $(LANE)/final.def
-	signoff run signoff/rcmc_lane.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_lane_timing -j $(THREADS)
+	signoff run signoff/rcmc_lane_125.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_lane_125_timing -j $(THREADS)

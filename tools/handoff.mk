@@ -7,7 +7,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_LANE := $(HANDOFF)/rcmc_lane
 HANDOFF_TOP := $(HANDOFF)/rcmc
-TOP_DATABASE := $(BUILD)/top_change/final.odb
+TOP_DATABASE := $(BUILD)/top/final.odb
 TOP_FINAL := $(BUILD)/rcmc
 
 # Views of one level: $(1) folder, $(2) design
@@ -88,7 +88,7 @@ $(foreach mode,func shift,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(mode).sdc,
 
 $(HANDOFF_TOP)/rcmc_func.sdc $(HANDOFF_TOP)/rcmc_shift.sdc: $(HANDOFF_TOP)/rcmc_%.sdc:
 	$(call handoff_session,flow/handoff/constraints.tcl,constraints_rcmc_$*,LEVEL=top \
-	  BUILD_DIR=$(BUILD)/top_change MODE=$* HANDOFF_DIR=$(HANDOFF_TOP))
+	  BUILD_DIR=$(BUILD)/top MODE=$* HANDOFF_DIR=$(HANDOFF_TOP))
 
 # The top's timing model, one corner a session, and its abstract with the slow one
 $(foreach corner,slow typ fast,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(corner).lib,\
@@ -96,7 +96,7 @@ $(foreach corner,slow typ fast,$(eval $(call stamped,$(HANDOFF_TOP)/rcmc_$(corne
   constraints/rcmc.sdc flow/top/handoff_views.tcl)))
 
 $(HANDOFF_TOP)/rcmc_slow.lib $(HANDOFF_TOP)/rcmc_typ.lib $(HANDOFF_TOP)/rcmc_fast.lib: $(HANDOFF_TOP)/rcmc_%.lib:
-	$(call handoff_session,flow/top/handoff_views.tcl,views_rcmc_$*,LEVEL=top BUILD_DIR=$(BUILD)/top_change \
+	$(call handoff_session,flow/top/handoff_views.tcl,views_rcmc_$*,LEVEL=top BUILD_DIR=$(BUILD)/top \
 	  CORNER=$* HANDOFF_DIR=$(HANDOFF_TOP))
 
 $(HANDOFF_TOP)/rcmc.lef: $(HANDOFF_TOP)/rcmc_slow.lib

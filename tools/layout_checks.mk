@@ -133,8 +133,8 @@ tm2-spacing-selftest: scripts/tm2_spacing.py tests/cases/tm2_lines.py
 	@echo "tm2 spacing self-test: the close lines failed and the near ones passed"
 
 # IR drop of both levels against the rail
-IR_LANE_REPORT ?= $(BUILD)/signoff/rcmc_lane_full/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/rcmc_full/report.json
+IR_LANE_REPORT ?= $(BUILD)/signoff/rcmc_lane_125/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/rcmc_125/report.json
 IR_CASE := tests/cases/ir_drop
 
 ir-drop-sum: scripts/ir_drop_sum.py

@@ -3,7 +3,6 @@
 # routed lane clock balance of flow/top/balance.tcl), GDS (KLayout), sign-off
 
 TOP_HANDOFF := $(BUILD)/rcmc
-TOP_CHANGE := $(BUILD)/top_change
 TOP_BACKEND := $(TOP_FLOW) flow/corners.tcl flow/control_trees.tcl flow/extraction.tcl scripts/spef_scale.py flow/top/backend_settings.tcl flow/top/balance.tcl \
   $(foreach corner,slow fast,$(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).lib $(BUILD)/rcmc_lane/views/rcmc_lane_$(corner).clock.rpt)
 
@@ -22,13 +21,10 @@ $(eval $(call stamped,$(TOP)/route.odb,$(TOP)/cts.odb flow/route.tcl $(TOP_BACKE
 $(TOP)/route.odb:
 	$(call top_stage,flow/route.tcl,route)
 
-# Release 1.2's change stage, with no patch as in release 1.2. Release 1.3's metal-only change has a stage of its
-# own on the final database (tools/top_change.mk), since flow/eco.tcl would take eco/rcmc.tcl from eco/.
-BASE_ECO_DIR := $(TOP)/no_patch
-
-$(eval $(call stamped,$(TOP)/eco.odb,$(TOP)/route.odb flow/eco.tcl $(TOP_BACKEND)))
+# Changes and the last repairs on the routed database: flow/eco.tcl sources $(ECO_DIR)/rcmc.tcl where there is one
+$(eval $(call stamped,$(TOP)/eco.odb,$(TOP)/route.odb flow/eco.tcl $(wildcard $(ECO_DIR)/rcmc.tcl) $(TOP_BACKEND)))
 $(TOP)/eco.odb:
-	$(call top_stage,flow/eco.tcl,eco,ECO_DIR=$(BASE_ECO_DIR))
+	$(call top_stage,flow/eco.tcl,eco)
 
 $(eval $(call stamped,$(TOP)/final.odb,$(TOP)/eco.odb flow/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final.odb:
@@ -38,15 +34,15 @@ $(TOP)/final.odb:
 # it a rebuild in the same call copied the previous layout's DEF to the hand-off.
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: $(TOP)/final.odb ;
 
-# Hand-off views beside the synthesized netlist, where sign-off reads them: release 1.3's changed layout
+# Hand-off views beside the synthesized netlist, where sign-off reads them
 TOP_VIEWS := $(foreach view,def v sdc spef,$(TOP_HANDOFF)/final.$(view))
 
 handoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
 
-$(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view),$(TOP_CHANGE)/final.$(view))))
+$(foreach view,def v sdc spef,$(eval $(call stamped,$(TOP_HANDOFF)/final.$(view),$(TOP)/final.$(view))))
 
 $(TOP_VIEWS): $(TOP_HANDOFF)/final.%:
-	cp $(TOP_CHANGE)/final.$* $@
+	cp $(TOP)/final.$* $@
 
 # GDS with the kit's cells and banks and the lanes' own filled GDS (merged.gds), then with the top's fill (final.gds)
 gds-top: $(TOP_HANDOFF)/final.gds
@@ -66,26 +62,25 @@ $(TOP_HANDOFF)/merged.gds:
 TOP_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(BANK_SRAM)) $(LANE)/views/rcmc_lane.lef
 
 # Nets of the top's paths with little slack, kept clear as the lane's (FILL_SETUP_SLACK, tools/backend.mk)
-# They are read from release 1.3's changed database (tools/top_change.mk).
-top_fill_environment = FILL_MODE=$(1) FILL_SETUP_SLACK=$(FILL_SETUP_SLACK) FILL_HOLD_SLACK=$(FILL_HOLD_SLACK) FILL_BOXES=$(TOP_CHANGE)/fill_boxes.txt
+top_fill_environment = FILL_MODE=$(1) FILL_SETUP_SLACK=$(FILL_SETUP_SLACK) FILL_HOLD_SLACK=$(FILL_HOLD_SLACK) FILL_BOXES=$(TOP)/fill_boxes.txt
 
-$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP_CHANGE)/fill_nets.$(mode).txt,$(TOP_CHANGE)/final.odb scripts/fill_nets.tcl \
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP)/fill_nets.$(mode).txt,$(TOP)/final.odb scripts/fill_nets.tcl \
   tools/backend.mk $(TOP_BACKEND))))
-$(TOP_CHANGE)/fill_nets.%.txt:
-	$(call change_stage,scripts/fill_nets.tcl,fill_nets_$*,$(call top_fill_environment,$*))
-	grep '^fill nets: ' $(TOP_CHANGE)/logs/fill_nets_$*.log
+$(TOP)/fill_nets.%.txt:
+	$(call top_stage,scripts/fill_nets.tcl,fill_nets_$*,$(call top_fill_environment,$*))
+	grep '^fill nets: ' $(TOP)/logs/fill_nets_$*.log
 
-$(TOP_CHANGE)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(TOP_CHANGE)/fill_nets.$(mode).txt)
+$(TOP)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(TOP)/fill_nets.$(mode).txt)
 	sort -u $^ > $@
 
-$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def $(TOP_CHANGE)/fill_nets.txt scripts/fill.py \
+$(eval $(call stamped,$(TOP_HANDOFF)/final.gds,$(TOP_HANDOFF)/merged.gds $(TOP_HANDOFF)/final.def $(TOP)/fill_nets.txt scripts/fill.py \
   tools/backend.mk tools/top_backend.mk $(KIT_RULES) $(TOP_FILL_LEFS)))
 $(TOP_HANDOFF)/final.gds:
 	mkdir -p $(TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(TOP_HANDOFF)/merged.gds --def $(TOP_HANDOFF)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
 	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
 	  --wire-space Metal2:1 --wire-space Metal3:1 --wire-space Metal4:2 --wire-space Metal5:2 --wire-space TopMetal1:2 \
-	  --keep-nets $(TOP_CHANGE)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
+	  --keep-nets $(TOP)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
 	  --out $@ > $(TOP)/logs/fill.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/fill.log; exit 1; }
 	grep '^fill: ' $(TOP)/logs/fill.log
@@ -98,23 +93,23 @@ $(TOP_HANDOFF)/final.png:
 # leave their own fill out.
 .PHONY: fill-timing-top
 
-fill-timing-top: $(foreach mode,$(FILL_MODES),$(TOP_CHANGE)/reports/filled.$(mode).corners.rpt) scripts/check_fill_timing.py
-	$(RUN_CHECK) "fill timing" $(TOP_CHANGE)/logs/fill_timing_check.log \
+fill-timing-top: $(foreach mode,$(FILL_MODES),$(TOP)/reports/filled.$(mode).corners.rpt) scripts/check_fill_timing.py
+	$(RUN_CHECK) "fill timing" $(TOP)/logs/fill_timing_check.log \
 	  $(PYTHON) scripts/check_fill_timing.py $(filter %.rpt,$^) $(foreach mode,$(FILL_MODES),--mode $(mode))
 
-$(eval $(call stamped,$(TOP_CHANGE)/fill_boxes.txt,$(TOP_HANDOFF)/final.gds scripts/fill_boxes.py))
-$(TOP_CHANGE)/fill_boxes.txt:
+$(eval $(call stamped,$(TOP)/fill_boxes.txt,$(TOP_HANDOFF)/final.gds scripts/fill_boxes.py))
+$(TOP)/fill_boxes.txt:
 	$(KLAYOUT_PYTHON) scripts/fill_boxes.py $(TOP_HANDOFF)/final.gds --out $@
 
-$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP_CHANGE)/reports/filled.$(mode).corners.rpt,$(TOP_CHANGE)/fill_boxes.txt \
-  $(TOP_CHANGE)/final.odb flow/fill_timing.tcl $(TOP_BACKEND))))
-$(TOP_CHANGE)/reports/filled.%.corners.rpt:
-	$(call change_stage,flow/fill_timing.tcl,fill_timing_$*,$(call top_fill_environment,$*))
+$(foreach mode,$(FILL_MODES),$(eval $(call stamped,$(TOP)/reports/filled.$(mode).corners.rpt,$(TOP)/fill_boxes.txt \
+  $(TOP)/final.odb flow/fill_timing.tcl $(TOP_BACKEND))))
+$(TOP)/reports/filled.%.corners.rpt:
+	$(call top_stage,flow/fill_timing.tcl,fill_timing_$*,$(call top_fill_environment,$*))
 	cat $@
 
 # Sign-off of the top: the whole run, and the timing and electrical checks alone between layouts
 signoff-top: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds
-	signoff run signoff/rcmc.toml --out $(BUILD)/signoff/rcmc_full -j $(THREADS)
+	signoff run signoff/rcmc_125.toml --out $(BUILD)/signoff/rcmc_125 -j $(THREADS)
 
 signoff-timing-top: $(TOP_VIEWS)
-	signoff run signoff/rcmc.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_timing -j $(THREADS)
+	signoff run signoff/rcmc_125.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_125_timing -j $(THREADS)
