@@ -50,7 +50,7 @@ SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_l
 .PHONY: all lib synth-lane synth-top audit-lane audit-top audit-selftest clean
 .PHONY: floorplan-lane scan-lane pdn-lane place-lane stitch-lane detail-lane equivalence-lane
 .PHONY: check-floorplan-lane check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest early-lane early-top ci-place-lane ci unit model mutant-proofs handoff signoff picture-lane picture-top
-.PHONY: current-density-lane current-density-top current-density-selftest lane-mutant-kill audit-eco
+.PHONY: current-density-lane current-density-top current-density-selftest lane-mutant-kill
 
 all: detail-lane
 
@@ -82,40 +82,22 @@ $(eval $(call stamped,$(BUILD)/rcmc/synth.v,$(TOP_RTL) constraints/rcmc.sdc tool
 $(BUILD)/rcmc/synth.v:
 	$(call synthesize,rcmc,$(TOP_RTL),$(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)),$(CELL_LEF) $(call sram_lef,$(BANK_SRAM)),rcmc_lane)
 
-# Release 1.3 sources: a copy of the frozen RTL, model and testbench with the change's patches applied
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC := $(BUILD)/eco/src
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+# The top's final database, which flat timing and the area figures read
+FLAT_TOP_DB := $(BUILD)/top/final.odb
+AREA_TOP_DB := $(BUILD)/top/final.odb
+IR_TOP_REPORT := $(BUILD)/signoff/rcmc_125/report.json
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/design.json
+# Deliberate faults of the reserved-bit check, each of which the errors run must catch. The clean copy runs first,
+# and a fault counts only against runs that pass without it.
+FAULT_SRC := $(BUILD)/faults/src
+BENCH_FAULTS := $(sort $(wildcard tests/faults/*.patch))
 
-$(eval $(call stamped,$(ECO_SRC)/design.json,$(ECO_PATCHES) scripts/eco_sources.py design.json \
-  $(shell find rtl model tb tests/cases -type f -not -name '*.pyc' | sort)))
-$(ECO_SRC)/design.json:
-	$(PYTHON) scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+.PHONY: bench-faults
 
-$(ECO_TOP_RTL): $(ECO_SRC)/design.json ;
-
-# Release 1.3's top is the changed database, which flat timing and the area figures read, and its sign-off run
-# gives the top's drop
-FLAT_TOP_DB := $(BUILD)/top_change/final.odb
-AREA_TOP_DB := $(BUILD)/top_change/final.odb
-IR_TOP_REPORT := $(BUILD)/signoff/rcmc_change/report.json
-
-# Release 1.3 testbench: every run of the patched bench on the patched RTL, and the errors run, which
-# carries the reserved-bit sequence, against each deliberate fault of the new check
-ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
-
-.PHONY: eco-bench eco-bench-faults
-# ECO_BENCH_ARGS may pick runs or another RTL folder (--run +test=errors --rtl rtl: the frozen release 1.2 RTL)
-eco-bench: eco-sources
-	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
-	  --out $(BUILD)/eco/bench $(ECO_BENCH_ARGS)
-
-eco-bench-faults: eco-sources
-	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
-	  --out $(BUILD)/eco/faults --run +test=errors --faults $(ECO_FAULTS)
+bench-faults:
+	$(PYTHON) scripts/eco_sources.py --out $(FAULT_SRC)
+	$(PYTHON) scripts/eco_bench.py --src $(FAULT_SRC) --simulator "$(ECO_BENCH_SIM)" --jobs $(THREADS) \
+	  --out $(BUILD)/faults/runs --run +test=errors --faults $(BENCH_FAULTS)
 
 # Lane layout, one database a stage
 LANE := $(BUILD)/rcmc_lane
@@ -222,10 +204,10 @@ doc/images/rcmc_routed.png:
 
 # Constraints and taps of each level before routing
 early-lane: $(LANE)/detail.def
-	signoff run signoff/rcmc_lane.toml --early $<
+	signoff run signoff/rcmc_lane_125.toml --early $<
 
 early-top: $(BUILD)/rcmc/synth.v
-	signoff run signoff/rcmc.toml --early $<
+	signoff run signoff/rcmc_125.toml --early $<
 
 # Spare cell maps of the routed levels, for the hand-off: every cluster holds the mix of the settings, every
 # input is on its cluster's tie cells and every output is open
@@ -241,13 +223,10 @@ $(SPARE_MAP_LANE):
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_map.py $(LANE)/final.def --settings flow/rcmc_lane/settings.tcl --out $@
 
-# The top's map marks the spares that the release 1.3 change took, from its list of rewired pins
-TOP_CHANGES := $(BUILD)/top_change/reports/change.changes.rpt
-
-$(eval $(call stamped,$(SPARE_MAP_TOP),$(BUILD)/rcmc/final.def $(TOP_CHANGES) flow/top/settings.tcl scripts/spare_map.py))
+$(eval $(call stamped,$(SPARE_MAP_TOP),$(BUILD)/rcmc/final.def flow/top/settings.tcl scripts/spare_map.py))
 $(SPARE_MAP_TOP):
 	mkdir -p $(@D)
-	$(PYTHON) scripts/spare_map.py $(BUILD)/rcmc/final.def --settings flow/top/settings.tcl --changes $(TOP_CHANGES) --out $@
+	$(PYTHON) scripts/spare_map.py $(BUILD)/rcmc/final.def --settings flow/top/settings.tcl --out $@
 
 # The map must fail a cluster short of a cell, a spare that drives a net and a tie net that reaches logic, and with a
 # change's report, a taken spare that drives nothing
@@ -316,10 +295,10 @@ base-layer-xor-selftest:
 .PHONY: drc-extra-lane drc-extra-top
 
 drc-extra-lane: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/rcmc_lane.extra.toml --only drc --out $(BUILD)/signoff/rcmc_lane_extra -j $(THREADS)
+	signoff run signoff/rcmc_lane_125.extra.toml --only drc --out $(BUILD)/signoff/rcmc_lane_125_extra -j $(THREADS)
 
 drc-extra-top: $(BUILD)/rcmc/final.def $(BUILD)/rcmc/final.gds
-	signoff run signoff/rcmc.extra.toml --only drc --out $(BUILD)/signoff/rcmc_extra -j $(THREADS)
+	signoff run signoff/rcmc_125.extra.toml --only drc --out $(BUILD)/signoff/rcmc_125_extra -j $(THREADS)
 
 # Continuous integration: the lane through placement and stitching, whose DEF the early check reads
 ci-place-lane: $(LANE)/ci_placed.def
@@ -371,9 +350,6 @@ audit-lane: $(LANE)/synth.v $(LANE)/detail.def
 audit-top: $(BUILD)/rcmc/synth.v
 	$(PYTHON) scripts/cell_audit.py --top rcmc --macro $(BANK_SRAM) --macro rcmc_lane $<
 
-audit-eco: $(BUILD)/eco/rcmc/synth.v
-	$(PYTHON) scripts/cell_audit.py --top rcmc --macro $(BANK_SRAM) --macro rcmc_lane $<
-
 # The audit must pass the clean case and fail the bad one
 audit-selftest: $(LIB_FILES)
 	$(PYTHON) scripts/cell_audit.py --top audit_case tests/cases/audit_good.v
@@ -384,8 +360,8 @@ audit-selftest: $(LIB_FILES)
 
 # Supply current density of each level's whole sign-off, from its IR run's currents
 CURRENT_DENSITY_DIR := $(BUILD)/current_density
-CURRENT_DENSITY_LANE_IR ?= $(BUILD)/signoff/rcmc_lane_full/ir
-CURRENT_DENSITY_TOP_IR ?= $(BUILD)/signoff/rcmc_change/ir
+CURRENT_DENSITY_LANE_IR ?= $(BUILD)/signoff/rcmc_lane_125/ir
+CURRENT_DENSITY_TOP_IR ?= $(BUILD)/signoff/rcmc_125/ir
 CURRENT_DENSITY_LEFS := --tech-lef $(TECH_LEF) --lef $(CELL_LEF)
 
 current-density-lane: scripts/current_density.py
@@ -431,52 +407,3 @@ clean:
 
 # Simulation checks and other rules kept beside the tool layer
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
-
-# Release 1.2's GDS of both levels, drawn again from release 1.2's final DEFs with release 1.2's fill, against which
-# the release 1.3 GDS is compared on the layers that the frozen check does not see
-RELEASE_12 := $(BUILD)/release_1.2
-RELEASE_12_LANE_FILL := --block-drawn 'RM_IHPSG13_.*' --quiet-port rst_n \
-  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --keep-bands TopMetal2:22.26:47.88:16
-RELEASE_12_TOP_FILL := --block rcmc_lane --block-drawn 'RM_IHPSG13_.*' \
-  --wire-space Metal2:1 --wire-space Metal3:1 --wire-space Metal4:2 --wire-space Metal5:2 --wire-space TopMetal1:2
-
-.PHONY: release-1.2-gds
-
-release-1.2-gds: $(RELEASE_12)/rcmc_lane.gds $(RELEASE_12)/rcmc.gds
-
-$(eval $(call stamped,$(RELEASE_12)/rcmc_lane.gds,$(LANE)/merged.gds $(LANE)/final.def scripts/fill.py $(KIT_RULES) $(LANE_FILL_LEFS)))
-$(RELEASE_12)/rcmc_lane.gds:
-	mkdir -p $(RELEASE_12)
-	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
-	  $(foreach rules,$(KIT_RULES),--rules $(rules)) $(RELEASE_12_LANE_FILL) --out $@ > $(RELEASE_12)/fill_lane.log 2>&1 \
-	  || { tail -20 $(RELEASE_12)/fill_lane.log; exit 1; }
-
-$(eval $(call stamped,$(RELEASE_12)/merged.gds,$(TOP)/final.def $(RELEASE_12)/rcmc_lane.gds $(LANE)/views/rcmc_lane.lef \
-  scripts/gds_merge_top.py $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds))
-$(RELEASE_12)/merged.gds:
-	$(KLAYOUT_PYTHON) scripts/gds_merge_top.py $(TOP)/final.def --out $@ --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --lef $(call sram_lef,$(BANK_SRAM)) --lef $(LANE)/views/rcmc_lane.lef \
-	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
-	  --block $(RELEASE_12)/rcmc_lane.gds
-
-$(eval $(call stamped,$(RELEASE_12)/rcmc.gds,$(RELEASE_12)/merged.gds $(TOP)/final.def scripts/fill.py $(KIT_RULES) $(TOP_FILL_LEFS)))
-$(RELEASE_12)/rcmc.gds:
-	$(KLAYOUT_PYTHON) scripts/fill.py $(RELEASE_12)/merged.gds --def $(TOP)/final.def $(foreach lef,$(TOP_FILL_LEFS),--lef $(lef)) \
-	  $(foreach rules,$(KIT_RULES),--rules $(rules)) $(RELEASE_12_TOP_FILL) --out $@ > $(RELEASE_12)/fill_top.log 2>&1 \
-	  || { tail -20 $(RELEASE_12)/fill_top.log; exit 1; }
-
-# Sign-off of the release 1.3 top, with its own configuration
-.PHONY: signoff-change
-
-signoff-change: $(TOP_VIEWS) $(TOP_HANDOFF)/final.gds $(ECO_SRC)/design.json $(BUILD)/eco/rcmc/synth.v
-	signoff run signoff/rcmc_change.toml --out $(BUILD)/signoff/rcmc_change -j $(THREADS)
-
-# Release 1.3's base layers against release 1.2's, at both levels
-.PHONY: base-layers
-
-base-layers: $(RELEASE_12)/rcmc_lane.gds $(RELEASE_12)/rcmc.gds $(LANE)/final.gds $(TOP_HANDOFF)/final.gds
-	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc_lane.gds NEW_GDS=$(LANE)/final.gds CELL=rcmc_lane \
-	  XOR_OPTIONS=--list-metals
-	$(MAKE) base-layer-xor OLD_GDS=$(RELEASE_12)/rcmc.gds NEW_GDS=$(TOP_HANDOFF)/final.gds CELL=rcmc \
-	  XOR_OPTIONS=--list-metals

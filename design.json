@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.6,
-      "target_ns": 9.6
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "pkt_clk",
@@ -64,18 +64,18 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=reversed",
-      "+test=take_start",
-      "+test=bank_collisions",
-      "+test=limits",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=pkt_reset",
-      "+test=both_resets",
-      "+test=bank_collisions +seed=2",
-      "+test=limits +seed=2"
+      "+test=workload +period_ns=8.0",
+      "+test=reversed +period_ns=8.0",
+      "+test=take_start +period_ns=8.0",
+      "+test=bank_collisions +period_ns=8.0",
+      "+test=limits +period_ns=8.0",
+      "+test=errors +period_ns=8.0",
+      "+test=backpressure +period_ns=8.0",
+      "+test=core_reset +period_ns=8.0",
+      "+test=pkt_reset +period_ns=8.0",
+      "+test=both_resets +period_ns=8.0",
+      "+test=bank_collisions +seed=2 +period_ns=8.0",
+      "+test=limits +seed=2 +period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,11 +8,12 @@ if {$sdc_mode ni {func shift flow}} {
   error "rcmc.sdc: unknown mode $sdc_mode"
 }
 
-# Core clock
+# Core clock, 8.0 ns in the 125 MHz grade
+set func_period 8.0
 if {$sdc_mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 9.6
+  set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -78,7 +79,7 @@ if {$sdc_mode eq "shift"} {
 } else {
   set beam_budget 3.8
   set stack_budget 7.2
-  set clk_test_budget [expr {0.25 * 9.6}]
+  set clk_test_budget [expr {0.25 * $func_period}]
   set pkt_clk_test_budget $clk_test_budget
 }
 
@@ -98,17 +99,17 @@ port_budget $pkt_clk_outside [get_ports {scan_in[16]}] [get_ports {scan_out[16]}
 # The stack FIFO's Gray pointers, its words and the reset and acknowledge synchronizers cross between clk and pkt_clk.
 # Each crossing is bounded by the core period, so a pointer's bits arrive within one write cycle of each other, and
 # hold is not checked across the asynchronous boundary.
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pkt_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pkt_clk]
 # Asynchronous boundary: no hold relation between clk and pkt_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pkt_clk]
 # As above, from the packetizer's side
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks pkt_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pkt_clk] -to [get_clocks clk]
 # Asynchronous boundary: no hold relation between pkt_clk and clk
 set_false_path -hold -from [get_clocks pkt_clk] -to [get_clocks clk]
 
 # Reset ports
 # rst_n and pkt_rst_n assert asynchronously and are released through reset synchronizers, so they have no budget.
 # Their paths are bounded by one core period instead, which also covers the direct reset of every flip-flop in test mode.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n pkt_rst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n pkt_rst_n}]
 # Asynchronous reset ports: assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n pkt_rst_n}]

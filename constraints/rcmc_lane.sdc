@@ -8,11 +8,12 @@ if {$sdc_mode ni {func shift flow}} {
   error "rcmc_lane.sdc: unknown mode $sdc_mode"
 }
 
-# Core clock
+# Core clock, 8.0 ns in the 125 MHz grade
+set func_period 8.0
 if {$sdc_mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 9.6
+  set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]

@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.6,
-      "target_ns": 9.6
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {
@@ -53,17 +53,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=reversed",
-      "+test=take_start",
-      "+test=bank_collisions",
-      "+test=limits",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=start_sweep",
-      "+test=core_reset",
-      "+test=pkt_reset",
-      "+test=both_resets"
+      "+test=workload +period_ns=8.0",
+      "+test=reversed +period_ns=8.0",
+      "+test=take_start +period_ns=8.0",
+      "+test=bank_collisions +period_ns=8.0",
+      "+test=limits +period_ns=8.0",
+      "+test=errors +period_ns=8.0",
+      "+test=backpressure +period_ns=8.0",
+      "+test=start_sweep +period_ns=8.0",
+      "+test=core_reset +period_ns=8.0",
+      "+test=pkt_reset +period_ns=8.0",
+      "+test=both_resets +period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -347,10 +347,20 @@ if {$antenna_nets > 0} {
   error "eco: $antenna_nets nets break the antenna rules, listed in $report_dir/eco.antenna.rpt"
 }
 
-# Extracted again; what is still missed stops the flow
+# Extracted again; what is still missed stops the flow. ECO_MISSES=record writes the misses down and goes on, so
+# that a first pass of a new layout reaches its GDS and the sign-off, which then fails on them.
 extract_and_report eco
 set misses [concat [read_corners eco] [read_limits eco]]
+set handle [open $report_dir/eco.misses.rpt w]
+foreach miss $misses {
+  puts $handle $miss
+}
+close $handle
 if {[llength $misses]} {
-  error "eco: still missed after repair: [join $misses {, }]"
+  if {[info exists ::env(ECO_MISSES)] && $::env(ECO_MISSES) eq "record"} {
+    puts "eco: still missed after repair, recorded in $report_dir/eco.misses.rpt: [join $misses {, }]"
+  } else {
+    error "eco: still missed after repair: [join $misses {, }]"
+  }
 }
 save_stage eco

@@ -37,11 +37,10 @@ signoff_step() {
 step model python3 model/test_model.py
 step unit make unit
 
-# Function at both levels; the top's is release 1.3's, from the patched copy of the sources
-step eco_sources make eco-sources
-signoff_step signoff_rcmc_change signoff/rcmc_change.toml --only lock,design,bench,mutants,coverage
-step eco_bench_faults make THREADS="$THREADS" eco-bench-faults
-signoff_step signoff_lane signoff/rcmc_lane.toml --only lock,design,bench
+# Function at both levels of the 125 MHz grade, and the errors run against the reserved-bit check's faults
+signoff_step signoff_top signoff/rcmc_125.toml --only lock,design,bench,mutants,coverage
+step bench_faults make THREADS="$THREADS" bench-faults
+signoff_step signoff_lane signoff/rcmc_lane_125.toml --only lock,design,bench
 
 # Own checks on bad inputs, and the reset check on the lane's RTL
 step audit_selftest make audit-selftest
@@ -58,7 +57,6 @@ step xprop_lane make xprop-lane
 # Library, synthesis, audit
 step synth_lane make THREADS="$THREADS" synth-lane audit-lane
 step synth_top make THREADS="$THREADS" synth-top audit-top
-step synth_eco make THREADS="$THREADS" synth-eco audit-eco
 
 # Lane layout through global placement, its checks and equivalence
 step place_lane make THREADS="$THREADS" ci-place-lane
@@ -67,8 +65,8 @@ step equivalence_lane make THREADS="$THREADS" equivalence-lane
 step scan_shift_lane make scan-shift-lane
 
 # Constraints at both levels
-signoff_step early_lane signoff/rcmc_lane.toml --early build/rcmc_lane/ci_placed.def
-signoff_step early_rcmc_change signoff/rcmc_change.toml --early build/eco/rcmc/synth.v
+signoff_step early_lane signoff/rcmc_lane_125.toml --early build/rcmc_lane/ci_placed.def
+signoff_step early_top signoff/rcmc_125.toml --early build/rcmc/synth.v
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -18,7 +18,7 @@ def prefixed(path, prefix):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patches", nargs="+", required=True)
+    parser.add_argument("--patches", nargs="*", default=[])
     parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project")
     args = parser.parse_args()
 

@@ -38,7 +38,7 @@ step handoff make THREADS="$THREADS" handoff
 
 # The sign-off command, one whole run at a time
 step signoff_lane make THREADS="$THREADS" signoff-lane
-step signoff_top make THREADS="$THREADS" signoff-change
+step signoff_top make THREADS="$THREADS" signoff-top
 
 # Own checks on the final layouts
 step audit make audit-all
@@ -53,7 +53,6 @@ step scan_enable make THREADS="$THREADS" scan-enable-top
 step current_density make -k current-density-lane current-density-top
 step spare_maps make spare-maps
 step fill_timing make THREADS="$THREADS" fill-timing-lane fill-timing-top
-step base_layers make THREADS="$THREADS" base-layers
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -68,7 +68,7 @@ def drop_assertions(rtl):
 
 
 def bench_run(simulator, files, plusargs, log):
-    command = [*shlex.split(simulator), *files, *plusargs, "+period_ns=9.6"]
+    command = [*shlex.split(simulator), *files, *plusargs, "+period_ns=8.0"]
     began = time.monotonic()
     run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     log.write_text(run.stdout + run.stderr)

@@ -1,21 +1,11 @@
-# Release 1.3 of the top: the release 1.2 layout with the reserved-bit change wired into its spare cells in metal
-# alone. The design is the patched copy of the sources that make eco-sources writes, and the synthesized netlist
-# is that copy's.
-include = "signoff/rcmc.limits.toml"
-design = "build/eco/src/design.json"
+include = "signoff/rcmc_125.limits.toml"
+design = "design.json"
 patience = 4
 
 [files]
-synth = "build/eco/rcmc/synth.v"
+synth = "build/rcmc/synth.v"
 def = "build/rcmc/final.def"
 gds = "build/rcmc/final.gds"
-
-# Everything but the metal stays as release 1.2 laid it out. The change clocks no spare flip-flop, so the clock
-# tree is kept too.
-[frozen]
-start = "build/top/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 is a metal-only change on the base layers of release 1.2"
 
 [[mode]]
 name = "func"
@@ -80,25 +70,3 @@ scheme = "qualified"
 from = ["u_fifo.entries"]
 to = ["u_packetizer.generation", "u_packetizer.location", "u_packetizer.looks", "u_packetizer.sequence_number", "u_packetizer.stack_data", "u_packetizer.stack_sop"]
 reason = "the FIFO's words are read only while the synchronized write pointer shows them written, so they are held steady when the packetizer takes them"
-
-# A metal-only change adds, removes, resizes and moves no cell. It routes again the 74 nets whose pins it changed,
-# and the router may move a few neighbouring wires on the way.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100

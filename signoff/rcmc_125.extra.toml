@@ -1,5 +1,5 @@
 # The kit's extra DRC rules on the top's layout, which the release configuration leaves out (run with --only drc)
-include = "signoff/rcmc.limits.toml"
+include = "signoff/rcmc_125.limits.toml"
 design = "design.json"
 patience = 4
 

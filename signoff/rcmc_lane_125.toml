@@ -1,4 +1,4 @@
-include = "signoff/rcmc_lane.limits.toml"
+include = "signoff/rcmc_lane_125.limits.toml"
 design = "designs/rcmc_lane.json"
 
 [files]
@@ -25,12 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Lane port budgets: every lane port is registered on the lane side, and the top takes 60% of the period
+# Lane port budgets: every lane port is registered on the lane side, and the top takes 60% of the 8.0 ns period
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.76]
-output_ns = [0.0, 5.76]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "*"

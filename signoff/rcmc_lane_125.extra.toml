@@ -1,5 +1,5 @@
 # The kit's extra DRC rules on the lane's layout, which the release configuration leaves out (run with --only drc)
-include = "signoff/rcmc_lane.limits.toml"
+include = "signoff/rcmc_lane_125.limits.toml"
 design = "designs/rcmc_lane.json"
 
 [files]
