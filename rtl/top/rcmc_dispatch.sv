@@ -24,7 +24,7 @@ module rcmc_dispatch
   input  logic [1:0]              mapped_lane,
   input  logic                    mapped_new_burst,
   input  logic [15:0]             mapped_location,
-  input  logic [5:0]              mapped_offset,
+  input  logic [15:0]             mapped_footprint,
   input  logic [15:0]             mapped_delay,
   input  logic [7:0]              mapped_look_limit,
 
@@ -92,7 +92,7 @@ module rcmc_dispatch
   logic [QUEUE_DEPTH-1:0][1:0]  queue_lane;
   logic [QUEUE_DEPTH-1:0]       queue_new_burst;
   logic [QUEUE_DEPTH-1:0][15:0] queue_value;
-  logic [QUEUE_DEPTH-1:0][5:0]  queue_offset;
+  logic [QUEUE_DEPTH-1:0][15:0] queue_footprint;
   logic [QUEUE_DEPTH-1:0][15:0] queue_delay;
   logic [2:0] queue_write_pointer;
   logic [2:0] queue_read_pointer;
@@ -109,7 +109,7 @@ module rcmc_dispatch
       queue_lane[queue_write_pointer] <= mapped_lane;
       queue_new_burst[queue_write_pointer] <= mapped_new_burst;
       queue_value[queue_write_pointer] <= mapped_value;
-      queue_offset[queue_write_pointer] <= mapped_offset;
+      queue_footprint[queue_write_pointer] <= mapped_footprint;
       queue_delay[queue_write_pointer] <= mapped_delay;
     end
   end
@@ -135,9 +135,7 @@ module rcmc_dispatch
   logic [15:0] read_footprint;
 
   assign read_value = queue_value[queue_read_pointer];
-
-  // The queue keeps the beam's offset in the footprint, and F(k) = location - offset
-  assign read_footprint = read_value - 16'(queue_offset[queue_read_pointer]);
+  assign read_footprint = queue_footprint[queue_read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,6 +169,7 @@ module rcmc_dispatch
   // each goes when its entry leaves the head.
   logic [3:0] promised;
   logic [3:0] promised_add;
+  logic [3:0] promised_next;
 
   always_comb begin
     promised_add = '0;
@@ -179,16 +178,19 @@ module rcmc_dispatch
     end
   end
 
+  assign promised_next = promised + promised_add - 4'(head_leaves);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       promised <= '0;
     end else begin
-      promised <= promised + promised_add - 4'(head_leaves);
+      promised <= promised_next;
     end
   end
 
   // Lane credits, complete beams and start spacing
   logic [LANES-1:0][1:0] credit;
+  logic [LANES-1:0][1:0] credit_next;
   logic [LANES-1:0][1:0] complete;
   logic [LANES-1:0][7:0] spacing;
   logic [LANES-1:0]      release_seen;
@@ -220,6 +222,7 @@ module rcmc_dispatch
     end
 
     assign credit_free[lane] = (credit[lane] != 2'd0);
+    assign credit_next[lane] = credit[lane] - 2'(group_taken) + 2'(release_seen[lane]);
 
     // A start granted in cycle g allows the next one in cycle g+256, when spacing is zero
     always_ff @(posedge clk or negedge rst_n) begin
@@ -230,7 +233,7 @@ module rcmc_dispatch
         lane_startable[lane] <= 1'b0;
         release_seen[lane] <= 1'b0;
       end else begin
-        credit[lane] <= credit[lane] - 2'(group_taken) + 2'(release_seen[lane]);
+        credit[lane] <= credit_next[lane];
         complete[lane] <= complete_next;
         spacing[lane] <= spacing_next;
         lane_startable[lane] <= (complete_next != 2'd0) && (spacing_next == 8'd0);
@@ -239,9 +242,24 @@ module rcmc_dispatch
     end
   end
 
-  // The head register holds one entry more than the queue
-  assign group_space = (promised <= 4'(QUEUE_DEPTH + 1 - GROUP_ENTRIES)) && (&credit_free);
-  assign event_space = (promised <= 4'(QUEUE_DEPTH));
+  // The head register holds one entry more than the queue. Both flags are registered from the next
+  // promised count and credits, so they equal the same compares on the present ones in every cycle, and the
+  // link receiver's accept decision does not run through this unit's adders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_space <= 1'b1;
+      event_space <= 1'b1;
+    end else begin
+      group_space <= (promised_next <= 4'(QUEUE_DEPTH + 1 - GROUP_ENTRIES))
+                     && (credit_next[0] != 2'd0) && (credit_next[1] != 2'd0)
+                     && (credit_next[2] != 2'd0) && (credit_next[3] != 2'd0);
+      event_space <= (promised_next <= 4'(QUEUE_DEPTH));
+    end
+  end
+
+  space_flags_exact : assert property (@(posedge clk) disable iff (!rst_n)
+    group_space == ((promised <= 4'(QUEUE_DEPTH + 1 - GROUP_ENTRIES)) && (&credit_free))
+    && event_space == (promised <= 4'(QUEUE_DEPTH)));
 
   // Lane ports
   always_ff @(posedge clk or negedge rst_n) begin

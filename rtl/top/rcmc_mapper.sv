@@ -31,8 +31,7 @@ module rcmc_mapper
   output logic [1:0]              mapped_lane,
   output logic                    mapped_new_burst,
   output logic [15:0]             mapped_location,
-  // j, or 63-j when reversed, so that F(k) = location - offset
-  output logic [5:0]              mapped_offset,
+  output logic [15:0]             mapped_footprint,
   output logic [15:0]             mapped_delay,
   output logic [7:0]              mapped_look_limit
 );
@@ -72,6 +71,27 @@ module rcmc_mapper
       hold_burst <= command_burst;
       hold_beam <= command_beam;
     end
+  end
+
+  // Configuration, copied beside the arithmetic so that the link receiver's registers reach it in a cycle of
+  // their own. A configuration changes only while the mapper is empty, and its copy follows one cycle later,
+  // before any beam can reach stage 2.
+  logic [15:0]        origin;
+  logic [3:0]         step;
+  logic               reverse;
+  logic [15:0]        c0;
+  logic signed [15:0] c1;
+  logic signed [15:0] c2;
+  logic [7:0]         look_limit;
+
+  always_ff @(posedge clk) begin
+    origin <= config_origin;
+    step <= config_step;
+    reverse <= config_reverse;
+    c0 <= config_c0;
+    c1 <= config_c1;
+    c2 <= config_c2;
+    look_limit <= config_look_limit;
   end
 
   // Beam select and burst change
@@ -122,13 +142,11 @@ module rcmc_mapper
     stage1_beam <= select_beam;
   end
 
-  // Stage 2: k*step, d and d*d
+  // Stage 2: k*step, d and c2*d
   logic signed [5:0] distance;
-  logic [10:0]       distance_square;
 
   // d = j - 32 lies in -32 to 31, which is j with its top bit inverted
   assign distance = {~stage1_beam[5], stage1_beam[4:0]};
-  assign distance_square = distance * distance;
 
   logic        stage2_valid;
   event_kind_t stage2_kind;
@@ -136,7 +154,7 @@ module rcmc_mapper
   logic        stage2_new_burst;
   logic [15:0] stage2_burst_step;
   logic signed [5:0] stage2_distance;
-  logic [10:0] stage2_square;
+  logic [19:0] stage2_c2_distance;
   logic [5:0]  stage2_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,10 +172,10 @@ module rcmc_mapper
   end
 
   always_ff @(posedge clk) begin
-    stage2_burst_step <= stage1_burst * config_step;
+    stage2_burst_step <= stage1_burst * step;
     stage2_distance <= distance;
-    stage2_square <= distance_square;
-    stage2_offset <= config_reverse ? ~stage1_beam : stage1_beam;
+    stage2_c2_distance <= 20'(c2 * distance);
+    stage2_offset <= reverse ? ~stage1_beam : stage1_beam;
   end
 
   // Stage 3: footprint and the two migration products
@@ -185,12 +203,14 @@ module rcmc_mapper
   end
 
   // Only bits 19:4 of the migration sum reach the 16-bit delay, so the products are
-  // kept to their low 20 bits.
+  // kept to their low 20 bits. The quadratic term is c2*d, formed in stage 2, times d,
+  // since a 16 by 11 bit product does not fit one cycle at 8.0 ns. Its low 20 bits equal
+  // those of c2*d*d, and c2 cannot change while a beam is in the mapper.
   always_ff @(posedge clk) begin
-    stage3_footprint <= config_origin + stage2_burst_step;
+    stage3_footprint <= origin + stage2_burst_step;
     stage3_offset <= stage2_offset;
-    stage3_linear <= config_c1 * stage2_distance;
-    stage3_quadratic <= config_c2 * $signed({1'b0, stage2_square});
+    stage3_linear <= c1 * stage2_distance;
+    stage3_quadratic <= $signed(stage2_c2_distance) * stage2_distance;
   end
 
   // Stage 4: location and delay
@@ -216,11 +236,21 @@ module rcmc_mapper
   // look limit packet is taken only while the mapper is empty.
   always_ff @(posedge clk) begin
     mapped_location <= stage3_footprint + 16'(stage3_offset);
-    mapped_offset <= stage3_offset;
-    mapped_delay <= config_c0 + migration[19:4];
-    mapped_look_limit <= config_look_limit;
+    mapped_footprint <= stage3_footprint;
+    mapped_delay <= c0 + migration[19:4];
+    mapped_look_limit <= look_limit;
   end
 
   assign mapper_idle = !(hold_valid || stage1_valid || stage2_valid || stage3_valid || mapped_valid);
+
+  config_copy_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (stage1_valid && stage1_kind == EVENT_BEAM) || (stage2_valid && stage2_kind == EVENT_BEAM)
+    || (stage3_valid && stage3_kind == EVENT_BEAM)
+    |-> {origin, step, reverse, c0, c1, c2}
+        == {config_origin, config_step, config_reverse, config_c0, config_c1, config_c2});
+
+  // A look limit entry takes the new limit, so that copy must be current for every entry
+  look_limit_copy_current : assert property (@(posedge clk) disable iff (!rst_n)
+    stage3_valid |-> look_limit == config_look_limit);
 
 endmodule

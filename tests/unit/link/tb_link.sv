@@ -44,7 +44,7 @@ module tb_link;
   logic [1:0]              mapped_lane;
   logic                    mapped_new_burst;
   logic [15:0]             mapped_location;
-  logic [5:0]              mapped_offset;
+  logic [15:0]             mapped_footprint;
   logic [15:0]             mapped_delay;
   logic [7:0]              mapped_look_limit;
   logic                    event_valid;
@@ -113,7 +113,7 @@ module tb_link;
     .mapped_lane       (mapped_lane),
     .mapped_new_burst  (mapped_new_burst),
     .mapped_location   (mapped_location),
-    .mapped_offset     (mapped_offset),
+    .mapped_footprint  (mapped_footprint),
     .mapped_delay      (mapped_delay),
     .mapped_look_limit (mapped_look_limit)
   );
@@ -133,7 +133,7 @@ module tb_link;
     .mapped_lane         (mapped_lane),
     .mapped_new_burst    (mapped_new_burst),
     .mapped_location     (mapped_location),
-    .mapped_offset       (mapped_offset),
+    .mapped_footprint    (mapped_footprint),
     .mapped_delay        (mapped_delay),
     .mapped_look_limit   (mapped_look_limit),
     .event_valid         (event_valid),
