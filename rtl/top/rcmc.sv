@@ -42,6 +42,23 @@ module rcmc
     .sync_rst_n (packet_rst_n)
   );
 
+  // Lane resets
+  // Each lane leaves reset one cycle after the core, from a register placed beside the lane's reset pin. The long
+  // wire down the lane column then ends on that register's recovery check instead of running on into the lane's own
+  // reset tree in the same cycle. In test mode the lanes' resets follow the reset port, as the core's do.
+  logic [LANES-1:0] lane_reset_q;
+  logic [LANES-1:0] lane_rst_n;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_reset_q <= '0;
+    end else begin
+      lane_reset_q <= '1;
+    end
+  end
+
+  assign lane_rst_n = lane_reset_q | {LANES{test_mode & rst_n}};
+
   // Beam link receiver, mapper, dispatch and lanes
   logic                   command_valid;
   event_kind_t            command_kind;
@@ -67,7 +84,7 @@ module rcmc
   logic [1:0]             mapped_lane;
   logic                   mapped_new_burst;
   logic [15:0]            mapped_location;
-  logic [5:0]             mapped_offset;
+  logic [15:0]            mapped_footprint;
   logic [15:0]            mapped_delay;
   logic [7:0]             mapped_look_limit;
 
@@ -153,7 +170,7 @@ module rcmc
     .mapped_lane       (mapped_lane),
     .mapped_new_burst  (mapped_new_burst),
     .mapped_location   (mapped_location),
-    .mapped_offset     (mapped_offset),
+    .mapped_footprint  (mapped_footprint),
     .mapped_delay      (mapped_delay),
     .mapped_look_limit (mapped_look_limit)
   );
@@ -173,7 +190,7 @@ module rcmc
     .mapped_lane         (mapped_lane),
     .mapped_new_burst    (mapped_new_burst),
     .mapped_location     (mapped_location),
-    .mapped_offset       (mapped_offset),
+    .mapped_footprint    (mapped_footprint),
     .mapped_delay        (mapped_delay),
     .mapped_look_limit   (mapped_look_limit),
     .event_valid         (event_valid),
@@ -197,7 +214,7 @@ module rcmc
   // Lanes, each with four of the core scan chains
   rcmc_lane u_lane0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
@@ -214,7 +231,7 @@ module rcmc
 
   rcmc_lane u_lane1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
@@ -231,7 +248,7 @@ module rcmc
 
   rcmc_lane u_lane2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
@@ -248,7 +265,7 @@ module rcmc
 
   rcmc_lane u_lane3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
@@ -387,5 +404,11 @@ module rcmc
     .stack_sop   (stack_sop),
     .stack_data  (stack_data)
   );
+
+  // The lanes' later release is safe because dispatch gives them nothing in the cycle after the core's release
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset_check
+    lane_idle_in_reset : assert property (@(posedge clk) disable iff (!core_rst_n)
+      !lane_rst_n[lane] |-> !(lane_sample_valid[lane] || lane_start_valid[lane] || lane_drop_valid[lane]));
+  end
 
 endmodule
