@@ -22,6 +22,10 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            listed = re.match(r"\s*set\s+(\w+)\s+\{([^}]*)\}\s*$", line)
+            if listed:
+                settings[listed.group(1)] = listed.group(2).split()
+                continue
             match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
             if match:
                 value = match.group(2).strip("{}")
@@ -251,7 +255,7 @@ def trace_chains(layout, settings, check):
                 break
         lengths.append(length)
         if last is not None:
-            never_last = settings.get("scan_never_last", "").replace("*", ".*")
+            never_last = " ".join(settings.get("scan_never_last", [])).replace("*", ".*")
             check.require(not re.fullmatch(never_last, last), f"chain {chain}: ends on a synchronizer's first stage {last}")
             check.require(reset_driven(last), f"chain {chain}: ends on {last}, whose reset pin no reset net drives")
 
@@ -371,7 +375,8 @@ def main():
             continue
         if not check.require(pin["at"] is not None, f"pin {name} is not placed"):
             continue
-        wanted = settings["input_side"] if pin["direction"] == "INPUT" else settings["output_side"]
+        east_input = re.sub(r"\[\d+\]$", "", name) in settings.get("east_inputs", [])
+        wanted = settings["input_side"] if pin["direction"] == "INPUT" and not east_input else settings["output_side"]
         side = side_of(pin["at"], die)
         if side != wanted:
             wrong_side.append(f"{name} ({pin['direction'].lower()}) on the {SIDE_NAMES.get(side, side)} side")

@@ -52,11 +52,25 @@ foreach inst [list $input_sram $delay_sram] {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: inputs west between the SRAMs' keep-outs, outputs along the whole east edge, which no SRAM reaches
+# Pins: inputs west between the SRAMs' keep-outs, outputs and the east inputs along the whole east edge,
+# which no SRAM reaches
+set west_pins {}
+set east_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT" && [regsub {\[\d+\]$} $name {}] ni $east_inputs} {
+    lappend west_pins $name
+  } else {
+    lappend east_pins $name
+  }
+}
 set pin_low [expr {$core_margin_y + $sram_height + $macro_halo}]
 set pin_high [expr {$core_top - $sram_height - $macro_halo}]
-set_io_pin_constraint -direction input -region "$input_side:$pin_low-$pin_high"
-set_io_pin_constraint -direction output -region "$output_side:$core_margin_y-$core_top"
+set_io_pin_constraint -pin_names $west_pins -region "$input_side:$pin_low-$pin_high"
+set_io_pin_constraint -pin_names $east_pins -region "$output_side:$core_margin_y-$core_top"
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing
 
 # Macros must lie in the core, apart, upright or mirrored

@@ -18,6 +18,9 @@ set macro_halo 20.0
 set utilization_target 0.53
 set input_side left
 set output_side right
+# Start and drop come from dispatch beside the scheduler, east of the lane column, so they enter on the output
+# side; their pad registers carry them across the lane to the beam buffer
+set east_inputs {start_valid start_delay drop_valid}
 set pin_layer Metal3
 set pin_spacing 4.2
 
