@@ -111,6 +111,47 @@ proc build_control_tree {net cells root fanout slew} {
   return [list [llength $sinks] [llength $tree_cells] $depth [llength $old_cells]]
 }
 
+# A reset synchronizer's flip-flops and output gate stand beside the root buffer of the tree that the gate
+# drives. Left where placement put them, the top's core synchronizer stood 2 mm from its gate, and the wire
+# between them took 2.7 ns of the recovery checks at 8.0 ns.
+proc place_synchronizer {net} {
+  set root_buffer NULL
+  set gate NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || $root_buffer eq "NULL"} {
+    error "trees: [$net getName] has no gate or no root buffer"
+  }
+  set cells [list $gate]
+  set next [list $gate]
+  while {[llength $next]} {
+    set next [lassign $next inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        if {[$driver isOutputSignal] && [[$source getMaster] isSequential] && $source ni $cells} {
+          lappend cells $source
+          lappend next $source
+        }
+      }
+    }
+  }
+  lassign [$root_buffer getLocation] x y
+  foreach inst $cells {
+    set y [expr {$y - [[$inst getMaster] getHeight]}]
+    $inst setLocation $x $y
+  }
+  puts "trees: [llength $cells] cells of [$net getName]'s synchronizer moved beside its root buffer"
+}
+
 # Every tree of the level's plan: name, net, buffers, root buffer, leaf fanout and slew
 proc build_control_trees {plan} {
   set block [ord::get_db_block]
@@ -124,6 +165,9 @@ proc build_control_trees {plan} {
     }
     lassign [build_control_tree $net $cells $root $fanout $slew] sinks buffers depth removed
     puts "trees: $name ([$net getName]) $sinks sinks, $buffers buffers in $depth levels, $removed old buffers and inverters removed"
+    if {$bterm eq "NULL"} {
+      place_synchronizer $net
+    }
     lappend summary $name [$net getName] $sinks $buffers $depth $removed
   }
 

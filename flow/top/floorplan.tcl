@@ -73,7 +73,7 @@ if {$bank_arrangement eq "upright"} {
   error "floorplan: bank arrangement $bank_arrangement is neither upright nor turned"
 }
 set core_width [expr {$west_strip + $lanes_width + $crossbar_strip + $banks_width + 4 * $site_width}]
-set core_height [expr {max($lanes_height, ($core_margin_y + $banks_height + $drain_strip) / (1.0 - $keepout_fraction) - 2 * $core_margin_y)}]
+set core_height [expr {max($lanes_height + $north_strip, ($core_margin_y + $banks_height + $drain_strip) / (1.0 - $keepout_fraction) - 2 * $core_margin_y)}]
 
 # The lanes set the height; a die still wider than the aspect allows grows in height, a narrow one in its crossbar strip
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -112,7 +112,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Metal2 and Metal3 tracks (0.48 x 0.42 um), so that the lanes' pins meet the top's tracks, and the
 # channels are rounded down.
 set lanes_left [snap [expr {$core_left + $west_strip}] $site_width]
-set lanes_bottom [snap [expr {$core_bottom + ($core_height - $lanes_height) / 2}] 0.42]
+set lanes_bottom [snap [expr {$core_bottom + ($core_height - $north_strip - $lanes_height) / 2}] 0.42]
 set index 0
 foreach inst $lanes {
   set column [expr {$index / $lane_rows}]

@@ -10,13 +10,16 @@ hold_scan_enable
 set_routing_layers -signal $signal_layers
 check_constrained place
 
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set lane_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $lane]
+set lanes_west [tcl::mathfunc::min {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] xMin}]]
+
 global_placement -timing_driven -density $place_density
 
 # Pins again, now that the cells are placed. The floorplan placed them from a trial placement, which left
 # beam_data[30] 921 um from its register, so each pin now follows its register along its own edge. The
 # east ports stay below the keep-out, whose obstructions give its south edge.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set keepout_bottom [tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] {[$obstruction getBBox] yMin}]]
 set east_top [expr {[ord::dbu_to_microns $keepout_bottom] - $macro_halo}]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -46,6 +49,56 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "place: $moved port registers moved beside their pins"
+
+# Each lane's reset register and its test-mode gate beside the lane's reset pin, just west of the lane, with
+# any buffer that timing-driven placement put between them
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "place: [$net getName] has no driver"
+}
+
+foreach entry $lane_insts {
+  set lane_inst [lindex $entry 0]
+  set pin_box [[$lane_inst findITerm rst_n] getBBox]
+  set cells {}
+  set gate [net_driver [[$lane_inst findITerm rst_n] getNet]]
+  while {[string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+    lappend cells $gate
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
+  lappend cells $gate
+  set registers {}
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set path {}
+    set driver [net_driver [$input getNet]]
+    while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      lappend path $driver
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {[[$driver getMaster] isSequential]} {
+      lappend cells {*}$path
+      lappend registers $driver
+    }
+  }
+  if {[llength $registers] != 1} {
+    error "place: [$lane_inst getName]/rst_n comes from [llength $registers] registers through its gate, not one"
+  }
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach inst [concat $cells $registers] {
+    set master [$inst getMaster]
+    set x [expr {$lanes_west - [$master getWidth] - 2 * [$master getHeight]}]
+    $inst setLocation $x [expr {$y - [$master getHeight] / 2}]
+    set y [expr {$y + [$master getHeight]}]
+  }
+}
+puts "place: [llength $lane_insts] lane reset registers moved beside their lanes' reset pins"
 
 # Reset and test control trees. The flow holds scan_en constant, so placement and repair would buffer it
 # for fanout and slew alone, which gave a chain 47 deep and 17 ns to its farthest flip-flop, and repair

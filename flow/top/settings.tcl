@@ -30,6 +30,11 @@ set lane_channel 24.0
 set lane_channel_limit 30.0
 set west_strip 96.0
 set crossbar_strip 146.0
+# Rows north of the lane column. The lanes hold no buffer, so every net between the west strip and the
+# crossbar strip runs round one end of the column; at 8.0 ns the rows past its north end carry the link
+# receiver's, mapper's and dispatch's traffic to the scheduler, and its ends alone had 1,250 tracks for 3,294
+# nets when they were 150 um tall
+set north_strip 300.0
 set bank_arrangement upright
 set bank_gap 10.0
 set pin_channel 141.0
