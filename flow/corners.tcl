@@ -119,3 +119,22 @@ proc report_sram_clocks {stage} {
   close $handle
   return $advances
 }
+
+# Nets of the routed layout that still break the antenna rules get diodes and are routed again, for a few
+# rounds. A long net that detailed routing takes up to TopMetal1 can break the rule after global routing
+# passed it. Returns the nets still breaking it.
+proc repair_routed_antennas {stage} {
+  set report $::report_dir/$stage.antenna.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [check_antennas -report_file $report]
+    if {$nets == 0} {
+      return 0
+    }
+    puts "$stage: $nets nets break the antenna rules after detailed routing, repair round $round"
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+    check_placement -verbose -report_file_name $::report_dir/$stage.antenna_placement.rpt
+    detailed_route -output_drc $::report_dir/$stage.antenna_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $report
+}
+

@@ -189,6 +189,7 @@ if {![llength $misses] && ![file exists $patch]} {
   set handle [open $report_dir/eco.changes.rpt w]
   puts $handle "no change"
   close $handle
+  close [open $report_dir/eco.misses.rpt w]
   save_stage eco
   exit
 }
@@ -342,7 +343,7 @@ puts "eco: $violations routing violations after detailed routing"
 if {$violations > 0} {
   error "eco: $violations routing violations remain, listed in $report_dir/eco.check.rpt"
 }
-set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
+set antenna_nets [repair_routed_antennas eco]
 if {$antenna_nets > 0} {
   error "eco: $antenna_nets nets break the antenna rules, listed in $report_dir/eco.antenna.rpt"
 }

@@ -129,11 +129,11 @@ if {[info exists post_route_script]} {
   source $post_route_script
 }
 
+repair_routed_antennas route
 detailed_route -check_only -output_drc $report_dir/route.check.rpt
 set handle [open $report_dir/route.check.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "route: $violations violations after detailed routing"
-check_antennas -report_file $report_dir/route.antenna.rpt
 
 save_stage route
