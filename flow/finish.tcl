@@ -44,7 +44,7 @@ report_sram_clocks final
 report_corners final
 if {[info exists control_trees]} {
   source $flow_dir/control_trees.tcl
-  report_control_trees $control_trees final
+  report_control_trees $control_trees final [expr {[info exists control_branches] ? $control_branches : {}}]
 }
 with_output_to_variable text {
   report_clock_latency -digits 3

@@ -11,7 +11,7 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 source $flow_dir/control_trees.tcl
-build_control_trees $control_trees
+build_control_trees $control_trees $control_branches
 
 estimate_parasitics -placement
 repair_design

@@ -52,6 +52,13 @@ set control_trees {
   scan_enable scan_en {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
 }
 
+# Branches of a control tree, by tree: branch name, sink cell and pin, buffer, leaf fanout and trunk spacing
+# (um). The clock gates take their clock about 1 ns ahead of the registers, which leaves too little time for
+# the five levels of the scan_en tree, so their scan enables get a short branch of their own from the port.
+set control_branches {
+  scan_enable {clock_gates sg13g2_slgcp_1 SCE sg13g2_buf_4 4 800.0}
+}
+
 # Spare cells: one cluster about every pitch, each with this mix, inputs tied low
 set spare_pitch 300.0
 set spare_mix {
