@@ -624,8 +624,9 @@ The early branch (about 0.9 ns in the specification, Clocks) gives 0.756 ns afte
 0.926 ns without them. The 5% derates cost this path 0.569 ns in all, 0.367 ns of it on the bank's
 clock to output. With OCV a bank read at 8.0 ns therefore leaves 0.748 ns for wire and setup, and
 0.398 ns for the wire from pin to flip-flop. Of the 512 read bits, 459 go straight into their
-flip-flop and 53 pass one or two buffers. The straight bits have +0.38 ns (median), and every bank but bank 6 has at least
-+0.129 ns. With sign-off's library the same bit reads -0.208 ns.
+flip-flop and 53 pass one or two buffers. The straight bits have +0.285 ns at worst and +0.394 ns
+in the median, and every bank but bank 6 has at least +0.129 ns. With sign-off's library the same
+bit reads -0.208 ns.
 
 Worst paths
 -----------
