@@ -723,98 +723,14 @@ one and adds a ``[frozen]`` table whose start is the frozen final DEF.
 Release 1.3 change
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds one rule at the beam link (interface, Errors): a group whose four beam headers
+Release 1.3 added one rule at the beam link (interface, Errors): a group whose four beam headers
 carry a one in any of their reserved bits 11:6 sets ``beam_error``, as a wrong header type does.
-The base layers of release 1.2 are kept, so the rule is wired into the top's spare cells in metal
-alone. Release 1.2's own change stage repaired its routed top, so the release 1.3 change cannot go
-into that stage. It runs in a stage of its own, ``flow/change.tcl`` (``make change-top``), which
-copies release 1.2's final database into ``build/top_change`` and writes the changed database there
-as ``final.odb``, with its DEF, netlist, constraints and extraction, so that the hand-off, flat
-timing and the fill read it as they read release 1.2's. The release 1.2 change stage is run with
-no patch, as before, so make still rebuilds release 1.2's final database exactly.
-
-The stage opens an incremental global route, sources ``eco/rcmc.tcl`` and compares every cell's
-master, place and connections with a snapshot taken before. A cell added, removed, resized or moved
-stops the stage. Only the nets whose pins changed lose their wires and are routed again, and the
-stage lists each rewired pin and rerouted net in ``change.changes.rpt``. Any routing or antenna
-violation after detailed routing, and any negative slack or pin over a limit at either corner on
-a new extraction, stops it too.
-
-In the link receiver's RTL the rule is one more term of the beam branch's error:
-``error_found = header_type_error | header_reserved_error``, where ``header_reserved_error`` is the
-OR of the 24 reserved bits of ``head_data``. The beam branch is taken exactly when the parser pops
-a group header, so in the netlist the flip-flop ``u_link_rx.beam_error`` gets
-
-``D = D_1.2 | (pop & reserved)``
-
-where ``D_1.2`` is its release 1.2 data input (net ``_28160_``), ``pop`` is the parser's beam
-branch and ``reserved`` is the OR of the 24 ``head_data`` nets. The netlist has each ``head_data``
-bit as the output of the FIFO's read multiplexer, with buffered copies for some bits, and
-``eco/rcmc.tcl`` takes for each bit the first net after ``pin_data[i]`` whose register fan-in is
-exactly ``pin_data[i]``, ``fifo_data[i]`` and ``fifo_data[128+i]``, which is the multiplexer's
-output. The netlist decodes ``in_group``'s set term as an and2 in the crossbar strip of a west-strip
-term (net ``net8858``, which is ``config_pending`` OR the beam branch's conditions) and the pending
-packet's kind. That set term is the RTL's ``command_valid && command_kind == EVENT_BEAM`` and
-differs from the beam branch in a state that reset never reaches (``config_pending`` high with a
-pending kind of ``EVENT_BEAM``), so the change does not use it. It takes ``net8858`` ahead of its
-buffer and gates it with ``config_pending`` low, from the inverter beside that flip-flop (net
-``_01473_``), since the flip-flop's own Q is at its fanout limit of 8. That is exactly the beam
-branch, all of it in the west strip. Equivalence then proves the whole.
-
-The spare clusters along the west strip stand about 300 um apart, and the 24 ``head_data`` nets lie
-between y = 922 and 2,287 um, so four clusters each take the bits near them. Each reduces its bits
-to one OR with NOR and NAND levels (a21oi and a22oi serve as NOR2 with both inputs of an AND joined,
-and mux2 as OR2 with S and A1 joined), and a buf_2 drives the result along the strip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cluster (x, y in um)
-     - cells taken
-     - job
-   * - 11 (91, 1062)
-     - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
-     - OR of bits 38 to 43 (header 1) and bits 8 and 11 (header 0)
-   * - 18 (59, 1361)
-     - nor2 x2, nand2, a21oi, buf_2
-     - OR of bits 6, 7, 9 and 10 (header 0), and the NOR of that with cluster 11's OR
-       (``none_south``)
-   * - 36 (86, 2245)
-     - nor2 x2, a21oi, a22oi, nand2 x2, mux2, buf_2
-     - OR of bits 71 and 72 (header 2) and 102 to 107 (header 3)
-   * - 29 (87, 1943)
-     - nor2 x2, nand2 x2, a22oi, a21oi, inv, mux2
-     - OR of bits 70, 73, 74 and 75 (header 2), its NOR with cluster 36's OR (``none_north``),
-       and the gates into ``beam_error`` below
-
-Bits 9 and 10 lie 45 um from cluster 11 but go to cluster 18, about 300 um north, since cluster 11
-takes eight of the ten bits near it. Their nets have 3.5 ns of slack or more. Cluster 29 forms
-``no_pop = nand2(net8858, !config_pending)``, then ``error = a21oi(none_south, none_north, no_pop)``,
-which is ``reserved & pop``, its inverse ``no_error``, and ``mux2(S = no_error, A1 = D_1.2,
-A0 = error)``, which gives ``D_1.2`` while ``no_error`` is high and 1 otherwise. The ``beam_error``
-flip-flop sits at (20, 2102) um, next to its release 1.2 driver. The change takes 29 of the top's
-624 spare cells in four clusters. No cell is added, removed, moved or resized, no spare flip-flop
-is used and the clock tree is untouched. Spare inputs that the change does not use stay on their
-tie cells, and a tie cell whose every load was taken keeps its place with its output open.
-
-The slowest release 1.2 arrival among the ``head_data`` nets is 7.29 ns at the slow corner (bits
-38 to 43, from the FIFO's count through the read multiplexer), and ``beam_error`` needs its data
-by about 11.24 ns. The OR of the bits reaches ``beam_error`` through seven gates, two buf_2 and
-about 1.2 mm of wire, for about 1.5 ns of slack. ``net8858`` arrives at 6.74 ns and passes four
-gates, all within 250 um. The release 1.2 data input ``D_1.2``, which had 1.33 ns, now passes the
-mux2 and about 450 um of wire to cluster 29 and back. The change stage's own extraction gives it
-0.55 ns, the thinnest setup slack of the top (runs/, change 1). The new loads on the ``head_data``
-nets cost their present paths, whose slack is 2.8 to 6.6 ns, about 0.1 to 0.3 ns. Hold is not at
-risk: every new path but ``D_1.2``'s has four or more gates, and ``D_1.2``'s hold only grows. The
-west strip routes at 77% of its free Metal4 tracks at its worst cut (runs/, top route 3), and Metal5
-runs east to west, so the three north-south runs of 300 to 880 um are held to TopMetal1, which the
-top's own straps leave free in the west strip.
-
-In scan shift the ``beam_error`` flip-flop takes its scan input, and the new gates only change its
-functional data input, so shifting is unchanged. Test mode acts only on resets and clock gates, so
-the change has no test-mode behaviour of its own. A core reset clears ``beam_error`` as before.
-The pop is low from a core reset until the parser pops the first group header after it, because
-the parser's state is reset, so unknown ``head_data`` bits after reset cannot set the flag.
+It was made in metal alone on release 1.2's base layers, by a change stage that wired 29 of the
+top's spare cells into the link receiver's logic. That stage, its patch and its sign-off
+configuration stay at release 1.3's commit, a421095, which builds release 1.3 with ``make signoff``.
+From the 125 MHz grade on, the rule is part of the link receiver's RTL
+(``error_found = header_type_error | header_reserved_error``), and synthesis places it with the
+rest of the link receiver.
 
 Fill
 ----
@@ -954,6 +870,154 @@ Every 800 x 800 um window meets its own minimum at both levels too. The windows 
 strip are the tightest. With 2 um from every wire the top's Metal2 and Metal3 fell under 25% there,
 so the top keeps 1 um from its wires on those two layers, and its Metal4 window at (2,000, 1,600)
 um holds 25.05%, since the kept zones there are filled as before.
+
+Speed grade 125 MHz
+-------------------
+
+The 125 MHz grade is the same block, with release 1.3's function and interface, on a new layout
+with ``clk`` at 8.0 ns in ``func``. ``pkt_clk`` stays at 16 ns, scan shift at 40 ns, and every other
+target stays as it is. Its levels are ``rcmc_lane_125`` and ``rcmc_125`` (signoff/, one configuration
+each), and ``make`` builds the grade. The beam link's far side keeps its 3.8 ns, so 4.2 ns of the
+core period is left inside for the port register and its pin. The lane's port budget stays 60% of the
+period for the top, now 4.8 ns, which leaves the lane 3.2 ns. The scan ports get a quarter of the
+period in ``func``, 2.0 ns. The stack link is unchanged. No timing exception is added, and none of
+the existing ones (Clocks) is widened: their bounds follow the core period down to 8.0 ns.
+
+Where 8.0 ns fails
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout was timed at 8.0 ns before anything was changed (runs/
+speed_125_baseline.rst, with the approved library, which is slower than the one that sign-off
+reads). It fails in ``func`` by up to 0.911 ns at each level and passes in ``shift``. The classes,
+with the fix that each got:
+
+.. list-table:: Release 1.3 at 8.0 ns, slow corner with OCV, worst path of each class
+   :header-rows: 1
+
+   * - class
+     - worst (ns)
+     - depth, net share
+     - cause
+     - fix
+   * - FFT twiddle products (lane)
+     - -0.911
+     - 35 cells, 0%
+     - ripple-carry final adders, chosen by synthesis for 9.6 ns
+     - synthesis for 8.0 ns
+   * - phase ramp multiplier (lane)
+     - -0.873
+     - 33 cells, 0%
+     - as above
+     - synthesis for 8.0 ns
+   * - ``beam_error`` (top)
+     - -0.901
+     - 10 cells and 14 buffers, 41% repeaters
+     - release 1.3's spare cells, 1.1 mm from the link receiver
+     - the rule in the RTL, placed with the link receiver
+   * - configuration into the mapper (top)
+     - -0.796
+     - 8 cells, 29% net and 27% repeaters
+     - the mapper's stage 2 placed 1.9 mm from the configuration registers
+     - a copy of the configuration inside the mapper, and rows north of the lane column
+   * - mapper arithmetic (top)
+     - -0.443
+     - 27 cells
+     - a 16 by 11 bit product in one cycle
+     - the product in two stages
+   * - bank read (top)
+     - -0.269
+     - two repair buffers on one bit
+     - the flip-flop not at the pin
+     - read data straight into flip-flops at the pins (below)
+   * - accumulate (top)
+     - -0.215
+     - 33 cells
+     - ripple-carry adders chosen for 9.6 ns
+     - synthesis for 8.0 ns
+   * - scheduler and dispatch (top)
+     - -0.185, -0.136
+     - 14 and 18 cells, 38% and 23% repeaters
+     - fanout trees and the link receiver's accept decision through dispatch's adders
+     - dispatch's space flags registered, footprint formed in the mapper
+
+The lane's SRAM reads (+2.54 ns), the lanes' words and valid into the bank pipes (+0.870 ns flat),
+the power detector (+1.25 ns), the FFT's butterflies and its address fanout and the beam link's ports
+(+2.56 ns with 4.2 ns inside) pass at 8.0 ns as they stand.
+
+A new synthesis for 8.0 ns of release 1.3's RTL gives the lane an estimate 0.14 ns inside the
+period (20,464 cells, 96 more than at 9.6 ns) and the top an estimate 0.97 ns outside it, on the
+mapper's product. Laid out (runs/speed_125_place_1.rst), that lane closed in the flow but for the
+scan enable into its clock gates, and the top missed on the mapper (-0.242 ns routed) and, at
+placement, on its reset into the lanes (-2.07 ns) and on wire across the lane column.
+
+The bank read
+~~~~~~~~~~~~~
+
+A bank read has the bank's 7.27 ns from clock to output at the slow corner (7.34 ns at the load and
+slew of a read bit, 7.71 ns after the 5% derate). The bank's clock pin is fed about 0.9 ns ahead of
+the flip-flops around it (Clocks), which after the derates gives 0.76 ns. At 8.0 ns that leaves
+
+8.000 - 0.300 (uncertainty) - 7.708 (clock to output) + 0.756 (early branch) - 0.350 (setup)
+= 0.398 ns
+
+for the wire from the pin to the flip-flop, on release 1.3's layout (bank 6, bit 8, whose clock
+arrives 2.060 ns late at the flip-flop and 1.304 ns at the bank after the derates). Every read bit whose flip-flop
+stands at its pin met (+0.285 ns at worst, +0.394 ns in the median); the one bit that failed had
+two buffers that repair put in because its flip-flop stood away from the pin. The loop keeps its
+one-cycle read into flip-flops at the pins and its one-cycle accumulate. The fix is in the layout:
+the read data flip-flops stand in the pin channel at their pins, as the plan has it, and no buffer
+goes between.
+
+Changes in the RTL
+~~~~~~~~~~~~~~~~~~
+
+Three changes, each a cause above, none of them changes a latency, the lane's ``LANE_LATENCY``
+(282, even), the lane-to-bank path of 5 cycles, or a rule of the interface:
+
+- The mapper forms ``c2*d`` in stage 2 and multiplies it by ``d`` in stage 3. The low 20 bits equal
+  those of ``c2*d*d``, which are all that the delay uses. It also keeps a copy of the configuration
+  (origin, step, direction, ``c0``, ``c1``, ``c2``, look limit) one cycle behind the link receiver's
+  registers. A configuration changes only while the mapper is empty and the first beam after it
+  reaches stage 2 at least two cycles later, so the copy is current for every beam (asserted for
+  every beam in stages 1 to 3, and for the look limit of every entry at stage 3).
+- Dispatch registers ``group_space`` and ``event_space`` from the next promised count and the next
+  credits. They are the same compares on the present values in every cycle (asserted), but the link
+  receiver's accept decision no longer runs through dispatch's adders in the cycle that it reads
+  them. Dispatch's queue keeps each entry's footprint from the mapper, which has it as a register,
+  instead of forming location minus offset at the queue's read port.
+- Each lane leaves reset one cycle after the core, from a register beside the lane's reset pin. The
+  core reset's wire down the lane column ends on that register's recovery check, and the lane's own
+  reset tree gets a cycle of its own. In test mode the lanes' resets follow ``rst_n`` as the core's
+  do. Dispatch gives a lane nothing in the first cycles after the core's reset ends (the link
+  receiver's input register, parser and dispatch's registers lie between the pins and a lane), which
+  an assertion checks for every lane.
+
+Changes in the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+- The lane's clock gates take ``scan_en`` through a branch of their own (runs/lane_gate_enable_1.rst),
+  since they are clocked about 1 ns before the flip-flops.
+- The lane's ``start_valid``, ``start_delay`` and ``drop_valid`` enter on its east edge, which faces
+  dispatch's start registers and the scheduler; the lane's input and pad registers carry them to the
+  beam buffer. All other inputs stay on the west edge.
+- The top gets 300 um of rows north of the lane column. The lanes hold no buffer, so every net
+  between the west strip and the crossbar strip runs round one end of the column, and the rows past
+  its north end are the short way (Floorplan).
+- Each reset synchronizer's flip-flops and output gate stand beside the root buffer of the tree
+  that the gate drives, and each lane's reset register and its test-mode gate beside the lane's
+  reset pin.
+- The route and change stages give nets that still break the antenna rules after detailed routing
+  diodes and route them again.
+
+Aims at placement
+~~~~~~~~~~~~~~~~~
+
+With scan flip-flops, clock gates, OCV and uncertainty in and before the clock tree is built, each
+level's placed timing at the slow corner should be within 5% of the period (-0.40 ns) in both sign-off
+modes, and so should flat timing of the placed top with the routed lanes. Placement's own repairs
+only buffer for slew and load and size against timing, so a long net across the die is timed there
+with wires of up to 1.3 mm between buffers, which the later stages break up. The figures reached
+are in runs/speed_125_place_1.rst.
 
 Sizes
 -----
