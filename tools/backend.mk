@@ -173,3 +173,17 @@ signoff-lane: $(LANE)/final.def $(LANE)/final.gds
 
 signoff-timing-lane: $(LANE)/final.def
 	signoff run signoff/rcmc_lane_125.toml --only slack,electrical --out $(BUILD)/signoff/rcmc_lane_125_timing -j $(THREADS)
+
+# Placed timing of the lane in each sign-off mode on estimated wires (laypnr, flow/rcmc_lane/timing.tcl), one
+# session a mode, as timing-top gives the top's
+.PHONY: timing-lane
+
+timing-lane: $(LANE)/reports/timing.func.rpt $(LANE)/reports/timing.shift.rpt
+
+$(foreach mode,func shift,$(eval $(call stamped,$(LANE)/reports/timing.$(mode).rpt,$(LANE)/detail.odb flow/rcmc_lane/timing.tcl $(LANE_FLOW))))
+
+$(LANE)/reports/timing.%.rpt:
+	mkdir -p $(LANE)/logs
+	LEVEL=rcmc_lane BUILD_DIR=$(LANE) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) TIMING_MODE=$* \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(LANE)/logs/timing_$*.log flow/rcmc_lane/timing.tcl \
+	  > /dev/null 2>&1 || { tail -40 $(LANE)/logs/timing_$*.log; exit 1; }
