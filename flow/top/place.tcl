@@ -15,6 +15,100 @@ set core [$block getCoreArea]
 set lane_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $lane]
 set lanes_west [tcl::mathfunc::min {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] xMin}]]
 
+# Units held together in the rows north of the lanes. Synthesis leaves a unit's gates without its name, and
+# the placer keeps every cell that a region does not hold out of it, so each region holds the unit's
+# registers and every gate whose loads lead to those registers alone. Left free, the mapper's registers and
+# gates spread over 1.7 mm of these rows and the west strip, and its adders missed by 1.7 ns at placement.
+proc unit_gate {inst} {
+  set master [$inst getMaster]
+  expr {![$master isSequential] && ![$master isBlock] && [$master getType] eq "CORE"}
+}
+
+proc owned_by_unit {inst registers owned_name} {
+  upvar $owned_name owned
+  if {[dict exists $owned $inst]} {
+    return [dict get $owned $inst]
+  }
+  dict set owned $inst 0
+  set result 1
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$output getNet] getBTerms]]} {
+      set result 0
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[dict exists $registers $next]} {
+        continue
+      }
+      if {![unit_gate $next] || ![owned_by_unit $next $registers owned]} {
+        set result 0
+      }
+    }
+  }
+  dict set owned $inst $result
+  return $result
+}
+
+set north_x $lanes_west
+set north_bottom [tcl::mathfunc::max {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] yMax}]]
+foreach {name patterns density} $north_units {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set registers $inst 1
+      }
+    }
+  }
+  # Gates behind the registers' inputs, back to other registers, ports and macros
+  set owned {}
+  set gates {}
+  set next [dict keys $registers]
+  while {[llength $next]} {
+    set next [lassign $next inst]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$input getNet] getITerms] {
+        set source [$driver getInst]
+        if {[$driver isOutputSignal] && [unit_gate $source] && ![dict exists $owned $source]
+            && [owned_by_unit $source $registers owned]} {
+          lappend gates $source
+          lappend next $source
+        }
+      }
+    }
+  }
+  set members [concat [dict keys $registers] [lsort -unique $gates]]
+  set area 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set height [expr {[$core yMax] - $north_bottom}]
+  # A small unit still gets a box that legalization can fill around taps and spares
+  set width [expr {max(int($area / $density / $height), [ord::microns_to_dbu $north_unit_width])}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $north_x $north_bottom [expr {$north_x + $width}] [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "place: %s held north of the lanes, %d registers and %d gates in %.0f um" $name \
+    [dict size $registers] [llength [lsort -unique $gates]] [ord::dbu_to_microns $width]]
+  set north_x [expr {$north_x + $width}]
+}
+
 global_placement -timing_driven -density $place_density
 
 # Pins again, now that the cells are placed. The floorplan placed them from a trial placement, which left

@@ -31,10 +31,17 @@ set lane_channel_limit 30.0
 set west_strip 96.0
 set crossbar_strip 146.0
 # Rows north of the lane column. The lanes hold no buffer, so every net between the west strip and the
-# crossbar strip runs round one end of the column; at 8.0 ns the rows past its north end carry the link
-# receiver's, mapper's and dispatch's traffic to the scheduler, and its ends alone had 1,250 tracks for 3,294
-# nets when they were 150 um tall
+# crossbar strip runs round one end of the column; without these rows the top missed by 0.416 ns after routing
+# at 8.0 ns (runs/speed_125_place_1.rst)
 set north_strip 300.0
+# Units held together in those rows from the west end, each with the gates that feed only it: name, register
+# patterns, placement density. Dispatch's accounting comes first, beside the link receiver, whose accept
+# decision it reads in the same cycle; the mapper follows.
+set north_units {
+  accounting {u_dispatch.promised* u_dispatch.credit* u_dispatch.group_space* u_dispatch.event_space*} 0.5
+  mapper {u_mapper.*} 0.5
+}
+set north_unit_width 40.0
 set bank_arrangement upright
 set bank_gap 10.0
 set pin_channel 141.0

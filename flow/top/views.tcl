@@ -98,7 +98,7 @@ proc plan_macro_clocks {} {
 }
 
 # Placement and repair hold the scan enable low. Its tree reaches every flip-flop of the die and
-# can never meet 9.6 ns from its port, but it is a constant in both sign-off modes. The test mode
+# can never meet the core period from its port, but it is a constant in both sign-off modes. The test mode
 # stays free, so the reset bypass that it opens is placed and repaired too.
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
