@@ -194,11 +194,12 @@ $(LANE)/detail.png:
 	DEF=$(LANE)/detail.def PICTURE=$@ MACRO_LEFS="$(call sram_lef,$(LANE_SRAM))" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
-# The README's picture of the routed top: lanes, banks, keep-out, crossbar strip, rows and cells
-picture-top: doc/images/rcmc_routed.png
+# Picture of the routed top of the 125 MHz grade: lanes, banks, keep-out, crossbar strip, rows and cells. The
+# README's picture of release 1.3, doc/images/rcmc_routed.png, was drawn so at release 1.3's commit.
+picture-top: doc/images/rcmc_125_routed.png
 
-$(eval $(call stamped,doc/images/rcmc_routed.png,$(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def scripts/top_picture.py))
-doc/images/rcmc_routed.png:
+$(eval $(call stamped,doc/images/rcmc_125_routed.png,$(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def scripts/top_picture.py))
+doc/images/rcmc_125_routed.png:
 	mkdir -p doc/images
 	$(KLAYOUT_PYTHON) scripts/top_picture.py $(BUILD)/rcmc/final.gds --def $(BUILD)/rcmc/final.def --bank $(BANK_SRAM) --out $@
 

@@ -8,7 +8,11 @@ around the block must respect. They describe release 1.3. Unless a section names
 the figures come from the final DEFs and the hand-off views of the release 1.3 build, whose
 sign-off is recorded as make signoff 5 (runs/make_signoff_5.rst). Release 1.3 is release 1.2 with
 one functional change made in metal alone, so the sections below that describe release 1.2 hold for
-release 1.3 unless the next section says otherwise.
+release 1.3 unless the next section says otherwise. Release 1.3 is built from its commit, a421095.
+
+The block's 125 MHz grade is being laid out from the main line and is not handed over yet. It has
+release 1.3's ports, formats and rules, a new layout with a larger outline, and lane and port budgets
+of the 8.0 ns period (specification, Speed grade 125 MHz). These notes do not describe it.
 
 Changes since release 1.2
 -------------------------
@@ -48,7 +52,7 @@ The change is wired into 29 spare cells of the top's west strip, clusters 11, 18
      - 0
      - 13 each
 
-``make base-layers`` compares the release 1.3 GDS of each level with release 1.2's GDS, drawn again
+At release 1.3's commit, ``make base-layers`` compares the release 1.3 GDS of each level with release 1.2's GDS, drawn again
 from release 1.2's final DEFs, and fails on any difference on the layers outside the metals and
 vias: Activ and its fill, GatPoly and its fill, Cont, pSD, NWell, DigiBnd, SRAM, TEXT, Recog.diode
 and prBoundary. Both levels pass. The same run lists the metal and via layers that differ:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the patched testbench on the patched sources, or on copies with a deliberate fault each."""
+"""Runs the testbench on a copy of the sources, and on copies with a deliberate fault each."""
 
 import argparse
 import concurrent.futures
@@ -70,7 +70,7 @@ def fault_copy(src, patch, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--src", required=True, help="patched copy that eco-sources wrote, relative to the project")
+    parser.add_argument("--src", required=True, help="copy of the sources that eco_sources.py wrote, relative to the project")
     parser.add_argument("--simulator", required=True, help="simulator command that takes sources and plusargs")
     parser.add_argument("--out", required=True, help="folder for logs and fault copies")
     parser.add_argument("--jobs", type=int, default=4)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the frozen sources into the build folder and applies the change's patches to the copy."""
+"""Copies the sources into the build folder and applies the given patches, if any, to the copy."""
 
 import argparse
 import json
