@@ -1003,6 +1003,9 @@ Changes in the layout
 - The top gets 300 um of rows north of the lane column. The lanes hold no buffer, so every net
   between the west strip and the crossbar strip runs round one end of the column, and the rows past
   its north end are the short way (Floorplan).
+- The mapper, and dispatch's accounting of promised entries and credits, which the link receiver's
+  accept decision reads in the same cycle, are each held together at the west end of those rows,
+  with every gate that feeds only them. Left free, the placer spread the mapper over 1.7 mm.
 - Each reset synchronizer's flip-flops and output gate stand beside the root buffer of the tree
   that the gate drives, and each lane's reset register and its test-mode gate beside the lane's
   reset pin.
