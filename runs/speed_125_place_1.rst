@@ -136,6 +136,27 @@ With the RTL changes of the specification's Speed grade 125 MHz, the lane's ``sc
 east start pins, the synchronizer and lane reset register placement, the rows north of the lanes and
 the held units, the top's placed timing at the slow corner is -0.253 ns in ``func`` and -0.314 ns in
 ``shift``, both within the aim of -0.40 ns, and the flow routes it at +0.229 ns setup and +0.068 ns
-fast hold. The lane's figures and flat timing of the placed top are in runs/speed_125_pass_1.rst.
+fast hold. The lane and flat timing of that placed top with the routed lanes (``make timing-lane``,
+``make flat-timing-placed``, run on a copy of the working build with the same scripts) give:
 
-Not run: hold at placement, and any seed or density change.
+.. list-table:: Placed timing at the slow corner, the layout of the first full pass
+   :header-rows: 1
+
+   * - level
+     - func setup (ns)
+     - shift setup (ns)
+   * - lane, placed
+     - -0.119 (TNS -0.230)
+     - +27.569
+   * - top, placed
+     - -0.253 (one end)
+     - -0.314 (recovery of the lane reset registers)
+   * - flat, placed top with routed lanes
+     - -0.253; into the lanes +3.605, out of the lanes +1.382
+     - -0.314; into the lanes +2.755
+
+Every figure is within 5% of the period. The flat check fails on any negative slack, as it is
+written to, and says that its top wires are estimated. Flat hold is +0.050 ns at the fast corner in
+both modes and +0.199 ns at the slow corner.
+
+Not run: any seed or density change.
