@@ -563,3 +563,105 @@ plan was then changed as below before the database patch was run.
        near it. Their nets keep 3.5 ns or more.
      - Made: the plan says so.
      - change stage timing
+
+
+Review of the 125 MHz grade
+---------------------------
+
+The plan of the 125 MHz grade (specification, Speed grade 125 MHz) was reviewed by one reviewer
+with no part in it, from the requirements, the interface and the plan, with the RTL and flow
+changes that the plan describes and release 1.3's timing at 8.0 ns (runs/speed_125_baseline.rst).
+The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis of the top at
+8.0 ns and a timing session on its netlist. The fixes below are proposed and not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R7-1
+     - medium
+     - Bank 6's read bit 8 on release 1.3's layout at 8.0 ns. Its flip-flop stood away from
+       ``A_DOUT[8]``, and repair put two buffers between them.
+     - The derated read and the early branch leave 0.398 ns for the wire from pin to flip-flop,
+       and the two buffers take 0.667 ns, so the bit reads -0.269 ns. On that layout 53 of the
+       512 read bits passed buffers. The plan gives the fix as flip-flops at their pins with no
+       buffer between, but no stage of the flow places them there or keeps repair off those
+       nets, so the new layout can repeat the miss.
+     - Proposed: after global placement, move each pipe's ``read_word`` flip-flops beside their
+       ``A_DOUT`` pins in the pin channel and hold them there, as the port registers are held.
+       Keep repair from buffering those nets, and let the top's floorplan check fail on any cell
+       between a read pin and its flip-flop.
+     - Open.
+   * - R7-2
+     - medium
+     - The figures that decided two of the RTL changes: the lane's and the top's synthesis
+       estimates at 8.0 ns, the top's miss on the mapper (-0.242 ns routed) and on its reset into
+       the lanes (-2.07 ns at placement), and the figures that the aims at placement promise.
+     - Each is cited to runs/speed_125_place_1.rst, which no branch of the repository holds.
+       The lane reset register and the two-stage product rest on figures that cannot be
+       checked, and the -2.07 ns path is not named.
+     - Proposed: commit the record of that layout run, with its commands, the failing paths
+       and their report lines, and the figures before and after.
+     - Open.
+   * - R7-3
+     - low
+     - The worst paths of two classes in the plan's table, on release 1.3's layout:
+       ``u_mapper.stage3_quadratic[5]`` to ``u_mapper.mapped_delay[14]`` (-0.443 ns) and
+       ``u_dispatch.head_value[1]`` to ``u_scheduler.lookup_behind`` (-0.185 ns).
+     - The first is stage 4's sum, not the 16 by 11 bit product that the table gives as its
+       cause. The second runs from dispatch's head register across the lane column into the
+       table lookup and the footprint compare. None of the three RTL changes touches either
+       path, and both stay in one cycle. Synthesized at 8.0 ns and timed without wires, they
+       keep +3.14 and +3.88 ns, so both failed on slow adders and wire, which the table's fixes
+       for them do not address.
+     - Proposed: give both paths their own rows, the sum under synthesis for 8.0 ns and the
+       scheduler path under the rows north of the lane column, each with its figure at
+       placement. If the scheduler path still misses, register a copy of ``head_value`` beside
+       the scheduler.
+     - Open.
+   * - R7-4
+     - low
+     - The 300 um of rows north of the lane column, with the lane of 1,788.00 x 646.38 um.
+     - The core grows to 2,958.4 um in height, the die falls below the aspect's lower end of
+       1.25, and the floorplan widens the crossbar strip from 146 to 249.4 um. The die goes from
+       3,651.36 x 2,706.48 um (9.88 mm2) to 3,755.04 x 3,005.10 um (11.28 mm2), with an aspect
+       of 1.2496 after snapping. The free area grows from about 2.5 to about 3.8 mm2, so with
+       release 1.3's cells the top's utilization falls from about 33% to about 22%. The plan derives none of this, and
+       the specification's Floorplan still gives release 1.3's outline.
+     - Proposed: derive the grade's outline in the plan, give the utilization miss its new
+       figure, and let the floorplan widen the die by a site where snapping leaves the aspect
+       under 1.25.
+     - Open.
+   * - R7-5
+     - low
+     - A testbench written from the interface for the 125 MHz grade.
+     - The interface gives ``clk`` as 9.6 ns in ``func`` and calls 89.2 cycles a beam the
+       18.2 kHz burst rate, and the specification's opening and its Levels and clocks give
+       9.6 ns. Make builds the grade and the bench runs it at 8.0 ns, where 89.2 cycles a beam
+       is a 21.9 kHz burst rate. The specification's Clocks still leaves about 2.5 ns of the bank
+       read for wire and setup, which is 0.75 ns at 8.0 ns.
+     - Proposed: give both grades' core periods in the interface's clock table and in Levels
+       and clocks, state 89.2 cycles as the 104 MHz grade's figure kept as a cycle count, and
+       give the bank read's time for wire and setup once for each grade.
+     - Open.
+
+The RTL changes were worked through without a finding. A configuration is accepted only while
+the mapper is empty and is loaded one edge after it is accepted. The mapper's copy follows one
+edge later, and a group that follows at once reaches stage 2 three edges after the load, so the
+copy is current for every beam and look limit. The copy has no reset but follows the reset values
+within the reset's four edges, for a reset in any cycle of a coefficients packet (new link unit
+test ``config_reset``, which fails when the copy holds its old value across a reset). The
+registered space flags equal their compares in every cycle, reset included, at a full queue and
+at credits of 0 and 2. The low 20 bits of the two-stage product equal those of ``c2*d*d``. After
+a core reset a lane leaves reset one edge after the core, and the earliest sample reaches its
+ports three edges later. In test mode and in scan shift the lanes' resets follow ``rst_n``
+through one gate each, whatever the reset registers hold. ``LANE_LATENCY`` (282, even), the
+five-cycle path from lane to bank, the port budgets (3.8 and 4.2 ns, 4.8 and 3.2 ns, 2.0 ns) and
+the bank read's arithmetic were recomputed and hold. The unit tests and the top-level testbench
+at 8.0 ns pass, with 63.63 and 71.25 cycles a beam.

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/link_rtl/unit}
-tests=${*:-events errors flow throughput}
+tests=${*:-events errors flow throughput config_reset}
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \

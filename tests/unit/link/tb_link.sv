@@ -181,6 +181,7 @@ module tb_link;
   logic [31:0] expected_samples[LANES][$];
   logic [15:0] expected_delays[LANES][$];
 
+  longint      coefficients_taken = -1;
   bit          model_error;
   bit          model_in_group;
   int          model_sample_count;
@@ -283,6 +284,7 @@ module tb_link;
           model_c0 = data[15:0];
           model_c1 = data[31:16];
           model_c2 = data[47:32];
+          coefficients_taken = cycle;
           push_event(EVENT_CONFIG, 0, '0, '0, '0);
         end
         4'd4: begin
@@ -730,6 +732,30 @@ module tb_link;
     end
   endtask
 
+  // A core reset in each cycle around a coefficients packet. The mapper's copy of the coefficients has
+  // no reset of its own, so the first group after the reset must still get the reset values.
+  task automatic test_config_reset();
+    logic [15:0] bursts[LANES];
+    int beams[LANES];
+
+    bursts = '{16'd3, 16'd3, 16'd3, 16'd3};
+    beams = '{0, 31, 33, 63};
+    for (int offset = 0; offset < 8; offset++) begin
+      coefficients_taken = -1;
+      send_config(PACKET_COEFFICIENTS, {76'd0, -16'sd32768, 16'sd32767, 16'hFFF0});
+      send_group(bursts, beams);
+      while (coefficients_taken < 0) @(posedge clk);
+      repeat (offset) @(posedge clk);
+      apply_reset(4);
+
+      send_group(bursts, beams);
+      send_config(PACKET_COEFFICIENTS, {76'd0, 16'sd77, -16'sd300, 16'h1234});
+      send_group(bursts, beams);
+      wait_done(4000);
+    end
+    check_error(1'b0, "config_reset");
+  endtask
+
   initial begin
     string test_name;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -748,6 +774,7 @@ module tb_link;
       "errors": test_errors();
       "flow": test_flow();
       "throughput": test_throughput();
+      "config_reset": test_config_reset();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
