@@ -184,6 +184,9 @@ check-floorplan-top-selftest:
 	grep -q '1 port registers over 80 um from their pins, such as beam_valid' $(BUILD)/floorplan_top_bad.log
 	grep -q 'stack_valid beside the keep-out' $(BUILD)/floorplan_top_bad.log
 	grep -q 'signal wires off Metal2-TopMetal1' $(BUILD)/floorplan_top_bad.log
+	grep -q '1 bank read bits pass other cells than their flip-flop, such as u_bank/A_DOUT\[0\] drives read_buffer' \
+	  $(BUILD)/floorplan_top_bad.log
+	grep -q '1 bank read flip-flops over 60 um from their bank, such as u_bank/A_DOUT\[1\]' $(BUILD)/floorplan_top_bad.log
 	@echo "top floorplan check self-test: the bad layout failed as expected"
 
 # Picture of the placed lane

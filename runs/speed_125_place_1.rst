@@ -129,15 +129,19 @@ of the rows north of the lanes, sized for half its cell area:
 
 Both are held in the layout of the first full pass.
 
+The review of the grade's plan (design review, R7-1 and R7-4) asked for two more changes, which went
+into the same layout: each bank's read data flip-flops are moved to their pins after global
+placement and their nets are kept from every repair, and the floorplan adds a site of width where
+snapping left the die just under an aspect ratio of 1.25. Holding the port registers and those
+flip-flops through the detail stage's repair, and not only through its placement improvement, kept
+``beam_ready``'s register within 80 um of its pin, which the repair's buffers had pushed to 98.5 um.
+
 Result
 ------
 
 With the RTL changes of the specification's Speed grade 125 MHz, the lane's ``scan_en`` branch and
-east start pins, the synchronizer and lane reset register placement, the rows north of the lanes and
-the held units, the top's placed timing at the slow corner is -0.253 ns in ``func`` and -0.314 ns in
-``shift``, both within the aim of -0.40 ns, and the flow routes it at +0.229 ns setup and +0.068 ns
-fast hold. The lane and flat timing of that placed top with the routed lanes (``make timing-lane``,
-``make flat-timing-placed``, run on a copy of the working build with the same scripts) give:
+east start pins, the synchronizer and lane reset register placement, the rows north of the lanes,
+the held units and the bank read flip-flops at their pins, the placed timing at the slow corner is:
 
 .. list-table:: Placed timing at the slow corner, the layout of the first full pass
    :header-rows: 1
@@ -145,18 +149,20 @@ fast hold. The lane and flat timing of that placed top with the routed lanes (``
    * - level
      - func setup (ns)
      - shift setup (ns)
-   * - lane, placed
+   * - lane, placed (``make timing-lane``)
      - -0.119 (TNS -0.230)
      - +27.569
-   * - top, placed
-     - -0.253 (one end)
-     - -0.314 (recovery of the lane reset registers)
-   * - flat, placed top with routed lanes
-     - -0.253; into the lanes +3.605, out of the lanes +1.382
-     - -0.314; into the lanes +2.755
+   * - top, placed (``make timing-top``)
+     - +0.033
+     - +0.992
+   * - flat, placed top with routed lanes (``make flat-timing-placed``)
+     - +0.033; into the lanes +3.908, out of the lanes +1.674
+     - +0.992; into the lanes +3.340
 
-Every figure is within 5% of the period. The flat check fails on any negative slack, as it is
-written to, and says that its top wires are estimated. Flat hold is +0.050 ns at the fast corner in
-both modes and +0.199 ns at the slow corner.
+Every figure is within 5% of the period (-0.40 ns). Flat hold is +0.050 ns at the fast corner in
+both modes and +0.199 ns at the slow corner. The flow then routes the top at +0.457 ns setup and
++0.041 ns fast hold, and the lane at +0.009 ns and +0.066 ns; sign-off's figures are in
+runs/speed_125_pass_1.rst. The top's floorplan check passes on that layout, with all 512 read bits
+straight into flip-flops within 60 um of their bank.
 
 Not run: any seed or density change.

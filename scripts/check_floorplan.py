@@ -151,8 +151,13 @@ def box_of(component, size):
     return (x, y, x + width, y + height)
 
 
+# Boxes that only touch do not overlap; sums of microns carry float noise far below the DEF's 1 nm
+OVERLAP_NOISE = 1e-6
+
+
 def overlaps(one, other):
-    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+    return (one[0] < other[2] - OVERLAP_NOISE and other[0] < one[2] - OVERLAP_NOISE
+            and one[1] < other[3] - OVERLAP_NOISE and other[1] < one[3] - OVERLAP_NOISE)
 
 
 def side_of(at, die, tolerance=1.0):

@@ -13,6 +13,9 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 UTILIZATION_TARGET = 0.52
 # Core margin (20.16 um), a register and its port buffer side by side (about 21 um) and ten rows along the edge
 PORT_REGISTER_LIMIT = 80.0
+# A bank's read data flip-flop stands outside the bank's 20 um halo, within ten rows (37.8 um) of it; the wire
+# costs a few picoseconds of the read's 0.4 ns
+READ_REGISTER_LIMIT = 60.0
 REGISTER = "sg13g2_sdfrbpq"
 BUFFER = "sg13g2_buf_"
 FILL = ("sg13g2_fill", "sg13g2_decap")
@@ -332,6 +335,31 @@ def main():
     check.require(not far, f"{len(far)} port registers over {PORT_REGISTER_LIMIT:.0f} um from their pins, "
                            f"such as {far[-1][1]} at {far[-1][0]:.1f} um" if far else "")
 
+    # Each bank read data pin drives one flip-flop's data input alone, which stands at the bank's edge
+    read_bits = 0
+    read_faults = []
+    read_far = []
+    for net, connections in layout.connections.items():
+        reads = [(inst, pin) for inst, pin in connections
+                 if inst in banks and pin.startswith("A_DOUT")]
+        if not reads:
+            continue
+        read_bits += 1
+        loads = [(inst, pin) for inst, pin in connections if (inst, pin) not in reads]
+        if len(loads) != 1 or not layout.components[loads[0][0]]["master"].startswith(REGISTER) or loads[0][1] != "D":
+            read_faults.append(f"{reads[0][0]}/{reads[0][1]} drives {', '.join(inst for inst, pin in loads)}")
+            continue
+        register = box_of(layout.components[loads[0][0]], sizes[layout.components[loads[0][0]]["master"]])
+        bank = macros[reads[0][0]]
+        gap = max(bank[0] - register[2], register[0] - bank[2], bank[1] - register[3], register[1] - bank[3], 0.0)
+        if gap > READ_REGISTER_LIMIT:
+            read_far.append((gap, f"{reads[0][0]}/{reads[0][1]}"))
+    check.require(not banks or read_bits, "no bank read data nets found")
+    check.require(not read_faults, f"{len(read_faults)} bank read bits pass other cells than their flip-flop, "
+                                   f"such as {read_faults[0]}" if read_faults else "")
+    check.require(not read_far, f"{len(read_far)} bank read flip-flops over {READ_REGISTER_LIMIT:.0f} um from their "
+                                f"bank, such as {max(read_far)[1]} at {max(read_far)[0]:.1f} um" if read_far else "")
+
     # Signals stay on their layers; the top layer carries power alone
     low, high = settings["signal_layers"].split("-")
     allowed = set(LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]) | {"Metal1"}
@@ -361,6 +389,8 @@ def main():
               f"limit {PORT_REGISTER_LIMIT:.0f} um")
     if unregistered:
         print(f"ports without a register: {', '.join(unregistered)}")
+    print(f"bank read bits: {read_bits}, {len(read_faults)} through other cells, {len(read_far)} over "
+          f"{READ_REGISTER_LIMIT:.0f} um from their bank")
     print(f"utilization {100 * utilization:.1f}% of {free / 1e6:.3f} mm2 of free area ({cell_area:.0f} um2 of cells), "
           f"target {100 * UTILIZATION_TARGET:.0f}%: "
           + ("met" if utilization >= UTILIZATION_TARGET else "unmet, listed in signoff/pending as top_utilization and not judged here"))

@@ -92,6 +92,11 @@ if {$die_width / $die_height > $aspect_target + $aspect_tolerance + 1e-9} {
   set core_height [expr {$core_height + $row_height}]
   set die_height [expr {$core_height + 2 * $core_margin_y}]
 }
+# Snapping can also leave the die just narrower than the aspect allows
+while {$die_width / $die_height < $aspect_target - $aspect_tolerance - 1e-9} {
+  set core_width [expr {$core_width + $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+}
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]

@@ -109,6 +109,12 @@ foreach {name patterns density} $north_units {
   set north_x [expr {$north_x + $width}]
 }
 
+# Bank read data nets are kept from every repair, so that no buffer goes between a read pin and its flip-flop
+set bank_reads [bank_read_registers]
+foreach {iterm register} $bank_reads {
+  [$iterm getNet] setDoNotTouch 1
+}
+
 global_placement -timing_driven -density $place_density
 
 # Pins again, now that the cells are placed. The floorplan placed them from a trial placement, which left
@@ -143,6 +149,22 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "place: $moved port registers moved beside their pins"
+
+# Each bank's read data flip-flops at their pins, on the pin edge's side of the bank; detailed placement takes
+# them out of the bank's halo
+foreach {iterm register} $bank_reads {
+  set pin_box [$iterm getBBox]
+  set bank_box [[$iterm getInst] getBBox]
+  set master [$register getMaster]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+  if {[$pin_box yMin] < ([$bank_box yMin] + [$bank_box yMax]) / 2} {
+    set y [expr {[$bank_box yMin] - [$master getHeight]}]
+  } else {
+    set y [$bank_box yMax]
+  }
+  $register setLocation $x $y
+}
+puts "place: [expr {[llength $bank_reads] / 2}] bank read flip-flops moved to their pins"
 
 # Each lane's reset register and its test-mode gate beside the lane's reset pin, just west of the lane, with
 # any buffer that timing-driven placement put between them

@@ -136,3 +136,28 @@ proc port_register_cells {bterm} {
   }
   expr {$registers ? $cells : {}}
 }
+
+# Each bank's read data flip-flops: the one load of each read data pin, a flip-flop's data input. A read at
+# 8.0 ns leaves about 0.4 ns for the wire from the pin (specification, Speed grade 125 MHz), so every other
+# load, a buffer included, stops the flow. Returns pairs of the pin's iterm and the flip-flop.
+proc bank_read_registers {} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::bank} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || ![[[$load getInst] getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+        error "views: [$inst getName]/[[$iterm getMTerm] getName] does not drive one flip-flop's data input alone"
+      }
+      lappend pairs $iterm [$load getInst]
+    }
+  }
+  return $pairs
+}
+

@@ -22,7 +22,7 @@ PINS 4 ;
         + LAYER TopMetal2 ( -5000 0 ) ( 5000 10000 )
         + FIXED ( 5000 100000 ) N ;
 END PINS
-COMPONENTS 7 ;
+COMPONENTS 10 ;
     - u_lane0 rcmc_lane + FIXED ( 40320 40320 ) N ;
     - u_lane1 rcmc_lane + FIXED ( 40320 380320 ) N ;
     - u_lane2 rcmc_lane + FIXED ( 900000 40320 ) W ;
@@ -30,18 +30,24 @@ COMPONENTS 7 ;
     - u_bank RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1180000 400000 ) N ;
     - in_keepout sg13g2_buf_1 + PLACED ( 1700160 1300320 ) N ;
     - u_link_rx.pin_valid sg13g2_sdfrbpq_1 + PLACED ( 400320 600180 ) N ;
+    - read_buffer sg13g2_buf_1 + PLACED ( 1200000 380000 ) N ;
+    - read_flop sg13g2_sdfrbpq_1 + PLACED ( 1200000 300000 ) N ;
+    - far_read_flop sg13g2_sdfrbpq_1 + PLACED ( 1250000 100000 ) N ;
 END COMPONENTS
 SPECIALNETS 1 ;
     - VDD ( * VDD )
       + ROUTED TopMetal1 4000 + SHAPE STRIPE ( 1800000 30000 ) ( 1800000 1470000 )
       NEW TopMetal2 10000 + SHAPE STRIPE ( 0 105000 ) ( 2000000 105000 ) + USE POWER ;
 END SPECIALNETS
-NETS 3 ;
+NETS 6 ;
     - into_keepout ( in_keepout A ) + USE SIGNAL
       + ROUTED Metal3 ( 1500000 1300320 ) ( 1900000 * )
       NEW Metal2 ( 1900000 1300320 ) ( * 1400000 ) ;
     - on_top_layer ( in_keepout X ) + USE SIGNAL
       + ROUTED TopMetal2 ( 100000 500000 ) ( 600000 * ) ;
     - beam_valid ( PIN beam_valid ) ( u_link_rx.pin_valid D ) + USE SIGNAL ;
+    - read_bit ( u_bank A_DOUT[0] ) ( read_buffer A ) + USE SIGNAL ;
+    - read_buffered ( read_buffer X ) ( read_flop D ) + USE SIGNAL ;
+    - far_read_bit ( u_bank A_DOUT[1] ) ( far_read_flop D ) + USE SIGNAL ;
 END NETS
 END DESIGN
