@@ -572,7 +572,7 @@ The plan of the 125 MHz grade (specification, Speed grade 125 MHz) was reviewed 
 with no part in it, from the requirements, the interface and the plan, with the RTL and flow
 changes that the plan describes and release 1.3's timing at 8.0 ns (runs/speed_125_baseline.rst).
 The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis of the top at
-8.0 ns and a timing session on its netlist. The fixes below are proposed and not yet made.
+8.0 ns and a timing session on its netlist. Each fix was then made as the last two columns say.
 
 .. list-table::
    :header-rows: 1
@@ -593,11 +593,13 @@ The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis 
        512 read bits passed buffers. The plan gives the fix as flip-flops at their pins with no
        buffer between, but no stage of the flow places them there or keeps repair off those
        nets, so the new layout can repeat the miss.
-     - Proposed: after global placement, move each pipe's ``read_word`` flip-flops beside their
-       ``A_DOUT`` pins in the pin channel and hold them there, as the port registers are held.
-       Keep repair from buffering those nets, and let the top's floorplan check fail on any cell
-       between a read pin and its flip-flop.
-     - Open.
+     - After global placement each read data flip-flop is moved to its pin and held through the
+       detail stage with the port registers, and its net is kept from every repair
+       (``flow/top/place.tcl``). The top's floorplan check fails a read bit that passes another
+       cell or whose flip-flop stands over 60 um from its bank.
+     - Top floorplan check (512 bits straight into flip-flops on the grade's layout) and its
+       self-test (a buffered bit and a flip-flop 296 um away fail); top sign-off setup
+       (runs/speed_125_pass_1.rst).
    * - R7-2
      - medium
      - The figures that decided two of the RTL changes: the lane's and the top's synthesis
@@ -606,9 +608,9 @@ The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis 
      - Each is cited to runs/speed_125_place_1.rst, which no branch of the repository holds.
        The lane reset register and the two-stage product rest on figures that cannot be
        checked, and the -2.07 ns path is not named.
-     - Proposed: commit the record of that layout run, with its commands, the failing paths
-       and their report lines, and the figures before and after.
-     - Open.
+     - The record of those layouts is committed, with the failing paths, the changes tried and
+       the figures before and after each.
+     - runs/speed_125_place_1.rst
    * - R7-3
      - low
      - The worst paths of two classes in the plan's table, on release 1.3's layout:
@@ -620,11 +622,10 @@ The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis 
        path, and both stay in one cycle. Synthesized at 8.0 ns and timed without wires, they
        keep +3.14 and +3.88 ns, so both failed on slow adders and wire, which the table's fixes
        for them do not address.
-     - Proposed: give both paths their own rows, the sum under synthesis for 8.0 ns and the
-       scheduler path under the rows north of the lane column, each with its figure at
-       placement. If the scheduler path still misses, register a copy of ``head_value`` beside
-       the scheduler.
-     - Open.
+     - Both paths have their own rows in the plan's table. On the grade's placed layout the sum
+       has +0.964 ns and the scheduler path +0.033 ns, the top's thinnest placed path; a copy of
+       the head beside the scheduler is named in the plan for a miss after routing.
+     - Specification, Speed grade 125 MHz; runs/speed_125_place_1.rst; top sign-off setup.
    * - R7-4
      - low
      - The 300 um of rows north of the lane column, with the lane of 1,788.00 x 646.38 um.
@@ -634,10 +635,11 @@ The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis 
        of 1.2496 after snapping. The free area grows from about 2.5 to about 3.8 mm2, so with
        release 1.3's cells the top's utilization falls from about 33% to about 22%. The plan derives none of this, and
        the specification's Floorplan still gives release 1.3's outline.
-     - Proposed: derive the grade's outline in the plan, give the utilization miss its new
-       figure, and let the floorplan widen the die by a site where snapping leaves the aspect
-       under 1.25.
-     - Open.
+     - The plan derives the outline (3,756.48 x 3,005.10 um) and the utilization (about 23%),
+       the pending row gives the measured figure, and the floorplan adds a site of width where
+       snapping leaves the aspect under 1.25.
+     - Specification, Speed grade 125 MHz; top floorplan report; signoff/pending
+       (``top_utilization``).
    * - R7-5
      - low
      - A testbench written from the interface for the 125 MHz grade.
@@ -646,10 +648,11 @@ The reviewer ran the unit tests, the top-level testbench at 8.0 ns, a synthesis 
        9.6 ns. Make builds the grade and the bench runs it at 8.0 ns, where 89.2 cycles a beam
        is a 21.9 kHz burst rate. The specification's Clocks still leaves about 2.5 ns of the bank
        read for wire and setup, which is 0.75 ns at 8.0 ns.
-     - Proposed: give both grades' core periods in the interface's clock table and in Levels
-       and clocks, state 89.2 cycles as the 104 MHz grade's figure kept as a cycle count, and
-       give the bank read's time for wire and setup once for each grade.
-     - Open.
+     - Both grades' core periods stand in the interface's clock table and in Levels and clocks,
+       89.2 cycles is given as a count kept from 9.6 ns (21.9 kHz at 8.0 ns), and Clocks gives
+       the bank read's time for wire and setup at each period.
+     - Interface, Clocks and resets and Throughput; specification, Levels and clocks and
+       Clocks.
 
 The RTL changes were worked through without a finding. A configuration is accepted only while
 the mapper is empty and is loaded one edge after it is accepted. The mapper's copy follows one

@@ -17,7 +17,8 @@ Clocks and resets
      - meaning
    * - ``clk``
      - in
-     - core clock, 9.6 ns in mode ``func``, 40 ns in mode ``shift``
+     - core clock, 8.0 ns in mode ``func`` in the 125 MHz grade and 9.6 ns in releases 1.0 to 1.3,
+       40 ns in mode ``shift``
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer
@@ -412,7 +413,8 @@ The lanes take four beams every 256 cycles of ``clk``. With the footprint advanc
 (``reverse`` 0, ``step`` 1) a sustained stream is taken at one beam every 64 cycles or less.
 With ``reverse`` 1, the first beam of each burst waits for the drain of the location that the
 previous burst's last beam looked at, about 570 cycles a burst, so the stream is taken at about
-73 cycles a beam, within the 89.2 cycles of an 18.2 kHz burst rate.
+73 cycles a beam, within 89.2 cycles. That bound is the 18.2 kHz burst rate at 9.6 ns; the 125 MHz
+grade keeps it as a count of cycles, which at 8.0 ns is a burst rate of 21.9 kHz.
 
 Lane partition ``rcmc_lane``
 ----------------------------

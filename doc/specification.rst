@@ -6,7 +6,9 @@ It takes groups of four Doppler beams from the azimuth processor on a 128-bit li
 beam in range by a fractional delay, transforms it to 256 range gates, detects power and adds the
 gates of every beam into the stack of the surface location that the beam looks at. Completed
 stacks leave on a 64-bit link in the packetizer's clock domain. The block is built on IHP SG13G2
-with the approved cell subset, at 9.6 ns in the core domain and 16 ns in the packetizer domain.
+with the approved cell subset, at 9.6 ns in the core domain and 16 ns in the packetizer domain
+(releases 1.0 to 1.3), and in a 125 MHz grade at 8.0 ns in the core domain, which this line builds
+(Speed grade 125 MHz).
 
 What is seen at the ports, the packet and stack formats and the stacking rules are in the
 interface document. This document describes how the block is built.
@@ -28,7 +30,8 @@ Levels and clocks
      - hardened once, placed four times as ``u_lane0`` to ``u_lane3``
    * - core clock
      - ``clk``
-     - 9.6 ns in mode ``func``, 40 ns in mode ``shift``
+     - 8.0 ns in mode ``func`` in the 125 MHz grade (9.6 ns in releases 1.0 to 1.3), 40 ns in mode
+       ``shift``
    * - packetizer clock
      - ``pkt_clk``
      - 16 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
@@ -249,8 +252,9 @@ Every SRAM clock pin is fed from an early branch of the tree, about 0.9 ns ahead
 flip-flops around it at the slow corner. The macros sample their inputs about 1 ns after their
 clock pin (the bank's data has a setup of -0.94 ns and a hold of 1.05 ns at slow), so the early
 branch moves the sampling point back to the edge and covers the hold at both corners with few
-buffers. It leaves about 2.5 ns of the bank's 7.27 ns read cycle for wire and setup, and the read
-data goes straight into flip-flops placed at the pins.
+buffers. It leaves about 2.5 ns of the bank's 7.27 ns read cycle for wire and setup at 9.6 ns and
+about 0.75 ns at 8.0 ns (Speed grade 125 MHz), and the read data goes straight into flip-flops placed
+at the pins.
 
 The lane's clock pin is driven early by the lane's own insertion delay, so that lane and top
 flip-flops see the same edge. The insertion delay is the mean clock arrival at the lane's registers
@@ -919,9 +923,14 @@ with the fix that each got:
      - 8 cells, 29% net and 27% repeaters
      - the mapper's stage 2 placed 1.9 mm from the configuration registers
      - a copy of the configuration inside the mapper, and rows north of the lane column
-   * - mapper arithmetic (top)
+   * - mapper arithmetic, stage 4's sum into ``mapped_delay`` (top)
      - -0.443
      - 27 cells
+     - ripple-carry adders chosen for 9.6 ns, and the stage's registers spread over 1.9 mm
+     - synthesis for 8.0 ns, the mapper held together
+   * - mapper arithmetic, the quadratic product (top; estimate of a synthesis at 8.0 ns)
+     - -0.97
+     - 25 cells
      - a 16 by 11 bit product in one cycle
      - the product in two stages
    * - bank read (top)
@@ -934,15 +943,26 @@ with the fix that each got:
      - 33 cells
      - ripple-carry adders chosen for 9.6 ns
      - synthesis for 8.0 ns
-   * - scheduler and dispatch (top)
-     - -0.185, -0.136
-     - 14 and 18 cells, 38% and 23% repeaters
-     - fanout trees and the link receiver's accept decision through dispatch's adders
-     - dispatch's space flags registered, footprint formed in the mapper
+   * - scheduler's lookup of dispatch's head (top)
+     - -0.185
+     - 14 cells, 38% repeaters
+     - dispatch's head register across the lane column from the table lookup
+     - the rows north of the lane column
+   * - dispatch (top)
+     - -0.136
+     - 18 cells, 23% repeaters
+     - the link receiver's accept decision through dispatch's adders, and its footprint formed at
+       the queue's read port
+     - dispatch's space flags registered, footprint formed in the mapper, its accounting held
+       beside the link receiver
 
 The lane's SRAM reads (+2.54 ns), the lanes' words and valid into the bank pipes (+0.870 ns flat),
 the power detector (+1.25 ns), the FFT's butterflies and its address fanout and the beam link's ports
 (+2.56 ns with 4.2 ns inside) pass at 8.0 ns as they stand.
+
+On the grade's placed layout the stage 4 sum has +0.964 ns and the scheduler's lookup of
+dispatch's head +0.033 ns, the top's thinnest placed path (runs/speed_125_place_1.rst). Should the
+lookup miss after routing, a copy of the head's location beside the scheduler would take it.
 
 A new synthesis for 8.0 ns of release 1.3's RTL gives the lane an estimate 0.14 ns inside the
 period (20,464 cells, 96 more than at 9.6 ns) and the top an estimate 0.97 ns outside it, on the
@@ -965,8 +985,9 @@ arrives 2.060 ns late at the flip-flop and 1.304 ns at the bank after the derate
 stands at its pin met (+0.285 ns at worst, +0.394 ns in the median); the one bit that failed had
 two buffers that repair put in because its flip-flop stood away from the pin. The loop keeps its
 one-cycle read into flip-flops at the pins and its one-cycle accumulate. The fix is in the layout:
-the read data flip-flops stand in the pin channel at their pins, as the plan has it, and no buffer
-goes between.
+after global placement each read data flip-flop is moved to its pin, its net is kept from every
+repair, and the top's floorplan check fails any read bit that passes another cell or whose
+flip-flop stands over 60 um from its bank.
 
 Changes in the RTL
 ~~~~~~~~~~~~~~~~~~
@@ -1002,10 +1023,17 @@ Changes in the layout
   beam buffer. All other inputs stay on the west edge.
 - The top gets 300 um of rows north of the lane column. The lanes hold no buffer, so every net
   between the west strip and the crossbar strip runs round one end of the column, and the rows past
-  its north end are the short way (Floorplan).
+  its north end are the short way. The core is then the lane column's 2,658.36 um and 300 um,
+  snapped to 783 rows, 2,959.74 um tall; with the core margins the die is 3,005.10 um tall, and to
+  keep the aspect ratio at 1.25 or more the floorplan widens the crossbar strip from 146 um to
+  about 250 um and adds a site where snapping leaves the ratio under 1.25. The die is 3,756.48 x
+  3,005.10 um (11.29 mm2, 14% more than release 1.3's 9.88 mm2), and the free area of about 3.84
+  mm2 holds the top's 0.87 mm2 of cells at about 23%, against the specification's 52%, which stays
+  a listed miss.
 - The mapper, and dispatch's accounting of promised entries and credits, which the link receiver's
   accept decision reads in the same cycle, are each held together at the west end of those rows,
   with every gate that feeds only them. Left free, the placer spread the mapper over 1.7 mm.
+- Each bank's read data flip-flops stand at their pins, with nothing between (The bank read).
 - Each reset synchronizer's flip-flops and output gate stand beside the root buffer of the tree
   that the gate drives, and each lane's reset register and its test-mode gate beside the lane's
   reset pin.
