@@ -166,3 +166,16 @@ runs/speed_125_pass_1.rst. The top's floorplan check passes on that layout, with
 straight into flip-flops within 60 um of their bank.
 
 Not run: any seed or density change.
+
+Commands
+--------
+
+Each layout was built and read with, from the repository root::
+
+   make THREADS=8 ECO_MISSES=record timing-top build/top/final.odb
+   make THREADS=8 timing-lane flat-timing-placed
+
+and a path of interest was read from the placed database with ``report_checks -to`` on the pin, in
+a session that reads ``build/top/detail.odb`` with the constraints of one mode, as
+``flow/top/timing.tcl`` does. ``ECO_MISSES=record`` let a layout that still missed reach its final
+database; the first full pass ran without it.
