@@ -360,25 +360,30 @@ def main():
         started = time.time()
         top_metal = metal.startswith("TopMetal")
         prefix = metal.replace("TopMetal", "TM") + "Fil_" if top_metal else "MFil_"
-        clear = um(rules[prefix + "c"])
-        if metal in wire_spaces:
-            clear = max(clear, um(wire_spaces[metal]))
-        free = db.Region(die).sized(-clear)
-        free -= kept_out[metal].sized(clear)
-        free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
-        free -= shapes_of(layout, top, [(number, NO_FILL), (number, SLIT), NO_METAL_FILL], skipped)
-        if metal in bands:
-            free -= bands[metal]
-        # The wires grow by a further half width, which covers the clock tree's wider rule
-        if metal in quiet:
-            free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
+        kit_clear = um(rules[prefix + "c"])
+        clear = max(kit_clear, um(wire_spaces[metal])) if metal in wire_spaces else kit_clear
+
+        def free_of(clear):
+            free = db.Region(die).sized(-clear)
+            free -= kept_out[metal].sized(clear)
+            free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
+            free -= shapes_of(layout, top, [(number, NO_FILL), (number, SLIT), NO_METAL_FILL], skipped)
+            if metal in bands:
+                free -= bands[metal]
+            # The wires grow by a further half width, which covers the clock tree's wider rule
+            if metal in quiet:
+                free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
+            return free
+
+        free = free_of(clear)
         # Fill beside, above or below a kept wire would load it
         order = list(METALS)
         zone = db.Region()
         for neighbour in order[max(order.index(metal) - 1, 0):order.index(metal) + 2]:
             if neighbour in kept:
                 zone += kept[neighbour].sized(um(args.keep_space) + half_width(neighbour))
-        free -= shapes_of(layout, top, [(TRANS, 0)], skipped).sized(um(rules[prefix + "d"]))
+        transistors = shapes_of(layout, top, [(TRANS, 0)], skipped).sized(um(rules[prefix + "d"]))
+        free -= transistors
         unkept = free
         if not zone.is_empty():
             free = unkept - zone
@@ -417,6 +422,18 @@ def main():
                 made, placed, area = place(unkept - (zone - short))
                 print(f"fill: {metal} fills the kept zones of {short.count()} density windows "
                       f"({', '.join(f'{box.left // 1000},{box.bottom // 1000}' for box in (polygon.bbox() for polygon in short.each()))})")
+                # A window still short there also gets fill up to the kit's own distance from the wires, in
+                # place of the wider space that the level asks for. At 8.0 ns a window of the top over the
+                # scheduler held 23.3% of Metal4 with its kept zones filled, against 25%.
+                if clear > kit_clear:
+                    still = short_windows(top, layout.layer(number, DRAWING), layout.layer(number, FILL), windows,
+                                          short, rules["MFil_h"] + 0.005)
+                    if not still.is_empty():
+                        unplace(layout, top, made)
+                        closer = (free_of(kit_clear) - transistors) & still
+                        made, placed, area = place((unkept - (zone - short)) | closer)
+                        print(f"fill: {metal} fills up to {rules[prefix + 'c']} um from the wires in {still.count()} "
+                              f"density windows ({', '.join(f'{box.left // 1000},{box.bottom // 1000}' for box in (polygon.bbox() for polygon in still.each()))})")
         cells += made
         report.append((metal, placed, area, time.time() - started))
 
