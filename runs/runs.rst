@@ -531,3 +531,44 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 454,330 (lane), 823,511 (top)
      - release_4.rst
+   * - grade 125 MHz, release 1.3 timed at 8.0 ns
+     - 26c9a5b
+     - release 1.3's routed layout timed at 8.0 ns, no change
+     - -0.911 (lane), -0.901 (top), -0.911 (flat)
+     - -23.653 (lane), -8.225 (top)
+     - +0.257 (top, slow)
+     - n/a
+     - n/a
+     - 454,330 (lane), 823,511 (top)
+     - speed_125_baseline.rst
+   * - grade 125 MHz, pass 0 (release 1.3 RTL synthesized at 8.0 ns)
+     - bafe88a
+     - both levels to GDS, flow's figures
+     - -0.471 (lane, flow mode), -0.242 (top)
+     - -1.570 (lane), -0.510 (top)
+     - +0.080 (lane), +0.057 (top)
+     - 0
+     - 0
+     - not read
+     - speed_125_place_1.rst
+   * - grade 125 MHz, placement of the top (twelve layouts)
+     - bafe88a to 7b73ab6
+     - placement, most routed
+     - -8.015 to -0.253 placed, -0.416 to +0.229 routed
+     - see the record
+     - see the record
+     - one global-route failure (3,294 nets for 1,250 tracks)
+     - 0 where routed
+     - not read
+     - speed_125_place_1.rst
+   * - grade 125 MHz, first full pass
+     - 417c867, fill of 7e2465e
+     - both levels to GDS, sign-off of both levels, own checks
+     - +0.474 (lane), +0.644 (top), +0.036 (flat)
+     - 0
+     - +0.101 (lane), +0.105 (top), +0.043 (flat)
+     - 0
+     - 0; one density window at the top before the refill
+     - 455,452 (lane), 855,649 (top)
+     - speed_125_pass_1.rst
+
