@@ -14,6 +14,21 @@ rcmc,setup_slack_ns,0.966729
 rcmc,synth_cells,34693
 rcmc,timed_endpoints,36376
 rcmc,wire_length_um,3.70692e+06
+rcmc_125,bench_cycles_per_beam,63.63
+rcmc_125,bench_reversed_cycles_per_beam,71.25
+rcmc_125,cell_area_um2,855649
+rcmc_125,core_area_um2,1.09989e+07
+rcmc_125,die_area_um2,1.12886e+07
+rcmc_125,excepted_endpoints,5786
+rcmc_125,exceptions,10
+rcmc_125,hold_slack_ns,0.104912
+rcmc_125,max_delays_ns,8
+rcmc_125,period_ns,8
+rcmc_125,power_mw,198.591
+rcmc_125,setup_slack_ns,0.644467
+rcmc_125,synth_cells,35152
+rcmc_125,timed_endpoints,37110
+rcmc_125,wire_length_um,3.57027e+06
 rcmc_change,bench_cycles_per_beam,63.63
 rcmc_change,bench_reversed_cycles_per_beam,71.24
 rcmc_change,cell_area_um2,823511
@@ -43,3 +58,17 @@ rcmc_lane,setup_slack_ns,1.04111
 rcmc_lane,synth_cells,20368
 rcmc_lane,timed_endpoints,17514
 rcmc_lane,wire_length_um,767597
+rcmc_lane_125,bench_cycles_per_beam,63.63
+rcmc_lane_125,bench_reversed_cycles_per_beam,71.25
+rcmc_lane_125,cell_area_um2,455453
+rcmc_lane_125,core_area_um2,1.05039e+06
+rcmc_lane_125,die_area_um2,1.15573e+06
+rcmc_lane_125,excepted_endpoints,0
+rcmc_lane_125,exceptions,4
+rcmc_lane_125,hold_slack_ns,0.101481
+rcmc_lane_125,period_ns,8
+rcmc_lane_125,power_mw,34.4965
+rcmc_lane_125,setup_slack_ns,0.474028
+rcmc_lane_125,synth_cells,20462
+rcmc_lane_125,timed_endpoints,17514
+rcmc_lane_125,wire_length_um,805673
