@@ -164,6 +164,7 @@ module top_contract
   queue_invariants u_queue_invariants (
     .clk           (clk),
     .core_rst_n    (u_rcmc.core_rst_n),
+    .lane_rst_n    (u_rcmc.lane_rst_n),
     .phase         (u_rcmc.u_scheduler.phase),
     .grant_valid   (u_rcmc.grant_valid),
     .grant_lane    (u_rcmc.grant_lane),

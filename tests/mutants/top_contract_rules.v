@@ -185,6 +185,7 @@ endmodule
 module queue_invariants (
   input         clk,
   input         core_rst_n,
+  input  [3:0]  lane_rst_n,
   input         phase,
   input         grant_valid,
   input  [1:0]  grant_lane,
@@ -328,6 +329,11 @@ module queue_invariants (
         stages = start[l] + delay_active[l] + hold_active[l] + window_active[l] + lane_ended[l];
         assert (count <= 3'd3);
         assert (count == stages);
+
+        // A lane leaves reset one cycle after the core. Its stages read zero in that cycle, so the
+        // queue must be empty and dispatch must not start it yet.
+        if (!lane_rst_n[l]) assert (count == 3'd0 && !start[l]);
+
         assert (!hold_active[l] || hold_count[5*l +: 5] <= 5'd24);
         assert (!window_active[l] || window_count[8*l +: 8] <= 8'd254);
 
