@@ -337,7 +337,7 @@ mutant-proofs:
 	python3 tests/mutants/window.py --jobs $(THREADS)
 	python3 tests/mutants/window.py --control --gaps 10 --jobs $(THREADS)
 	python3 tests/mutants/lane_contract.py -j $(THREADS)
-	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase top_contract_queue_lanes
+	python3 tests/mutants/top_contract.py --all top_contract_ports top_contract_phase_induction top_contract_queue_lanes
 	python3 tests/mutants/top_contract.py --control top_contract_queues
 	python3 tests/mutants/lane_mutants.py -j $(THREADS) lane_m10_oldest_half lane_m10_oldest_half_control \
 	  lane_m27_valid_pipe lane_m27_valid_pipe_control lane_m5_cover lane_m5_cover_control
