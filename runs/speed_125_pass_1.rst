@@ -141,6 +141,11 @@ ns of the period on the grade. The command was that of runs/speed_125_baseline.r
 netlists and parasitics under ``build/signoff/rcmc_125`` and ``build/signoff/rcmc_lane_125``, the
 grade's own constraints and a margin of 1.0 ns; the worst endpoint read +0.143 ns and none failed.
 
+The lanes' clock reaches their registers 9 to 18 ps before the top's registers at the slow corner
+(within the 50 ps that the route stage holds it to) and 66 to 71 ps before them at the fast corner,
+by the route stage's balance on routed wires (``reports/route.lane_clock.rpt``); flat hold across
+the levels keeps +0.043 ns.
+
 The top's own floorplan check passes with all 512 bank read bits straight into flip-flops within
 60 um of their banks, every port register within 80 um of its pin, channels of 23.94 um and nothing
 in the keep-out. Both scan shift runs pass (4 chains of up to 1,055 flip-flops in the lane, 17
