@@ -571,4 +571,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0; one density window at the top before the refill
      - 455,452 (lane), 855,649 (top)
      - speed_125_pass_1.rst
+   * - grade 125 MHz, the kit's extra DRC rules
+     - 749d684
+     - drc with the extra rules at both levels, on the first pass's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (lane and top)
+     - 455,452 (lane), 855,649 (top)
+     - extra_rules_2.rst
 

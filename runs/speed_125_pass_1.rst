@@ -203,5 +203,5 @@ equal to it.
 Not run
 -------
 
-The kit's extra DRC rules on either level, a ``make signoff`` from a clean checkout, and the release
-bars (``--release``).
+A ``make signoff`` from a clean checkout and the release bars (``--release``). The kit's extra DRC
+rules ran afterwards on the same layouts and pass at both levels (runs/extra_rules_2.rst).
