@@ -82,3 +82,11 @@ max = 64.0
 [[goal]]
 figure = "bench_reversed_cycles_per_beam"
 max = 89.2
+
+# Outline at 52% of the top's free area (core less lanes, banks and keep-out), from the grade's routed top of
+# 855,649 um2 of cells: free area 1.66 mm2, four lanes 4.62 mm2, eight banks 2.11 mm2, the keep-out a
+# twenty-fifth of the die and core margins of about 20 um, at an aspect of 1.3; held to the die of 51.5% so
+# that the figure rounds to 52%, as at 104 MHz
+[[goal]]
+figure = "die_area_um2"
+max = 9016000

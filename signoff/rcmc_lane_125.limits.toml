@@ -28,3 +28,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at the partition's 53% utilization (cells over the core less its two SRAMs), from the grade's routed
+# lane of 455,452 um2 of cells: 859,300 um2 of core less the SRAMs and 192,600 um2 of SRAMs, at the lane's
+# 601.02 um core height and with its core margins about 1,157,300 um2, held to 1,157,000 as at 104 MHz
+[[goal]]
+figure = "die_area_um2"
+max = 1157000
