@@ -7,6 +7,21 @@ synth = "build/rcmc/synth.v"
 def = "build/rcmc/final.def"
 gds = "build/rcmc/final.gds"
 
+# The kit's three corners, each timed with the approved library that synthesis and layout map to (build/lib, cut
+# from the installed kit's cell Liberty by scripts/derive_library.py); without these entries the flow platform's
+# older copy of the cell Liberty would be read
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcmc.sdc"]
