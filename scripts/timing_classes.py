@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing setup endpoints of one timing report (scripts/timing_classes.tcl), grouped by class."""
+"""Failing setup or hold endpoints of one timing report (scripts/timing_classes.tcl), grouped by class."""
 
 import argparse
 import re
@@ -217,7 +217,7 @@ def read_report(path):
         key, _, value = line.partition(":")
         if key == "clock":
             clocks.append(value.strip())
-        elif key in SUMMARY_KEYS or key == "margin":
+        elif key in SUMMARY_KEYS or key in ("margin", "check"):
             summary[key] = value.strip()
     missing = [key for key in SUMMARY_KEYS if key not in summary]
     if missing:
@@ -279,8 +279,9 @@ def main():
 
     failing = [path for path in paths if path["violated"]]
     tns = sum(path["slack"] for path in failing)
-    print("timing classes: %s, mode %s, %s, endpoints to slack %s ns"
-          % (summary["design"], summary["mode"], ", ".join(clocks), summary.get("margin", "0")))
+    print("timing classes: %s, mode %s, %s, %s, endpoints to slack %s ns"
+          % (summary["design"], summary["mode"], summary.get("check", "setup"), ", ".join(clocks),
+             summary.get("margin", "0")))
     print("failing endpoints %d, WNS %.3f ns, TNS %.3f ns (timer), %.3f ns (sum of endpoints), %d paths read"
           % (summary["failing endpoints"], summary["worst slack"], summary["total negative slack"], tns, len(paths)))
     print()
