@@ -346,6 +346,21 @@ mutant-proofs:
 	python3 tests/mutants/seed2_bench.py --clean
 	python3 tests/mutants/lane_seed2.py -j 1
 
+# Every endpoint within 0.15 ns of its bound, one worst path each and grouped by class, at both levels, flat and
+# with the grounded fill, slow setup and fast hold in both modes, on the flow's extraction (scripts/timing_classes.sh)
+.PHONY: timing-classes timing-classes-selftest
+timing-classes: $(LANE)/final.odb $(BUILD)/top/final.odb $(foreach rc,max min,$(BUILD)/flat_timing/lane_$(rc).spef $(BUILD)/flat_timing/top_$(rc).spef) \
+  $(foreach mode,func shift,$(LANE)/reports/filled.$(mode).corners.rpt $(BUILD)/top/reports/filled.$(mode).corners.rpt) \
+  scripts/timing_classes.sh scripts/timing_classes.tcl scripts/timing_classes.py $(LIB_FILES)
+	BUILD=$(BUILD) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) CLASS_DIR=$(BUILD)/classes bash scripts/timing_classes.sh
+
+# A report cut off inside a path must be refused
+timing-classes-selftest: scripts/timing_classes.py
+	mkdir -p $(BUILD)
+	python3 scripts/timing_classes.py tests/cases/timing_classes/cut_short.rpt > $(BUILD)/timing_classes_bad.log 2>&1; test $$? -eq 1
+	grep -q 'path without a slack line' $(BUILD)/timing_classes_bad.log
+	@echo "timing classes self-test: the cut-off report was refused"
+
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
 	$(PYTHON) scripts/cell_audit.py --top rcmc_lane --macro $(LANE_SRAM) $(LANE)/synth.v

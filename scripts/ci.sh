@@ -52,6 +52,7 @@ step current_density_selftest make current-density-selftest
 step spare_map_selftest make spare-map-selftest
 step base_layer_xor_selftest make THREADS="$THREADS" base-layer-xor-selftest
 step fill_timing_selftest make fill-timing-selftest
+step timing_classes_selftest make timing-classes-selftest
 step xprop_lane make xprop-lane
 
 # Library, synthesis, audit

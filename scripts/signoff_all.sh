@@ -53,6 +53,7 @@ step scan_enable make THREADS="$THREADS" scan-enable-top
 step current_density make -k current-density-lane current-density-top
 step spare_maps make spare-maps
 step fill_timing make THREADS="$THREADS" fill-timing-lane fill-timing-top
+step timing_classes make THREADS="$THREADS" timing-classes
 
 echo
 if [ "$failed" -gt 0 ]; then
