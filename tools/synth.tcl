@@ -50,6 +50,11 @@ read_rtl -top $top {*}$boxes {*}[env_list SYNTH_FILES]
 set ::env(MODE) flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Layout adds what the estimate leaves out: sign-off's 5% derate on cells and wires, skew between the branches
+# behind clock gates (0.16 to 0.31 ns on the lane's twiddle products, as a share of the tree's estimated
+# latency), and the scan flip-flops' longer setup (about 0.13 ns at the slow corner), which the aim keeps free
+set_layout_estimate -figures {derate 0.05 skew 0.3 aim 0.975}
+
 synthesize -stages $out/stages
 report_results
 report_results > $out/synth_results.txt
