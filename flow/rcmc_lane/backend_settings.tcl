@@ -15,8 +15,9 @@ set sram_clock_tolerance 0.15
 set sram_clock_spacing 300.0
 set sram_clock_step 0.1
 
-# Timing repair at both corners
-set setup_margin 0.05
+# Timing repair at both corners. Extraction, the grounded fill and the other level's context took 0.03 to 0.05 ns from
+# paths that repair had left at 0.05 ns, which put the twiddle products at 0.000 ns with fill, so repair keeps more.
+set setup_margin 0.2
 set hold_margin 0.1
 
 # Routing
