@@ -43,6 +43,7 @@ set branch_step 0.1
 set post_route_script $flow_dir/top/balance.tcl
 set balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set balance_buffers 4
+set balance_rounds 3
 set balance_gain 0.005
 set balance_tolerance 0.05
 set balance_aim 0.025

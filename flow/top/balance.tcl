@@ -223,8 +223,6 @@ set choices [concat [lmap inst [lrange $added end end] {set balance_cells}] [lis
 foreach inst [concat [list $root] $branch] {
   $inst setDoNotTouch 0
 }
-set originals [lmap inst $sized {[$inst getMaster] getName}]
-set best [list $originals [balance_score [lane_skews]]]
 set combinations {{}}
 foreach cells $choices {
   set longer {}
@@ -235,31 +233,42 @@ foreach cells $choices {
   }
   set combinations $longer
 }
-puts "balance: [llength $combinations] combinations of [llength $sized] buffers on the routed wires"
-foreach combination $combinations {
-  foreach inst $sized cell $combination {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-  }
-  set skews [lane_skews]
-  set slow [dict values [dict get $skews slow]]
-  set fast [dict values [dict get $skews fast]]
-  puts [format "balance: routed, %s, lanes %+.3f to %+.3f ns at slow and %+.3f to %+.3f ns at fast" $combination \
-    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
-  if {[balance_score $skews] < [lindex $best 1] - $balance_gain} {
-    set best [list $combination [balance_score $skews]]
-  }
-}
-set changed {}
-foreach inst $sized cell [lindex $best 0] current $originals {
-  $inst swapMaster [[ord::get_db] findMaster $cell]
-  if {$cell ne $current} {
-    lappend changed $inst
-    puts "balance: [$inst getName] is now $cell"
-  }
-}
 
-# The incremental routing starts from the sizes that the wires were routed for
-if {[llength $changed]} {
+# Routing the resized buffers' nets moves the lanes again, by 0.035 ns at slow in one run, so the search repeats on
+# the new wires while the slow corner is outside the aim
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set originals [lmap inst $sized {[$inst getMaster] getName}]
+  set best [list $originals [balance_score [lane_skews]]]
+  if {$round > 1 && [worst_skew [lane_skews] slow] <= $balance_aim} {
+    break
+  }
+  puts "balance: round $round, [llength $combinations] combinations of [llength $sized] buffers on the routed wires"
+  foreach combination $combinations {
+    foreach inst $sized cell $combination {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    set skews [lane_skews]
+    set slow [dict values [dict get $skews slow]]
+    set fast [dict values [dict get $skews fast]]
+    puts [format "balance: routed, %s, lanes %+.3f to %+.3f ns at slow and %+.3f to %+.3f ns at fast" $combination \
+      [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+    if {[balance_score $skews] < [lindex $best 1] - $balance_gain} {
+      set best [list $combination [balance_score $skews]]
+    }
+  }
+  set changed {}
+  foreach inst $sized cell [lindex $best 0] current $originals {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    if {$cell ne $current} {
+      lappend changed $inst
+      puts "balance: [$inst getName] is now $cell"
+    }
+  }
+  if {![llength $changed]} {
+    break
+  }
+
+  # The incremental routing starts from the sizes that the wires were routed for
   set sizes [lmap inst $sized {[$inst getMaster] getName}]
   foreach inst $sized cell $originals {
     $inst swapMaster [[ord::get_db] findMaster $cell]
@@ -269,6 +278,7 @@ if {[llength $changed]} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
   }
   route_delays $changed
+  report_lane_clocks route_round_$round
 }
 foreach inst [concat [list $root] $branch] {
   $inst setDoNotTouch 1
