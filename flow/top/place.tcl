@@ -15,7 +15,7 @@ set core [$block getCoreArea]
 set lane_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $lane]
 set lanes_west [tcl::mathfunc::min {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] xMin}]]
 
-# Units held together in the rows north of the lanes. Synthesis leaves a unit's gates without its name, and
+# Units held together beside the lanes. Synthesis leaves a unit's gates without its name, and
 # the placer keeps every cell that a region does not hold out of it, so each region holds the unit's
 # registers and every gate whose loads lead to those registers alone. Left free, the mapper's registers and
 # gates spread over 1.7 mm of these rows and the west strip, and its adders missed by 1.7 ns at placement.
@@ -55,9 +55,23 @@ proc owned_by_unit {inst registers owned_name} {
   return $result
 }
 
-set north_x $lanes_west
-set north_bottom [tcl::mathfunc::max {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] yMax}]]
-foreach {name patterns density} $north_units {
+# Held boxes go north of the lanes from their west end, east of the lanes upward from the highest lane
+# channel, where the nets that cross the column through that channel come out, or down the west strip from
+# the core's top
+set lanes_east [tcl::mathfunc::max {*}[lmap entry $lane_insts {[[lindex $entry 0] getBBox] xMax}]]
+set lane_tops [lsort -integer [lmap entry $lane_insts {[[lindex $entry 0] getBBox] yMax}]]
+set held_x $lanes_west
+set held_y [tcl::mathfunc::max {*}$lane_tops]
+if {$held_units_side eq "east"} {
+  set held_x [expr {$lanes_east + [ord::microns_to_dbu $macro_halo]}]
+  set held_y [lindex $lane_tops end-1]
+} elseif {$held_units_side eq "west"} {
+  set held_x [$core xMin]
+  set held_y [$core yMax]
+} elseif {$held_units_side ne "north"} {
+  error "place: held units go north, east or west of the lanes, not $held_units_side"
+}
+foreach {name patterns density} $held_units {
   set registers {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
@@ -95,18 +109,32 @@ foreach {name patterns density} $north_units {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set height [expr {[$core yMax] - $north_bottom}]
   # A small unit still gets a box that legalization can fill around taps and spares
-  set width [expr {max(int($area / $density / $height), [ord::microns_to_dbu $north_unit_width])}]
+  set least [ord::microns_to_dbu $held_unit_size]
+  if {$held_units_side eq "north"} {
+    set height [expr {[$core yMax] - $held_y}]
+    set width [expr {max(int($area / $density / $height), $least)}]
+  } elseif {$held_units_side eq "east"} {
+    set width [ord::microns_to_dbu $held_unit_width]
+    set height [expr {max(int($area / $density / $width), $least)}]
+  } else {
+    set width [expr {$lanes_west - [ord::microns_to_dbu $macro_halo] - $held_x}]
+    set height [expr {max(int($area / $density / $width), $least)}]
+    set held_y [expr {$held_y - $height}]
+  }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $north_x $north_bottom [expr {$north_x + $width}] [$core yMax]
+  odb::dbBox_create $region $held_x $held_y [expr {$held_x + $width}] [expr {$held_y + $height}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "place: %s held north of the lanes, %d registers and %d gates in %.0f um" $name \
-    [dict size $registers] [llength [lsort -unique $gates]] [ord::dbu_to_microns $width]]
-  set north_x [expr {$north_x + $width}]
+  puts [format "place: %s held %s of the lanes, %d registers and %d gates in %.0f x %.0f um" $name $held_units_side \
+    [dict size $registers] [llength [lsort -unique $gates]] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
+  if {$held_units_side eq "north"} {
+    set held_x [expr {$held_x + $width}]
+  } elseif {$held_units_side eq "east"} {
+    set held_y [expr {$held_y + $height}]
+  }
 }
 
 # Bank read data nets are kept from every repair, so that no buffer goes between a read pin and its flip-flop
@@ -215,6 +243,36 @@ foreach entry $lane_insts {
   }
 }
 puts "place: [llength $lane_insts] lane reset registers moved beside their lanes' reset pins"
+
+# Registers that select from a table, moved to the middle of the table's registers. Dispatch's head location
+# picks the scheduler's entry through a 64-way multiplexer spread over the table, and placed at the table's
+# corner it needed 1 ns of buffers to reach the far selects.
+foreach {selects table} $table_selects {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set movers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[string match $table [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    } elseif {[string match $selects [$inst getName]]} {
+      lappend movers $inst
+    }
+  }
+  if {!$count || ![llength $movers]} {
+    error "place: no registers of $table or $selects"
+  }
+  foreach inst $movers {
+    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  }
+  puts "place: [llength $movers] registers of $selects moved to the middle of $count registers of $table"
+}
 
 # Reset and test control trees. The flow holds scan_en constant, so placement and repair would buffer it
 # for fanout and slew alone, which gave a chain 47 deep and 17 ns to its farthest flip-flop, and repair

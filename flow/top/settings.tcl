@@ -34,14 +34,18 @@ set crossbar_strip 146.0
 # crossbar strip runs round one end of the column; without these rows the top missed by 0.416 ns after routing
 # at 8.0 ns (runs/speed_125_place_1.rst)
 set north_strip 300.0
-# Units held together in those rows from the west end, each with the gates that feed only it: name, register
+# Units held together from the west end of those rows, each with the gates that feed only it: name, register
 # patterns, placement density. Dispatch's accounting comes first, beside the link receiver, whose accept
-# decision it reads in the same cycle; the mapper follows.
-set north_units {
+# decision it reads in the same cycle; the mapper follows. East of the lanes each box is held_unit_width wide.
+set held_units_side north
+set held_units {
   accounting {u_dispatch.promised* u_dispatch.credit* u_dispatch.group_space* u_dispatch.event_space*} 0.5
   mapper {u_mapper.*} 0.5
 }
-set north_unit_width 40.0
+set held_unit_size 40.0
+set held_unit_width 250.0
+# Registers that select from a table, and the table's registers, placed together after global placement
+set table_selects {}
 set bank_arrangement upright
 set bank_gap 10.0
 set pin_channel 141.0
