@@ -244,36 +244,6 @@ foreach entry $lane_insts {
 }
 puts "place: [llength $lane_insts] lane reset registers moved beside their lanes' reset pins"
 
-# Registers that select from a table, moved to the middle of the table's registers. Dispatch's head location
-# picks the scheduler's entry through a 64-way multiplexer spread over the table, and placed at the table's
-# corner it needed 1 ns of buffers to reach the far selects.
-foreach {selects table} $table_selects {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  set movers {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    if {[string match $table [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    } elseif {[string match $selects [$inst getName]]} {
-      lappend movers $inst
-    }
-  }
-  if {!$count || ![llength $movers]} {
-    error "place: no registers of $table or $selects"
-  }
-  foreach inst $movers {
-    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-  }
-  puts "place: [llength $movers] registers of $selects moved to the middle of $count registers of $table"
-}
-
 # Reset and test control trees. The flow holds scan_en constant, so placement and repair would buffer it
 # for fanout and slew alone, which gave a chain 47 deep and 17 ns to its farthest flip-flop, and repair
 # strung buffers along the resets.

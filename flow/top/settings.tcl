@@ -44,8 +44,6 @@ set held_units {
 }
 set held_unit_size 40.0
 set held_unit_width 250.0
-# Registers that select from a table, and the table's registers, placed together after global placement
-set table_selects {}
 set bank_arrangement upright
 set bank_gap 10.0
 set pin_channel 141.0
