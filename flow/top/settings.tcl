@@ -29,18 +29,21 @@ set lane_columns 1
 set lane_channel 24.0
 set lane_channel_limit 30.0
 set west_strip 96.0
-set crossbar_strip 146.0
+# At 146 um the lane words jammed where the strip meets the pin channel of banks 4 to 7, and the bank
+# pipes' address registers were pushed north of the banks (runs/top_outline_1.rst)
+set crossbar_strip 200.0
 # Rows north of the lane column. The lanes hold no buffer, so every net between the west strip and the
 # crossbar strip runs round one end of the column; without these rows the top missed by 0.416 ns after routing
-# at 8.0 ns (runs/speed_125_place_1.rst)
-set north_strip 300.0
+# at 8.0 ns (runs/speed_125_place_1.rst). At 100 um the held mapper jammed the strip's west end, and with no
+# rows the crossing nets overflowed the lane channels even with repeater rows there (runs/top_outline_1.rst).
+set north_strip 150.0
 # Units held together from the west end of those rows, each with the gates that feed only it: name, register
 # patterns, placement density. Dispatch's accounting comes first, beside the link receiver, whose accept
 # decision it reads in the same cycle; the mapper follows. East of the lanes each box is held_unit_width wide.
 set held_units_side north
 set held_units {
   accounting {u_dispatch.promised* u_dispatch.credit* u_dispatch.group_space* u_dispatch.event_space*} 0.5
-  mapper {u_mapper.*} 0.5
+  mapper {u_mapper.*} 0.4
 }
 set held_unit_size 40.0
 set held_unit_width 250.0
