@@ -19,6 +19,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Port nets are held from every later repair. Setup repair once took the port buffer of pkt_rst_n out and
+# left its synchronizer's flip-flops on the port itself. The clock and supply ports stay free.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 
 # Bank and lane clock pins leave the net, so that the tree is built for the registers and clock gates alone
