@@ -581,4 +581,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 (lane and top)
      - 455,452 (lane), 855,649 (top)
      - extra_rules_2.rst
-
+   * - grade 125 MHz, the top's outline at global route (eleven layouts)
+     - eaaff36 to d3233c2
+     - global route, four layouts routed; the chosen one from its commit, with sign-off's slack and electrical
+     - -1.415 to +0.558 after the route stage's repair at global route; chosen +0.216 there, +0.180 routed,
+       +0.275 by sign-off
+     - 0 (chosen, routed)
+     - +0.070 (chosen, routed), +0.089 by sign-off
+     - 158 to 71,551 tracks; chosen 312, every edge with free tracks
+     - 0 where routed
+     - 859,033 (chosen)
+     - top_outline_1.rst
