@@ -345,6 +345,7 @@ mutant-proofs:
 	python3 tests/mutants/seed2_bench.py
 	python3 tests/mutants/seed2_bench.py --clean
 	python3 tests/mutants/lane_seed2.py -j 1
+	python3 tests/mutants/seed2_drain_quiet.py
 
 # Cell audit
 audit-lane: $(LANE)/synth.v $(LANE)/detail.def
