@@ -581,4 +581,14 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 (lane and top)
      - 455,452 (lane), 855,649 (top)
      - extra_rules_2.rst
+   * - mutants 7 (second draws on the 125 MHz grade's RTL, the drain rule of mutant 22)
+     - fc0ae56 (draws, make mutant-proofs), 95a26cc (drain rule proof)
+     - RTL, mutants check ``--seed 2`` at both levels, make mutant-proofs from a clean clone, proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_7.rst
 
