@@ -345,6 +345,7 @@ mutant-proofs:
 	python3 tests/mutants/seed2_bench.py
 	python3 tests/mutants/seed2_bench.py --clean
 	python3 tests/mutants/lane_seed2.py -j 1
+	python3 tests/mutants/seed2_drain_quiet.py
 
 # Every endpoint within 0.15 ns of its bound, one worst path each and grouped by class, at both levels, flat and
 # with the grounded fill, slow setup and fast hold in both modes, on the flow's extraction (scripts/timing_classes.sh)
