@@ -85,12 +85,14 @@ set place_density 0.6
 set bank_clock_advance 0.9
 
 # Control trees: name, net (a port, or a reset synchronizer's second stage), buffers, root buffer, leaf
-# fanout and slew (ns). Each tree replaces what synthesis and repair put on the net.
+# fanout and slew (ns). Each tree replaces what synthesis and repair put on the net. The trees take the
+# strongest buffer that a data net may have: with buf_2 in the core reset's tree, its branches reached 0.6 ns
+# of slew after routing and the tree took 3.4 ns of the 8.0 ns that the reset port has in shift mode.
 set control_trees {
-  scan_enable  scan_en                {sg13g2_buf_4}              sg13g2_buf_4 8 0.4
-  test_mode    test_mode              {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
-  reset        u_core_reset.stage2    {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
-  packet_reset u_packet_reset.stage2  {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  scan_enable  scan_en                {sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  test_mode    test_mode              {sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  reset        u_core_reset.stage2    {sg13g2_buf_4} sg13g2_buf_4 8 0.4
+  packet_reset u_packet_reset.stage2  {sg13g2_buf_4} sg13g2_buf_4 8 0.4
 }
 
 # Spare cells: one cluster about every pitch over the rows, each with this mix, inputs tied low
