@@ -16,19 +16,19 @@ rcmc,timed_endpoints,36376
 rcmc,wire_length_um,3.70692e+06
 rcmc_125,bench_cycles_per_beam,63.63
 rcmc_125,bench_reversed_cycles_per_beam,71.25
-rcmc_125,cell_area_um2,855649
-rcmc_125,core_area_um2,1.09989e+07
-rcmc_125,die_area_um2,1.12886e+07
+rcmc_125,cell_area_um2,860365
+rcmc_125,core_area_um2,1.02941e+07
+rcmc_125,die_area_um2,1.05754e+07
 rcmc_125,excepted_endpoints,5786
 rcmc_125,exceptions,10
-rcmc_125,hold_slack_ns,0.104912
+rcmc_125,hold_slack_ns,0.053668
 rcmc_125,max_delays_ns,8
 rcmc_125,period_ns,8
-rcmc_125,power_mw,198.591
-rcmc_125,setup_slack_ns,0.644467
-rcmc_125,synth_cells,35152
+rcmc_125,power_mw,201.68
+rcmc_125,setup_slack_ns,0.294631
+rcmc_125,synth_cells,35300
 rcmc_125,timed_endpoints,37110
-rcmc_125,wire_length_um,3.57027e+06
+rcmc_125,wire_length_um,3.71429e+06
 rcmc_change,bench_cycles_per_beam,63.63
 rcmc_change,bench_reversed_cycles_per_beam,71.24
 rcmc_change,cell_area_um2,823511
@@ -60,15 +60,15 @@ rcmc_lane,timed_endpoints,17514
 rcmc_lane,wire_length_um,767597
 rcmc_lane_125,bench_cycles_per_beam,63.63
 rcmc_lane_125,bench_reversed_cycles_per_beam,71.25
-rcmc_lane_125,cell_area_um2,455453
+rcmc_lane_125,cell_area_um2,455752
 rcmc_lane_125,core_area_um2,1.05039e+06
 rcmc_lane_125,die_area_um2,1.15573e+06
 rcmc_lane_125,excepted_endpoints,0
 rcmc_lane_125,exceptions,4
-rcmc_lane_125,hold_slack_ns,0.101481
+rcmc_lane_125,hold_slack_ns,0.064088
 rcmc_lane_125,period_ns,8
-rcmc_lane_125,power_mw,34.4965
-rcmc_lane_125,setup_slack_ns,0.474028
-rcmc_lane_125,synth_cells,20462
+rcmc_lane_125,power_mw,35.0203
+rcmc_lane_125,setup_slack_ns,0.340257
+rcmc_lane_125,synth_cells,20446
 rcmc_lane_125,timed_endpoints,17514
-rcmc_lane_125,wire_length_um,805673
+rcmc_lane_125,wire_length_um,788372
