@@ -1021,15 +1021,16 @@ Changes in the layout
 - The lane's ``start_valid``, ``start_delay`` and ``drop_valid`` enter on its east edge, which faces
   dispatch's start registers and the scheduler; the lane's input and pad registers carry them to the
   beam buffer. All other inputs stay on the west edge.
-- The top gets 300 um of rows north of the lane column. The lanes hold no buffer, so every net
+- The top gets 150 um of rows north of the lane column. The lanes hold no buffer, so every net
   between the west strip and the crossbar strip runs round one end of the column, and the rows past
-  its north end are the short way. The core is then the lane column's 2,658.36 um and 300 um,
-  snapped to 783 rows, 2,959.74 um tall; with the core margins the die is 3,005.10 um tall, and to
-  keep the aspect ratio at 1.25 or more the floorplan widens the crossbar strip from 146 um to
-  about 250 um and adds a site where snapping leaves the ratio under 1.25. The die is 3,756.48 x
-  3,005.10 um (11.29 mm2, 14% more than release 1.3's 9.88 mm2), and the free area of about 3.84
-  mm2 holds the top's 0.87 mm2 of cells at about 23%, against the specification's 52%, which stays
-  a listed miss.
+  its north end are the short way. The first pass had 300 um there; the layouts judged at global
+  route for closure (runs/top_outline_1.rst) showed that about 190 nets between the link receiver and
+  the mapper and accounting need more than a 30 um channel if they cross the column, and that 100 um
+  or 125 um of rows jam the mapper's corner. The crossbar strip is 200 um, since at 146 um the lane
+  words jam where they turn into the pin channel of banks 4 to 7. The die is 3,705.60 x 2,853.90 um
+  (10.58 mm2 at an aspect ratio of 1.30, 7% more than release 1.3's 9.88 mm2 and 0.71 mm2 less than
+  the first pass). The free area then holds the top's cells at about 27%, against the
+  specification's 52%, and the outline misses the grade's goal of 9.016 mm2. Both stay listed misses.
 - The mapper, and dispatch's accounting of promised entries and credits, which the link receiver's
   accept decision reads in the same cycle, are each held together at the west end of those rows,
   with every gate that feeds only them. Left free, the placer spread the mapper over 1.7 mm.
@@ -1049,6 +1050,37 @@ modes, and so should flat timing of the placed top with the routed lanes. Placem
 only buffer for slew and load and size against timing, so a long net across the die is timed there
 with wires of up to 1.3 mm between buffers, which the later stages break up. The figures reached
 are in runs/speed_125_place_1.rst.
+
+Closure
+~~~~~~~
+
+The grade is signed off with the approved library at all three corners, so sign-off times the cells
+that the netlists hold (runs/approved_library_1.rst). Earlier releases were signed off with the flow
+platform's copy of the kit's Liberty, which is faster: release 1.3's lane had about a third less
+setup margin with the approved library than it was signed off with.
+
+The grade closes without an RTL change after the freeze. Each class within 0.15 ns of its bound was
+taken at its cause (runs/speed_125_closure_1.rst):
+
+- The lane's twiddle products and ramp multiplier are 29 to 32 cells deep. Synthesis now estimates
+  the layout with sign-off's 5% derate on cells and wires, with skew between branches behind clock
+  gates of 0.3 of the tree's estimated latency, and with an aim of 97.5% of the period, which keeps
+  about 0.2 ns for the scan flip-flops' longer setup. The lane's timing repair keeps 0.2 ns of setup
+  margin, since extraction and the grounded fill took up to 0.05 ns from paths that it had left at
+  0.05 ns.
+- The scheduler's lookup of dispatch's head is a 64-way multiplexer spread over the table, whose
+  select and leaves drive wire across it. Holding the head registers at the table's middle gained
+  nothing (runs/top_outline_1.rst); the lookup keeps its margin on the closed outline with the rows
+  and the wider crossbar strip. A registered one-hot select, loaded with the head, is the RTL change
+  that would take the select's spread out of the cycle, should it be needed.
+- In shift mode the core reset runs from its port through the test-mode gate at the tree's root and
+  down the tree within the 8.0 ns bound. With ``sg13g2_buf_2`` in the tree, its branches had 0.6 ns
+  of slew and it took 3.4 ns, so the control trees are built of ``sg13g2_buf_4`` alone, the
+  strongest buffer that a data net may have.
+- After routing, the lane clock balance repeats its search on the rerouted wires (up to three
+  rounds), since routing the resized buffers moved the lanes by 0.035 ns.
+- The clock tree stage holds every port net other than the clocks and supplies from the repairs that
+  follow, which had taken the buffer off ``pkt_rst_n``.
 
 Sizes
 -----
