@@ -37,6 +37,9 @@ signoff_step() {
 step model python3 model/test_model.py
 step unit make unit
 
+# Approved library, which sign-off's corners read
+step library make lib
+
 # Function at both levels of the 125 MHz grade, and the errors run against the reserved-bit check's faults
 signoff_step signoff_top signoff/rcmc_125.toml --only lock,design,bench,mutants,coverage
 step bench_faults make THREADS="$THREADS" bench-faults
