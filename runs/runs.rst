@@ -602,4 +602,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - n/a
      - n/a
      - mutants_7.rst
-
+   * - grade 125 MHz, sign-off with the approved library on the first pass's layouts
+     - a904d4f
+     - sign-off of both levels, every check
+     - lane +0.143, top +0.567 (sign-off)
+     - 0
+     - lane +0.064, top +0.058 (sign-off)
+     - n/a
+     - 0
+     - 455,452 (lane), 855,649 (top)
+     - approved_library_1.rst
+   * - grade 125 MHz, closure
+     - 47a9781
+     - GDS with fill at both levels, sign-off of each, own checks, timing classes
+     - lane +0.340, top +0.295 (sign-off); flat +0.207, filled +0.157 (flow)
+     - 0
+     - lane +0.064, top +0.054 (sign-off); flat +0.039 (flow)
+     - 1,137 tracks at global route (top), none left after detailed routing
+     - 0
+     - 455,752 (lane), 860,365 (top)
+     - speed_125_closure_1.rst
