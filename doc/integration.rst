@@ -10,9 +10,346 @@ sign-off is recorded as make signoff 5 (runs/make_signoff_5.rst). Release 1.3 is
 one functional change made in metal alone, so the sections below that describe release 1.2 hold for
 release 1.3 unless the next section says otherwise. Release 1.3 is built from its commit, a421095.
 
-The block's 125 MHz grade is being laid out from the main line and is not handed over yet. It has
-release 1.3's ports, formats and rules, a new layout with a larger outline, and lane and port budgets
-of the 8.0 ns period (specification, Speed grade 125 MHz). These notes do not describe it.
+The block's 125 MHz grade is handed over as Release 2.0, beside release 1.3 as the 104 MHz
+product. The next section describes it where it differs from release 1.3; every section after it
+describes release 1.3 and holds for the grade only where the next section says so.
+
+Release 2.0, the 125 MHz grade
+------------------------------
+
+The grade has release 1.3's ports, formats, stacking rules and reset rules, with ``clk`` at 8.0 ns
+on a new layout (specification, Speed grade 125 MHz). Its figures come from the final DEFs and the
+hand-off views of the closure build at commit 47a9781 (runs/speed_125_closure_1.rst), which are
+signed off with the approved library at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - Release 2.0
+   * - ``clk`` in ``func``
+     - 9.6 ns
+     - 8.0 ns
+   * - beam link, far side and inside
+     - 3.8 ns outside, 5.8 ns inside
+     - 3.8 ns outside, 4.2 ns inside
+   * - scan ports in ``func``
+     - 2.4 ns outside
+     - 2.0 ns outside
+   * - stack link
+     - 7.2 ns of the 16 ns ``pkt_clk`` period outside
+     - unchanged
+   * - lane port budget at the top
+     - 60% of the period, 5.76 ns
+     - 60% of the period, 4.8 ns, which leaves the lane 3.2 ns
+   * - ``rcmc`` outline
+     - 3,651.36 x 2,706.48 um
+     - 3,705.60 x 2,853.90 um, core 3,665.28 x 2,808.54 um
+   * - ``rcmc_lane`` outline
+     - 1,788.00 x 646.38 um
+     - unchanged
+   * - keep-out
+     - x = 2,920.80 to 3,651.36 um, y = 2,162.16 to 2,706.48 um
+     - x = 2,964.48 to 3,705.60 um, y = 2,283.12 to 2,853.90 um
+   * - lanes' reset
+     - released with the core's
+     - released one ``clk`` cycle after the core's
+   * - power, sign-off's workload at 125 C
+     - see release 1.3's records
+     - 201.7 mW at the top, each lane counted with its own 35.0 mW
+   * - static IR drop
+     - within 1.25% a level
+     - top 0.163%, lane 0.090%
+   * - spare clusters
+     - 48 at the top, 16 in each lane
+     - 64 at the top, 16 in each lane
+
+Pins stay on the same edges and layer as in release 1.3, with new positions along them. The
+tables are the output of ``scripts/pin_table.py`` on the final DEF of each level of the closure
+build (positions in um from the south-west corner, along the pin's edge).
+
+Top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - side
+     - layer
+     - span along the edge (um)
+   * - ``beam_data``
+     - input
+     - 128
+     - west
+     - Metal3
+     - 1160.9 to 2639.3
+   * - ``beam_error``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 1601.9 to 1601.9
+   * - ``beam_ready``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 1610.3 to 1610.3
+   * - ``beam_sop``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1349.9 to 1349.9
+   * - ``beam_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1597.7 to 1597.7
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2105.9 to 2105.9
+   * - ``pkt_clk``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1950.5 to 1950.5
+   * - ``pkt_rst_n``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1866.5 to 1866.5
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2307.5 to 2307.5
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1316.3 to 1316.3
+   * - ``scan_in``
+     - input
+     - 17
+     - west
+     - Metal3
+     - 26.9 to 2483.9
+   * - ``scan_out``
+     - output
+     - 17
+     - east
+     - Metal3
+     - 98.3 to 2261.3
+   * - ``stack_data``
+     - output
+     - 64
+     - east
+     - Metal3
+     - 1757.3 to 2038.7
+   * - ``stack_ready``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 2042.9 to 2042.9
+   * - ``stack_sop``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 2047.1 to 2047.1
+   * - ``stack_valid``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 2051.3 to 2051.3
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1706.9 to 1706.9
+   * - ``VDD``
+     - supply
+     - 87 shapes
+     - all
+     - TopMetal2
+     - straps
+   * - ``VSS``
+     - supply
+     - 90 shapes
+     - all
+     - TopMetal2
+     - straps
+
+Lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - side
+     - layer
+     - span along the edge (um)
+   * - ``buffer_release``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 190.7 to 190.7
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 320.9 to 320.9
+   * - ``drop_valid``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 194.9 to 194.9
+   * - ``out_data``
+     - output
+     - 64
+     - east
+     - Metal3
+     - 89.9 to 451.1
+   * - ``out_valid``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 85.7 to 85.7
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 325.1 to 325.1
+   * - ``sample_data``
+     - input
+     - 32
+     - west
+     - Metal3
+     - 182.3 to 316.7
+   * - ``sample_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 295.7 to 295.7
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 329.3 to 329.3
+   * - ``scan_in``
+     - input
+     - 4
+     - west
+     - Metal3
+     - 438.5 to 451.1
+   * - ``scan_out``
+     - output
+     - 4
+     - east
+     - Metal3
+     - 77.3 to 455.3
+   * - ``start_delay``
+     - input
+     - 16
+     - east
+     - Metal3
+     - 249.5 to 379.7
+   * - ``start_valid``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 383.9 to 383.9
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 434.3 to 434.3
+   * - ``VDD``
+     - supply
+     - 87 shapes
+     - all
+     - TopMetal1
+     - straps
+   * - ``VSS``
+     - supply
+     - 87 shapes
+     - all
+     - TopMetal1
+     - straps
+
+The top's TopMetal2 straps keep release 1.3's width, offsets and pitch: 30 ``VSS`` straps centred
+from y = 46.62 um to 2,823.66 um and 29 ``VDD`` straps from y = 94.50 um to 2,775.78 um. The lane's
+supply straps are as in release 1.3. Static IR drop is 0.163% at the top and 0.090% in the lane
+(0.253% together), with every TopMetal2 strap fed along its length as in release 1.3's model.
+
+The keep-out is the rectangle in the table, a fifth of the die's width and height rounded outward
+to the site and row grid. The block has no cells there and no wires below TopMetal2, and it is
+filled on every layer as in release 1.3, so the chip must remove the fill in that rectangle on every
+layer below TopMetal2 before it places the monitor (Fill).
+
+The hand-off holds each level's spare map (``rcmc_spares.csv``, ``rcmc_lane_spares.csv``). The top
+has 64 clusters with 832 spare cells and 256 tie cells, the lane 16 clusters with 208 spare cells;
+each cluster has release 1.3's mix. No flip-flop stands farther than 307.3 um from a cluster at the
+top and 182.3 um in the lane.
+
+Clock insertion, minimum and maximum clock tree paths of the hand-off Liberty at the table's first
+input slew (rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, min to max (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``rcmc`` ``clk``
+     - 1.214 to 2.393
+     - 0.776 to 1.575
+     - 0.535 to 1.105
+   * - ``rcmc`` ``pkt_clk``
+     - 0.710 to 0.792
+     - 0.450 to 0.526
+     - 0.306 to 0.373
+   * - ``rcmc_lane`` ``clk``
+     - 0.230 to 1.238
+     - 0.153 to 0.827
+     - 0.111 to 0.584
+
+The lanes' clock pins are driven early by the lane's own insertion delay: at the slow corner they
+are reached 1.195 to 1.202 ns before the mean arrival at the top's registers, and the lanes'
+registers then run 8 to 18 ps after the top's (3 to 6 ps at the fast corner, flat timing of both
+levels). The banks' clock pins run 0.873 ns ahead of the top's registers at the slow corner and
+0.27 ns at the fast corner.
+
+Each lane leaves reset one ``clk`` cycle after the core, from a register beside the lane's reset
+pin, and dispatch gives a lane nothing in the first cycles after the core's reset ends. In test mode
+the lanes' resets follow ``rst_n`` as the core's do. The chip's reset rules (Resets) are unchanged.
 
 Changes since release 1.2
 -------------------------
