@@ -622,3 +622,23 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 455,752 (lane), 860,365 (top)
      - speed_125_closure_1.rst
+   * - make signoff 6 (Release 2.0, clean checkout)
+     - c755128
+     - GDS with fill at both levels, sign-off of each, own checks, timing classes
+     - lane +0.340, top +0.295 (sign-off)
+     - 0
+     - lane +0.064, top +0.054 (sign-off)
+     - 1,137 tracks at global route (top), none left after detailed routing
+     - 0
+     - 455,752 (lane), 860,365 (top)
+     - make_signoff_6.rst
+   * - release 5 (Release 2.0's release bars)
+     - c755128
+     - sign-off with ``--release`` at both levels on make signoff 6's build
+     - lane +0.340, top +0.295
+     - 0
+     - lane +0.064, top +0.054
+     - n/a
+     - 0
+     - 455,752 (lane), 860,365 (top)
+     - release_5.rst
