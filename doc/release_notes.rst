@@ -1,6 +1,157 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Salzwedel-RCMC is the 125 MHz grade, built from commit c755128: release 1.3's
+function, ports, formats and rules with ``clk`` at 8.0 ns on a new layout, beside release 1.3 as the
+104 MHz product. Its figures
+come from one ``make signoff`` of the release commit, run from a clean checkout with an empty build
+folder at 4 threads (runs/make_signoff_6.rst), and from ``signoff run --release`` at both levels
+(runs/release_5.rst). That run reproduced the closure pass's layouts byte for byte
+(runs/speed_125_closure_1.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL, frozen at 417c867: the mapper's quadratic term in two stages with a copy of the
+  configuration, dispatch's space flags registered and the footprint taken from the mapper, and a
+  reset register for each lane, which leaves reset one cycle after the core. ``LANE_LATENCY`` is
+  282 and the lane-to-bank path 5 cycles; no interface rule changed (specification, Speed grade
+  125 MHz). Release 1.3's reserved-bit rule is part of the RTL.
+- The constraints at 8.0 ns: the beam link with 4.2 ns inside, the scan ports with 2.0 ns in
+  ``func``, the lane's ports with 4.8 ns at the top. No timing exception was added, and the
+  existing bounds follow the period.
+- Sign-off reads the approved library at every corner (runs/approved_library_1.rst).
+- A new outline of 3,705.60 x 2,853.90 um with 150 um of rows north of the lanes and a 200 um
+  crossbar strip (runs/top_outline_1.rst); the lane keeps its outline.
+- Synthesis estimates the layout with sign-off's derate, skew behind clock gates and the scan
+  flip-flops' setup; the lane's repair keeps 0.2 ns of setup margin; the control trees are built of
+  ``sg13g2_buf_4``; the lane clock balance repeats on the rerouted wires; bank read flip-flops
+  stand at their pins (runs/speed_125_closure_1.rst).
+- ``make timing-classes`` lists every class within 0.15 ns at both levels, flat and filled.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - release bars
+     - own checks
+   * - ``rcmc_lane_125``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+   * - ``rcmc_125``
+     - SIGNOFF OPEN, open on the outline goal alone
+     - SIGNOFF FAIL on the outline goal alone
+     - all pass but the listed utilization target
+
+The lane is signed off. The top is not signed off, because its outline misses the grade's goal;
+every other check of the top passes, the sign-off command's and the project's own.
+
+Release 1.3 against Release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures come from make signoff 5 (runs/make_signoff_5.rst), Release 2.0's from make
+signoff 6, unless the last column names another run. Release 1.3 was signed off with the flow
+platform's copy of the cell Liberty, Release 2.0 with the approved library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (a421095)
+     - Release 2.0
+     - run
+   * - ``clk`` period
+     - 9.6 ns
+     - 8.0 ns
+     - sign-off
+   * - synthesized cells and flip-flops, lane
+     - 20,368 and 4,216
+     - 20,446 and 4,216
+     - sign-off
+   * - synthesized cells and flip-flops, top
+     - 34,658 and 7,312
+     - 35,300 and 7,494
+     - sign-off
+   * - cell area, lane and top (um2)
+     - 454,330 and 823,511
+     - 455,752 and 860,365
+     - sign-off
+   * - die, lane and top (um2)
+     - 1,155,727 and 9,882,333
+     - 1,155,727 and 10,575,411
+     - sign-off
+   * - utilization, lane (placed) and top (free area)
+     - 51.1% and 32.9% of 2.507 mm2
+     - 51.4% and 27.2% of 3.164 mm2
+     - floorplan checks
+   * - setup and hold, lane
+     - +1.041 ns, +0.110 ns
+     - +0.340 ns, +0.064 ns
+     - lane sign-off
+   * - setup and hold, top
+     - +0.873 ns, +0.105 ns
+     - +0.295 ns, +0.054 ns
+     - top sign-off
+   * - setup and hold, flat across the levels
+     - +0.548 ns, +0.045 ns
+     - +0.207 ns, +0.039 ns
+     - flat timing
+   * - power, lane and top
+     - 29.06 mW and 165.24 mW
+     - 35.02 mW and 201.68 mW
+     - sign-off power, workload run
+   * - static IR drop, lane and top
+     - 0.055% and 0.144%
+     - 0.090% and 0.163%
+     - sign-off ir
+   * - wire length, lane and top (um)
+     - 767,600 and 3,711,200
+     - 788,372 and 3,714,291
+     - sign-off
+   * - throughput, footprint advancing and receding (cycles a beam)
+     - 63.63 and 71.24
+     - 63.63 and 71.25
+     - testbench
+   * - mutants, lane and top (control)
+     - 27 of 30 (18 of 20) and 26 of 30 (20 of 20)
+     - 27 of 30 (19 of 20) and 26 of 30 (19 of 20)
+     - sign-off
+   * - coverage, lines and branches, lane and top
+     - 100%, 100% and 99.6%, 99.3%
+     - 100%, 100% and 99.6%, 99.3%
+     - sign-off
+
+Open items
+~~~~~~~~~~
+
+The top's outline goal (``rcmc_125:goals:die_area_um2``, 10,575,411 um2 against 9,016,000) and its
+utilization target (27.2% against 52%) stay open in ``signoff/pending`` with their causes.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Hold at the fast corner is the thinnest margin (top +0.054 ns).
+- Control mutant 110 (dispatch's queue footprint) is caught by the link unit tests alone.
+- The stacker's bank order rules are not proved; mutants 7 and 28 and the second draw's 103 rest on
+  them (runs/mutants_7.rst).
+- The scheduler's lookup keeps its margin by wire and placement alone (specification, Closure).
+- Sign-off times the layouts without fill; the filled timing is a grounded-fill bound from the
+  flow's extraction. The monitor keep-out is filled, and the chip must remove that fill.
+- The supply current density's thinnest margin is 26.6%, on a top Metal1 rail at the west edge.
+- The hand-off manifest gives each view's checksum and the commit that built it, not the command
+  that made each view.
+
+What is handed over: GDS, LEF, Liberty at three corners, netlist, SPEF at each extraction corner and
+an SDC for each mode at both levels, with their manifest (integration notes, Release 2.0).
+
 Release 1.3
 -----------
 
