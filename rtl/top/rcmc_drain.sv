@@ -3,6 +3,8 @@
 // 2m+1 into gate word m, then write the trailer. Each FIFO entry is reserved
 // before its first read is issued, and the packetizer's acknowledge of the trailer
 // frees the slot. A packetizer reset starts the stack again from its header.
+// After a core reset we first send an empty cut stack, which announces the reset
+// to the receiver, and take no slot until its trailer is acknowledged.
 module rcmc_drain
   import rcmc_pkg::*;
 (
@@ -30,6 +32,7 @@ module rcmc_drain
   output logic [64:0] fifo_data,
   input  logic        fifo_freed,
   input  logic        fifo_clear,
+  input  logic        packet_rst_n,
 
   output logic        request,
   input  logic        acknowledge
@@ -46,6 +49,7 @@ module rcmc_drain
   } drain_state_t;
 
   drain_state_t state;
+  logic         announce;
   logic [15:0]  sequence_number;
   logic [4:0]   credits;
   logic [8:0]   read_index;
@@ -66,6 +70,8 @@ module rcmc_drain
   logic [31:0]  low_gate;
 
   logic         acknowledge_sync;
+  logic         packet_running;
+  logic         packet_running_late;
   logic         accept;
   logic         read_accepted;
   logic         read_held;
@@ -75,6 +81,8 @@ module rcmc_drain
   logic         write_header;
   logic         write_trailer;
   logic         write_gates;
+  logic         write_zeros;
+  logic         start_announce;
   logic         reserve;
   logic [31:0]  gate;
   logic [63:0]  header_word;
@@ -89,23 +97,51 @@ module rcmc_drain
     .q     (acknowledge_sync)
   );
 
+  // Announcement owed
+  // The packetizer's reset is followed through a reset of our own, so that we
+  // still know at our release whether the packetizer was running when the core
+  // reset ended. Only then is the reset announced, since a packetizer that was
+  // held in reset with us has seen no core reset. The extra stage samples the
+  // packetizer one clk period earlier, so a packetizer reset that starts as
+  // rst_n rises still finds the announcement owed and makes us send it again.
+  rcmc_sync u_packet_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (packet_rst_n),
+    .q     (packet_running)
+  );
+
+  always_ff @(posedge clk) begin
+    packet_running_late <= packet_running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      announce <= packet_running_late;
+    end else if (state == DRAIN_WAIT && acknowledge_sync && !fifo_clear) begin
+      announce <= 1'b0;
+    end
+  end
+
   // No stack is taken while the packetizer is in reset, since the FIFO's write
   // side is held clear then.
-  assign drain_ready = state == DRAIN_IDLE && !acknowledge_sync && !fifo_clear;
+  assign drain_ready = state == DRAIN_IDLE && !acknowledge_sync && !fifo_clear && !announce;
   assign accept = drain_valid && drain_ready;
+  assign start_announce = state == DRAIN_IDLE && !acknowledge_sync && !fifo_clear && announce;
 
   // Bank reads in order, the first read of each pair only with a FIFO entry free
   assign read_accepted = read_valid && read_ready;
   assign read_held = read_valid && !read_ready;
   assign next_index = read_index + 9'(read_accepted);
-  assign next_read_valid = state == DRAIN_GATES && !fifo_clear
+  assign next_read_valid = state == DRAIN_GATES && !announce && !fifo_clear
                         && (read_held || (!next_index[8] && (next_index[0] || credits != '0)));
   assign reserve_read = next_read_valid && !read_held && !next_index[0];
 
   assign write_header = state == DRAIN_HEADER && !fifo_clear && credits != '0;
   assign write_trailer = state == DRAIN_TRAILER && !fifo_clear && credits != '0;
   assign write_gates = capture_valid && capture_odd;
-  assign reserve = reserve_read || write_header || write_trailer;
+  assign write_zeros = state == DRAIN_GATES && announce && !fifo_clear && credits != '0 && read_index[0];
+  assign reserve = reserve_read || write_header || write_trailer || write_zeros;
 
   assign read_bank = slot[2:0];
   assign read_address = {slot[5:3], read_index[6:0]};
@@ -144,10 +180,13 @@ module rcmc_drain
         end
       end else begin
         credits <= credits - 5'(reserve) + 5'(fifo_freed);
-        fifo_write <= write_header || write_gates || write_trailer;
+        fifo_write <= write_header || write_gates || write_trailer || write_zeros;
 
-        // Read issue and data return
-        if (state == DRAIN_GATES) begin
+        // Read issue and data return, or the zero words of the announcement at
+        // every second edge, as gate words come
+        if (state == DRAIN_GATES && announce) begin
+          read_index <= read_index + 9'(!read_index[0] || write_zeros);
+        end else if (state == DRAIN_GATES) begin
           read_valid <= next_read_valid;
           read_index <= next_index;
         end
@@ -162,7 +201,7 @@ module rcmc_drain
 
         case (state)
           DRAIN_IDLE: begin
-            if (accept) begin
+            if (accept || start_announce) begin
               state <= DRAIN_HEADER;
               request <= 1'b1;
             end
@@ -177,6 +216,9 @@ module rcmc_drain
             if (capture_valid && capture_last) begin
               state <= DRAIN_TRAILER;
             end
+            if (write_zeros && read_index[7:0] == 8'd255) begin
+              state <= DRAIN_TRAILER;
+            end
           end
           DRAIN_TRAILER: begin
             if (write_trailer) begin
@@ -187,8 +229,10 @@ module rcmc_drain
             if (acknowledge_sync) begin
               state <= DRAIN_IDLE;
               request <= 1'b0;
-              sequence_number <= sequence_number + 16'd1;
-              drain_done_valid <= 1'b1;
+              if (!announce) begin
+                sequence_number <= sequence_number + 16'd1;
+                drain_done_valid <= 1'b1;
+              end
             end
           end
           default: begin
@@ -211,9 +255,17 @@ module rcmc_drain
 
   assign gate = capture_high ? read_data[63:32] : read_data[31:0];
 
-  assign header_word = {HEADER_MARKER, 14'd0, generation, looks, sequence_number, location};
-  assign trailer_word = {TRAILER_MARKER, 7'd0, 1'b0, 3'd0, reason, generation, looks,
-                         sequence_number, location};
+  // The announcement is an empty cut stack: every field zero, the cut bit set
+  always_comb begin
+    if (announce) begin
+      header_word = {HEADER_MARKER, 56'd0};
+      trailer_word = {TRAILER_MARKER, 7'd0, 1'b1, 3'd0, CLOSE_LIMIT, 42'd0};
+    end else begin
+      header_word = {HEADER_MARKER, 14'd0, generation, looks, sequence_number, location};
+      trailer_word = {TRAILER_MARKER, 7'd0, 1'b0, 3'd0, reason, generation, looks,
+                      sequence_number, location};
+    end
+  end
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,6 +291,8 @@ module rcmc_drain
       fifo_data <= {1'b1, header_word};
     end else if (write_trailer) begin
       fifo_data <= {1'b0, trailer_word};
+    end else if (announce) begin
+      fifo_data <= '0;
     end else begin
       fifo_data <= {1'b0, gate, low_gate};
     end

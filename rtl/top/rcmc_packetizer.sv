@@ -1,10 +1,10 @@
 // Stack link sender in the pkt_clk domain. We move FIFO words into the output
 // registers at the east pins and count the 130 words of each stack. When a core
-// reset cuts a stack that we have started, we finish it ourselves with zero gate
-// words and a cut trailer, without reading the FIFO; a core reset between stacks
-// gets an empty cut stack, so every core reset reaches the receiver as a cut
-// trailer. The trailer of a stack whose header we read while the drain's request
-// was up is acknowledged once accepted.
+// reset cuts a stack whose header we have offered, we finish it ourselves with
+// zero gate words and a cut trailer, without reading the FIFO. The empty cut stack
+// that announces every core reset comes from the drain like any other stack. The
+// trailer of a stack whose header we read while the drain's request was up is
+// acknowledged once accepted.
 module rcmc_packetizer
   import rcmc_pkg::*;
 (
@@ -32,9 +32,6 @@ module rcmc_packetizer
   logic        cutting;
   logic        owned;
   logic        trailer_owned;
-  logic        announced;
-  logic [1:0]  settle;
-  logic        core_reset_seen;
 
   logic [15:0] location;
   logic [15:0] sequence_number;
@@ -59,28 +56,21 @@ module rcmc_packetizer
     .q     (request_sync)
   );
 
-  // Next word: the FIFO's, or ours while a cut stack is completed
+  // Next word: the FIFO's, or ours while a cut stack is completed. The clear
+  // also reads high for two cycles after our own reset, when no header has been
+  // offered, so it cuts nothing then.
   assign load = !stack_valid || stack_ready;
-  // The clear reads high for two cycles after our own reset whatever the core
-  // does, so a core reset is only believed once the synchronizer has settled.
-  assign core_reset_seen = core_clear && settle == 2'd3 && !announced;
-  assign cut_now = cutting || core_reset_seen;
   assign trailer_next = word_index == LAST_WORD;
   assign header_next = word_index == '0;
+  assign cut_now = cutting || (core_clear && !header_next);
 
-  always_comb begin
-    cut_word = 64'd0;
-    if (trailer_next) begin
-      cut_word = {TRAILER_MARKER, 7'd0, 1'b1, 3'd0, CLOSE_LIMIT, generation, looks,
-                  sequence_number, location};
-    end else if (header_next) begin
-      cut_word = {HEADER_MARKER, 56'd0};
-    end
-  end
+  assign cut_word = trailer_next ? {TRAILER_MARKER, 7'd0, 1'b1, 3'd0, CLOSE_LIMIT, generation, looks,
+                                    sequence_number, location}
+                                 : 64'd0;
 
   assign have_word = cut_now || (!fifo_empty && !core_clear);
   assign fifo_read = load && !cut_now && !core_clear;
-  assign next_word = cut_now ? {header_next, cut_word} : fifo_data;
+  assign next_word = cut_now ? {1'b0, cut_word} : fifo_data;
 
   always_ff @(posedge pkt_clk or negedge pkt_rst_n) begin
     if (!pkt_rst_n) begin
@@ -90,26 +80,13 @@ module rcmc_packetizer
       owned <= 1'b0;
       trailer_owned <= 1'b0;
       acknowledge <= 1'b0;
-      announced <= 1'b0;
-      settle <= '0;
     end else begin
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
-
-      // One cut trailer for each core reset
-      if (!core_clear) begin
-        announced <= 1'b0;
-      end else if (core_reset_seen && (word_index != '0 || load)) begin
-        announced <= 1'b1;
-      end
-
       if (core_clear) begin
         owned <= 1'b0;
         trailer_owned <= 1'b0;
       end
 
-      if (core_reset_seen && word_index != '0) begin
+      if (core_clear && !header_next) begin
         cutting <= 1'b1;
       end
 
@@ -120,10 +97,8 @@ module rcmc_packetizer
           trailer_owned <= trailer_next && owned && !cut_now;
           if (trailer_next) begin
             cutting <= 1'b0;
-          end else if (header_next && cut_now) begin
-            cutting <= 1'b1;
           end
-          if (header_next && !cut_now) begin
+          if (header_next) begin
             owned <= request_sync && !core_clear;
           end
         end else begin
@@ -158,10 +133,10 @@ module rcmc_packetizer
 
   always_ff @(posedge stack_clk) begin
     if (header_next) begin
-      location <= cut_now ? 16'd0 : fifo_data[15:0];
-      sequence_number <= cut_now ? 16'd0 : fifo_data[31:16];
-      looks <= cut_now ? 8'd0 : fifo_data[39:32];
-      generation <= cut_now ? 2'd0 : fifo_data[41:40];
+      location <= fifo_data[15:0];
+      sequence_number <= fifo_data[31:16];
+      looks <= fifo_data[39:32];
+      generation <= fifo_data[41:40];
     end
   end
 
