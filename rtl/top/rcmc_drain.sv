@@ -71,7 +71,8 @@ module rcmc_drain
 
   logic         acknowledge_sync;
   logic         packet_running;
-  logic         packet_running_late;
+  logic [1:0]   packet_running_late;
+  logic         core_running;
   logic         accept;
   logic         read_accepted;
   logic         read_held;
@@ -98,12 +99,13 @@ module rcmc_drain
   );
 
   // Announcement owed
-  // The packetizer's reset is followed through a reset of our own, so that we
-  // still know at our release whether the packetizer was running when the core
-  // reset ended. Only then is the reset announced, since a packetizer that was
-  // held in reset with us has seen no core reset. The extra stage samples the
-  // packetizer one clk period earlier, so a packetizer reset that starts as
-  // rst_n rises still finds the announcement owed and makes us send it again.
+  // The packetizer's reset is followed by flip-flops that our reset leaves
+  // running, and the announcement is owed if the packetizer was out of reset as
+  // the core reset ended. A packetizer held in reset with the core has seen no
+  // core reset to announce. The late stages take that sample about two clk periods
+  // before rst_n rises, so a packetizer reset that starts as rst_n rises still
+  // finds the announcement owed and makes us send it again. The reset itself
+  // reaches only reset pins, through core_running.
   rcmc_sync u_packet_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -112,12 +114,20 @@ module rcmc_drain
   );
 
   always_ff @(posedge clk) begin
-    packet_running_late <= packet_running;
+    packet_running_late <= {packet_running_late[0], packet_running};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      announce <= packet_running_late;
+    if (!core_running) begin
+      announce <= packet_running_late[1];
     end else if (state == DRAIN_WAIT && acknowledge_sync && !fifo_clear) begin
       announce <= 1'b0;
     end
