@@ -69,7 +69,8 @@ carries a new burst's mark read as closed behind the footprint, must equal it in
      - a drain is requested and reads only when every window of its slot is done
    * - data
      - every granted look reaches its location's stack exactly once (counted at the receiver, which
-       discards a stack whose number it has received complete since the last cut trailer)
+       discards a stack whose number equals that of the last stack it received complete, unless a
+       cut trailer came after that stack, and keeps that number through a packetizer reset)
    * - data
      - a dropped look reaches no stack, and a look of a slot lost to a core reset reaches none
    * - data
@@ -86,7 +87,8 @@ carries a new burst's mark read as closed behind the footprint, must equal it in
 The covers confirm that the interesting cases are reached: a beam waiting for the drain of its
 slot, a beam that needs the slot of another open location, the grant path meeting an entry behind
 the footprint before the sweep, a drop at a limit record, two windows on one slot, a stack sent
-again after a packetizer reset and a stack cut by a core reset.
+again after a packetizer reset, the empty cut stack sent again after a packetizer reset and a stack
+cut by a core reset.
 
 Decisions taken in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,9 +118,12 @@ checks and that the RTL follows.
   drain reports drain done when it sees the acknowledge, and takes the next request only after the
   acknowledge has fallen. Both resets clear both signals.
 - After a core reset the drain sends an empty cut stack before any other (header with location 0
-  and sequence number 0, zero gate words, trailer with the cut bit). The packetizer acknowledges it
-  like every stack that it read from the FIFO. Stacks that the packetizer completes itself after a
-  core reset are never acknowledged.
+  and sequence number 0, zero gate words, trailer with the cut bit). It takes no sequence number,
+  so the first stack after it also has number 0. The packetizer acknowledges it like every stack
+  that it read from the FIFO, and a packetizer reset before the acknowledge makes the drain send it
+  again. A stack whose header the packetizer has sent when the core reset reaches it is completed
+  by the packetizer with zero gate words and a cut trailer, which it never acknowledges, and the
+  empty cut stack follows. The packetizer makes no empty cut stack of its own.
 - A location that closes at its limit leaves a limit record from that look on. A flush or
   configuration packet that arrives while its stack is still being drained removes the record, so
   the slot is free after the drain. The scheduler keeps one bit per entry for this.
@@ -130,11 +135,15 @@ What model A leaves out
 
 Time is not modelled: even cycles, the 256-cycle bank and lane spacing and the drain's free cycles
 are in model B. Each reset is one step that clears both of its domains' sides at once, which the
-minimum reset length of four periods of each clock allows. The acknowledge reaches the ``clk``
-domain one step late, while the request is seen at once. Sequence numbers count modulo 8, the
-footprint test is ``L < F`` on small locations instead of the signed 16-bit difference, a lane holds
-at most two granted windows and generations count modulo 2. Streams are four items long because
-five items take more than five minutes (43 million states).
+minimum reset length of four periods of each clock allows. The packetizer is therefore always
+running when a core reset ends, and the empty cut stack is always owed. The RTL owes it only when
+the packetizer was out of reset as the core reset ended, which the interface's rule for joint
+resets makes the case. A word that waits on a stalled link counts as sent, since the receiver takes
+it later unchanged, so a trailer held across a core reset is a trailer sent before it. The
+acknowledge reaches the ``clk`` domain one step late, while the request is seen at once. Sequence
+numbers count modulo 8, the footprint test is ``L < F`` on small locations instead of the signed
+16-bit difference, a lane holds at most two granted windows and generations count modulo 2.
+Streams are four items long because five items take more than five minutes (43 million states).
 
 Model B: bank pipe
 ------------------
@@ -204,9 +213,9 @@ Results
      - rules fired
      - time (4 threads)
    * - A, messages
-     - 4,250,916
-     - 13,927,538
-     - 70 s
+     - 5,018,264
+     - 16,244,775
+     - 93 s
    * - B, bank pipe
      - 16,164
      - 26,567
@@ -234,8 +243,8 @@ top-level testbench.
      - bench case
    * - core reset between stacks
      - A stack with number 0 is sent complete. A core reset comes while the link is idle, and the
-       next stack again has number 0. The receiver has number 0 since the last cut trailer and
-       discards it, so its looks are lost.
+       next stack again has number 0. The last stack that the receiver took complete had number 0
+       and no cut trailer came after it, so it discards the new stack and its looks are lost.
      - Send one stack, assert ``rst_n`` for the minimum length between stacks, then send beams of
        another location and flush. Expect a cut stack first, then the new stack, and check that
        the receiver keeps it.

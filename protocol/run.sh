@@ -62,7 +62,7 @@ if [ "${1:-}" = mutants ]; then
 
   # Model A
   mutant scheduler no_marker_stack \
-    's/  drain_marker := true;\n  drain_seq := 0;\n  next_seq := 1;\n  drain_state := DRAIN_HEADER;/  undefine drain_marker;\n  undefine drain_seq;\n  next_seq := 0;\n  drain_state := DRAIN_IDLE;/' \
+    's/  drain_marker := true;\n  drain_seq := 0;\n  next_seq := 0;\n  drain_state := DRAIN_HEADER;/  undefine drain_marker;\n  undefine drain_seq;\n  next_seq := 0;\n  drain_state := DRAIN_IDLE;/' \
     'every granted look reaches its stack exactly once' || failures=$((failures + 1))
   mutant scheduler no_wait_for_acknowledge_low \
     's/drain_state := DRAIN_ACK_LOW;/drain_state := DRAIN_IDLE;/' \

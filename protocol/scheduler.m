@@ -134,6 +134,7 @@ var
   fifo_count: fifo_count_t;
   packetizer_state: packetizer_state_t;
   packetizer_trailer_sent: boolean;
+  marker_sent_again: boolean;
 
   -- receiver on the stack link
   receiver_state: receiver_state_t;
@@ -141,7 +142,8 @@ var
   receiver_location: location_t;
   receiver_first_beam: beam_t;
   receiver_contents: beams_t;
-  received: array [seq_t] of boolean;
+  last_valid: boolean;
+  last_seq: seq_t;
   last_first_beam: array [location_t] of beam_t;
 
   -- the stacking rules applied in link order, one event at a time
@@ -330,13 +332,13 @@ begin
 end;
 
 -- After a core reset the drain first sends an empty cut stack, so that every receiver forgets the
--- sequence numbers of the stacks before the reset
+-- number of the last stack before the reset. It takes no sequence number.
 procedure start_marker();
 begin
   undefine drain_job;
   drain_marker := true;
   drain_seq := 0;
-  next_seq := 1;
+  next_seq := 0;
   drain_state := DRAIN_HEADER;
 end;
 
@@ -366,11 +368,11 @@ procedure receive_trailer(cut: boolean);
 begin
   assert receiver_state = RECEIVE_BODY "stack trailer without a body";
   if cut then
-    for q: seq_t do
-      received[q] := false;
-    end;
-  elsif !received[receiver_seq] then
-    received[receiver_seq] := true;
+    last_valid := false;
+    undefine last_seq;
+  elsif !(last_valid & last_seq = receiver_seq) then
+    last_valid := true;
+    last_seq := receiver_seq;
     if !isundefined(last_first_beam[receiver_location]) then
       assert last_first_beam[receiver_location] < receiver_first_beam "two stacks of one location out of order";
     end;
@@ -443,15 +445,15 @@ begin
   clear_fifo();
   packetizer_state := PACK_HEADER;
   packetizer_trailer_sent := false;
+  marker_sent_again := false;
 
   receiver_state := RECEIVE_IDLE;
   undefine receiver_seq;
   undefine receiver_location;
   undefine receiver_first_beam;
   undefine receiver_contents;
-  for q: seq_t do
-    received[q] := false;
-  end;
+  last_valid := false;
+  undefine last_seq;
   undefine last_first_beam;
 
   for b: beam_t do
@@ -1017,6 +1019,9 @@ begin
   ack_sync := false;
   req := false;
   if drain_state = DRAIN_HEADER | drain_state = DRAIN_BODY | drain_state = DRAIN_TRAILER | drain_state = DRAIN_ACK then
+    if drain_marker & drain_state != DRAIN_HEADER then
+      marker_sent_again := true;
+    end;
     drain_state := DRAIN_HEADER;
   elsif drain_state = DRAIN_ACK_LOW then
     drain_state := DRAIN_IDLE;
@@ -1093,7 +1098,10 @@ cover "two windows on one slot"
   exists s: slot_t do busy[s] = 2 end;
 
 cover "a stack is sent again after a packetizer reset"
-  drain_state = DRAIN_BODY & !drain_marker & received[drain_seq];
+  drain_state = DRAIN_BODY & !drain_marker & last_valid & last_seq = drain_seq;
+
+cover "the empty cut stack is sent again after a packetizer reset"
+  marker_sent_again & drain_state = DRAIN_BODY & drain_marker;
 
 cover "a core reset cuts a stack"
   packetizer_state = PACK_CUT_BODY;
