@@ -1060,10 +1060,10 @@ Resets
 
 ``rst_n`` and ``pkt_rst_n`` are asserted asynchronously and released through the block's own
 synchronizers. Each must be held low for at least 4 periods of ``clk`` and 4 periods of
-``pkt_clk``. Either reset may be applied alone, for example to restart the stack receiver. When
-both are applied together, ``pkt_rst_n`` must be released at least 4 ``pkt_clk`` periods before
-``rst_n``, so that the packetizer is running when the core announces its reset with an empty cut
-stack (interface, Resets).
+``pkt_clk``. Either reset may be applied alone, for example to restart the stack receiver, which
+keeps the number of the last stack it received complete (interface, Stack link). When both are
+applied together, ``pkt_rst_n`` must be released at least 4 ``pkt_clk`` periods before ``rst_n``
+(interface, Resets).
 
 Test
 ----

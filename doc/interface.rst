@@ -299,16 +299,20 @@ Gate word ``m`` (word ``m+1``, ``m`` from 0 to 127) holds gate ``2m`` in bits 31
    * - 63:56
      - 0xA5
 
-The sequence number counts the stacks that the core starts, from 0 after ``rst_n``, modulo 2^16.
-A stack that is sent again after a packetizer reset keeps its number. A receiver discards a stack
-whose number it has already received complete since the last cut trailer. A cut trailer copies
-location, sequence number, look count and generation from the header of its stack, and has
-reason 0.
+The sequence number counts the stacks in the order in which they are sent, from 0 after
+``rst_n``, modulo 2^16. A stack that is sent again after a packetizer reset keeps its number. A
+receiver discards a stack whose number equals that of the last stack it received complete, unless
+a cut trailer came after that stack. It keeps that number when it is restarted with ``pkt_rst_n``.
+A cut trailer copies location, sequence number, look count and generation from the header of its
+stack, and has reason 0.
 
 Every core reset reaches the receiver as a cut trailer, so that the numbering that restarts at 0
-is never taken for a repeat. A stack in progress is completed as a cut stack. A core reset between
-stacks is announced by an empty cut stack: a header whose fields are all zero, 128 zero gate words
-and a cut trailer. A receiver tells it from a real stack by its look count of 0.
+is never taken for a repeat. After every core reset, once ``rst_n`` has risen, the core sends an
+empty cut stack before any other stack: a header with 0x5A in bits 63:56 and every other bit zero,
+128 zero gate words and a cut trailer. The sequence number does not count it. A stack in progress
+is still completed by the packetizer as a cut stack, which the empty cut stack then follows. A
+receiver tells the empty cut stack from a real stack by its look count of 0. One cut trailer may
+announce several core resets, and one core reset may be announced by more than one cut trailer.
 
 Stacking rules
 --------------
@@ -395,16 +399,19 @@ Resets
 Each reset must be held low for at least 4 periods of ``clk`` and 4 periods of ``pkt_clk``
 (64 ns at the functional periods), so that the other domain's synchronizer sees it. When both
 resets are applied together, ``pkt_rst_n`` must rise at least 4 periods of ``pkt_clk`` before
-``rst_n``, so that the packetizer is running when the core reset ends and can announce it. The
-packetizer ignores the core reset in the first 3 cycles after its own reset, while its synchronizer
-settles.
+``rst_n``.
 
-A core reset in the middle of a stack (after its header and before its trailer has been taken)
-loses the rest of the stack. The packetizer then completes the stack to 130 words with zero gate
-words and a cut trailer, without waiting for the core. A core reset between stacks makes the
-packetizer send an empty cut stack, and a cut stack is never acknowledged to the core. A packetizer reset in the middle of a
-stack makes the core send the whole stack again after release. Bank contents are not cleared by
-either reset; a slot's first look overwrites them.
+A core reset in the middle of a stack (after its header has been offered and before its trailer
+has been taken) loses the rest of the stack. The packetizer sees the core reset through a two-flop
+synchronizer. It may still offer the stack's own words and a normal trailer on the first two
+``pkt_clk`` edges after ``rst_n`` falls, or on the first three where the synchronizer resolves late.
+From the next edge on it offers only zero gate words and the cut trailer, and so completes the
+stack to 130 words without waiting for the core. A trailer already offered when the packetizer sees
+the core reset is sent as it is, and an empty cut stack follows it. A stack that the packetizer
+completes itself is never acknowledged to the core. A core reset between stacks gives only the
+empty cut stack (Stack link). A packetizer reset in the middle of a stack, the empty cut stack
+included, makes the core send the whole stack again after release. Bank contents are not cleared
+by either reset; a slot's first look overwrites them.
 
 Throughput
 ----------
