@@ -212,17 +212,18 @@ the bits were zero, so the stacks that leave the block are the same in both rele
 ``beam_error`` differs. Configuration packets are not affected, since their bits 11:6 are fields
 or ignored bits of the packet.
 
-``beam_error`` rises at the clock edge at which the parser takes the packet's first word. When the
-parser is waiting for a packet and, for a beam group, the mapper and dispatch have room for four
+``beam_error`` rises at the clock edge at which the parser takes the offending word. When the
+parser is waiting for that word and, for a beam group, the mapper and dispatch have room for four
 beams, that is the first edge after the one at which the word is taken at the pins (``beam_valid``
 and ``beam_ready`` high). A word taken at edge ``n`` is thus taken by the parser at edge ``n+1``, and
-``beam_error`` is high after that edge. A group header that
-has to wait behind earlier words, or for room in the mapper, is taken later, but the block holds at
-most three words ahead of the parser, so ``beam_error`` is high, at the latest, after the edge at
-which the group's sample 2 (its fourth word) is taken at the pins. ``beam_error`` is still low
-after the edge that takes the offending word at the pins, since the parser takes a word one edge
-later at the earliest. The parser is waiting, and the mapper and dispatch have room for four beams,
-on the first word after a core reset and once every stack of the traffic ahead has been sent.
+``beam_error`` is high after that edge. A word that has to wait behind earlier words, or a group
+header that waits for room in the mapper, is taken later, but the block holds at most three words
+ahead of the parser, so ``beam_error`` is high, at the latest, after the edge at which the third
+word after the offending word is taken at the pins (for a group header, the group's sample 2).
+``beam_error`` is still low after the edge that takes the offending word at the pins, since the
+parser takes a word one edge later at the earliest. The parser is waiting, and the mapper and
+dispatch have room for four beams, on the first word after a core reset and once every stack of the
+traffic ahead has been sent.
 
 Stack link (east, ``pkt_clk``)
 ------------------------------
@@ -348,8 +349,8 @@ A location closes:
 - at the look after which its look count is at least the look limit (reason 0); its slot then
   keeps a limit record;
 - when a beam of a new burst arrives, that is of a burst number other than the previous beam's
-  (or the first beam after reset), and the location lies behind the new footprint, that is
-  ``(L - F(k))`` taken as a signed 16-bit number is negative (reason 1);
+  (dropped beams count), or the first beam after reset, and the location lies behind the new
+  footprint, that is ``(L - F(k))`` taken as a signed 16-bit number is negative (reason 1);
 - when a beam needs its slot (reason 2);
 - on a flush (reason 3) or a grid or coefficients packet (reason 4), each of which also removes
   every limit record.
