@@ -38,6 +38,9 @@ Clocks and resets
      - in, out
      - chains 0 to 15 in the ``clk`` domain, chain 16 in the ``pkt_clk`` domain
 
+In ``func``, the period of ``pkt_clk`` must be longer than that of ``clk`` and at most twice as
+long.
+
 Both links use a valid/ready handshake. A word is transferred at a rising clock edge at which
 valid and ready are both high. While valid is high and ready is low, the sender holds the word
 and its sideband steady.
