@@ -398,7 +398,8 @@ Resets
      - every register of the ``pkt_clk`` domain, and, through a synchronizer in the ``clk`` domain,
        the write side of the stack FIFO
      - ``stack_valid`` low
-     - a stack that was cut is sent again from its header, with the same sequence number
+     - ``stack_valid`` rises at the earliest on the eighth ``pkt_clk`` edge after ``pkt_rst_n``
+       rises, and a stack that was cut is sent again from its header, with the same sequence number
 
 Each reset must be held low for at least 4 periods of ``clk`` and 4 periods of ``pkt_clk``
 (64 ns at the functional periods), so that the other domain's synchronizer sees it. When both
