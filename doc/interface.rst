@@ -38,8 +38,8 @@ Clocks and resets
      - in, out
      - chains 0 to 15 in the ``clk`` domain, chain 16 in the ``pkt_clk`` domain
 
-In ``func``, the period of ``pkt_clk`` must be longer than that of ``clk`` and at most twice as
-long.
+In ``func``, the period of ``pkt_clk`` must be longer than that of ``clk`` and at most three times
+as long.
 
 Both links use a valid/ready handshake. A word is transferred at a rising clock edge at which
 valid and ready are both high. While valid is high and ready is low, the sender holds the word
@@ -398,13 +398,14 @@ Resets
      - every register of the ``pkt_clk`` domain, and, through a synchronizer in the ``clk`` domain,
        the write side of the stack FIFO
      - ``stack_valid`` low
-     - ``stack_valid`` rises at the earliest on the eighth ``pkt_clk`` edge after ``pkt_rst_n``
+     - ``stack_valid`` rises at the earliest on the third ``pkt_clk`` edge after ``pkt_rst_n``
        rises, and a stack that was cut is sent again from its header, with the same sequence number
 
 Each reset must be held low for at least 4 periods of ``clk`` and 4 periods of ``pkt_clk``
 (64 ns at the functional periods), so that the other domain's synchronizer sees it. When both
 resets are applied together, ``pkt_rst_n`` must rise at least 4 periods of ``pkt_clk`` before
-``rst_n``.
+``rst_n``, so that the core reset is announced. The core owes the empty cut stack only for a core
+reset that ends while the packetizer is out of reset.
 
 A core reset in the middle of a stack (after its header has been offered and before its trailer
 has been taken) loses the rest of the stack. The packetizer sees the core reset through a two-flop
