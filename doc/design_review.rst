@@ -151,15 +151,16 @@ Second review
      - ``pkt_rst_n`` falls after the trailer was taken but before the acknowledge reached the core.
        The stack is sent twice with nothing to mark the repeat.
      - A sequence number in header and trailer, unchanged when a stack is sent again. A receiver
-       discards a stack whose number it already received complete.
+       discards a stack whose number equals that of the last stack it received complete, unless a
+       cut trailer came after that stack.
      - bench ``pkt_reset``
    * - R2-4
      - high
      - A core reset cuts a stack while ``stack_ready`` is low. A new stack's request arrives before
        the cut trailer goes out, and the cut trailer acknowledges the new stack, which frees its
        slot with most of its words unread.
-     - A cut stack is never acknowledged. The packetizer acknowledges only the trailer of a stack
-       that it read from the FIFO.
+     - A stack that the packetizer completes itself is never acknowledged. The packetizer
+       acknowledges only the trailer of a stack that it read from the FIFO.
      - bench ``both_resets`` (cut stack followed by a new stack)
    * - R2-5
      - medium

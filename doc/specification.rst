@@ -186,13 +186,14 @@ Units
      - crossbar from lanes to banks, window order per bank, eight ``rcmc_bank_rmw`` pipes
    * - ``rcmc_drain``
      - top
-     - reads a closed slot into the FIFO, sequence numbers, restart after a packetizer reset
+     - reads a closed slot into the FIFO, sequence numbers, restart after a packetizer reset, the
+       empty cut stack after a core reset
    * - ``rcmc_async_fifo``
      - top
      - 16 x 65-bit FIFO from ``clk`` to ``pkt_clk``
    * - ``rcmc_packetizer``
      - top
-     - stack link registers, cut stacks, acknowledge of the trailer
+     - stack link registers, completion of cut stacks, acknowledge of the trailer
 
 The units of the top talk through a few narrow interfaces. Dispatch hands the scheduler one event
 at a time in link order: a beam (lane and location), a new burst (the footprint's low end), a
@@ -230,7 +231,11 @@ asserts at once and releases on the second clock edge. The lanes get the synchro
 at their ``rst_n`` port. Each synchronized reset also reaches the other domain through a two-flop
 ``rcmc_sync`` and is used there only as a synchronous clear, on the FIFO side and on the logic
 that follows a reset of the other domain (the packetizer's cut-stack completion, the drain's
-restart). No reset of one domain changes a register of the other domain asynchronously. The FIFO's
+restart). The drain also follows the packetizer's reset through a synchronizer of its own that the
+core reset leaves running, and one more stage. While the core is in reset it copies that stage into
+the flag that owes the empty cut stack, so the flag records whether the packetizer was out of reset
+about two ``clk`` periods before ``rst_n`` rose. No reset of one domain changes a register of the
+other domain asynchronously. The FIFO's
 pointer synchronizers have three stages, one more than the reset's, so a cleared pointer arrives
 after the clear that it belongs to.
 
