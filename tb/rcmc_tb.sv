@@ -426,7 +426,7 @@ module rcmc_tb;
   stack_t stack_words;
   int stack_count = 0;
   bit stack_old = 1'b0;
-  bit stack_duplicate = 1'b0;
+  bit stack_discarded = 1'b0;
   int stack_epoch = 0;
   int stack_reset_word = -1;
   bit held_header = 1'b0;
@@ -435,9 +435,15 @@ module rcmc_tb;
   real cut_owed_since = 0.0;
   int core_epoch = 0;
   int exact_epoch = -1;
+  bit reset_since_traffic = 1'b0;
+
+  // Receiver: it holds the number of the last stack taken complete until a cut trailer comes,
+  // and discards a stack of that number
   int seq_next = 0;
+  bit last_held = 1'b0;
+  logic [15:0] last_number = 16'd0;
+  stack_t last_stack;
   bit repeat_allowed = 1'b0;
-  stack_word_t completed [int];
   bit expected_matched [];
   int matched_count = 0;
   real last_stack_time = 0.0;
@@ -454,6 +460,15 @@ module rcmc_tb;
     matched_count = 0;
   endfunction
 
+  function automatic int expected_stack(logic [15:0] location);
+    int found;
+    found = -1;
+    for (int s = 0; s < expected_stacks; s++) begin
+      if (found < 0 && !expected_matched[s] && expected[s * STACK_WORDS][15:0] == location) found = s;
+    end
+    return found;
+  endfunction
+
   function automatic void match_expected();
     int found;
     int differing;
@@ -461,10 +476,7 @@ module rcmc_tb;
     stack_word_t want;
     stack_word_t got;
     location = stack_words[0][15:0];
-    found = -1;
-    for (int s = 0; s < expected_stacks; s++) begin
-      if (found < 0 && !expected_matched[s] && expected[s * STACK_WORDS][15:0] == location) found = s;
-    end
+    found = expected_stack(location);
     if (found < 0) begin
       fail($sformatf("stack of location %0d (sequence %0d) is not among the expected stacks of case %s",
                      location, stack_words[0][31:16], case_name));
@@ -506,7 +518,6 @@ module rcmc_tb;
     held_header = 1'b0;
     stack_epoch = core_epoch;
     stack_reset_word = stack_old ? 0 : -1;
-    stack_duplicate = 1'b0;
 
     header_marker: assert (header[63:56] == HEADER_MARKER)
       else fail($sformatf("header marker %h, expected %h", header[63:56], HEADER_MARKER));
@@ -517,22 +528,30 @@ module rcmc_tb;
     if (stack_empty_cut) begin
       empty_cut_fields: assert (header[41:0] == 42'd0)
         else fail($sformatf("header %h has look count 0 but is not an empty cut stack", header[63:0]));
-      empty_cut_cause: assert (cut_owed)
+      empty_cut_cause: assert (reset_since_traffic)
         else fail("empty cut stack without a core reset to announce");
     end
 
-    // Numbers count from 0 after rst_n; one repeats only after a packetizer reset
-    sequence_number = header[31:16];
+    // The first stack of the traffic after a core reset must come behind a cut trailer
     if (!stack_old) begin
-      if (sequence_number == 16'(seq_next)) begin
-        stack_duplicate = 1'b0;
-      end else if (repeat_allowed && completed.exists(int'(sequence_number) * STACK_WORDS)) begin
-        stack_duplicate = 1'b1;
-      end else begin
-        sequence_rule: assert (0)
-          else fail($sformatf("stack of location %0d has sequence number %0d, expected %0d",
-                              header[15:0], sequence_number, seq_next));
-      end
+      announced: assert (!cut_owed)
+        else fail($sformatf("stack of location %0d (sequence %0d) came before any cut trailer after the core reset at %0.1f ns",
+                            header[15:0], header[31:16], cut_owed_since));
+      cut_owed = 1'b0;
+      reset_since_traffic = 1'b0;
+    end
+
+    // Numbers count from 0 after a cut trailer, and only the last stack repeats, after a packetizer reset
+    sequence_number = header[31:16];
+    stack_discarded = last_held && sequence_number == last_number && !stack_empty_cut;
+    if (stack_discarded) begin
+      repeat_rule: assert (repeat_allowed)
+        else fail($sformatf("stack of location %0d has sequence number %0d, that of the last stack received, with no packetizer reset since",
+                            header[15:0], sequence_number));
+    end else if (!stack_empty_cut) begin
+      sequence_rule: assert (sequence_number == 16'(seq_next))
+        else fail($sformatf("stack of location %0d has sequence number %0d, expected %0d",
+                            header[15:0], sequence_number, seq_next));
     end
   endfunction
 
@@ -572,28 +591,50 @@ module rcmc_tb;
     if (verbose) begin
       note($sformatf("stack location %0d sequence %0d looks %0d generation %0d reason %0d%s%s",
                      header[15:0], sequence_number, header[39:32], header[41:40], trailer[44:42],
-                     cut ? " cut" : "", stack_duplicate ? " repeated" : ""));
+                     cut ? " cut" : "", stack_discarded ? " discarded" : ""));
     end
 
-    if (stack_old) begin
-      stacks_framing++;
-    end else if (stack_duplicate) begin
-      stacks_repeated++;
+    // A discarded stack is never compared. One that the case expects is lost.
+    if (stack_discarded) begin
       same = 1'b1;
       for (int w = 0; w < STACK_WORDS; w++) begin
-        if (completed[int'(sequence_number) * STACK_WORDS + w] !== stack_words[w]) same = 1'b0;
+        if (last_stack[w] !== stack_words[w]) same = 1'b0;
       end
-      repeat_content: assert (same)
-        else fail($sformatf("repeated stack of sequence number %0d differs from its first copy", sequence_number));
+      if (stack_old) begin
+        stacks_framing++;
+      end else begin
+        if (same) stacks_repeated++;
+        repeat_content: assert (same)
+          else fail($sformatf("stack of location %0d repeats sequence number %0d but differs from the last stack received",
+                              header[15:0], sequence_number));
+        if (stack_epoch == exact_epoch && !(same && repeat_allowed)) begin
+          not_lost: assert (expected_stack(header[15:0]) < 0)
+            else fail($sformatf("stack of location %0d (expected stack %0d of case %s) is discarded as a repeat of sequence number %0d, so its looks are lost",
+                                header[15:0], expected_stack(header[15:0]), case_name, sequence_number));
+        end
+      end
     end else begin
-      for (int w = 0; w < STACK_WORDS; w++) completed[int'(sequence_number) * STACK_WORDS + w] = stack_words[w];
-      seq_next = (int'(sequence_number) + 1) % 65536;
-      repeat_allowed = 1'b0;
-      if (stack_epoch == exact_epoch) begin
+      if (!stack_empty_cut) begin
+        last_stack = stack_words;
+        last_number = sequence_number;
+        last_held = 1'b1;
+        seq_next = (int'(sequence_number) + 1) % 65536;
+        repeat_allowed = 1'b0;
+      end
+      if (stack_old) begin
+        stacks_framing++;
+      end else if (stack_epoch == exact_epoch) begin
         match_expected();
       end else begin
         stacks_framing++;
       end
+    end
+
+    // A cut trailer restarts the numbering
+    if (cut) begin
+      seq_next = 0;
+      last_held = 1'b0;
+      repeat_allowed = 1'b0;
     end
   endfunction
 
@@ -643,19 +684,12 @@ module rcmc_tb;
     end
   end
 
-  // Reset bookkeeping
+  // Reset bookkeeping. One cut trailer may answer several core resets.
   always @(negedge rst_n) begin
-    // An announcement still on the link ends with the cut trailer that answers this reset as well
-    if (checks_on) begin
-      announced: assert (!cut_owed || stack_count > 0 || stack_valid === 1'b1)
-        else fail($sformatf("the core reset at %0.1f ns never reached the stack link as a cut trailer", cut_owed_since));
-    end
-    cut_owed = checks_on;
-    cut_owed_since = $realtime;
+    if (checks_on && !cut_owed) cut_owed_since = $realtime;
+    cut_owed = cut_owed || checks_on;
+    reset_since_traffic = checks_on;
     core_epoch++;
-    seq_next = 0;
-    repeat_allowed = 1'b0;
-    completed.delete();
     if (stack_count > 0) begin
       stack_old = 1'b1;
       if (stack_reset_word < 0) stack_reset_word = stack_count;
@@ -663,9 +697,13 @@ module rcmc_tb;
     held_header = (stack_count == 0 && stack_valid === 1'b1);
   end
 
-  // A packetizer reset after the core reset has ended drops the announcement, which is never sent again
+  // A header offered while rst_n was low belongs to the traffic ahead of the reset
+  always @(posedge rst_n) begin
+    if (stack_count == 0 && stack_valid === 1'b1) held_header = 1'b1;
+  end
+
+  // The receiver keeps its record over a packetizer reset
   always @(negedge pkt_rst_n) begin
-    if (rst_n) cut_owed = 1'b0;
     if (checks_on && stack_count > 0) stacks_aborted++;
     stack_count = 0;
     held_header = 1'b0;
@@ -911,6 +949,12 @@ module rcmc_tb;
     checks_on = 1'b1;
     cut_owed = 1'b1;
     cut_owed_since = $realtime;
+    reset_since_traffic = 1'b1;
+
+    // The receiver starts with the block
+    seq_next = 0;
+    last_held = 1'b0;
+    repeat_allowed = 1'b0;
     #(8.0 * PKT_PERIOD);
     #(clear_delay(1'b0, 1'b1, 0.0, 0.0, 0.0));
     pkt_rst_n = 1'b1;
