@@ -12,9 +12,12 @@ module rcmc_tb;
   localparam int STIMULUS_DEPTH = 1 << 17;
   localparam int EXPECTED_DEPTH = 1 << 17;
 
-  // Packetizer clock: at 9.6 ns its rising edges stay 1.3 ns or more from the core clock's
-  localparam real PKT_PERIOD = 16.0;
-  localparam real PKT_FIRST_EDGE = 6.1;
+  // Packetizer clock: 16 ns off by 2 to 10 ppm and a first edge anywhere in a period, both drawn
+  // from the seed and the test, so that its edges drift against clk's and each run meets the
+  // crossings at other phases
+  localparam real PKT_NOMINAL = 16.0;
+  localparam real PKT_PPM_LOW = 2.0;
+  localparam real PKT_PPM_HIGH = 10.0;
   localparam real EDGE_MARGIN = 0.4;
 
   // A core reset may still let a few real words through: the output stage holds one and the
@@ -52,22 +55,45 @@ module rcmc_tb;
   logic clk = 1'b0;
   logic pkt_clk = 1'b0;
 
+  real pkt_period = PKT_NOMINAL;
+  real pkt_ppm = 0.0;
+  real pkt_first_edge = 1.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 9.6;
-    reset_length = 4.0 * ((clk_period > PKT_PERIOD) ? clk_period : PKT_PERIOD);
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
     end
   end
 
-  initial begin
-    #(PKT_FIRST_EDGE);
+  // Edges are placed from the first one, since the time step would round every half period
+  initial begin : packetizer_clock
+    string name;
+    int seed;
+    int unsigned draw;
+    longint unsigned edges;
+    real rise;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    draw = 32'h811C_9DC5;
+    for (int i = 0; i < 4; i++) draw = (draw ^ 32'(seed[8 * i +: 8])) * 32'h0100_0193;
+    for (int i = 0; i < name.len(); i++) draw = (draw ^ 32'(name[i])) * 32'h0100_0193;
+    if (draw == 0) draw = 32'h1;
+    pkt_first_edge = 2.0 + PKT_NOMINAL * real'(next_random(draw) % 16000) / 16000.0;
+    pkt_ppm = PKT_PPM_LOW + (PKT_PPM_HIGH - PKT_PPM_LOW) * real'(next_random(draw) % 1001) / 1000.0;
+    if (next_random(draw) % 2 == 0) pkt_ppm = -pkt_ppm;
+    void'($value$plusargs("pkt_first_edge_ns=%f", pkt_first_edge));
+    void'($value$plusargs("pkt_ppm=%f", pkt_ppm));
+    pkt_period = PKT_NOMINAL * (1.0 + pkt_ppm * 1.0e-6);
+    edges = 0;
     forever begin
+      rise = pkt_first_edge + real'(edges) * pkt_period;
+      #(rise - $realtime);
       pkt_clk = 1'b1;
-      #(PKT_PERIOD / 2.0);
+      #(rise + pkt_period / 2.0 - $realtime);
       pkt_clk = 1'b0;
-      #(PKT_PERIOD / 2.0);
+      edges++;
     end
   end
 
@@ -883,12 +909,12 @@ module rcmc_tb;
     real distance;
     clk_phase = t - clk_period / 2.0;
     clk_phase = clk_phase - clk_period * $floor(clk_phase / clk_period);
-    pkt_phase = t - PKT_FIRST_EDGE;
-    pkt_phase = pkt_phase - PKT_PERIOD * $floor(pkt_phase / PKT_PERIOD);
+    pkt_phase = t - pkt_first_edge;
+    pkt_phase = pkt_phase - pkt_period * $floor(pkt_phase / pkt_period);
     distance = clk_phase;
     if (clk_period - clk_phase < distance) distance = clk_period - clk_phase;
     if (pkt_phase < distance) distance = pkt_phase;
-    if (PKT_PERIOD - pkt_phase < distance) distance = PKT_PERIOD - pkt_phase;
+    if (pkt_period - pkt_phase < distance) distance = pkt_period - pkt_phase;
     return distance;
   endfunction
 
@@ -916,7 +942,7 @@ module rcmc_tb;
     real core_length;
     core_length = reset_length;
     if (core && pkt && pkt_delay < core_delay + reset_length && core_delay < pkt_delay + reset_length) begin
-      core_length = pkt_delay + reset_length + 4.0 * PKT_PERIOD + 1.0 - core_delay;
+      core_length = pkt_delay + reset_length + 4.0 * pkt_period + 1.0 - core_delay;
       if (core_length < reset_length) core_length = reset_length;
     end
     #(clear_delay(core, pkt, core_delay, pkt_delay, core_length));
@@ -955,10 +981,10 @@ module rcmc_tb;
     seq_next = 0;
     last_held = 1'b0;
     repeat_allowed = 1'b0;
-    #(8.0 * PKT_PERIOD);
+    #(8.0 * pkt_period);
     #(clear_delay(1'b0, 1'b1, 0.0, 0.0, 0.0));
     pkt_rst_n = 1'b1;
-    #(4.0 * PKT_PERIOD + 1.0);
+    #(4.0 * pkt_period + 1.0);
     #(clear_delay(1'b1, 1'b0, 0.0, 0.0, 0.0));
     rst_n = 1'b1;
   endtask
@@ -1009,7 +1035,7 @@ module rcmc_tb;
 
   // Time for a case: the lanes' rate, the drain at the stack link's rate, and the pipeline
   function automatic real case_budget(real stretch);
-    return stretch * (4.0 * stimulus_words * clk_period + 2.0 * expected_stacks * STACK_WORDS * PKT_PERIOD) + 200000.0;
+    return stretch * (4.0 * stimulus_words * clk_period + 2.0 * expected_stacks * STACK_WORDS * pkt_period) + 200000.0;
   endfunction
 
   function automatic void report_missing();
@@ -1409,8 +1435,10 @@ module rcmc_tb;
     beam_random = 32'h9E37_79B9 ^ seed;
     ready_random = 32'h85EB_CA6B ^ (seed << 8);
     data_random = 32'hC2B2_AE35 ^ (seed << 16);
-    $display("rcmc_tb: test %s, seed %0d, clk %0.2f ns, pkt_clk %0.2f ns, resets %0.1f ns",
-             test_name, seed, clk_period, PKT_PERIOD, reset_length);
+    reset_length = 4.0 * ((clk_period > pkt_period) ? clk_period : pkt_period);
+    reset_length = $ceil(reset_length * 1000.0) / 1000.0;
+    $display("rcmc_tb: test %s, seed %0d, clk %0.2f ns, pkt_clk %0.6f ns (%0.2f ppm) from %0.3f ns, resets %0.3f ns",
+             test_name, seed, clk_period, pkt_period, pkt_ppm, pkt_first_edge, reset_length);
 
     if (test_name == "workload") begin
       run_case("workload", 0, READY_HIGH, "cycles_per_beam", 64.0, 1.0);
