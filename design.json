@@ -74,8 +74,8 @@
       "+test=core_reset +period_ns=8.0",
       "+test=pkt_reset +period_ns=8.0",
       "+test=both_resets +period_ns=8.0",
-      "+test=bank_collisions +seed=2 +period_ns=8.0",
-      "+test=limits +seed=2 +period_ns=8.0"
+      "+test=bank_collisions,limits +seed=2 +period_ns=8.0",
+      "+test=announcements +period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

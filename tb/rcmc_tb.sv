@@ -164,11 +164,13 @@ module rcmc_tb;
     $finish;
   endfunction
 
+  int errors_before_test = 0;
+
   function automatic void fail(string message);
     if (finished) return;
     errors++;
     $display("ERROR at %0.1f ns: %s", $realtime, message);
-    if (errors >= 20) begin
+    if (errors - errors_before_test >= 20) begin
       $display("rcmc_tb: stopped after %0d errors", errors);
       finish_test();
     end
@@ -418,7 +420,25 @@ module rcmc_tb;
     return 1500;
   endfunction
 
+  // A stall armed on the next stack with looks, from the edge that takes its word stall_after
+  int stall_after = 0;
+  int ready_words = 0;
+  bit ready_real = 1'b0;
+
   always @(posedge pkt_clk) begin : ready_driver
+    if (!pkt_rst_n) begin
+      ready_words = 0;
+    end else if (stack_valid === 1'b1 && stack_ready === 1'b1) begin
+      if (stack_sop === 1'b1) begin
+        ready_words = 0;
+        ready_real = (stack_data[39:32] != 8'd0);
+      end
+      ready_words++;
+      if (stall_after != 0 && ready_real && ready_words == stall_after) begin
+        ready_hold_low = 1'b1;
+        stall_after = 0;
+      end
+    end
     if (ready_hold_low) begin
       stack_ready <= 1'b0;
     end else if (ready_mode == READY_RANDOM) begin
@@ -475,8 +495,14 @@ module rcmc_tb;
   real last_stack_time = 0.0;
   bit outside_reported = 1'b0;
 
+  // Triggers on a word of a stack of new traffic, of an empty cut stack, or of any stack
+  localparam int ON_TRAFFIC = 0;
+  localparam int ON_ANNOUNCEMENT = 1;
+  localparam int ON_ANY_STACK = 2;
+
   event stack_word_event;
   int trigger_index = -1;
+  int trigger_kind = ON_TRAFFIC;
   bit trigger_armed = 1'b0;
   bit trigger_fired = 1'b0;
 
@@ -629,7 +655,7 @@ module rcmc_tb;
       if (stack_old) begin
         stacks_framing++;
       end else begin
-        if (same) stacks_repeated++;
+        if (same && repeat_allowed) stacks_repeated++;
         repeat_content: assert (same)
           else fail($sformatf("stack of location %0d repeats sequence number %0d but differs from the last stack received",
                               header[15:0], sequence_number));
@@ -693,7 +719,8 @@ module rcmc_tb;
         else fail($sformatf("location %0d word %0d is %h, expected zero after the core reset at word %0d",
                             stack_words[0][15:0], index, word[63:0], stack_reset_word));
     end
-    if (trigger_armed && index == trigger_index && !stack_old) begin
+    if (trigger_armed && index == trigger_index &&
+        (trigger_kind == ON_ANY_STACK || (trigger_kind == ON_ANNOUNCEMENT ? stack_empty_cut : !stack_old))) begin
       trigger_fired = 1'b1;
       trigger_armed = 1'b0;
     end
@@ -967,7 +994,9 @@ module rcmc_tb;
     join
   endtask
 
+  // A later power-up in the same run starts clear of both clocks' edges
   task automatic initial_reset();
+    if (checks_on) #(clear_delay(1'b1, 1'b1, 0.0, 0.0, reset_length));
     rst_n = 1'b0;
     pkt_rst_n = 1'b0;
     beam_abort = 1'b1;
@@ -989,28 +1018,42 @@ module rcmc_tb;
     rst_n = 1'b1;
   endtask
 
-  // Waiting
-  task automatic wait_stack_word(int index, real limit_ns, string scenario, output bit reached);
-    real deadline;
-    deadline = $realtime + limit_ns;
+  // Waiting. A trigger may be armed ahead of the reset whose link events it waits for.
+  function automatic void arm_trigger(int index, int kind);
     trigger_index = index;
+    trigger_kind = kind;
     trigger_fired = 1'b0;
     trigger_armed = 1'b1;
+  endfunction
+
+  task automatic wait_trigger(real limit_ns, string scenario, output bit reached);
+    real deadline;
+    deadline = $realtime + limit_ns;
     while (!trigger_fired && $realtime < deadline && !(matched_count == expected_stacks && exact_epoch == core_epoch && !beam_busy())) begin
       @(stack_word_event or posedge pkt_clk);
     end
     trigger_armed = 1'b0;
     reached = trigger_fired;
-    if (!reached) note($sformatf("%s: word %0d of a stack did not come", scenario, index));
+    if (!reached) note($sformatf("%s: word %0d of a stack did not come", scenario, trigger_index));
   endtask
 
-  task automatic expect_stack_word(int index, string scenario);
+  task automatic wait_stack_word(int index, real limit_ns, string scenario, output bit reached);
+    arm_trigger(index, ON_TRAFFIC);
+    wait_trigger(limit_ns, scenario, reached);
+  endtask
+
+  task automatic expect_trigger(string scenario);
     bit reached;
-    wait_stack_word(index, 100000.0, scenario, reached);
+    wait_trigger(100000.0, scenario, reached);
     if (!reached) begin
       fail($sformatf("%s: the scenario was not reached", scenario));
       finish_test();
     end
+  endtask
+
+  task automatic expect_stack_word(int index, string scenario);
+    arm_trigger(index, ON_TRAFFIC);
+    expect_trigger(scenario);
   endtask
 
   task automatic wait_beam_words(int words);
@@ -1425,10 +1468,231 @@ module rcmc_tb;
     finish_exact_case(case_budget(1.0));
   endtask
 
+  // Lost announcements. Each test starts from power-up and ends with the short case as new
+  // traffic, which must follow a cut trailer and arrive whole.
+  localparam string FOLLOW_CASE = "short";
+  localparam int ANNOUNCEMENT_WORD = 52;
+  localparam int CUT_ZERO_WORD = 90;
+
+  // Look limit 1, four beams of four locations and a flush: stacks 0 to 3
+  task automatic four_stacks_at_power_up();
+    real deadline;
+    ready_mode = READY_HIGH;
+    staging = 1'b1;
+    queue_bench_traffic(1);
+    push_beam_word({1'b1, 4'd5, 124'd0});
+    staging = 1'b0;
+    initial_reset();
+    deadline = $realtime + 100000.0;
+    while (!(last_held && last_number == 16'd3) && $realtime < deadline) @(posedge pkt_clk);
+    wait_link_quiet(2000.0, 40000.0);
+    four_stacks: assert (last_held && last_number == 16'd3)
+      else begin
+        fail("four stacks at power-up: the scenario was not reached");
+        finish_test();
+      end
+  endtask
+
+  task automatic follow_with_case(bit staged);
+    load_case(FOLLOW_CASE);
+    staging = staged;
+    queue_case();
+    staging = 1'b0;
+  endtask
+
+  task automatic finish_follow_case();
+    begin_exact();
+    finish_exact_case(case_budget(1.0));
+  endtask
+
+  // The packetizer reset cuts the announcement of a core reset at its 53rd word
+  task automatic test_announce_pkt_reset();
+    four_stacks_at_power_up();
+    note($sformatf("core reset with the link idle, then a packetizer reset at word %0d of its announcement", ANNOUNCEMENT_WORD + 1));
+    arm_trigger(ANNOUNCEMENT_WORD, ON_ANNOUNCEMENT);
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    expect_trigger("announcement of a core reset");
+    pulse_resets(1'b0, 1'b1, 0.0, 0.0);
+    follow_with_case(1'b0);
+    finish_follow_case();
+  endtask
+
+  // The packetizer reset falls 0, 1 and 2 pkt_clk edges after rst_n rises
+  task automatic test_announce_pkt_reset_after();
+    four_stacks_at_power_up();
+    for (int edges = 0; edges < 3; edges++) begin
+      note($sformatf("core reset, then a packetizer reset %0d pkt_clk edges after rst_n rises", edges));
+      pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+      repeat (edges) @(posedge pkt_clk);
+      pulse_resets(1'b0, 1'b1, 0.0, 0.0);
+      follow_with_case(1'b0);
+      finish_follow_case();
+    end
+  endtask
+
+  // A core reset at word 60 of stack 1, then a packetizer reset among that stack's zero words
+  task automatic test_announce_pkt_reset_cut();
+    ready_mode = READY_HIGH;
+    staging = 1'b1;
+    queue_bench_traffic(2);
+    staging = 1'b0;
+    initial_reset();
+    expect_stack_word(STACK_WORDS - 1, "stack 0 received");
+    expect_stack_word(60, "core reset in mid-stack");
+    note($sformatf("core reset at word 60 of a stack, then a packetizer reset at its word %0d", CUT_ZERO_WORD + 1));
+    follow_with_case(1'b1);
+    arm_trigger(CUT_ZERO_WORD, ON_ANY_STACK);
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    expect_trigger("zero words of the cut stack");
+    cut_stack_reached: assert (stack_old && stack_reset_word >= 0 && !stack_empty_cut)
+      else fail("the packetizer reset did not meet the cut stack");
+    pulse_resets(1'b0, 1'b1, 0.0, 0.0);
+    finish_follow_case();
+  endtask
+
+  // The packetizer reset cuts the power-up announcement
+  task automatic test_announce_pkt_reset_power_up();
+    ready_mode = READY_HIGH;
+    follow_with_case(1'b1);
+    arm_trigger(ANNOUNCEMENT_WORD, ON_ANNOUNCEMENT);
+    initial_reset();
+    expect_trigger("power-up announcement");
+    note($sformatf("packetizer reset at word %0d of the power-up announcement", ANNOUNCEMENT_WORD + 1));
+    pulse_resets(1'b0, 1'b1, 0.0, 0.0);
+    finish_follow_case();
+  endtask
+
+  task automatic wait_held_trailer(string scenario);
+    real deadline;
+    deadline = $realtime + 100000.0;
+    while (!(ready_hold_low && stack_count == STACK_WORDS - 1 && stack_valid === 1'b1) && $realtime < deadline) begin
+      @(posedge pkt_clk);
+    end
+    if (!(ready_hold_low && stack_count == STACK_WORDS - 1)) begin
+      fail($sformatf("%s: the scenario was not reached", scenario));
+      finish_test();
+    end
+  endtask
+
+  // stack_ready falls after 129 words of the first stack, a core reset meets its trailer on
+  // offer, and stack_ready rises again at pkt_clk edge 4 to 11 after rst_n rises. Each round's
+  // new traffic gives the next round's stack.
+  task automatic test_announce_held_trailer();
+    bit reached;
+    ready_mode = READY_HIGH;
+    follow_with_case(1'b1);
+    stall_after = STACK_WORDS - 1;
+    initial_reset();
+    for (int ready_edge = 4; ready_edge <= 11; ready_edge++) begin
+      wait_held_trailer("trailer held");
+      repeat (2) @(posedge pkt_clk);
+      note($sformatf("core reset with the trailer of sequence %0d held, stack_ready high from pkt_clk edge %0d after rst_n rises",
+                     stack_words[0][31:16], ready_edge));
+      follow_with_case(1'b1);
+      pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+      begin_exact();
+      repeat (ready_edge - 2) @(posedge pkt_clk);
+      arm_trigger(STACK_WORDS - 1, ON_ANY_STACK);
+      @(negedge pkt_clk);
+      ready_hold_low = 1'b0;
+      wait_trigger(10000.0, "held trailer", reached);
+      if (ready_edge < 11) stall_after = STACK_WORDS - 1;
+    end
+    finish_exact_case(case_budget(1.0));
+  endtask
+
+  // The core reset falls after 128 words of the first stack, and stack_ready after 129; the
+  // trailer is held for 300 pkt_clk periods
+  task automatic test_announce_held_last_word();
+    ready_mode = READY_HIGH;
+    follow_with_case(1'b1);
+    stall_after = STACK_WORDS - 1;
+    arm_trigger(STACK_WORDS - 3, ON_TRAFFIC);
+    initial_reset();
+    expect_trigger("word 128 of the first stack");
+    note("core reset after 128 words of a stack, trailer held behind it");
+    follow_with_case(1'b1);
+    pulse_resets(1'b1, 1'b0, 0.0, 0.0);
+    begin_exact();
+    wait_held_trailer("trailer held");
+    repeat (300) @(posedge pkt_clk);
+    @(negedge pkt_clk);
+    ready_hold_low = 1'b0;
+    finish_exact_case(case_budget(1.0));
+  endtask
+
+  // Tests of a run, in order; a list runs its tests one after the other
+  string announcement_tests [6] = '{"announce_pkt_reset", "announce_pkt_reset_after", "announce_pkt_reset_cut",
+                                    "announce_pkt_reset_power_up", "announce_held_trailer", "announce_held_last_word"};
+
+  task automatic run_test(string name);
+    test_name = name;
+    errors_before_test = errors;
+    beam_error_allowed = 1'b0;
+    beam_error_reported = 1'b0;
+    beam_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    ready_hold_low = 1'b0;
+    stall_after = 0;
+    record_groups = 1'b0;
+    group_cycles.delete();
+
+    if (name == "workload") begin
+      run_case("workload", 0, READY_HIGH, "cycles_per_beam", 64.0, 1.0);
+    end else if (name == "reversed") begin
+      run_case("reversed", 0, READY_HIGH, "reversed_cycles_per_beam", 89.2, 1.0);
+    end else if (name == "take_start") begin
+      run_case("take_start", 5, READY_RANDOM, "", 0.0, 1.5);
+    end else if (name == "bank_collisions") begin
+      run_case("bank_collisions", 5, READY_RANDOM, "", 0.0, 1.5);
+    end else if (name == "limits") begin
+      run_case("limits", 5, READY_RANDOM, "", 0.0, 1.5);
+      test_dropped_stream();
+    end else if (name == "errors") begin
+      test_errors();
+      test_reserved_bits(1'b0);
+    end else if (name == "reserved_bits") begin
+      test_reserved_bits(1'b1);
+    end else if (name == "backpressure") begin
+      run_case("bank_collisions", 0, READY_STALLS, "", 0.0, 4.0);
+      note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",
+                     stalls_short, stalls_medium, stalls_long));
+    end else if (name == "start_sweep") begin
+      test_start_sweep();
+    end else if (name == "core_reset") begin
+      test_core_reset();
+    end else if (name == "pkt_reset") begin
+      test_pkt_reset();
+    end else if (name == "both_resets") begin
+      test_both_resets();
+    end else if (name == "announce_pkt_reset") begin
+      test_announce_pkt_reset();
+    end else if (name == "announce_pkt_reset_after") begin
+      test_announce_pkt_reset_after();
+    end else if (name == "announce_pkt_reset_cut") begin
+      test_announce_pkt_reset_cut();
+    end else if (name == "announce_pkt_reset_power_up") begin
+      test_announce_pkt_reset_power_up();
+    end else if (name == "announce_held_trailer") begin
+      test_announce_held_trailer();
+    end else if (name == "announce_held_last_word") begin
+      test_announce_held_last_word();
+    end else begin
+      fail($sformatf("unknown test %s", name));
+    end
+    wait_link_quiet(4000.0, 40000.0);
+    last_announced: assert (!cut_owed)
+      else fail($sformatf("the core reset at %0.1f ns never reached the stack link as a cut trailer", cut_owed_since));
+    cut_owed = 1'b0;
+  endtask
+
   initial begin : main
     int seed;
+    string tests [$];
+    string list;
+    int start;
     #1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", list)) list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", cases_folder)) cases_folder = "tests/cases";
     verbose = $test$plusargs("verbose");
@@ -1438,42 +1702,26 @@ module rcmc_tb;
     reset_length = 4.0 * ((clk_period > pkt_period) ? clk_period : pkt_period);
     reset_length = $ceil(reset_length * 1000.0) / 1000.0;
     $display("rcmc_tb: test %s, seed %0d, clk %0.2f ns, pkt_clk %0.6f ns (%0.2f ppm) from %0.3f ns, resets %0.3f ns",
-             test_name, seed, clk_period, pkt_period, pkt_ppm, pkt_first_edge, reset_length);
+             list, seed, clk_period, pkt_period, pkt_ppm, pkt_first_edge, reset_length);
 
-    if (test_name == "workload") begin
-      run_case("workload", 0, READY_HIGH, "cycles_per_beam", 64.0, 1.0);
-    end else if (test_name == "reversed") begin
-      run_case("reversed", 0, READY_HIGH, "reversed_cycles_per_beam", 89.2, 1.0);
-    end else if (test_name == "take_start") begin
-      run_case("take_start", 5, READY_RANDOM, "", 0.0, 1.5);
-    end else if (test_name == "bank_collisions") begin
-      run_case("bank_collisions", 5, READY_RANDOM, "", 0.0, 1.5);
-    end else if (test_name == "limits") begin
-      run_case("limits", 5, READY_RANDOM, "", 0.0, 1.5);
-      test_dropped_stream();
-    end else if (test_name == "errors") begin
-      test_errors();
-      test_reserved_bits(1'b0);
-    end else if (test_name == "reserved_bits") begin
-      test_reserved_bits(1'b1);
-    end else if (test_name == "backpressure") begin
-      run_case("bank_collisions", 0, READY_STALLS, "", 0.0, 4.0);
-      note($sformatf("stack_ready stalls: %0d of 400 ns to 2 us, %0d of 4 us, %0d of 24 us",
-                     stalls_short, stalls_medium, stalls_long));
-    end else if (test_name == "start_sweep") begin
-      test_start_sweep();
-    end else if (test_name == "core_reset") begin
-      test_core_reset();
-    end else if (test_name == "pkt_reset") begin
-      test_pkt_reset();
-    end else if (test_name == "both_resets") begin
-      test_both_resets();
-    end else begin
-      fail($sformatf("unknown test %s", test_name));
+    // Comma-separated names; announcements stands for its six tests
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (list.substr(start, i - 1) == "announcements") begin
+          foreach (announcement_tests[t]) tests.push_back(announcement_tests[t]);
+        end else begin
+          tests.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
     end
-    wait_link_quiet(4000.0, 40000.0);
-    last_announced: assert (!cut_owed)
-      else fail($sformatf("the core reset at %0.1f ns never reached the stack link as a cut trailer", cut_owed_since));
+
+    foreach (tests[t]) begin
+      if (tests.size() > 1) note($sformatf("test %s", tests[t]));
+      run_test(tests[t]);
+      if (tests.size() > 1) note($sformatf("test %s: %0d errors", tests[t], errors - errors_before_test));
+    end
     finish_test();
   end
 
