@@ -1068,10 +1068,17 @@ module rcmc_tb;
     end
   endtask
 
+  // Quiet counts from the last stack word and from the last release of either reset, since the
+  // announcement of a core reset may start only after rst_n rises
+  real last_release_time = 0.0;
+
+  always @(posedge rst_n or posedge pkt_rst_n) last_release_time = $realtime;
+
   task automatic wait_link_quiet(real quiet_ns, real limit_ns);
     real deadline;
     deadline = $realtime + limit_ns;
-    while (($realtime - last_stack_time < quiet_ns || stack_count != 0 || stack_valid === 1'b1) && $realtime < deadline) begin
+    while (($realtime - last_stack_time < quiet_ns || $realtime - last_release_time < quiet_ns ||
+            stack_count != 0 || stack_valid === 1'b1) && $realtime < deadline) begin
       @(posedge pkt_clk);
     end
   endtask
