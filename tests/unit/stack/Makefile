@@ -17,7 +17,8 @@ STACKER_RTL := $(BANK_RTL) $(ROOT)/rtl/top/rcmc_stacker.sv
 LINK_RTL := $(STACKER_RTL) $(ROOT)/rtl/top/rcmc_drain.sv $(ROOT)/rtl/top/rcmc_async_fifo.sv \
             $(ROOT)/rtl/top/rcmc_packetizer.sv
 
-LINK_CASES := traffic core_cut packet_reset ack_race idle_reset cut_new_request idle_core_reset both_resets
+LINK_CASES := traffic core_cut packet_reset ack_race idle_reset cut_new_request idle_core_reset both_resets \
+              empty_reset held_words
 
 .PHONY: all bank stacker link $(LINK_CASES)
 

@@ -1,11 +1,14 @@
 // Drain, stack FIFO and packetizer behind the stacker, with pkt_clk asynchronous
 // to clk. Run with +case=NAME: traffic, core_cut, packet_reset, ack_race,
-// idle_reset, cut_new_request, idle_core_reset or both_resets.
+// idle_reset, cut_new_request, idle_core_reset, both_resets, empty_reset or
+// held_words.
 `timescale 1ns/1ps
 module tb_stack_link;
   import rcmc_pkg::*;
 
   localparam int LATENCY = 8;
+  localparam logic [63:0] EMPTY_HEADER = {HEADER_MARKER, 56'd0};
+  localparam logic [63:0] EMPTY_TRAILER = {TRAILER_MARKER, 7'd0, 1'b1, 48'd0};
 
   // Clocks drift against each other by a few ps a cycle
   logic clk = 1'b0;
@@ -116,6 +119,7 @@ module tb_stack_link;
     .fifo_data        (fifo_write_data),
     .fifo_freed       (fifo_freed),
     .fifo_clear       (fifo_write_clear),
+    .packet_rst_n     (pkt_rst_n),
     .request          (request),
     .acknowledge      (acknowledge)
   );
@@ -235,6 +239,10 @@ module tb_stack_link;
   int     next_sequence = 0;
   int     active_location = -1;
 
+  // Power-up counts as a core reset. Every core reset owes an empty cut stack,
+  // and no real stack may start on the link or in the drain until it is taken.
+  bit     announcement_owed = 1'b1;
+
   task automatic drain(input int slot, input int location, input logic [2:0] reason);
     stack_t entry;
     entry.slot = slot;
@@ -252,8 +260,14 @@ module tb_stack_link;
     drain_generation = 2'(entry.generation);
     drain_reason = reason;
     @(posedge clk);
-    while (!drain_ready) begin
+    for (int waited = 1; !drain_ready; waited++) begin
+      if (waited == 4000) begin
+        fail($sformatf("the drain has not taken location %0d after %0d cycles", location, waited));
+      end
       @(posedge clk);
+    end
+    if (announcement_owed) begin
+      fail($sformatf("the drain took location %0d before the empty cut stack was taken", location));
     end
     entry.sequence_number = next_sequence;
     started[location] = entry;
@@ -294,17 +308,24 @@ module tb_stack_link;
 
   // Receiver
   int          ready_percent = 70;
+  int          hold_at = -1;
   logic [63:0] words [$];
   int          stacks_complete = 0;
   int          stacks_cut = 0;
   int          stacks_truncated = 0;
   int          stacks_empty = 0;
+  int          empty_truncated = 0;
   int          cut_after = -1;
   int          words_in_stack = 0;
   bit          packet_reset_seen = 1'b0;
+  bit          header_owed = 1'b0;
+  bit          last_empty = 1'b0;
 
+  // Ready is held low at word hold_at of a stack, so that word stays offered
   always @(negedge pkt_clk) begin
-    stack_ready <= ($urandom() % 100) < ready_percent;
+    bit ready;
+    ready = ($urandom() % 100) < ready_percent;
+    stack_ready <= ready && words.size() != hold_at;
   end
 
   event trailer_taken;
@@ -328,15 +349,21 @@ module tb_stack_link;
     if (trailer[41:0] != header[41:0]) begin
       fail($sformatf("trailer %h does not match header %h", trailer, header));
     end
-    // A core reset between stacks is announced by an empty cut stack
-    if (cut && header[55:0] == '0) begin
+    last_empty = 1'b0;
+
+    // Empty cut stack, told by its look count of 0
+    if (header[39:32] == 8'd0) begin
+      if (header != EMPTY_HEADER || trailer != EMPTY_TRAILER) begin
+        fail($sformatf("empty cut stack with header %h and trailer %h", header, trailer));
+      end
       foreach (words[m]) begin
         if (m > 0 && m < 129 && words[m] != '0) begin
           fail($sformatf("empty cut stack with gate word %0d = %h", m - 1, words[m]));
         end
       end
-      stacks_cut++;
       stacks_empty++;
+      last_empty = 1'b1;
+      announcement_owed = 1'b0;
       return;
     end
     if (!started.exists(location)) begin
@@ -369,6 +396,9 @@ module tb_stack_link;
         fail("cut trailer with a reason other than 0");
       end
     end else begin
+      if (header_owed) begin
+        fail($sformatf("location %0d started on the link before the empty cut stack", location));
+      end
       stacks_complete++;
       started[location].received = 1'b1;
       if (int'(trailer[44:42]) != started[location].reason) begin
@@ -387,12 +417,16 @@ module tb_stack_link;
         if (words.size() != 0) begin
           if (packet_reset_seen) begin
             stacks_truncated++;
+            if (words[0][39:32] == 8'd0) begin
+              empty_truncated++;
+            end
           end else begin
             fail($sformatf("new header after %0d words", words.size()));
           end
         end
         words.delete();
         packet_reset_seen = 1'b0;
+        header_owed = announcement_owed;
       end else if (words.size() == 0) begin
         fail("stack word without a header");
       end
@@ -408,6 +442,7 @@ module tb_stack_link;
   // Resets
   task automatic core_reset(input realtime length);
     rst_n_port = 1'b0;
+    announcement_owed = 1'b1;
     next_sequence = 0;
     if (active_location >= 0) begin
       started[active_location].lost = 1'b1;
@@ -438,19 +473,37 @@ module tb_stack_link;
     end
   endtask
 
+  // A stack cut short stays in words until the next header, so a stack that is
+  // not sent again would keep wait_idle waiting
+  task automatic wait_idle_within(input realtime limit, input string message);
+    fork
+      wait_idle();
+      begin
+        #(limit);
+        fail(message);
+      end
+    join_any
+    disable fork;
+  endtask
+
   // Scenarios
   string name;
   int    expected_complete;
   int    expected_cut;
+  int    expected_empty;
   int    expected_dones;
+  int    empty_before;
+  logic [63:0] held_word;
 
   initial begin
     if (!$value$plusargs("case=%s", name)) begin
       name = "traffic";
     end
+    // Joint-reset order: pkt_rst_n rises 5 pkt_clk periods before rst_n
     #100;
-    rst_n_port = 1'b1;
     pkt_rst_n_port = 1'b1;
+    #80.0;
+    rst_n_port = 1'b1;
     repeat (10) @(posedge clk);
 
     case (name)
@@ -474,6 +527,7 @@ module tb_stack_link;
         end
         expected_complete = 6;
         expected_cut = 0;
+        expected_empty = 1;
         expected_dones = 6;
       end
 
@@ -501,6 +555,7 @@ module tb_stack_link;
         wait_idle();
         expected_complete = 1;
         expected_cut = 1;
+        expected_empty = 2;
         expected_dones = 1;
       end
 
@@ -514,6 +569,7 @@ module tb_stack_link;
         wait_idle();
         expected_complete = 1;
         expected_cut = 0;
+        expected_empty = 1;
         expected_dones = 1;
       end
 
@@ -528,6 +584,7 @@ module tb_stack_link;
         wait_idle();
         expected_complete = 2;
         expected_cut = 0;
+        expected_empty = 1;
         expected_dones = 1;
       end
 
@@ -547,12 +604,13 @@ module tb_stack_link;
         wait_idle();
         expected_complete = 2;
         expected_cut = 0;
+        expected_empty = 1;
         expected_dones = 2;
       end
 
       "cut_new_request": begin
-        // Core reset with stack_ready low, then a new stack is requested
-        // before the cut trailer leaves
+        // Core reset with stack_ready low: the drain requests the empty cut
+        // stack before the cut trailer leaves, and the next stack waits for it
         fill(7, 700);
         drain(7, 700, CLOSE_FLUSH);
         wait_words(30);
@@ -561,15 +619,20 @@ module tb_stack_link;
         core_reset(70.0);
         repeat (10) @(posedge clk);
         fill(14, 701);
-        drain(14, 701, CLOSE_CONFIG);
-        repeat (200) @(posedge clk);
-        if (u_packetizer.request_sync !== 1'b1 || !u_packetizer.cutting) begin
-          fail("the new request did not arrive while the cut stack was held");
-        end
-        ready_percent = 70;
+        fork
+          drain(14, 701, CLOSE_CONFIG);
+          begin
+            repeat (200) @(posedge clk);
+            if (u_packetizer.request_sync !== 1'b1 || !u_packetizer.cutting) begin
+              fail("the empty cut stack's request did not arrive while the cut stack was held");
+            end
+            ready_percent = 70;
+          end
+        join
         wait_idle();
         expected_complete = 1;
         expected_cut = 1;
+        expected_empty = 2;
         expected_dones = 1;
       end
 
@@ -579,26 +642,30 @@ module tb_stack_link;
         fill(8, 800);
         drain(8, 800, CLOSE_FLUSH);
         wait_idle();
+        empty_before = stacks_empty;
         core_reset(70.0);
         repeat (10) @(posedge clk);
         fill(11, 801);
         drain(11, 801, CLOSE_FLUSH);
         wait_idle();
-        if (stacks_empty != 1) begin
-          fail($sformatf("%0d empty cut stacks after an idle core reset, expected 1", stacks_empty));
+        if (stacks_empty - empty_before != 1) begin
+          fail($sformatf("%0d empty cut stacks after an idle core reset, expected 1",
+                         stacks_empty - empty_before));
         end
         expected_complete = 2;
-        expected_cut = 1;
+        expected_cut = 0;
+        expected_empty = 2;
         expected_dones = 2;
       end
 
       "both_resets": begin
-        // Both resets in mid-stack: the stack is lost, the next one is whole
+        // Both resets in mid-stack, pkt_rst_n released 80 ns before rst_n: the
+        // stack is lost, the empty cut stack and then the next stack are whole
         fill(9, 900);
         drain(9, 900, CLOSE_FLUSH);
         wait_words(60);
         fork
-          core_reset(80.0);
+          core_reset(180.0);
           begin
             #20.0;
             packet_reset(80.0);
@@ -608,9 +675,105 @@ module tb_stack_link;
         fill(10, 901);
         drain(10, 901, CLOSE_FLUSH);
         wait_idle();
+        if (stacks_truncated != 1) begin
+          fail($sformatf("%0d stacks truncated by the packetizer reset, expected 1", stacks_truncated));
+        end
         expected_complete = 1;
         expected_cut = 0;
+        expected_empty = 2;
         expected_dones = 1;
+      end
+
+      "empty_reset": begin
+        // Packetizer reset 40 words into the empty cut stack of a core reset
+        // between stacks: the drain sends it again whole
+        fill(2, 250);
+        drain(2, 250, CLOSE_FLUSH);
+        wait_idle();
+        core_reset(70.0);
+        wait_words(40);
+        if (words[0] != EMPTY_HEADER) begin
+          fail($sformatf("the packetizer reset came in a stack with header %h", words[0]));
+        end
+        #1.0;
+        packet_reset(70.0);
+        wait_idle_within(20us, "the empty cut stack was not sent again after the packetizer reset");
+        if (empty_truncated != 1 || stacks_truncated != 1) begin
+          fail($sformatf("%0d stacks truncated, %0d of them empty cut stacks; expected 1, 1",
+                         stacks_truncated, empty_truncated));
+        end
+
+        // Packetizer reset right after the empty cut stack's trailer was
+        // taken, before the acknowledge reaches clk: it is sent again
+        core_reset(70.0);
+        @(trailer_taken);
+        if (!last_empty) begin
+          fail("the first trailer after the core reset was not an empty cut stack's");
+        end
+        #0.1;
+        packet_reset(70.0);
+        wait_idle();
+
+        // The empty cut stacks leave the next stack number 0
+        fill(15, 251);
+        drain(15, 251, CLOSE_SLOT);
+        wait_idle();
+        expected_complete = 2;
+        expected_cut = 0;
+        expected_empty = 4;
+        expected_dones = 2;
+      end
+
+      "held_words": begin
+        // Trailer held on a stalled link across a core reset: it leaves as it
+        // is, and the empty cut stack follows it
+        fill(1, 150);
+        drain(1, 150, CLOSE_LIMIT);
+        hold_at = STACK_WORDS - 1;
+        wait_words(STACK_WORDS - 1);
+        repeat (4) @(posedge pkt_clk);
+        held_word = stack_data;
+        if (!stack_valid || held_word[63:56] != TRAILER_MARKER) begin
+          fail("no trailer offered at word 129");
+        end
+        core_reset(70.0);
+        repeat (20) @(posedge pkt_clk);
+        if (!stack_valid || stack_data != held_word) begin
+          fail($sformatf("the held trailer %h became %h across the core reset", held_word, stack_data));
+        end
+        hold_at = -1;
+        repeat (10) @(posedge clk);
+        fill(17, 151);
+        drain(17, 151, CLOSE_FLUSH);
+        wait_idle();
+
+        // Header held across a core reset: the stack is completed as a cut
+        // stack of zero gate words, and the empty cut stack follows it
+        fill(18, 152);
+        hold_at = 0;
+        drain(18, 152, CLOSE_FLUSH);
+        while (!(stack_valid && stack_sop)) begin
+          @(posedge pkt_clk);
+        end
+        repeat (4) @(posedge pkt_clk);
+        held_word = stack_data;
+        core_reset(70.0);
+        repeat (20) @(posedge pkt_clk);
+        if (!stack_valid || !stack_sop || stack_data != held_word) begin
+          fail($sformatf("the held header %h became %h across the core reset", held_word, stack_data));
+        end
+        hold_at = -1;
+        wait_idle();
+        if (cut_after != 0) begin
+          fail($sformatf("the stack cut at its header has its first zero gate word at %0d", cut_after));
+        end
+        fill(19, 153);
+        drain(19, 153, CLOSE_FLUSH);
+        wait_idle();
+        expected_complete = 3;
+        expected_cut = 1;
+        expected_empty = 3;
+        expected_dones = 2;
       end
 
       default: begin
@@ -618,17 +781,22 @@ module tb_stack_link;
       end
     endcase
 
-    if (stacks_complete != expected_complete || stacks_cut != expected_cut || dones != expected_dones) begin
-      fail($sformatf("%0d complete stacks, %0d cut, %0d acknowledged; expected %0d, %0d, %0d",
-                     stacks_complete, stacks_cut, dones, expected_complete, expected_cut, expected_dones));
+    if (stacks_complete != expected_complete || stacks_cut != expected_cut
+        || stacks_empty != expected_empty || dones != expected_dones) begin
+      fail($sformatf("%0d complete stacks, %0d cut, %0d empty cut, %0d acknowledged; expected %0d, %0d, %0d, %0d",
+                     stacks_complete, stacks_cut, stacks_empty, dones,
+                     expected_complete, expected_cut, expected_empty, expected_dones));
+    end
+    if (announcement_owed) begin
+      fail("the last core reset was never announced by an empty cut stack");
     end
     foreach (started[location]) begin
       if (!started[location].done && !started[location].lost) begin
         fail($sformatf("location %0d was never acknowledged", location));
       end
     end
-    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d truncated, %0d acknowledged, %0d drain stalls, %0d errors",
-             name, stacks_complete, stacks_cut, cut_after, stacks_truncated, dones, drain_stalls, errors);
+    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d empty cut, %0d truncated, %0d acknowledged, %0d drain stalls, %0d errors",
+             name, stacks_complete, stacks_cut, cut_after, stacks_empty, stacks_truncated, dones, drain_stalls, errors);
     if (errors != 0) begin
       $fatal(1, "tb_stack_link %s FAILED", name);
     end
