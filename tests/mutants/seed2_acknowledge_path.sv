@@ -80,6 +80,7 @@ module seed2_acknowledge_path (
     .fifo_data        (fifo_write_data),
     .fifo_freed       (fifo_freed),
     .fifo_clear       (fifo_write_clear),
+    .packet_rst_n     (packet_rst_n),
     .request          (stack_request),
     .acknowledge      (stack_acknowledge)
   );
