@@ -38,8 +38,8 @@ Clocks and resets
      - in, out
      - chains 0 to 15 in the ``clk`` domain, chain 16 in the ``pkt_clk`` domain
 
-In ``func``, the period of ``pkt_clk`` must be longer than that of ``clk`` and at most three times
-as long.
+In ``func``, the period of ``pkt_clk`` must be at least twice that of ``clk`` and at most three
+times as long.
 
 Both links use a valid/ready handshake. A word is transferred at a rising clock edge at which
 valid and ready are both high. While valid is high and ready is low, the sender holds the word
@@ -389,7 +389,8 @@ Resets
      - ports while low
      - after release
    * - ``rst_n``
-     - every register of the ``clk`` domain, the location table (all slots free), configuration
+     - every register of the ``clk`` domain but the drain's record of the packetizer's reset (see
+       below), the location table (all slots free), configuration
        (to the reset values above), ``beam_error``, the sequence number, and, through a
        synchronizer in the ``pkt_clk`` domain, the read side of the stack FIFO
      - ``beam_ready`` low
@@ -404,8 +405,9 @@ Resets
 Each reset must be held low for at least 4 periods of ``clk`` and 4 periods of ``pkt_clk``
 (64 ns at the functional periods), so that the other domain's synchronizer sees it. When both
 resets are applied together, ``pkt_rst_n`` must rise at least 4 periods of ``pkt_clk`` before
-``rst_n``, so that the core reset is announced. The core owes the empty cut stack only for a core
-reset that ends while the packetizer is out of reset.
+``rst_n``, so that the core reset is announced. While ``rst_n`` is low the drain records whether the
+packetizer is out of reset, and it owes the empty cut stack only if its last record, taken one to
+two ``clk`` periods before ``rst_n`` rises, found the packetizer running.
 
 A core reset in the middle of a stack (after its header has been offered and before its trailer
 has been taken) loses the rest of the stack. The packetizer sees the core reset through a two-flop

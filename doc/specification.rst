@@ -229,7 +229,7 @@ Resets
 ``rst_n`` and ``pkt_rst_n`` each pass through an ``rcmc_reset_sync`` in their own domain, which
 asserts at once and releases on the second clock edge. The lanes get the synchronized core reset
 at their ``rst_n`` port. Each synchronized reset also reaches the other domain through a two-flop
-``rcmc_sync`` and is used there only as a synchronous clear, on the FIFO side and on the logic
+``rcmc_sync`` and is used there as a synchronous clear, on the FIFO side and on the logic
 that follows a reset of the other domain (the packetizer's cut-stack completion, the drain's
 restart). The drain also follows the packetizer's reset through a synchronizer of its own that the
 core reset leaves running, and one more stage. While the core is in reset it copies that stage into
@@ -252,6 +252,18 @@ Clocks
 drain's request and the packetizer's acknowledge (level signals behind two-flop synchronizers),
 and the two synchronized resets. Each crossing path is bounded in the constraints by a maximum
 delay of one period of the faster clock, with the hold check removed.
+
+The interface's limits on the ratio of the periods come from these crossings. The FIFO's write
+side returns at most one credit a ``clk`` cycle, so two steps of the read pointer must never reach
+it in one ``clk`` period. With up to one ``clk`` period of delay spread between the pointer's bits,
+that needs ``pkt_clk`` at least twice as long as ``clk``. The same factor covers the drain's record
+of the packetizer's reset: a packetizer released 4 ``pkt_clk`` periods before ``rst_n`` is out of
+reset two ``pkt_clk`` edges later, and the record is taken one to two ``clk`` periods before ``rst_n``
+rises. The crossing's delay must stay below twice the difference of the periods, 2 x (16 - 8) =
+16 ns at the grade's periods, which is twice the constraints' bound. At the other end
+the drain writes at most one FIFO entry every second ``clk`` edge, and two in a row only at a
+trailer, so the read side's bound of two writes a ``pkt_clk`` period holds up to three times the
+period.
 
 Every SRAM clock pin is fed from an early branch of the tree, about 0.9 ns ahead of the
 flip-flops around it at the slow corner. The macros sample their inputs about 1 ns after their
