@@ -78,7 +78,7 @@ reason = "the packetizer reset port is asserted asynchronously and released thro
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_packet_reset.stage2"]
-reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer, whose output is used there as a synchronous clear"
+reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer, whose output is used there as a synchronous clear, or, in the drain, loaded while the core is in reset into the flag that owes the empty cut stack"
 
 [[crossing]]
 scheme = "qualified"
