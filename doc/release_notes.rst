@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Fault in every release: lost core-reset announcements
+-----------------------------------------------------
+
+Releases 1.0, 1.1, 1.2, 1.3 and 2.0 all carry this fault. A core reset can reach the stack link
+without a cut trailer in two legal cases:
+
+- a packetizer reset while the empty cut stack that announces a core reset is on the link, or
+  from ``rst_n`` rising until it starts, or during the cut completion of a stack that the core
+  reset cut, or during the power-up announcement;
+- a trailer that is offered on a stalled link when the core reset comes and is taken only after
+  the packetizer's view of the core reset has ended.
+
+The numbering then restarts at 0 unannounced. A receiver that follows the interface discards a new
+stack whose number equals that of the last stack it took complete, and the looks of that stack
+are lost without a flag. Users of those releases avoid it by applying ``rst_n`` together with
+every ``pkt_rst_n``, in the order of the joint-reset rule, and by keeping ``stack_ready`` high
+across a core reset.
+
+The mend is in the RTL from commit 2b7628f: the drain sends the empty cut stack through the FIFO
+and the packetizer acknowledges it like any stack, so a packetizer reset makes the drain send it
+again, and a held trailer is followed by it (interface, Stack link and Resets). The 125 MHz grade
+was laid out and signed off again with the mend (runs/announce_reset_1.rst). Release 1.3, the
+104 MHz product, was not laid out again and keeps the fault.
+
+The review of the mend found one more weakness that release 1.3 carries: it runs ``pkt_clk`` at
+less than twice ``clk`` (16 and 9.6 ns), and its FIFO can lose a credit, which stops the drain for
+good, if the read pointer's bits reach the core more than 6.4 ns apart. Its constraints bound each
+bit's delay to 9.6 ns, not their spread, and its layout was not checked for it. The interface now
+asks for ``pkt_clk`` at twice ``clk`` or more (specification, Clocks).
+
 Release 2.0
 -----------
 
