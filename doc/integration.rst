@@ -351,6 +351,177 @@ Each lane leaves reset one ``clk`` cycle after the core, from a register beside 
 pin, and dispatch gives a lane nothing in the first cycles after the core's reset ends. In test mode
 the lanes' resets follow ``rst_n`` as the core's do. The chip's reset rules (Resets) are unchanged.
 
+The mended grade
+~~~~~~~~~~~~~~~~
+
+The grade with the core-reset announcement mend (release notes, runs/announce_reset_1.rst) has
+Release 2.0's outline, keep-out, straps, lane and lane port budget. Its top was laid out again from
+the mended RTL, which moved the top's pins along their edges, so a chip built on Release 2.0 must
+route to the new positions and balance its clock tree again against the new insertion delays. Its
+stack link behaves as the interface now states: after a core reset that ends while the packetizer
+is out of reset, the empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer
+reset makes the core send it again. ``pkt_clk`` must run at twice the period of ``clk`` or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Release 2.0
+     - mended grade
+   * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
+     - 1.214 to 2.393, 0.776 to 1.575, 0.535 to 1.105
+     - 0.977 to 2.324, 0.683 to 1.553, 0.503 to 1.114
+   * - ``rcmc`` ``pkt_clk`` insertion delay, slow, typical and fast (ns)
+     - 0.710 to 0.792, 0.450 to 0.526, 0.306 to 0.373
+     - 0.599 to 0.702, 0.380 to 0.462, 0.256 to 0.323
+   * - lanes' clock pins ahead of the top's registers, slow and fast
+     - 1.195 to 1.202 ns, not stated
+     - 1.191 to 1.194 ns, 0.616 to 0.617 ns
+   * - lanes' registers against the top's (flat timing), slow and fast
+     - 8 to 18 ps late, 3 to 6 ps late
+     - 11 to 16 ps late, 52 to 54 ps early
+   * - banks' clock pins ahead of the top's registers, slow and fast
+     - 0.873 ns, 0.27 ns
+     - 1.189 to 1.190 ns, 0.503 to 0.504 ns
+   * - static IR drop, top and both levels
+     - 0.163%, 0.253%
+     - 0.142%, 0.232%
+   * - power, sign-off's workload at 125 C
+     - 201.7 mW
+     - 201.4 mW
+   * - farthest flip-flop from a spare cluster, top
+     - 307.3 um
+     - 315.2 um
+
+The insertion delays are the minimum and maximum clock tree paths of the hand-off Liberty at the
+table's first input slew (rising edge), and the clock pins' leads come from the finish stage's
+report (``final.sram_clock.rpt``). The top's pins below are the output of ``scripts/pin_table.py``
+on the mended grade's final DEF (positions in um from the south-west corner, along the pin's edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - side
+     - layer
+     - span along the edge (um)
+   * - ``beam_data``
+     - input
+     - 128
+     - west
+     - Metal3
+     - 1316.3 to 2567.9
+   * - ``beam_error``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 2273.9 to 2273.9
+   * - ``beam_ready``
+     - output
+     - 1
+     - west
+     - Metal3
+     - 2290.7 to 2290.7
+   * - ``beam_sop``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2370.5 to 2370.5
+   * - ``beam_valid``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2383.1 to 2383.1
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2093.3 to 2093.3
+   * - ``pkt_clk``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1799.3 to 1799.3
+   * - ``pkt_rst_n``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1858.1 to 1858.1
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 2240.3 to 2240.3
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1148.3 to 1148.3
+   * - ``scan_in``
+     - input
+     - 17
+     - west
+     - Metal3
+     - 26.9 to 2488.1
+   * - ``scan_out``
+     - output
+     - 17
+     - east
+     - Metal3
+     - 98.3 to 2261.3
+   * - ``stack_data``
+     - output
+     - 64
+     - east
+     - Metal3
+     - 1782.5 to 2059.7
+   * - ``stack_ready``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1778.3 to 1778.3
+   * - ``stack_sop``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 1774.1 to 1774.1
+   * - ``stack_valid``
+     - output
+     - 1
+     - east
+     - Metal3
+     - 1769.9 to 1769.9
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1929.5 to 1929.5
+   * - ``VDD``
+     - supply
+     - 87 shapes
+     - all
+     - TopMetal2
+     - straps
+   * - ``VSS``
+     - supply
+     - 90 shapes
+     - all
+     - TopMetal2
+     - straps
+
 Changes since release 1.2
 -------------------------
 
