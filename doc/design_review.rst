@@ -669,3 +669,71 @@ through one gate each, whatever the reset registers hold. ``LANE_LATENCY`` (282,
 five-cycle path from lane to bank, the port budgets (3.8 and 4.2 ns, 4.8 and 3.2 ns, 2.0 ns) and
 the bank read's arithmetic were recomputed and hold. The unit tests and the top-level testbench
 at 8.0 ns pass, with 63.63 and 71.25 cycles a beam.
+
+Review of the core-reset announcement mend
+------------------------------------------
+
+The mend (interface, Stack link and Resets; runs/announce_reset_1.rst) was reviewed by one
+reviewer with no part in it, from the requirements, the plan, the interface, the specification,
+the protocol document and the changed RTL. The reviewer worked each case in scratch simulations
+of the drain, the FIFO and the packetizer, and ran the top-level testbench at 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 30 24 18
+
+   * - id
+     - severity
+     - case
+     - result
+     - fix
+     - covered by
+   * - R8-1
+     - medium
+     - ``clk`` at 8.0 ns and ``pkt_clk`` at 8.5 ns, which the interface allowed. ``pkt_rst_n``
+       rises 4.04 ``pkt_clk`` periods before ``rst_n``, and the crossing from the packetizer's
+       synchronized reset to the drain takes 1.5 ns.
+     - ``packet_rst_n`` reaches the drain's synchronizer just after its last sample, so the flag
+       records the packetizer in reset and no empty cut stack is sent. The receiver's last stack
+       had number 0, so it discards the new stack 0. The rule holds only while the crossing's
+       delay and setup stay below twice the difference of the periods.
+     - The interface asks for ``pkt_clk`` at twice the period of ``clk`` or more, which leaves
+       8 ns at the grade's periods against the constraints' 8 ns bound.
+     - Interface, Clocks and resets; specification, Clocks (derivation); testbench runs at
+       8.0 and 16 ns.
+   * - R8-2
+     - medium
+     - ``pkt_clk`` at 9.6 ns against ``clk`` at 8.0 ns, with the stack link stalling and the read
+       pointer's bit 0 arriving 2.5 ns ahead of the others.
+     - The FIFO's write side returns one credit a ``clk`` cycle, and two pointer steps that land
+       in one cycle lose a credit for good; after 12 stacks the drain held 1 of its 16 credits.
+       Older than the mend. At 16 ns against 8.0 ns nothing was lost with 7.8 ns of spread.
+     - The same limit of twice the period. Release 1.3 (16 ns against 9.6 ns) is listed.
+     - Specification, Clocks; release notes.
+   * - R8-3
+     - low
+     - The reset check, whose testbench is locked, releases both resets together with
+       ``stack_ready`` unknown.
+     - That order breaks the joint-reset rule, so the core owes no announcement and the check
+       never meets it. In the legal order an unknown ``stack_ready`` makes the announcement's
+       handshake, and ``stack_sop``, unknown.
+     - None, since the check is locked. Listed as a weakness.
+     - README, open items.
+   * - R8-4
+     - low
+     - The texts of the reset crossing.
+     - The sign-off configuration's reason and the specification's Resets called the other
+       domain's synchronized reset a synchronous clear alone, and the interface said that
+       ``rst_n`` clears every register of the ``clk`` domain, though the drain's flag is loaded
+       while the core is in reset.
+     - Each text names the drain's flag.
+     - Specification, Resets; interface, Resets; ``signoff/rcmc_125.toml``.
+
+The reviewer found sound, at 8.0 and 16 ns (and 24 ns where it applies): the sample point of the
+flag (one to two ``clk`` periods before ``rst_n`` rises, one more where the core's reset
+synchronizer resolves late), a packetizer reset at every offset from inside the core reset to
+3 us after it, two core resets close together, a core reset at random points of a stack followed
+by a packetizer reset during the cut completion, with and without stalls, words held across a core
+reset, the handshake after a minimum-length core reset, the discard rule against every sequence
+above, scan and test mode, and the crossing rules. Real metastability and gate-level four-state
+runs were not covered.
