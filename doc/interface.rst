@@ -311,9 +311,9 @@ A cut trailer copies location, sequence number, look count and generation from t
 stack, and has reason 0.
 
 Every core reset reaches the receiver as a cut trailer, so that the numbering that restarts at 0
-is never taken for a repeat. After every core reset, once ``rst_n`` has risen, the core sends an
-empty cut stack before any other stack: a header with 0x5A in bits 63:56 and every other bit zero,
-128 zero gate words and a cut trailer. The sequence number does not count it. A stack in progress
+is never taken for a repeat. After a core reset in the order that Resets asks for, once ``rst_n``
+has risen, the core sends an empty cut stack before any other stack: a header with 0x5A in bits
+63:56 and every other bit zero, 128 zero gate words and a cut trailer. The sequence number does not count it. A stack in progress
 is still completed by the packetizer as a cut stack, which the empty cut stack then follows. A
 receiver tells the empty cut stack from a real stack by its look count of 0. One cut trailer may
 announce several core resets, and one core reset may be announced by more than one cut trailer.
