@@ -642,3 +642,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 455,752 (lane), 860,365 (top)
      - release_5.rst
+   * - grade 125 MHz, announcement mend
+     - 1129565 (layout), 93ba229 and 7a0088a (sign-off)
+     - GDS with fill at both levels, sign-off of each, own checks, timing classes
+     - lane +0.340, top +0.511 (sign-off); flat +0.208, filled +0.157 (flow)
+     - 0
+     - lane +0.064, top +0.062 (sign-off); flat +0.064 (flow)
+     - 1,015 tracks at global route (top), none left after detailed routing
+     - 0
+     - 455,752 (lane), 863,992 (top)
+     - announce_reset_1.rst
