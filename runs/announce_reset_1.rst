@@ -181,12 +181,12 @@ run on it again.
 
 The top's survivors are 7, 17, 21 and 28, as before; 21 (``u_fifo.u_write_reset_sync.stage2`` never
 reset) is proved again on the mended RTL (``prove.py m20_write_reset_sync``, 236 s), and so is
-mutant 109 of the second draw (``seed2_acknowledge_reset``, 265 s). The control draw moved with
-the drain's new logic and the benches catch all 20. The second draws were not drawn again. Their
-proof ``seed2_read_reset_sync`` (mutant 22) no longer holds: with the first stage of the FIFO write
-side's synchronizer of the packetizer's reset left without a reset, the drain's FIFO clear ends one
-``clk`` edge early after a core reset and the empty cut stack starts that much earlier. The unit
-test passes with the mutant, and no interface rule fixes that time.
+mutant 109 of the second draw (``seed2_acknowledge_reset``, 265 s). The control draw moved with the
+drain's new logic and the benches catch all 20. The second draws were not drawn again. Their proof
+``seed2_read_reset_sync`` (mutant 21 of the second draw) no longer holds: with the first stage of
+the FIFO write side's synchronizer of the packetizer's reset left without a reset, the drain's FIFO
+clear ends one ``clk`` edge early after a core reset and the empty cut stack starts that much
+earlier. The unit test passes with the mutant, and no interface rule fixes that time.
 
 Not run
 -------
