@@ -339,7 +339,7 @@ module rcmc
   // Drain, stack FIFO and packetizer
   logic        fifo_write;
   logic [64:0] fifo_write_data;
-  logic        fifo_freed;
+  logic [4:0]  fifo_freed;
   logic        fifo_write_clear;
   logic        fifo_read;
   logic [64:0] fifo_read_data;

@@ -8,7 +8,7 @@ module rcmc_async_fifo (
   input  logic        write_rst_n,
   input  logic        write_enable,
   input  logic [64:0] write_data,
-  output logic        write_freed,
+  output logic [4:0]  write_freed,
   output logic        write_clear,
 
   input  logic        read_clk,
@@ -42,7 +42,8 @@ module rcmc_async_fifo (
   logic [POINTER_WIDTH-1:0] read_gray_stage1;
   logic [POINTER_WIDTH-1:0] read_gray_stage2;
   logic [POINTER_WIDTH-1:0] read_gray_stage3;
-  logic [POINTER_WIDTH-1:0] read_gray_seen;
+  logic [POINTER_WIDTH-1:0] read_binary_stage3;
+  logic [POINTER_WIDTH-1:0] read_binary_seen;
   logic                     write_full;
   logic                     write_push;
   logic [POINTER_WIDTH-1:0] write_binary_next;
@@ -75,25 +76,27 @@ module rcmc_async_fifo (
       write_gray <= '0;
       read_gray_stage2 <= '0;
       read_gray_stage3 <= '0;
-      read_gray_seen <= '0;
+      read_binary_seen <= '0;
     end else if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
       read_gray_stage2 <= '0;
       read_gray_stage3 <= '0;
-      read_gray_seen <= '0;
+      read_binary_seen <= '0;
     end else begin
       write_binary <= write_binary_next;
       write_gray <= to_gray(write_binary_next);
       read_gray_stage2 <= read_gray_stage1;
       read_gray_stage3 <= read_gray_stage2;
-      read_gray_seen <= read_gray_stage3;
+      read_binary_seen <= read_binary_stage3;
     end
   end
 
-  // The reader frees at most one entry between two clk edges, since pkt_clk is
-  // the slower clock.
-  assign write_freed = read_gray_stage3 != read_gray_seen;
+  // Entries freed since the last clk edge: as many as the synchronized pointer
+  // has moved, which can be two when two steps of the read pointer land in one
+  // clk period
+  assign read_binary_stage3 = to_binary(read_gray_stage3);
+  assign write_freed = read_binary_stage3 - read_binary_seen;
 
   always_ff @(posedge write_clk) begin
     if (write_push) begin
@@ -156,11 +159,12 @@ module rcmc_async_fifo (
   // Crossing checks
   assert property (@(posedge write_clk) disable iff (!write_rst_n) !(write_push && write_full))
     else $error("stack FIFO written while full");
-  // A synchronized pointer only moves forward, by at most one entry for each
-  // edge of the other clock. A larger step means that a reset of the other domain
-  // reached running logic before its clear did.
+  // A synchronized pointer only moves forward, by at most two entries at an edge
+  // of either clock under the interface's ratio of the periods and the
+  // constraints' bound on the crossing. A larger step means that a reset of the
+  // other domain reached running logic before its clear did.
   assert property (@(posedge write_clk) disable iff (!write_rst_n)
-                   !write_clear |=> POINTER_WIDTH'(to_binary(read_gray_stage3) - to_binary($past(read_gray_stage3))) <= 1)
+                   !write_clear |=> POINTER_WIDTH'(to_binary(read_gray_stage3) - to_binary($past(read_gray_stage3))) <= 2)
     else $error("read pointer jumped in running clk logic");
   assert property (@(posedge read_clk) disable iff (!read_rst_n)
                    !read_clear |=> POINTER_WIDTH'(to_binary(write_gray_stage3) - to_binary($past(write_gray_stage3))) <= 2)

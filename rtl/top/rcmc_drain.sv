@@ -30,7 +30,7 @@ module rcmc_drain
 
   output logic        fifo_write,
   output logic [64:0] fifo_data,
-  input  logic        fifo_freed,
+  input  logic [4:0]  fifo_freed,
   input  logic        fifo_clear,
   input  logic        packet_rst_n,
 
@@ -189,7 +189,7 @@ module rcmc_drain
           state <= DRAIN_HEADER;
         end
       end else begin
-        credits <= credits - 5'(reserve) + 5'(fifo_freed);
+        credits <= credits - 5'(reserve) + fifo_freed;
         fifo_write <= write_header || write_gates || write_trailer || write_zeros;
 
         // Read issue and data return, or the zero words of the announcement at

@@ -8,7 +8,7 @@ module stack_path (
 
   input  logic        fifo_write,
   input  logic [64:0] fifo_write_data,
-  output logic        fifo_freed,
+  output logic [4:0]  fifo_freed,
   output logic        fifo_write_clear,
 
   input  logic        stack_request,

@@ -65,7 +65,7 @@ module tb_stack_link;
   logic [63:0] read_data;
   logic        fifo_write;
   logic [64:0] fifo_write_data;
-  logic        fifo_freed;
+  logic [4:0]  fifo_freed;
   logic        fifo_write_clear;
   logic        fifo_read;
   logic [64:0] fifo_read_data;
