@@ -97,19 +97,29 @@ port_budget $pkt_clk_outside [get_ports {scan_in[16]}] [get_ports {scan_out[16]}
 
 # Crossings
 # The stack FIFO's Gray pointers, its words and the reset and acknowledge synchronizers cross between clk and pkt_clk.
-# Each crossing is bounded by the core period, so a pointer's bits arrive within one write cycle of each other, and
-# hold is not checked across the asynchronous boundary.
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pkt_clk]
+# Each crossing is bounded by half the core period, so that a pointer's bits, spread by at most that delay and the
+# skew of the trees' leaves, arrive well within one write cycle of each other, and so that the drain's record of the
+# packetizer's reset holds down to the interface's lower ratio of the periods (specification, Clocks). Hold is not
+# checked across the asynchronous boundary.
+set crossing_bound [expr {0.5 * $func_period}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pkt_clk]
 # Asynchronous boundary: no hold relation between clk and pkt_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pkt_clk]
 # As above, from the packetizer's side
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks pkt_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pkt_clk] -to [get_clocks clk]
 # Asynchronous boundary: no hold relation between pkt_clk and clk
 set_false_path -hold -from [get_clocks pkt_clk] -to [get_clocks clk]
 
 # Reset ports
 # rst_n and pkt_rst_n assert asynchronously and are released through reset synchronizers, so they have no budget.
-# Their paths are bounded by one core period instead, which also covers the direct reset of every flip-flop in test mode.
-set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n pkt_rst_n}]
+# In test mode each reaches every flip-flop of its domain directly, and its paths are bounded by one core period. In
+# functional use each reaches only its synchronizer, and its paths are bounded by a quarter of the core period, which
+# the drain's record of the packetizer's reset counts on (specification, Clocks).
+if {$sdc_mode eq "func"} {
+  set reset_port_bound [expr {0.25 * $func_period}]
+} else {
+  set reset_port_bound $func_period
+}
+set_max_delay $reset_port_bound -ignore_clock_latency -from [get_ports {rst_n pkt_rst_n}]
 # Asynchronous reset ports: assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n pkt_rst_n}]
