@@ -36,7 +36,20 @@ proc reset_root_net {stage_net_name} {
   if {[llength $roots] != 1} {
     error "trees: $stage_net_name feeds [llength $roots] gates, not one"
   }
-  return [lindex $roots 0]
+
+  # Synthesis can give the gate an inverted output and one inverter after it. The tree then starts
+  # after the inverter, whose output has the reset's polarity.
+  set root [lindex $roots 0]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^sg13g2_inv_\d+$} [[[lindex $loads 0] getMaster] getName]]} {
+    return [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  return $root
 }
 
 # Buffers and inverters that synthesis, placement and repair left on a control net are taken out, and the
@@ -139,7 +152,16 @@ proc place_synchronizer {net} {
     error "trees: [$net getName] has no gate or no root buffer"
   }
   set cells [list $gate]
-  set next [list $gate]
+
+  # An inverter after the gate stands with it
+  if {[regexp {^sg13g2_inv_\d+$} [[$gate getMaster] getName]]} {
+    foreach driver [[[$gate findITerm A] getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend cells [$driver getInst]
+      }
+    }
+  }
+  set next $cells
   while {[llength $next]} {
     set next [lassign $next inst]
     foreach iterm [$inst getITerms] {
