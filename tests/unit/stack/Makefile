@@ -20,7 +20,7 @@ LINK_RTL := $(STACKER_RTL) $(ROOT)/rtl/top/rcmc_drain.sv $(ROOT)/rtl/top/rcmc_as
 FIFO_RTL := $(ROOT)/rtl/common/rcmc_sync.sv $(ROOT)/rtl/top/rcmc_async_fifo.sv
 
 LINK_CASES := traffic core_cut packet_reset ack_race idle_reset cut_new_request idle_core_reset both_resets \
-              empty_reset held_words
+              empty_reset held_words pointer_spread
 
 FIFO_RUNS := fifo_9p6 fifo_9p6_late8 fifo_9p6_late6p5 fifo_8p0_late8 fifo_ratio_9p6_bits024 \
              fifo_ratio_9p6_bits13 fifo_ratio_8p0_bits024 fifo_ratio_8p0_bits13 fifo_8p0_write_late4 \

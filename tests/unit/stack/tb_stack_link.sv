@@ -1,7 +1,7 @@
 // Drain, stack FIFO and packetizer behind the stacker, with pkt_clk asynchronous
 // to clk. Run with +case=NAME: traffic, core_cut, packet_reset, ack_race,
-// idle_reset, cut_new_request, idle_core_reset, both_resets, empty_reset or
-// held_words.
+// idle_reset, cut_new_request, idle_core_reset, both_resets, empty_reset,
+// held_words or pointer_spread.
 `timescale 1ns/1ps
 module tb_stack_link;
   import rcmc_pkg::*;
@@ -154,6 +154,38 @@ module tb_stack_link;
     .stack_sop   (stack_sop),
     .stack_data  (stack_data)
   );
+
+  // Read pointer spread
+  // u_fifo.read_gray has no reader but the write side's first stage, so forcing
+  // it to a copy with bit 0 late delays exactly that crossing bit. The pointer is
+  // rebuilt from read_binary, because a forced variable no longer shows its own
+  // value, and forced again at every change, because the simulator does not
+  // follow a changing right-hand side of a force.
+  bit         spread = 1'b0;
+  realtime    spread_late = 8.0;
+  logic [4:0] read_pointer;
+  logic       read_bit0_late = 1'b0;
+  int         double_returns = 0;
+
+  assign read_pointer = u_fifo.read_binary ^ (u_fifo.read_binary >> 1);
+
+  always @(read_pointer[0]) begin
+    read_bit0_late <= #(spread_late) read_pointer[0];
+  end
+
+  initial begin
+    wait (spread);
+    forever begin
+      force u_fifo.read_gray = {read_pointer[4:1], read_bit0_late};
+      @(read_pointer or read_bit0_late);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fifo_freed > 5'd1) begin
+      double_returns++;
+    end
+  end
 
   function automatic logic [6:0] bitrev7(input logic [6:0] value);
     for (int i = 0; i < 7; i++) begin
@@ -321,10 +353,24 @@ module tb_stack_link;
   bit          header_owed = 1'b0;
   bit          last_empty = 1'b0;
 
-  // Ready is held low at word hold_at of a stack, so that word stays offered
+  // Ready is held low at word hold_at of a stack, so that word stays offered.
+  // With stretches on, ready is low for 40 to 80 pkt_clk cycles and then high
+  // for 20 to 60, so that the FIFO fills and then empties at one word an edge.
+  bit stretches = 1'b0;
+  int stretch_left = 0;
+  bit stretch_ready = 1'b0;
+
   always @(negedge pkt_clk) begin
     bit ready;
     ready = ($urandom() % 100) < ready_percent;
+    if (stretches) begin
+      if (stretch_left == 0) begin
+        stretch_ready = !stretch_ready;
+        stretch_left = stretch_ready ? $urandom_range(60, 20) : $urandom_range(80, 40);
+      end
+      stretch_left--;
+      ready = stretch_ready;
+    end
     stack_ready <= ready && words.size() != hold_at;
   end
 
@@ -776,10 +822,48 @@ module tb_stack_link;
         expected_dones = 2;
       end
 
+      "pointer_spread": begin
+        // Traffic with bit 0 of the read pointer 8.0 ns late at the write side
+        // and the link stalled in stretches: two credits often come back at one
+        // clk edge, and the drain must get both
+        spread = 1'b1;
+        stretches = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+          fill(i * 9, 100 + i);
+        end
+        fork
+          for (int i = 0; i < 6; i++) begin
+            drain(i * 9, 100 + i, 3'(i % 5));
+            wait (active_location < 0);
+          end
+          for (int i = 0; i < 6; i++) begin
+            fill(i * 9 + 16, 200 + i);
+          end
+        join
+        wait_idle();
+        if (double_returns == 0) begin
+          fail("no clk edge returned two credits, so the spread was not exercised");
+        end
+        expected_complete = 6;
+        expected_cut = 0;
+        expected_empty = 1;
+        expected_dones = 6;
+      end
+
       default: begin
         fail($sformatf("unknown case %s", name));
       end
     endcase
+
+    // Credits and FIFO once idle
+    wait_idle();
+    if (u_drain.credits != 5'd16) begin
+      fail($sformatf("the drain holds %0d of 16 FIFO credits once idle", u_drain.credits));
+    end
+    if (!fifo_empty || u_fifo.read_binary != u_fifo.write_binary) begin
+      fail($sformatf("the FIFO is not empty once idle (write pointer %0d, read pointer %0d)",
+                     u_fifo.write_binary, u_fifo.read_binary));
+    end
 
     if (stacks_complete != expected_complete || stacks_cut != expected_cut
         || stacks_empty != expected_empty || dones != expected_dones) begin
@@ -795,8 +879,9 @@ module tb_stack_link;
         fail($sformatf("location %0d was never acknowledged", location));
       end
     end
-    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d empty cut, %0d truncated, %0d acknowledged, %0d drain stalls, %0d errors",
-             name, stacks_complete, stacks_cut, cut_after, stacks_empty, stacks_truncated, dones, drain_stalls, errors);
+    $display("tb_stack_link %s: %0d complete, %0d cut (after gate word %0d), %0d empty cut, %0d truncated, %0d acknowledged, %0d drain stalls, %0d credits, %0d double returns, %0d errors",
+             name, stacks_complete, stacks_cut, cut_after, stacks_empty, stacks_truncated, dones, drain_stalls,
+             u_drain.credits, double_returns, errors);
     if (errors != 0) begin
       $fatal(1, "tb_stack_link %s FAILED", name);
     end
