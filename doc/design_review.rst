@@ -697,8 +697,9 @@ of the drain, the FIFO and the packetizer, and ran the top-level testbench at 8.
        records the packetizer in reset and no empty cut stack is sent. The receiver's last stack
        had number 0, so it discards the new stack 0. The rule holds only while the crossing's
        delay and setup stay below twice the difference of the periods.
-     - The interface asks for ``pkt_clk`` at twice the period of ``clk`` or more, which leaves
-       8 ns at the grade's periods against the constraints' 8 ns bound.
+     - The constraints bound the crossing by half the core period and the reset ports by a
+       quarter of it in functional use, and the interface asks for ``pkt_clk`` at 1.5 times the
+       period of ``clk`` or more, which leaves 2.0 ns less the skew at the grade.
      - Interface, Clocks and resets; specification, Clocks (derivation); testbench runs at
        8.0 and 16 ns.
    * - R8-2
@@ -708,8 +709,9 @@ of the drain, the FIFO and the packetizer, and ran the top-level testbench at 8.
      - The FIFO's write side returns one credit a ``clk`` cycle, and two pointer steps that land
        in one cycle lose a credit for good; after 12 stacks the drain held 1 of its 16 credits.
        Older than the mend. At 16 ns against 8.0 ns nothing was lost with 7.8 ns of spread.
-     - The same limit of twice the period. Release 1.3 (16 ns against 9.6 ns) is listed.
-     - Specification, Clocks; release notes.
+     - The write side returns as many credits as the synchronized pointer has moved. Every
+       release before the mend carries the fault (release notes).
+     - Specification, Clocks; stack FIFO unit test (``make -C tests/unit/stack fifo``).
    * - R8-3
      - low
      - The reset check, whose testbench is locked, releases both resets together with

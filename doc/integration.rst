@@ -360,7 +360,8 @@ the mended RTL, which moved the top's pins along their edges, so a chip built on
 route to the new positions and balance its clock tree again against the new insertion delays. Its
 stack link behaves as the interface now states: after a core reset that ends while the packetizer
 is out of reset, the empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer
-reset makes the core send it again. ``pkt_clk`` must run at twice the period of ``clk`` or more.
+reset makes the core send it again. In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk`` and at most three
+times as long.
 
 .. list-table::
    :header-rows: 1

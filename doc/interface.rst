@@ -38,7 +38,7 @@ Clocks and resets
      - in, out
      - chains 0 to 15 in the ``clk`` domain, chain 16 in the ``pkt_clk`` domain
 
-In ``func``, the period of ``pkt_clk`` must be at least twice that of ``clk`` and at most three
+In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk`` and at most three
 times as long.
 
 Both links use a valid/ready handshake. A word is transferred at a rising clock edge at which

@@ -25,11 +25,24 @@ again, and a held trailer is followed by it (interface, Stack link and Resets). 
 was laid out and signed off again with the mend (runs/announce_reset_1.rst). Release 1.3, the
 104 MHz product, was not laid out again and keeps the fault.
 
-The review of the mend found one more weakness that release 1.3 carries: it runs ``pkt_clk`` at
-less than twice ``clk`` (16 and 9.6 ns), and its FIFO can lose a credit, which stops the drain for
-good, if the read pointer's bits reach the core more than 6.4 ns apart. Its constraints bound each
-bit's delay to 9.6 ns, not their spread, and its layout was not checked for it. The interface now
-asks for ``pkt_clk`` at twice ``clk`` or more (specification, Clocks).
+Weakness in every release: lost FIFO credits
+--------------------------------------------
+
+Releases 1.0 to 2.0 return one stack FIFO credit at a ``clk`` edge however far the synchronized
+read pointer has moved. When two steps of the read pointer land in one ``clk`` period, one credit
+is lost for good. That happens when the pointer's bits, clock skew included, reach the core more
+than the ``pkt_clk`` period less the ``clk`` period apart: 6.4 ns at release 1.3's 16 and 9.6 ns
+(releases 1.0 to 1.3), 8.0 ns at Release 2.0's 16 and 8.0 ns. Their constraints bound each bit's
+delay by one core period and not the spread between the bits, and their layouts were not checked
+for it. Each lost credit slows the stack link from then on, and with every credit lost the drain
+stops.
+
+The mend is in the RTL from commit 559014b: the write side returns as many credits as the
+synchronized pointer has moved. The constraints from 2eb8b73 bound every crossing by half the core
+period, and the reset ports by a quarter of it in functional use, and the interface asks for
+``pkt_clk`` at 1.5 times the period of ``clk`` or more, which admits 16 and 9.6 ns (specification,
+Clocks). The 125 MHz grade was laid out and signed off again with the mend. Release 1.3 was not,
+and keeps the weakness.
 
 Release 2.0
 -----------

@@ -251,19 +251,39 @@ Clocks
 ``clk`` and ``pkt_clk`` are asynchronous. Only three things cross: the FIFO's Gray pointers, the
 drain's request and the packetizer's acknowledge (level signals behind two-flop synchronizers),
 and the two synchronized resets. Each crossing path is bounded in the constraints by a maximum
-delay of one period of the faster clock, with the hold check removed.
+delay of half the core period, 4.0 ns at the grade, with the hold check removed. In functional use
+each reset port reaches only its own synchronizer, and that path is bounded by a quarter of the
+core period, 2.0 ns.
 
-The interface's limits on the ratio of the periods come from these crossings. The FIFO's write
-side returns at most one credit a ``clk`` cycle, so two steps of the read pointer must never reach
-it in one ``clk`` period. With up to one ``clk`` period of delay spread between the pointer's bits,
-that needs ``pkt_clk`` at least twice as long as ``clk``. The same factor covers the drain's record
-of the packetizer's reset: a packetizer released 4 ``pkt_clk`` periods before ``rst_n`` is out of
-reset two ``pkt_clk`` edges later, and the record is taken one to two ``clk`` periods before ``rst_n``
-rises. The crossing's delay must stay below twice the difference of the periods, 2 x (16 - 8) =
-16 ns at the grade's periods, which is twice the constraints' bound. At the other end
-the drain writes at most one FIFO entry every second ``clk`` edge, and two in a row only at a
-trailer, so the read side's bound of two writes a ``pkt_clk`` period holds up to three times the
-period.
+The interface's limits on the ratio of the periods come from these crossings. Below, ``T`` is the
+``clk`` period, ``P`` the ``pkt_clk`` period and ``T0`` the core period that the constraints were
+laid out for (8.0 ns), with ``T`` no shorter than ``T0``.
+
+The FIFO's write side returns as many credits at a ``clk`` edge as the synchronized read pointer
+has moved since the last edge, so two steps of the read pointer that land in one ``clk`` period both
+come back. This holds at any ratio as long as each synchronized pointer is a value that the pointer
+really held. The read pointer steps at most once a ``pkt_clk`` period and the write pointer at
+most once a ``clk`` period, and each bit's delay is at most ``T0 / 2``, so the bits of one pointer
+arrive less than ``T0 / 2`` plus the skew among the flip-flops at either end apart, well within
+one period of either clock. Under the lower limit below, at most two steps of the read pointer land in
+one ``clk`` period, which the FIFO's assertion checks.
+
+The lower limit comes from the drain's record of the packetizer's reset. In the joint-reset order
+``pkt_rst_n`` rises at least 4 ``pkt_clk`` periods before ``rst_n``. The packetizer's reset
+synchronizer sees the rise up to ``T0 / 4`` after the port and releases two ``pkt_clk`` edges later,
+and the release reaches the drain's synchronizer up to ``T0 / 2`` after that, setup included. So it
+is there no later than ``2 P - 0.75 T0`` before ``rst_n`` rises. The record is taken at the
+``clk`` edge one to two periods before ``rst_n`` reaches the core's reset synchronizer, so it sees the
+packetizer running when ``2 P - 0.75 T0 - s > 2 T``, where ``s`` is the skew between the clock pins
+of the two synchronizers. At ``P = 1.5 T`` the left side exceeds the right by ``T - 0.75 T0 - s``,
+at least 2.0 ns less the skew at the grade, and at 16 and 9.6 ns by 6.8 ns less the skew (10.0 ns
+at 16 and 8.0 ns). The interface therefore asks for ``pkt_clk`` at 1.5 times the period of ``clk``
+or more. On the layout of runs/fifo_credits_1.rst the skew is at most 0.31 ns, the crossings take
+at most 3.29 ns and the reset ports 0.77 ns at the slow corner.
+
+At the other end the drain writes at most one FIFO entry every second ``clk`` edge, and two in a
+row only at a trailer, so the read side's bound of two writes a ``pkt_clk`` period holds up to
+three times the period.
 
 Every SRAM clock pin is fed from an early branch of the tree, about 0.9 ns ahead of the
 flip-flops around it at the slow corner. The macros sample their inputs about 1 ns after their
@@ -404,9 +424,10 @@ of the period, counted from the registers' mean clock arrival, and its tree then
 1.18 ns of the 3.84 ns that remain, which leaves the recovery checks about 1.9 ns. The top's core
 reset leaves its synchronizer's second stage one clock-to-output after the registers' clock (2.27
 ns) and spends 1.6 to 3.1 ns in the tree, so it reaches every flip-flop and lane pin about 4.3 to
-5.8 ns after the edge, and its worst recovery check keeps 3.835 ns (make signoff 4). The
-top still bounds both reset ports by one core period (Clocks), which also covers the test-mode path
-from each port through its synchronizer's gate and the whole tree. ``scan_en`` and ``test_mode``
+5.8 ns after the edge, and its worst recovery check keeps 3.835 ns (make signoff 4). In test
+mode the top bounds both reset ports by one core period, which covers the path from each port
+through its synchronizer's gate and the whole tree, and in functional use by a quarter of it, which
+covers the path to the synchronizer (Clocks). ``scan_en`` and ``test_mode``
 are held constant in both sign-off modes, so their trees have no timed aim. The bound of ``make
 scan-enable-top`` covers the enable tree (Scan).
 
