@@ -16,19 +16,19 @@ rcmc,timed_endpoints,36376
 rcmc,wire_length_um,3.70692e+06
 rcmc_125,bench_cycles_per_beam,63.63
 rcmc_125,bench_reversed_cycles_per_beam,71.25
-rcmc_125,cell_area_um2,863992
+rcmc_125,cell_area_um2,862693
 rcmc_125,core_area_um2,1.02941e+07
 rcmc_125,die_area_um2,1.05754e+07
 rcmc_125,excepted_endpoints,5788
 rcmc_125,exceptions,10
-rcmc_125,hold_slack_ns,0.061864
-rcmc_125,max_delays_ns,8
+rcmc_125,hold_slack_ns,0.073208
+rcmc_125,max_delays_ns,14
 rcmc_125,period_ns,8
-rcmc_125,power_mw,201.421
-rcmc_125,setup_slack_ns,0.510505
-rcmc_125,synth_cells,35409
+rcmc_125,power_mw,201.189
+rcmc_125,setup_slack_ns,0.277609
+rcmc_125,synth_cells,35345
 rcmc_125,timed_endpoints,37116
-rcmc_125,wire_length_um,3.73804e+06
+rcmc_125,wire_length_um,3.76465e+06
 rcmc_change,bench_cycles_per_beam,63.63
 rcmc_change,bench_reversed_cycles_per_beam,71.24
 rcmc_change,cell_area_um2,823511
@@ -67,7 +67,7 @@ rcmc_lane_125,excepted_endpoints,0
 rcmc_lane_125,exceptions,4
 rcmc_lane_125,hold_slack_ns,0.064088
 rcmc_lane_125,period_ns,8
-rcmc_lane_125,power_mw,35.0203
+rcmc_lane_125,power_mw,35.0196
 rcmc_lane_125,setup_slack_ns,0.340257
 rcmc_lane_125,synth_cells,20446
 rcmc_lane_125,timed_endpoints,17514
