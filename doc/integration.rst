@@ -354,14 +354,15 @@ the lanes' resets follow ``rst_n`` as the core's do. The chip's reset rules (Res
 The mended grade
 ~~~~~~~~~~~~~~~~
 
-The grade with the core-reset announcement mend (release notes, runs/announce_reset_1.rst) has
-Release 2.0's outline, keep-out, straps, lane and lane port budget. Its top was laid out again from
-the mended RTL, which moved the top's pins along their edges, so a chip built on Release 2.0 must
-route to the new positions and balance its clock tree again against the new insertion delays. Its
-stack link behaves as the interface now states: after a core reset that ends while the packetizer
-is out of reset, the empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer
-reset makes the core send it again. In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk`` and at most three
-times as long.
+The grade with the core-reset announcement mend and the FIFO credit mend (release notes,
+runs/announce_reset_1.rst, runs/fifo_credits_1.rst) has Release 2.0's outline, keep-out, straps,
+lane and lane port budget. Its top was laid out again from the mended RTL and constraints, which
+moved the top's pins along their edges, so a chip built on Release 2.0 must route to the new
+positions and balance its clock tree again against the new insertion delays. Its stack link behaves
+as the interface now states: after a core reset that ends while the packetizer is out of reset, the
+empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer reset makes the core
+send it again. In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk``
+and at most three times as long.
 
 .. list-table::
    :header-rows: 1
@@ -371,28 +372,28 @@ times as long.
      - mended grade
    * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
      - 1.214 to 2.393, 0.776 to 1.575, 0.535 to 1.105
-     - 0.977 to 2.324, 0.683 to 1.553, 0.503 to 1.114
+     - 1.134 to 2.306, 0.782 to 1.575, 0.529 to 1.156
    * - ``rcmc`` ``pkt_clk`` insertion delay, slow, typical and fast (ns)
      - 0.710 to 0.792, 0.450 to 0.526, 0.306 to 0.373
-     - 0.599 to 0.702, 0.380 to 0.462, 0.256 to 0.323
+     - 0.664 to 0.733, 0.433 to 0.480, 0.299 to 0.340
    * - lanes' clock pins ahead of the top's registers, slow and fast
      - 1.195 to 1.202 ns, not stated
-     - 1.191 to 1.194 ns, 0.616 to 0.617 ns
+     - 1.157 to 1.181 ns, 0.571 to 0.588 ns
    * - lanes' registers against the top's (flat timing), slow and fast
      - 8 to 18 ps late, 3 to 6 ps late
-     - 11 to 16 ps late, 52 to 54 ps early
+     - 25 to 65 ps late, 6 to 26 ps early
    * - banks' clock pins ahead of the top's registers, slow and fast
      - 0.873 ns, 0.27 ns
-     - 1.189 to 1.190 ns, 0.503 to 0.504 ns
+     - 0.953 to 0.961 ns, 0.343 to 0.348 ns
    * - static IR drop, top and both levels
      - 0.163%, 0.253%
-     - 0.142%, 0.232%
+     - 0.229%, 0.319%
    * - power, sign-off's workload at 125 C
      - 201.7 mW
-     - 201.4 mW
+     - 201.2 mW
    * - farthest flip-flop from a spare cluster, top
      - 307.3 um
-     - 315.2 um
+     - 310.4 um
 
 The insertion delays are the minimum and maximum clock tree paths of the hand-off Liberty at the
 table's first input slew (rising edge), and the clock pins' leads come from the finish stage's
@@ -413,67 +414,67 @@ on the mended grade's final DEF (positions in um from the south-west corner, alo
      - 128
      - west
      - Metal3
-     - 1316.3 to 2567.9
+     - 1093.7 to 2341.1
    * - ``beam_error``
      - output
      - 1
      - west
      - Metal3
-     - 2273.9 to 2273.9
+     - 2286.5 to 2286.5
    * - ``beam_ready``
      - output
      - 1
      - west
      - Metal3
-     - 2290.7 to 2290.7
+     - 1879.1 to 1879.1
    * - ``beam_sop``
      - input
      - 1
      - west
      - Metal3
-     - 2370.5 to 2370.5
+     - 1257.5 to 1257.5
    * - ``beam_valid``
      - input
      - 1
      - west
      - Metal3
-     - 2383.1 to 2383.1
+     - 1887.5 to 1887.5
    * - ``clk``
      - input
      - 1
      - west
      - Metal3
-     - 2093.3 to 2093.3
+     - 2105.9 to 2105.9
    * - ``pkt_clk``
      - input
      - 1
      - east
      - Metal3
-     - 1799.3 to 1799.3
+     - 1975.7 to 1975.7
    * - ``pkt_rst_n``
      - input
      - 1
      - east
      - Metal3
-     - 1858.1 to 1858.1
+     - 1895.9 to 1895.9
    * - ``rst_n``
      - input
      - 1
      - west
      - Metal3
-     - 2240.3 to 2240.3
+     - 1118.9 to 1118.9
    * - ``scan_en``
      - input
      - 1
      - west
      - Metal3
-     - 1148.3 to 1148.3
+     - 1089.5 to 1089.5
    * - ``scan_in``
      - input
      - 17
      - west
      - Metal3
-     - 26.9 to 2488.1
+     - 26.9 to 2483.9
    * - ``scan_out``
      - output
      - 17
@@ -485,31 +486,31 @@ on the mended grade's final DEF (positions in um from the south-west corner, alo
      - 64
      - east
      - Metal3
-     - 1782.5 to 2059.7
+     - 1778.3 to 2059.7
    * - ``stack_ready``
      - input
      - 1
      - east
      - Metal3
-     - 1778.3 to 1778.3
+     - 1774.1 to 1774.1
    * - ``stack_sop``
      - output
      - 1
      - east
      - Metal3
-     - 1774.1 to 1774.1
+     - 1769.9 to 1769.9
    * - ``stack_valid``
      - output
      - 1
      - east
      - Metal3
-     - 1769.9 to 1769.9
+     - 1904.3 to 1904.3
    * - ``test_mode``
      - input
      - 1
      - west
      - Metal3
-     - 1929.5 to 1929.5
+     - 1572.5 to 1572.5
    * - ``VDD``
      - supply
      - 87 shapes
