@@ -652,3 +652,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 455,752 (lane), 863,992 (top)
      - announce_reset_1.rst
+   * - grade 125 MHz, FIFO credit mend
+     - 0ec862f (clean ``make signoff``)
+     - GDS with fill at both levels, sign-off of each, own checks
+     - lane +0.340, top +0.278 (sign-off; registers +0.354); flow +0.312
+     - 0
+     - lane +0.064, top +0.073 (sign-off); flow +0.074
+     - 1,134 tracks at global route (top), none left after detailed routing
+     - 0
+     - 455,752 (lane), 862,693 (top)
+     - fifo_credits_1.rst
