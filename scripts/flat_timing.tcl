@@ -158,12 +158,26 @@ proc mean {values} {
 }
 set top_arrival [mean [dict get $arrivals top]]
 set clock_line [format "%s: clk at the registers, mean: top %.3f ns" $label $top_arrival]
+set lane_skews {}
 foreach lane $lanes {
   if {![dict exists $arrivals $lane]} {
     error "$label: clk reaches no register of $lane"
   }
   set arrival [mean [dict get $arrivals $lane]]
-  append clock_line [format ", %s %.3f ns (%+.3f)" $lane $arrival [expr {$arrival - $top_arrival}]]
+  dict set lane_skews $lane [expr {$arrival - $top_arrival}]
+  append clock_line [format ", %s %.3f ns (%+.3f)" $lane $arrival [dict get $lane_skews $lane]]
+}
+
+# The route stage measures the lanes' clocks alone, on a layout that its later stages still repair
+if {[info exists ::env(FLAT_CLOCKS_ONLY)] && $::env(FLAT_CLOCKS_ONLY)} {
+  set handle [open $report w]
+  puts $handle $clock_line
+  dict for {lane skew} $lane_skews {
+    puts $handle [format "%s: %s registers %+.4f ns from the top's" $label $lane $skew]
+  }
+  close $handle
+  puts $clock_line
+  exit 0
 }
 
 # Report
@@ -205,6 +219,16 @@ foreach check {setup hold} {
 }
 if {$lane_missing} {
   lappend failures "$lane_missing lane nets without parasitics"
+}
+
+# Every lane's registers within 50 ps of the top's at the slow corner (specification, Clocks)
+set lane_skew_limit 0.050
+if {$corner eq "slow"} {
+  dict for {lane skew} $lane_skews {
+    if {abs($skew) > $lane_skew_limit} {
+      lappend failures [format "%s registers %+.3f ns from the top's, over %.3f" $lane $skew $lane_skew_limit]
+    }
+  }
 }
 if {!$top_estimated && $top_missing} {
   lappend failures "$top_missing top nets without parasitics"

@@ -47,11 +47,8 @@ set balance_rounds 3
 set balance_gain 0.005
 set balance_tolerance 0.05
 set balance_aim 0.025
-# The estimate takes the lane's insertion from its view, whose slew growth follows the longest path. Flat timing of
-# both levels on the release 1.1 layout put the lanes' registers 17 to 18 ps earlier than the estimate at slow and 2
-# to 3 ps later at fast, on every lane. On the release 1.2 layout, with that correction, flat timing put them a
-# further 13 to 17 ps earlier at slow and 7 ps earlier at fast, so the estimate is corrected by the sum.
-set lane_skew_correction {slow -0.032 fast -0.005}
+# Searches on the estimate corrected by flat timing of the routed layout, each followed by flat timing again
+set balance_flat_rounds 3
 set branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 # Timing repair at both corners. The tree, routing and change stages leave slew and load margins on long nets, since

@@ -13,14 +13,26 @@ proc read_balance_parasitics {} {
   }
 }
 
-# Lane registers less the top's registers, by corner and lane
-proc lane_skews {} {
+# The estimate adds each lane view's insertion delay to the arrival at the lane's clock pin on the router's
+# extraction. Its gap to flat timing of both levels moves with the layout, so each lane's estimate is corrected by
+# the gap that flat timing of this very layout measured, by corner. The corrections stay zero until then.
+set lane_corrections {}
+
+proc lane_correction {corner name} {
+  if {[dict exists $::lane_corrections $corner $name]} {
+    return [dict get $::lane_corrections $corner $name]
+  }
+  return 0.0
+}
+
+# Lane registers less the top's registers, by corner and lane, corrected or not
+proc lane_skews {{corrected 1}} {
   set skews {}
   foreach corner [dict keys $::corner_libraries] {
     dict for {name values} [lane_register_arrivals $corner] {
       lassign $values arrival slew insertion
-      dict set skews $corner $name [expr {$arrival + $insertion + [dict get $::lane_skew_correction $corner] \
-        - [dict get $::register_means $corner]}]
+      set correction [expr {$corrected ? [lane_correction $corner $name] : 0.0}]
+      dict set skews $corner $name [expr {$arrival + $insertion + $correction - [dict get $::register_means $corner]}]
     }
   }
   return $skews
@@ -45,7 +57,7 @@ proc report_lane_clocks {stage} {
     set registers [dict get $::register_means $corner]
     dict for {name values} [lane_register_arrivals $corner] {
       lassign $values arrival slew insertion
-      set correction [dict get $::lane_skew_correction $corner]
+      set correction [lane_correction $corner $name]
       lappend lines [format "%s %s %s/clk arrival %.3f slew %.3f insertion %.3f correction %+.3f lane registers %.3f registers %.3f skew %+.3f" \
         $stage $corner $name $arrival $slew $insertion $correction [expr {$arrival + $insertion + $correction}] $registers \
         [expr {$arrival + $insertion + $correction - $registers}]]
@@ -161,6 +173,87 @@ proc route_delays {insts} {
   read_balance_parasitics
 }
 
+# Commands side by side in a shell, each with its output in its own log; fails if any of them fails
+proc run_side_by_side {label commands} {
+  set script "status=0\n"
+  set index 0
+  foreach command $commands {
+    append script "$command > /dev/null 2>&1 &\nrun$index=\$!\n"
+    incr index
+  }
+  for {set job 0} {$job < $index} {incr job} {
+    append script "wait \$run$job || status=1\n"
+  }
+  append script "exit \$status\n"
+  if {[catch {exec sh -c $script} message]} {
+    error "balance: $label failed ($message)"
+  }
+}
+
+# Flat timing of both levels on the routed wires, made as the flat timing check makes it (scripts/flat_parasitics.tcl
+# and scripts/flat_timing.tcl), in sessions of their own with the lanes' own netlist and extraction: the lanes'
+# registers less the top's, by corner and lane. The sessions run two at a time and share the stage's threads.
+proc flat_lane_skews {name} {
+  set dir $::build_dir/balance_flat/$name
+  file delete -force $dir
+  file mkdir $dir
+  write_db $dir/top.odb
+  write_verilog $dir/top.v
+  set scripts [file normalize $::flow_dir/../scripts]
+  set session "$::env(FLAT_SESSION) -threads [expr {max(1, $::env(THREADS) / 2)}]"
+
+  set commands {}
+  foreach rc {max min} {
+    lappend commands "FLAT_DATABASE=$dir/top.odb FLAT_SPEF=$dir/top_$rc.spef FLAT_RC=$rc\
+      $session -log $dir/top_$rc.log $scripts/flat_parasitics.tcl"
+  }
+  run_side_by_side "extraction for flat timing, $name" $commands
+
+  set commands {}
+  foreach corner {slow fast} rc {max min} {
+    lappend commands "FLAT_CLOCKS_ONLY=1 FLAT_MODE=func FLAT_CORNER=$corner FLAT_REPORT=$dir/$corner.rpt\
+      FLAT_TOP_NETLIST=$dir/top.v FLAT_TOP_SPEF=$dir/top_$rc.spef\
+      FLAT_LANE_NETLIST=$::env(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$::env(FLAT_DIR)/lane_$rc.spef\
+      $session -log $dir/$corner.log $scripts/flat_timing.tcl"
+  }
+  run_side_by_side "flat timing, $name" $commands
+
+  set skews {}
+  set lines {}
+  foreach corner {slow fast} {
+    set handle [open $dir/$corner.rpt]
+    set text [read $handle]
+    close $handle
+    foreach inst [get_cells -filter "ref_name == $::lane"] {
+      set lane [get_full_name $inst]
+      if {![regexp "flat timing func $corner: $lane registers (\\S+) ns from the top's" $text -> skew]} {
+        error "balance: no flat timing of $lane at $corner in $dir/$corner.rpt"
+      }
+      dict set skews $corner $lane $skew
+      lappend lines [format "%s %s %s flat timing skew %+.4f" $name $corner $lane $skew]
+    }
+  }
+  foreach path [glob $dir/*.odb $dir/*.spef $dir/*.v] {
+    file delete $path
+  }
+  set handle [open $::report_dir/$name.lane_clock.rpt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+  return $skews
+}
+
+# Each lane's correction: flat timing less the uncorrected estimate on the same layout
+proc calibrate {measured} {
+  set estimate [lane_skews 0]
+  set ::lane_corrections {}
+  dict for {corner lanes} $measured {
+    dict for {name skew} $lanes {
+      dict set ::lane_corrections $corner $name [expr {$skew - [dict get $estimate $corner $name]}]
+    }
+  }
+}
+
 unset_dont_use $clock_cells
 read_balance_parasitics
 report_lane_clocks route_before_balance
@@ -234,17 +327,14 @@ foreach cells $choices {
   set combinations $longer
 }
 
-# Routing the resized buffers' nets moves the lanes again, by 0.035 ns at slow in one run, so the search repeats on
-# the new wires while the slow corner is outside the aim
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set originals [lmap inst $sized {[$inst getMaster] getName}]
+# One search over every combination on the present estimate. The best is kept where it scores better than the
+# routed sizes, and its changed buffers are routed anew; returns them.
+proc search_sizes {label} {
+  set originals [lmap inst $::sized {[$inst getMaster] getName}]
   set best [list $originals [balance_score [lane_skews]]]
-  if {$round > 1 && [worst_skew [lane_skews] slow] <= $balance_aim} {
-    break
-  }
-  puts "balance: round $round, [llength $combinations] combinations of [llength $sized] buffers on the routed wires"
-  foreach combination $combinations {
-    foreach inst $sized cell $combination {
+  puts "balance: $label, [llength $::combinations] combinations of [llength $::sized] buffers on the routed wires"
+  foreach combination $::combinations {
+    foreach inst $::sized cell $combination {
       $inst swapMaster [[ord::get_db] findMaster $cell]
     }
     set skews [lane_skews]
@@ -252,12 +342,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set fast [dict values [dict get $skews fast]]
     puts [format "balance: routed, %s, lanes %+.3f to %+.3f ns at slow and %+.3f to %+.3f ns at fast" $combination \
       [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
-    if {[balance_score $skews] < [lindex $best 1] - $balance_gain} {
+    if {[balance_score $skews] < [lindex $best 1] - $::balance_gain} {
       set best [list $combination [balance_score $skews]]
     }
   }
   set changed {}
-  foreach inst $sized cell [lindex $best 0] current $originals {
+  foreach inst $::sized cell [lindex $best 0] current $originals {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     if {$cell ne $current} {
       lappend changed $inst
@@ -265,20 +355,48 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
   }
   if {![llength $changed]} {
-    break
+    return {}
   }
 
   # The incremental routing starts from the sizes that the wires were routed for
-  set sizes [lmap inst $sized {[$inst getMaster] getName}]
-  foreach inst $sized cell $originals {
+  set sizes [lmap inst $::sized {[$inst getMaster] getName}]
+  foreach inst $::sized cell $originals {
     $inst swapMaster [[ord::get_db] findMaster $cell]
   }
   global_route -start_incremental
-  foreach inst $sized cell $sizes {
+  foreach inst $::sized cell $sizes {
     $inst swapMaster [[ord::get_db] findMaster $cell]
   }
   route_delays $changed
+  return $changed
+}
+
+# Routing the resized buffers' nets moves the lanes again, by 0.035 ns at slow in one run, so the search repeats on
+# the new wires while the slow corner is outside the aim
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  if {$round > 1 && [worst_skew [lane_skews] slow] <= $balance_aim} {
+    break
+  }
+  if {![llength [search_sizes "round $round"]]} {
+    break
+  }
   report_lane_clocks route_round_$round
+}
+
+# Flat timing of the routed branch. Outside the aim at slow, each lane's estimate is corrected by what flat timing
+# measured and the search runs again, until flat timing puts the lanes within the aim or the search changes nothing.
+set measured [flat_lane_skews route_flat_1]
+for {set round 1} {$round <= $balance_flat_rounds} {incr round} {
+  if {[worst_skew $measured slow] <= $balance_aim} {
+    break
+  }
+  calibrate $measured
+  report_lane_clocks route_calibrated_$round
+  if {![llength [search_sizes "flat round $round"]]} {
+    break
+  }
+  report_lane_clocks route_flat_round_$round
+  set measured [flat_lane_skews route_flat_[expr {$round + 1}]]
 }
 foreach inst [concat [list $root] $branch] {
   $inst setDoNotTouch 1
@@ -288,10 +406,10 @@ if {[llength $added]} {
 }
 
 report_lane_clocks route
-set skews [lane_skews]
-dict for {name skew} [dict get $skews slow] {
+dict for {name skew} [dict get $measured slow] {
   if {abs($skew) > $balance_tolerance} {
-    error [format "balance: %s registers %+.3f ns from the top's at the slow corner, over %.3f" $name $skew $balance_tolerance]
+    error [format "balance: flat timing puts %s registers %+.3f ns from the top's at the slow corner, over %.3f" \
+      $name $skew $balance_tolerance]
   }
 }
 set_dont_use $clock_cells
