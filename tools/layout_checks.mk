@@ -62,7 +62,7 @@ flat-timing-placed: $(FLAT_DIR)/lane_max.spef $(FLAT_DIR)/lane_min.spef $(FLAT_L
 	$(call flat_parasitics,$(FLAT_PLACED_DB),$(FLAT_DIR)/placed/top_estimate.spef,estimate,$(FLAT_PLACED_LIBERTY))
 	$(call flat_timing,$(FLAT_DIR)/placed,$(FLAT_PLACED_NETLIST),$(FLAT_DIR)/placed/top_estimate.spef)
 
-# Lanes that clock their register through twelve buffers must fail hold
+# Lanes that clock their register through twelve buffers must fail hold and the lanes' 50 ps clock target at slow
 FLAT_CASE := tests/cases/flat_timing
 
 flat-timing-selftest: scripts/flat_timing.tcl $(LIB_FILES)
@@ -72,6 +72,7 @@ flat-timing-selftest: scripts/flat_timing.tcl $(LIB_FILES)
 	$(RUN_CHECK) "flat timing func slow" $(FLAT_DIR)/case/func.slow.log \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl; test $$? -eq 1
 	grep -q 'FAIL, .*hold into -' $(FLAT_DIR)/case/func.slow.log
+	grep -q 'FAIL, .*u_lane0 registers +[0-9.]* ns from the top.s, over 0.050' $(FLAT_DIR)/case/func.slow.log
 	@echo "flat timing self-test: the bad case failed as expected"
 
 # Scan enable switch, flat at the slow corner with max RC, from the port to every scan enable of the top and the

@@ -17,9 +17,15 @@ $(eval $(call stamped,$(TOP)/cts.odb,$(TOP)/detail.odb flow/top/cts.tcl $(TOP_BA
 $(TOP)/cts.odb:
 	$(call top_stage,flow/top/cts.tcl,cts)
 
-$(eval $(call stamped,$(TOP)/route.odb,$(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND)))
+# The lane clock balance times the routed branch flat in laypnr sessions of its own, with the lane's netlist and
+# extraction as the flat timing check reads them
+ROUTE_FLAT := $(FLAT_LANE_NETLIST) $(FLAT_DIR)/lane_max.spef $(FLAT_DIR)/lane_min.spef scripts/flat_timing.tcl \
+  scripts/flat_parasitics.tcl
+
+$(eval $(call stamped,$(TOP)/route.odb,$(TOP)/cts.odb flow/route.tcl $(TOP_BACKEND) $(ROUTE_FLAT)))
 $(TOP)/route.odb:
-	$(call top_stage,flow/route.tcl,route)
+	$(call top_stage,flow/route.tcl,route,FLAT_SESSION="$(LAYPNR) -exit -no_splash" FLAT_DIR=$(FLAT_DIR) \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST))
 
 # Changes and the last repairs on the routed database: flow/eco.tcl sources $(ECO_DIR)/rcmc.tcl where there is one
 $(eval $(call stamped,$(TOP)/eco.odb,$(TOP)/route.odb flow/eco.tcl $(wildcard $(ECO_DIR)/rcmc.tcl) $(TOP_BACKEND)))
