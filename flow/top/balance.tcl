@@ -304,11 +304,10 @@ puts "balance: root [[$root getMaster] getName], [llength $added] buffers ahead 
 # where no buffer is kept
 route_delays [concat $resized $added]
 
-# The trials time the new nets without wire, and their wires added 0.04 ns at slow once routed. On the extracted wires
-# every combination of sizes of the last added buffer, the root and the branch's own buffers below it is tried, and
-# the best kept where it scores better than the routed sizes. The root's and a buffer's sizes step by 0.03 to 0.15 ns
-# each, so only together do they come within the aim: the root alone left the lanes 41 ps early by this estimate and
-# 49 to 59 ps by flat timing. The branch buffers keep drive 4 or more, for the clock pins' slew.
+# The trials time the new nets without wire. On the extracted wires every combination of sizes of the last added
+# buffer, the root and the branch's own buffers below it is tried, and the best kept where it scores better than the
+# routed sizes. The root's and a buffer's sizes step by 0.03 to 0.15 ns each, so only together do they come within
+# the aim. The branch buffers keep drive 4 or more, for the clock pins' slew.
 set branch [branch_buffers]
 set sized [concat [lrange $added end end] [list $root] $branch]
 set choices [concat [lmap inst [lrange $added end end] {set balance_cells}] [list $balance_cells] \
@@ -371,8 +370,8 @@ proc search_sizes {label} {
   return $changed
 }
 
-# Routing the resized buffers' nets moves the lanes again, by 0.035 ns at slow in one run, so the search repeats on
-# the new wires while the slow corner is outside the aim
+# Routing the resized buffers' nets moves the lanes again, so the search repeats on the new wires while the slow
+# corner is outside the aim
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {$round > 1 && [worst_skew [lane_skews] slow] <= $balance_aim} {
     break
