@@ -21,14 +21,14 @@ rcmc_125,core_area_um2,1.02941e+07
 rcmc_125,die_area_um2,1.05754e+07
 rcmc_125,excepted_endpoints,5788
 rcmc_125,exceptions,10
-rcmc_125,hold_slack_ns,0.073208
+rcmc_125,hold_slack_ns,0.073209
 rcmc_125,max_delays_ns,14
 rcmc_125,period_ns,8
-rcmc_125,power_mw,201.189
+rcmc_125,power_mw,201.188
 rcmc_125,setup_slack_ns,0.277609
 rcmc_125,synth_cells,35345
 rcmc_125,timed_endpoints,37116
-rcmc_125,wire_length_um,3.76465e+06
+rcmc_125,wire_length_um,3.76464e+06
 rcmc_change,bench_cycles_per_beam,63.63
 rcmc_change,bench_reversed_cycles_per_beam,71.24
 rcmc_change,cell_area_um2,823511
