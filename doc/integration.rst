@@ -358,7 +358,8 @@ The grade with the core-reset announcement mend and the FIFO credit mend (releas
 runs/announce_reset_1.rst, runs/fifo_credits_1.rst) has Release 2.0's outline, keep-out, straps,
 lane and lane port budget. Its top was laid out again from the mended RTL and constraints, which
 moved the top's pins along their edges, so a chip built on Release 2.0 must route to the new
-positions and balance its clock tree again against the new insertion delays. Its stack link behaves
+positions and balance its clock tree again against the new insertion delays. The figures below are
+those of the layout whose lane clock branch is balanced by flat timing (runs/lane_clock_1.rst). Its stack link behaves
 as the interface now states: after a core reset that ends while the packetizer is out of reset, the
 empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer reset makes the core
 send it again. In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk``
@@ -372,16 +373,16 @@ and at most three times as long.
      - mended grade
    * - ``rcmc`` ``clk`` insertion delay, slow, typical and fast (ns)
      - 1.214 to 2.393, 0.776 to 1.575, 0.535 to 1.105
-     - 1.134 to 2.306, 0.782 to 1.575, 0.529 to 1.156
+     - 1.134 to 2.306, 0.757 to 1.575, 0.514 to 1.156
    * - ``rcmc`` ``pkt_clk`` insertion delay, slow, typical and fast (ns)
      - 0.710 to 0.792, 0.450 to 0.526, 0.306 to 0.373
      - 0.664 to 0.733, 0.433 to 0.480, 0.299 to 0.340
    * - lanes' clock pins ahead of the top's registers, slow and fast
      - 1.195 to 1.202 ns, not stated
-     - 1.157 to 1.181 ns, 0.571 to 0.588 ns
+     - 1.203 to 1.225 ns, 0.588 to 0.603 ns
    * - lanes' registers against the top's (flat timing), slow and fast
      - 8 to 18 ps late, 3 to 6 ps late
-     - 25 to 65 ps late, 6 to 26 ps early
+     - 19 ps early to 19 ps late, 22 to 41 ps early
    * - banks' clock pins ahead of the top's registers, slow and fast
      - 0.873 ns, 0.27 ns
      - 0.953 to 0.961 ns, 0.343 to 0.348 ns
@@ -1189,10 +1190,11 @@ register arrival at the slow corner and 0.401 to 0.431 ns ahead at the fast corn
 
 The lanes' registers are between 3 ps early and 2 ps late against the top's at the slow corner and
 25 to 28 ps early at the fast corner, from flat timing of both levels on the release 1.2 layouts
-(``make flat-timing`` in make signoff 4). The route stage balances the lanes' branch on an estimate
-of each lane's register arrival, which adds the lane view's insertion delay to the arrival at the
-lane's clock pin on the router's extraction and then corrects it by the gap that flat timing showed
-against that estimate (32 ps earlier at slow and 5 ps earlier at fast). On this layout the estimate
+(``make flat-timing`` in make signoff 4). The route stage of release 1.2 and 1.3 balanced the lanes'
+branch on an estimate of each lane's register arrival, which added the lane view's insertion delay
+to the arrival at the lane's clock pin on the router's extraction and then corrected it by a fixed
+gap that flat timing had shown against that estimate (32 ps earlier at slow and 5 ps earlier at
+fast). The 125 MHz grade's route stage times the routed branch flat instead (specification, Clocks). On this layout the estimate
 put the lanes 12 to 15 ps early at slow and 32 to 35 ps early at fast. Release 1.1 had the lanes
 1 ps early to 9 ps late at slow and 15 to 19 ps early at fast (make signoff 3).
 

@@ -278,7 +278,7 @@ packetizer running when ``2 P - 0.75 T0 - s > 2 T``, where ``s`` is the skew bet
 of the two synchronizers. At ``P = 1.5 T`` the left side exceeds the right by ``T - 0.75 T0 - s``,
 at least 2.0 ns less the skew at the grade, and at 16 and 9.6 ns by 6.8 ns less the skew (10.0 ns
 at 16 and 8.0 ns). The interface therefore asks for ``pkt_clk`` at 1.5 times the period of ``clk``
-or more. On the layout of runs/fifo_credits_1.rst the skew is at most 0.31 ns, the crossings take
+or more. On the layout of runs/lane_clock_1.rst the skew is at most 0.30 ns, the crossings take
 at most 3.29 ns and the reset ports 0.77 ns at the slow corner.
 
 At the other end the drain writes at most one FIFO entry every second ``clk`` edge, and two in a
@@ -306,14 +306,24 @@ are extracted, because the long register tree slows down more than the short bra
 stage therefore balances the branch again on extracted wires at both corners (Extraction). It first
 tries every size of the branch's root buffer, then buffers ahead of the root, and on the routed
 wires every combination of sizes of the root, the last buffer ahead of it and the branch's own
-buffers below it. The lanes' arrivals come from their views, corrected by what flat timing of both
-levels measured on the release 1.1 layout (the views put the registers 17 ps late at slow and 3 ps
-early at fast). Among the choices that leave every lane within 50 ps of the registers at slow, it
-prefers those within 25 ps, then the one whose largest skew at either corner is smallest, and it
-stops if none is within 50 ps. The sizes step by 0.03 to 0.15 ns, and a buffer moves the slow
-corner by about 0.1 ns and the fast one by about half as much, so the two corners cannot both be
-exact. On the release 1.1 layout flat timing puts the lanes -1 to +9 ps from the top's registers at
-slow and 15 to 19 ps early at fast. Hold on the lanes' ports is timed flat across both levels at both corners (flat timing).
+buffers below it. These searches estimate each lane's registers as the arrival at the lane's clock
+pin on the router's extraction plus the lane's insertion delay at that pin's slew. The estimate's
+gap to flat timing of both levels is not fixed: it depends on the wires at the lanes' pins, on the
+extraction and on the lanes' spread, and on the grade's last two layouts the estimate put the lanes
+13 to 20 ps later than flat timing at slow. So
+the route stage then times the routed top flat, with the lanes' netlists and extraction as the flat
+timing check reads them, in sessions of its own. Where flat timing puts a lane more than 25 ps from
+the registers at slow, each lane's estimate is corrected by the gap that flat timing measured on this
+layout, the search runs again and flat timing follows, for up to three rounds. Among the choices that
+leave every lane within 50 ps of the registers at slow, it prefers those within 25 ps, then the one
+whose largest skew at either corner is smallest. The stage stops if flat timing puts a lane more
+than 50 ps from the registers at slow, and the flat timing check fails on the same terms. The sizes
+step by 0.03 to 0.15 ns, and a buffer moves the slow corner by about 0.1 ns and the fast one by
+about half as much, so the two corners cannot both be exact. The lanes' own spread comes from the
+branch's two leaf buffers, each of which drives two lanes' pins (lanes 0 and 1, lanes 2 and 3), so
+the search cannot move one lane against its neighbour. On the layout handed over, flat timing puts
+the lanes 19 ps early to 19 ps late against the top's registers at slow and 22 to 41 ps early at
+fast (runs/lane_clock_1.rst). Hold on the lanes' ports is timed flat across both levels at both corners (flat timing).
 
 Every lane port is registered on the lane side, and the lane's port budgets give the top 60% of the
 period on each side.

@@ -662,3 +662,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 455,752 (lane), 862,693 (top)
      - fifo_credits_1.rst
+   * - grade 125 MHz, lane clock balanced by flat timing
+     - 736b1f1 (layout), 0600b2c (sign-off record)
+     - top from its tree stage to GDS, top sign-off, own checks, timing classes
+     - lane +0.340, top +0.278 (sign-off; registers +0.354); flow +0.312
+     - 0
+     - lane +0.064, top +0.073 (sign-off); flow +0.076
+     - 1,134 tracks at global route (top), none left after detailed routing
+     - 0
+     - 455,752 (lane), 862,693 (top)
+     - lane_clock_1.rst
