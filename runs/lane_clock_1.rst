@@ -163,7 +163,32 @@ lane did not change. The route stage's search on the uncorrected estimate chose 
      - 201.19 mW, 3.7647 m
      - 201.19 mW, 3.7646 m
 
-Unchanged on the new layout, from the same build: the ``clk`` insertion at slow (1.134 to 2.306 ns)
+``make signoff`` from a clean clone of 0600b2c, with an empty build folder and an empty home
+folder, at 4 threads, took 122 minutes (7,291 s) and rebuilt both levels and all 26 hand-off views
+byte for byte the same as the working build (the manifests and logs aside)::
+
+   PASS handoff (1390 s)
+   PASS signoff_lane (1223 s)      SIGNOFF PASS rcmc_lane_125: 30 passed
+   PASS signoff_top (3741 s)       SIGNOFF OPEN rcmc_125 (not signed off): 30 passed; open: goals
+   PASS audit (100 s)
+   PASS abstracts (14 s)
+   PASS floorplan_lane (2 s)
+   PASS floorplan_top (15 s)
+   PASS hold_area (9 s)
+   PASS scan_shift (43 s)
+   PASS xprop_netlists (9 s)
+   PASS layout_checks (114 s)
+   PASS scan_enable (12 s)
+   PASS current_density (41 s)
+   PASS spare_maps (7 s)
+   PASS fill_timing (129 s)
+   PASS timing_classes (442 s)
+   16 passed, 0 failed
+
+The top's record check passed (17 of 17 against the figures above), and its flat timing gave the
+same lane figures as the working build.
+
+Unchanged on the new layout, from the working build: the ``clk`` insertion at slow (1.134 to 2.306 ns)
 and every ``pkt_clk`` figure of the hand-off Liberty, the banks' clock leads (0.953 to 0.961 ns at
 slow, 0.343 to 0.348 ns at fast), the top's pins (``scripts/pin_table.py``, the same table), the
 farthest flip-flop from a spare cluster (310.4 um), static IR drop (top 0.229%, both levels
@@ -180,6 +205,9 @@ core's reset synchronizer 2.08 to 2.35 ns after the port at slow and the drain's
 to 2.32 ns, so the skew ``s`` of the specification's derivation is at most 0.30 ns at slow and 0.21
 ns at fast (1.00 to 1.13 against 0.92 to 1.06 ns).
 
+The kit's extra DRC rules passed on the new top (``make THREADS=4 drc-extra-top``, drc 3 of 3,
+3,595 s).
+
 No ECO script or metal-change patch was written for this layout or the one before it, so none is
 kept.
 
@@ -187,7 +215,8 @@ Not run
 -------
 
 - No ``signoff run --release`` of this layout, so the grade is still not a release.
-- The lane was not signed off again, since it did not change; its record and report stand.
+- The lane, which did not change, was signed off again only inside the clean ``make signoff``
+  (SIGNOFF PASS); no ``--record`` run was made of it, and its row in runs/signoff.csv stands.
 - The route stage's correction rounds (calibration, search, flat timing again) ran on the bad input
   above, where the search found nothing better; on the grade's layout the first flat timing was
   already within the aim, so no correction was applied to it.
