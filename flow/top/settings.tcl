@@ -72,6 +72,9 @@ set top_width 10.0
 # A seventh of the lane pitch (670.32 um), so that every lane sees the straps at the same offsets and can
 # hold its own TopMetal2 fill between them
 set top_pitch 95.76
+# The straps' centres above every lane's origin, and then every half top_pitch. The power grid sets its offset
+# from the lanes' places so that the straps fall here, and the lane's fill keeps its TopMetal2 clear of them.
+set lane_strap_centre 23.52
 
 # Scan
 set scan_cell sg13g2_sdfrbpq
