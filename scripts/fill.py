@@ -245,8 +245,10 @@ def main():
     parser.add_argument("--layers", default=",".join(["Activ"] + list(METALS)), help="layers to fill, comma-separated")
     parser.add_argument("--wire-space", action="append", default=[], metavar="LAYER:SPACE",
                         help="space from fill to every shape of the level's own on LAYER (um), where above the kit's")
-    parser.add_argument("--keep-bands", action="append", default=[], metavar="LAYER:CENTER:PITCH:WIDTH",
-                        help="east-west bands that no fill of LAYER may enter, repeated across the die (um)")
+    parser.add_argument("--parent-straps", action="append", default=[], metavar="LAYER:CENTER:PITCH:WIDTH",
+                        help="east-west straps that the parent draws over this level on LAYER, WIDTH wide, centred "
+                        "at CENTER and every PITCH across the die (um); fill keeps the kit's fill space from them as "
+                        "from the level's own metal")
     parser.add_argument("--out", required=True, help="GDS to write")
     args = parser.parse_args()
 
@@ -311,22 +313,23 @@ def main():
         if layer not in METALS:
             sys.exit(f"fill: --wire-space {entry} names no metal")
 
-    # Bands that the parent's straps take over this level
-    bands = {}
-    for entry in args.keep_bands:
+    # The parent's straps over this level, which its fill must keep clear of as of the level's own metal
+    straps = {}
+    for entry in args.parent_straps:
         try:
             layer, center, pitch, width = entry.split(":")
             center, pitch, width = float(center), float(pitch), float(width)
         except ValueError:
-            sys.exit(f"fill: --keep-bands {entry} is not LAYER:CENTER:PITCH:WIDTH")
+            sys.exit(f"fill: --parent-straps {entry} is not LAYER:CENTER:PITCH:WIDTH")
         if layer not in METALS or pitch <= width:
-            sys.exit(f"fill: --keep-bands {entry} names no metal or leaves no room")
-        region = bands.setdefault(layer, db.Region())
+            sys.exit(f"fill: --parent-straps {entry} names no metal or leaves no room")
+        region = straps.setdefault(layer, db.Region())
         y = center - pitch * math.floor((center - die.bottom / 1000) / pitch)
         while y - width / 2 < die.top / 1000:
             region.insert(db.Box(die.left, um(y - width / 2), die.right, um(y + width / 2)))
             y += pitch
-        print(f"fill: {layer} kept out of {region.count()} bands {width} um wide, every {pitch} um from {center} um")
+        print(f"fill: {layer} kept clear of {region.count()} straps of the parent, {width} um wide, every {pitch} um "
+              f"from {center} um")
 
     report, cells, spacings = [], [], []
 
@@ -368,8 +371,8 @@ def main():
             free -= kept_out[metal].sized(clear)
             free -= shapes_of(layout, top, [(number, DRAWING), (number, PIN)], skipped).sized(clear)
             free -= shapes_of(layout, top, [(number, NO_FILL), (number, SLIT), NO_METAL_FILL], skipped)
-            if metal in bands:
-                free -= bands[metal]
+            if metal in straps:
+                free -= straps[metal].sized(clear)
             # The wires grow by a further half width, which covers the clock tree's wider rule
             if metal in quiet:
                 free -= quiet[metal].sized(um(args.quiet_space) + half_width(metal))
