@@ -54,6 +54,7 @@ step scan_enable_selftest make THREADS="$THREADS" scan-enable-selftest
 step current_density_selftest make current-density-selftest
 step spare_map_selftest make spare-map-selftest
 step base_layer_xor_selftest make THREADS="$THREADS" base-layer-xor-selftest
+step drc_cut_selftest make THREADS="$THREADS" drc-cut-selftest
 step fill_timing_selftest make fill-timing-selftest
 step timing_classes_selftest make timing-classes-selftest
 step xprop_lane make xprop-lane

@@ -50,6 +50,7 @@ step scan_shift make $LANE_FINAL $TOP_FINAL scan-shift-lane scan-shift-top
 step xprop_netlists make $LANE_FINAL $TOP_FINAL xprop-lane-netlist xprop-top-netlist
 step layout_checks make THREADS="$THREADS" layout-checks
 step scan_enable make THREADS="$THREADS" scan-enable-top
+step drc_cut make THREADS="$THREADS" drc-cut-top
 step current_density make -k current-density-lane current-density-top
 step spare_maps make spare-maps
 step fill_timing make THREADS="$THREADS" fill-timing-lane fill-timing-top
