@@ -73,13 +73,16 @@ $(LANE)/merged.gds:
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
 
 # Fill reads the kit's rule values where the kit keeps them, the tech file's over the defaults as its decks do.
-# TopMetal2 above the lane carries the top's supply straps, 10 um wide every 47.88 um (half the top's pitch, a
-# fourteenth of the lane pitch), whose centres fall 22.26 um above every lane's origin. The lane fills TopMetal2
-# outside those straps and the kit's 3 um fill spacing (TM2Fil_c) around them.
+# TopMetal2 above the lane carries the top's supply straps, top_width wide and alternating between the nets every
+# half top_pitch, centred lane_strap_centre above every lane's origin (flow/top/settings.tcl, whose top power grid
+# puts them there). The lane fills TopMetal2 outside those straps and the kit's fill spacing (TM2Fil_c) around them.
 # The reset's buffer string sets the lane's thinnest recovery slack, so fill keeps 1 um from it as from the clocks.
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 LANE_FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(LANE_SRAM))
+TOP_SETTINGS := flow/top/settings.tcl
+top_setting = $(or $(shell sed -n 's/^set $(1) \([0-9.]*\)$$/\1/p' $(TOP_SETTINGS)),$(error no number for $(1) in $(TOP_SETTINGS)))
+LANE_STRAPS := TopMetal2:$(call top_setting,lane_strap_centre):$(shell awk 'BEGIN { print $(call top_setting,top_pitch) / 2 }'):$(call top_setting,top_width)
 
 # Nets of every path whose slack in the final layout, without fill, is under FILL_SETUP_SLACK or FILL_HOLD_SLACK at
 # either corner in either sign-off mode (scripts/fill_nets.tcl): a setup path's data nets, and the clock branches
@@ -109,12 +112,12 @@ $(LANE)/fill_nets.txt: $(foreach mode,$(FILL_MODES),$(LANE)/fill_nets.$(mode).tx
 	sort -u $^ > $@
 
 $(eval $(call stamped,$(LANE)/final.gds,$(LANE)/merged.gds $(LANE)/final.def $(LANE)/fill_nets.txt scripts/fill.py tools/backend.mk \
-  $(KIT_RULES) $(LANE_FILL_LEFS)))
+  $(TOP_SETTINGS) $(KIT_RULES) $(LANE_FILL_LEFS)))
 $(LANE)/final.gds:
 	mkdir -p $(LANE)/logs
 	$(KLAYOUT_PYTHON) scripts/fill.py $(LANE)/merged.gds --def $(LANE)/final.def $(foreach lef,$(LANE_FILL_LEFS),--lef $(lef)) \
 	  $(foreach rules,$(KIT_RULES),--rules $(rules)) --block-drawn 'RM_IHPSG13_.*' --quiet-port rst_n \
-	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --keep-bands TopMetal2:22.26:47.88:16 \
+	  --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --parent-straps $(LANE_STRAPS) \
 	  --keep-nets $(LANE)/fill_nets.txt --keep-space $(FILL_KEEP_SPACE) \
 	  --out $@ > $(LANE)/logs/fill.log 2>&1 \
 	  || { tail -20 $(LANE)/logs/fill.log; exit 1; }

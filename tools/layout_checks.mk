@@ -1,5 +1,5 @@
-# Layout checks beside the sign-off: flat timing and the scan enable switch in laypnr, TopMetal2 spacing and the
-# IR-drop split
+# Layout checks beside the sign-off: flat timing and the scan enable switch in laypnr, TopMetal2 spacing, the kit's
+# DRC decks on windows of the top, and the IR-drop split
 
 LAYOUT_CHECK_DIR := $(BUILD)/layout_checks
 FLAT_DIR := $(BUILD)/flat_timing
@@ -12,7 +12,7 @@ FLAT_PLACED_NETLIST ?= $(BUILD)/top/detail.v
 FLAT_PLACED_LIBERTY = $(SLOW_LIB) $(call sram_lib,$(BANK_SRAM),$(SLOW)) $(BUILD)/rcmc_lane/views/rcmc_lane_slow.lib
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest scan-enable-top scan-enable-selftest tm2-spacing-top tm2-spacing-lane tm2-spacing-placed \
-  tm2-spacing-selftest ir-drop-sum ir-drop-selftest layout-checks layout-checks-selftest
+  tm2-spacing-selftest drc-cut-top drc-cut-selftest ir-drop-sum ir-drop-selftest layout-checks layout-checks-selftest
 
 # Parasitics of one level: $(1) database, $(2) SPEF, $(3) max, min or estimate, $(4) libraries for an estimate
 define flat_parasitics
@@ -116,6 +116,29 @@ tm2-spacing-lane: $(LANE)/final.gds scripts/tm2_spacing.py
 	$(RUN_CHECK) "tm2 spacing" $(LAYOUT_CHECK_DIR)/tm2_spacing_rcmc_lane.log \
 	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $<
 
+# The kit's main and extra DRC decks on windows cut flat out of the filled top, across the west and east edges of
+# every lane: there the lanes' own fill meets the top's straps, wires and fill, which the sign-off's run of the
+# whole top does not judge. Each window runs both decks in one KLayout session after the other.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DRC_CUT_DIR := $(LAYOUT_CHECK_DIR)/drc_cut
+DRC_CUT_ARGS = --kit-drc $(KIT_DRC) $(foreach rules,$(KIT_RULES),--rules $(rules)) --jobs $(THREADS) --threads 1
+
+drc-cut-top: $(BUILD)/rcmc/final.gds $(BUILD)/rcmc/final.def $(LANE)/views/rcmc_lane.lef scripts/drc_cut.py
+	CHECK_TIMEOUT=14400 $(RUN_CHECK) "drc cut" $(LAYOUT_CHECK_DIR)/drc_cut_rcmc.log \
+	  $(KLAYOUT_PYTHON) scripts/drc_cut.py $(BUILD)/rcmc/final.gds --edges-of rcmc_lane --def $(BUILD)/rcmc/final.def \
+	  --lef $(LANE)/views/rcmc_lane.lef --width 160 $(DRC_CUT_ARGS) --out $(DRC_CUT_DIR)/rcmc
+
+drc-cut-selftest: scripts/drc_cut.py tests/cases/drc_cut_layout.py
+	$(KLAYOUT_PYTHON) tests/cases/drc_cut_layout.py $(DRC_CUT_DIR)/case/case.gds
+	$(RUN_CHECK) "drc cut" $(LAYOUT_CHECK_DIR)/drc_cut_case.log \
+	  $(KLAYOUT_PYTHON) scripts/drc_cut.py $(DRC_CUT_DIR)/case/case.gds --window close:0,0,200,100 --window clear:0,180,200,260 \
+	  $(DRC_CUT_ARGS) --out $(DRC_CUT_DIR)/case; test $$? -eq 1
+	grep -q '^drc cut: close: FAIL, 1 markers in .* 1 only in the cut.s margin' $(LAYOUT_CHECK_DIR)/drc_cut_case.log
+	grep -q '^drc cut: close: main TM2Fil.c: 1 markers first at (102.500, 30.870) um$$' $(LAYOUT_CHECK_DIR)/drc_cut_case.log
+	grep -q '^drc cut: clear: PASS, 0 markers' $(LAYOUT_CHECK_DIR)/drc_cut_case.log
+	grep -q '^drc cut: FAIL, 1 of 2 windows: close$$' $(LAYOUT_CHECK_DIR)/drc_cut_case.log
+	@echo "drc cut self-test: the fill too close to a strap failed, the same in the cut's margin and the fill at the kit's distance passed"
+
 # The placed top's grid, read as it stands
 TM2_PLACED_DEF ?= $(BUILD)/top/detail.def
 
@@ -153,4 +176,4 @@ ir-drop-selftest: scripts/ir_drop_sum.py
 
 layout-checks: flat-timing tm2-spacing-top tm2-spacing-lane ir-drop-sum
 
-layout-checks-selftest: flat-timing-selftest scan-enable-selftest tm2-spacing-selftest ir-drop-selftest
+layout-checks-selftest: flat-timing-selftest scan-enable-selftest tm2-spacing-selftest drc-cut-selftest ir-drop-selftest
