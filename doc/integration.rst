@@ -1138,7 +1138,7 @@ distances (0.42 um on Metal1 to Metal5, 1.5 um for Activ and GatPoly, 3 um on th
 the chip's own shapes beside the block need only the kit's normal spacing to the edge.
 
 The lane fills TopMetal2 outside the bands where the top's straps cross it (10 um straps centred
-22.26 um above the lane's origin and every 47.88 um, with 3 um around them), and over its SRAMs on
+23.52 um above the lane's origin and every 47.88 um, with 3 um around them), and over its SRAMs on
 the layers that their layout does not draw. A chip that places the lane on its own must keep its
 TopMetal2 inside those bands.
 

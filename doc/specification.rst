@@ -832,9 +832,14 @@ both do not.
 
 The top's supply straps on TopMetal2 cross every lane, 10 um wide, with ``VDD`` and ``VSS``
 alternating every 47.88 um. Each net's pitch, 95.76 um, is a seventh of the lane pitch (670.32 um),
-so every lane sees the straps at the same place, centred 22.26
+so every lane sees the straps at the same place, centred 23.52
 um above its origin and then every 47.88 um, and the lane fills TopMetal2 only outside those
-straps and the 3 um around them (TM2Fil.c). With a 50 um strap pitch each lane saw the straps at
+straps and the 3 um around them (TM2Fil.c). One setting of the top holds that centre: the top's
+power grid takes its strap offset from it and the lanes' places, and stops if a lane would see the
+straps elsewhere or a strap lies elsewhere, and the lane's fill reads the same setting. The kit's
+main and extra DRC decks judge the meeting of the two levels' shapes on windows cut out of the
+filled top across every lane's west and east edges (``make drc-cut-top``), since the sign-off's run
+of the whole top does not judge shapes inside the lanes against the top's. With a 50 um strap pitch each lane saw the straps at
 another offset, only bands of 4.32 um were left free across all four lanes, narrower than the fill's
 5 um, and the lane alone missed TM2.c (0% against 25%). The lane's fill also covers its two SRAMs
 on the layers that their layout does not draw.

@@ -672,3 +672,13 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0
      - 455,752 (lane), 862,693 (top)
      - lane_clock_1.rst
+   * - grade 125 MHz, lanes' TopMetal2 fill clear of the top's straps
+     - 5e6f81b
+     - lane fill and top GDS again (top DEF unchanged), lane sign-off, DRC windows
+     - lane +0.340, top unchanged (DEF byte-identical)
+     - 0
+     - lane +0.064, top unchanged
+     - unchanged
+     - 0 in the 8 windows of ``drc-cut-top`` (aa80eee: TM2Fil.c in all 8)
+     - 455,752 (lane), 862,693 (top)
+     - tm2_fill_1.rst
