@@ -305,7 +305,11 @@ Lane:
 
 The top's TopMetal2 straps keep release 1.3's width, offsets and pitch: 30 ``VSS`` straps centred
 from y = 46.62 um to 2,823.66 um and 29 ``VDD`` straps from y = 94.50 um to 2,775.78 um. The lane's
-supply straps are as in release 1.3. Static IR drop is 0.163% at the top and 0.090% in the lane
+supply straps are as in release 1.3. The lanes stand at y = 23.10 + k x 670.32 um, so the straps
+are centred 23.52 um above every lane's origin, while the lane still fills TopMetal2 outside bands
+centred 22.26 um above it. Its fill then stands as close as 1.74 um to the straps, against the kit's 3.0 um
+(TM2Fil.c), and the chip must delete that fill before it takes the GDS (release notes, Fault in
+Release 2.0). Static IR drop is 0.163% at the top and 0.090% in the lane
 (0.253% together), with every TopMetal2 strap fed along its length as in release 1.3's model.
 
 The keep-out is the rectangle in the table, a fifth of the die's width and height rounded outward
@@ -364,6 +368,13 @@ as the interface now states: after a core reset that ends while the packetizer i
 empty cut stack comes from the core once ``rst_n`` has risen, and a packetizer reset makes the core
 send it again. In ``func``, the period of ``pkt_clk`` must be at least 1.5 times that of ``clk``
 and at most three times as long.
+
+The lane fills TopMetal2 outside bands 16 um high centred 23.52 um above its origin and every
+47.88 um, where the top's 10 um straps cross it with the kit's 3 um of fill space round them. A
+chip that places this lane on its own must keep its TopMetal2 over the lane within 5 um of those
+centres. In the mended grade's GDS no TopMetal2 fill stands closer than 3.0 um to TopMetal2, and
+the kit's main and extra decks pass on windows across every lane's west and east edges
+(runs/tm2_fill_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1138,7 +1149,7 @@ distances (0.42 um on Metal1 to Metal5, 1.5 um for Activ and GatPoly, 3 um on th
 the chip's own shapes beside the block need only the kit's normal spacing to the edge.
 
 The lane fills TopMetal2 outside the bands where the top's straps cross it (10 um straps centred
-23.52 um above the lane's origin and every 47.88 um, with 3 um around them), and over its SRAMs on
+22.26 um above the lane's origin and every 47.88 um, with 3 um around them), and over its SRAMs on
 the layers that their layout does not draw. A chip that places the lane on its own must keep its
 TopMetal2 inside those bands.
 

@@ -44,6 +44,33 @@ period, and the reset ports by a quarter of it in functional use, and the interf
 Clocks). The 125 MHz grade was laid out and signed off again with the mend. Release 1.3 was not,
 and keeps the weakness.
 
+Fault in Release 2.0: lane fill beside the top's straps
+--------------------------------------------------------
+
+Release 2.0's GDS breaks the kit's rule TM2Fil.c (TopMetal2 fill at least 3.0 um from TopMetal2)
+under every lane. The lane fills TopMetal2 outside bands centred 22.26 um above its origin and
+every 47.88 um, where the straps of release 1.3's top cross it. On Release 2.0's outline the lanes
+stand at y = 23.10 + k x 670.32 um, and the top's straps are centred 23.52 um above every lane's
+origin, so 1,781 fill boxes of each lane stand under 3.0 um from a strap, the closest 1.74 um.
+The sign-off's runs of the top do not judge it, since they take the lane as a block that its own
+run has judged, and the lane's own GDS has no TopMetal2 drawing.
+
+A chip that takes Release 2.0's GDS must delete those boxes: the TopMetal2 fill (datatype 22) of
+the cell ``rcmc_lane`` that overlaps the bands 16 um high centred 23.52 um above the lane's origin
+and every 47.88 um above that. The flattened top then holds 47.78% of TopMetal2, against the 25%
+of TM2.c, but the lane's GDS alone drops to 23.71% and no longer passes TM2.c on its own. The kit's
+main and extra decks should then be run across the lanes' edges, as ``make drc-cut-top`` does
+(runs/tm2_fill_1.rst).
+
+Releases 1.2 and 1.3 place their lanes at y = 24.36 + k x 670.32 um under straps centred 22.26 um
+above every lane's origin, where their fill leaves room. Their flattened tops have no TopMetal2
+fill closer than 3.0 um to TopMetal2, and release 1.3's passes the kit's main and extra decks on
+the windows of ``make drc-cut-top``. Releases 1.0 and 1.1 draw no fill.
+
+The layout is mended from d814c6d. One setting of the top holds the straps' place above every
+lane, the top's power grid takes its offset from it and stops on a strap elsewhere, and the lane's
+fill reads the same setting (integration notes, The mended grade).
+
 Release 2.0
 -----------
 
@@ -95,7 +122,9 @@ Verdicts
      - all pass but the listed utilization target
 
 The lane is signed off. The top is not signed off, because its outline misses the grade's goal;
-every other check of the top passes, the sign-off command's and the project's own.
+every other check of the top passes, the sign-off command's and the project's own. Neither judges
+the lanes' TopMetal2 fill against the top's straps, and the GDS breaks TM2Fil.c there (Fault in
+Release 2.0, above).
 
 Release 1.3 against Release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,6 +206,8 @@ Open items
 
 The top's outline goal (``rcmc_125:goals:die_area_um2``, 10,575,411 um2 against 9,016,000) and its
 utilization target (27.2% against 52%) stay open in ``signoff/pending`` with their causes.
+The GDS breaks the kit's TM2Fil.c under every lane, and a chip must delete the lane's fill boxes
+named above before it takes it.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
