@@ -682,3 +682,24 @@ clocks before the clock tree. Records of the runs that decided something are bes
      - 0 in the 8 windows of ``drc-cut-top`` (aa80eee: TM2Fil.c in all 8)
      - 455,752 (lane), 862,693 (top)
      - tm2_fill_1.rst
+   * - grade 125 MHz, clean ``make signoff`` with the lanes' fill moved
+     - de31b95
+     - both levels from a clean checkout to GDS, sign-off of each, own checks, extra rules of the top
+     - lane +0.340, top +0.278 (sign-off; flat +0.207)
+     - 0
+     - lane +0.064, top +0.073 (sign-off; flat +0.076)
+     - unchanged (top DEF byte-identical to aa80eee's)
+     - 0 (sign-off of each level, 8 windows of ``drc-cut-top``, ``drc-extra-top``)
+     - 455,752 (lane), 862,693 (top)
+     - tm2_fill_1.rst
+   * - releases 1.2, 1.3 and 2.0 rebuilt, lanes' fill against the top's straps
+     - 783e6cf, a421095, c755128
+     - filled top GDS of each, DRC windows on 1.3 and 2.0
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 1.2 and 1.3: no TopMetal2 fill under 3.0 um from TopMetal2, 1.3 0 in the 8 windows; 2.0:
+       TM2Fil.c in all 8
+     - not read
+     - tm2_fill_1.rst
